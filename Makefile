@@ -1,0 +1,66 @@
+SHELL := /bin/bash
+export CHANNELS ?=
+
+include flow/flow.mk
+
+LEVELS := corr_partition corr_top corr_top_sky130
+PLACED_LEVELS := corr_partition corr_top
+
+.PHONY: all synth floorplan place views vectors ci signoff early lock-design-bench \
+  check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
+  $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
+
+all: place
+
+# FLOW
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(PLACED_LEVELS),floorplan-$(level))
+place: $(foreach level,$(PLACED_LEVELS),place-$(level))
+
+$(foreach level,$(LEVELS),synth-$(level)): synth-%: $(FLOW_BUILD)/%/synth.v
+$(foreach level,$(PLACED_LEVELS),floorplan-$(level)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
+$(foreach level,$(PLACED_LEVELS),place-$(level)): place-%: $(FLOW_BUILD)/%/place.odb $(FLOW_BUILD)/%/place.png
+
+# TEST VECTORS
+vectors:
+	python3 model/gen_vectors.py $(if $(CHANNELS),--channels $(CHANNELS))
+
+# SIGN-OFF CHECKS
+lock-design-bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.ci || exit 1; \
+	done
+
+early: $(foreach level,$(LEVELS),early-$(level))
+early-corr_partition: $(PARTITION)/place.odb
+	signoff run signoff/corr_partition.toml --early $<
+early-corr_top: $(TOP)/synth.v
+	signoff run signoff/corr_top.toml --early $<
+early-corr_top_sky130: $(SKY130)/synth.v
+	signoff run signoff/corr_top_sky130.toml --early $<
+
+check-floorplan: check-floorplan-corr_partition
+$(foreach level,$(PLACED_LEVELS),check-floorplan-$(level)): check-floorplan-%: $(FLOW_BUILD)/%/place.odb
+	LEVEL=$* openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/$*/check_floorplan.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on the damaged copy of the placed partition that tests/cases describes.
+check-floorplan-bad: $(PARTITION)/place.odb
+	@mkdir -p $(FLOW_BUILD)/bad_case
+	openroad -no_init -exit -threads 1 tests/cases/floorplan_bad_partition.tcl > $(FLOW_BUILD)/bad_case/damage.log 2>&1 \
+	  || { cat $(FLOW_BUILD)/bad_case/damage.log; exit 1; }
+	if LEVEL=corr_partition CHECK_DB=$(FLOW_BUILD)/bad_case/place.odb openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/bad_case/check.log 2>&1; then \
+	  echo "check_floorplan passed a damaged layout"; exit 1; fi
+	grep -E '^FAIL' $(FLOW_BUILD)/bad_case/check.log
+	@echo "check_floorplan failed on the damaged layout, as it must"
+
+ci: lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
+
+# The whole build and sign-off. Clock tree, routing and the hand-off views are not in the flow yet,
+# so this stops with an error after placement instead of reporting a pass.
+signoff: place
+	@echo "signoff: clock tree synthesis, routing and GDS are not in the flow yet"; exit 1
+
+views:
+	@echo "views: GDS, LEF, Liberty, SPEF and SDC need the routed partition and top, which the flow does not build yet"; exit 1

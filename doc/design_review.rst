@@ -1,0 +1,102 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, from the requirements and the plan alone.
+Each finding below was shown with a concrete failing case, and the plan was changed for every one.
+The last column names the bench run (``+test=NAME``) or the run record that shows the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After reset every channel is off, the partition root gate is closed, and the first channel enable written over ``cfg_*`` is never captured.
+     - High
+     - Fan-out and ``cfg_*`` port logic on an ungated branch, configuration registers behind a gate opened by their own writes, the root gate opened by any ``cfg_*`` access in flight, the slot number carried by the epoch marker, and the estimator gate opened by register-window accesses.
+     - ``enables``, ``estimator``
+   * - DR-2
+     - A channel switched off in one epoch and on in a later one dumps samples of both epochs as the later one.
+     - High
+     - Enable changes act at the next marker, a channel switched off keeps its clock until its dump registers load, and ``dump_mask`` tells the estimator which channels to fit.
+     - ``enables``
+   * - DR-3
+     - With ``result_ready`` low for 3.5 epochs, nothing is dropped and the estimator goes on fitting a slot that has been overwritten.
+     - High
+     - When every partition reports the next dump done, the record on the port is finished, the unsent channels are counted in ``DROP_COUNT`` and the newest slot is started. Records are dropped whole.
+     - ``backpressure``
+   * - DR-4
+     - With both delays on one shape entry (a clean signal) the Gram matrix is singular and the 2x2 solve divides by zero.
+     - High
+     - Below ``DET_FLOOR`` or ``AMP_FLOOR`` the main peak is solved alone and the secondary marked unresolved. Steps are clamped, delays kept apart and inside the table, and a zero divisor saturates and sets a flag, all within the 18-cycle schedule.
+     - ``estimator``
+   * - DR-5
+     - ``rst_sample_n`` in mid-traffic clears several Gray pointer bits at once, and the core side reads a false fill level.
+     - High
+     - Each side of a crossing is reset by either domain's reset, synchronized to its own clock. The minimum lengths count both clocks, and the reset synchronizers are bypassed in test mode and kept out of the chains.
+     - ``reset_core``, ``reset_axi``, ``reset_sample``, ``reset_all``, scan shift simulation
+   * - DR-6
+     - A one-cycle ``clk_core`` pulse falls between two ``clk_axi`` edges and RVALID never rises, while static timing passes.
+     - Medium
+     - Requests from ``clk_axi`` are edge-detected into one core pulse, and responses from ``clk_core`` are levels held until acknowledged.
+     - ``axi``, ``stalls``
+   * - DR-7
+     - The sky130 SRAM model drives X between reads, so a register that captures read data every cycle holds X after a stall on sky130 only.
+     - Medium
+     - The register next to each macro is loaded by a one-bit read flag in the shared RTL.
+     - ``stalls`` and every other run on both kits' netlists, compared cycle for cycle
+   * - DR-8
+     - With the macros at the ends of the spine-facing edge, the six channels are packed to about 75% in 723 x 1,105 um.
+     - Medium
+     - Macros side by side along the outer edge under a 150 um writer band, channels in three rows of two, and the read-out mux inside each channel.
+     - Partition floorplan run record (density map and layout picture)
+   * - DR-9
+     - Four chains per partition carry 2,075 flops each, over the 1,500 limit.
+     - Medium
+     - Eight chains per partition, each on a top port of its own, and separate top chains for each clock domain.
+     - Floorplan and scan target check in CI
+   * - DR-10
+     - Against a small ``clk_axi`` tree, about 60 crossing bits into the top's ``clk_core`` registers miss hold by 2.1 ns.
+     - Medium
+     - ``clk_axi`` is built to the insertion of the top's ``clk_core`` registers, within 0.7 ns.
+     - Top clock tree run record (fast-corner hold on the crossings, hold buffer count)
+   * - DR-11
+     - About 6,300 reset-less flops each take a tie cell after ``CHANNELS`` has been set, and a partition grows to about 22,800 cells.
+     - Medium
+     - Every flop has an asynchronous reset, and the cell count is taken again after floorplan.
+     - Trial netlist run record (cell counts at synthesis and after floorplan)
+
+No clock tree has been built yet, so the run that covers DR-10 is still to come.
+
+The review also recomputed the macro sizes and read paths, the AXI tracks against the channel width, the dump address and drain, the FIFO depth, the solve schedule, the estimator cycle budget, the port budgets, the clock insertion, the idle power and the IR split, and found them sound.
+
+Second review
+-------------
+
+The fixed plan was reviewed again and five more cases were found.
+
+- **Port budgets against the clock insertion.**
+  With about 3.8 ns of insertion, budgets counted from the clock pin fail the outputs on setup and the inputs on hold, the 3.7 ns result stream first.
+  Budgets are taken against the mean clock arrival at the port registers, and the integration notes require each connected block to clock its side with that latency.
+  Sign-off timing of ``corr_top`` covers it.
+- **A partition with every channel off.**
+  Such a partition would never report a dump, and the estimator, which waits for all four partitions before it starts an epoch or gives up an older one, would stall.
+  Every partition pulses ``dump_done`` once for each marker from ungated logic, with an empty ``dump_mask`` when no channel was dumped.
+  The ``enables`` run keeps one partition off for two strobes.
+- **Asynchronous reset on the synchronous crossings.**
+  A reset asserted between clock edges can clear the address and data bits of a ``clk_axi`` to ``clk_core`` request while its request bit is still captured.
+  Assertion is therefore synchronized in each domain like release.
+  The port readies fall first and the other side ignores the crossing, then the registers clear, and the minimum reset lengths include these cycles.
+  The runs ``reset_core``, ``reset_axi``, ``reset_sample`` and ``reset_all`` cover it.
+- **The singular-matrix guard locking.**
+  Once the secondary peak is marked unresolved its delay is held, and it could stay on the main delay for good.
+  At the start of each epoch an unresolved secondary delay restarts at the main delay plus ``SEARCH_OFFSET``, clamped into the table.
+  The ``estimator`` run covers it with a clean signal and with a counterfeit that appears late.
+- **An epoch damaged by the sample FIFO.**
+  A re-centring after overflow or underflow, or a reset, drops or repeats samples within an epoch.
+  Such an epoch is still fitted and sent, with the invalid bit set in the result header, and is kept out of the tracker history and the persistence count.
+  The ``fifo`` run and the reset runs check the invalid bit.

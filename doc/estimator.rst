@@ -1,0 +1,570 @@
+Estimator
+=========
+
+The estimator fits two replica peaks to the twelve tap sums of every channel dumped in an epoch.
+Each peak has a complex amplitude and a delay.
+The replica is the filtered C/A correlation shape held in the 256x64 shape table, and the fit is a Gauss-Newton iteration on the two delays in which the amplitudes are solved exactly at each step.
+One iteration of a channel has five steps:
+
+- the Gram pass reads the shape and slope of both peaks at the twelve taps and accumulates the Gram entries, the right-hand sides and the slope energies
+- the normalizer brings the Gram entries and right-hand sides to 16 bits
+- the guarded 2x2 solve gives the two amplitudes, or the main amplitude alone
+- the residual pass reads the table again and correlates the residual with the slope of each peak
+- the delay step divides each correlation by the curvature of its peak, and the update clamps and separates the new delays
+
+The estimator works on one channel at a time.
+Every multiply is a 17x17 signed product in two register stages (a 16x16 signed multiply, with one more bit so that unsigned 16-bit register settings fit).
+The first stage forms radix-4 Booth partial products and reduces them to four rows in carry-save form, and the second stage reduces those to two rows and adds them.
+Four multipliers form a pool shared by the Gram pass, the residual pass, the solve and the delay step, which never run at the same time, and a fifth interpolates the shape.
+Four dividers give a quotient in eight cycles, one bit in the first and two bits in each of the others.
+
+The model in ``model/estimator.py`` is bit-exact to the RTL for the fit of one channel and epoch, and every rule below is written so that it can be checked against it.
+
+Ports
+-----
+
+``corr_top`` instantiates the estimator with its own ``CHANNELS``.
+The settings come straight from the register block and are sampled when a channel fit starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1 each
+     - Core clock and its synchronized reset
+   * - ``test_mode``
+     - in
+     - 1
+     - Test enable of the clock gates
+   * - ``est_enable``, ``force_iter``
+     - in
+     - 1 each
+     - ``CTRL`` [0] and [1]
+   * - ``iter_max``
+     - in
+     - 4
+     - ``ITER_MAX``
+   * - ``det_floor``, ``amp_floor``, ``min_sep``, ``max_step``, ``conv_step``, ``search_offset``
+     - in
+     - 16 each
+     - The registers of the same names
+   * - ``state_req``, ``state_we``
+     - in
+     - 1 each
+     - Channel state window access, one cycle
+   * - ``state_addr``
+     - in
+     - 7
+     - ``{channel[4:0], word[1:0]}``
+   * - ``state_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``state_ack``
+     - out
+     - 1
+     - One cycle, exactly one cycle after ``state_req``
+   * - ``state_rdata``
+     - out
+     - 32
+     - Read data, valid with ``state_ack``
+   * - ``shape_req``, ``shape_we``
+     - in
+     - 1 each
+     - Shape table access, one cycle
+   * - ``shape_addr``
+     - in
+     - 8
+     - Entry
+   * - ``shape_wdata``
+     - in
+     - 64
+     - Entry to write
+   * - ``shape_ack``
+     - out
+     - 1
+     - One cycle, 2 to 4 cycles after ``shape_req`` for a write and 3 to 5 for a read
+   * - ``shape_rdata``
+     - out
+     - 64
+     - Entry read, valid with ``shape_ack``
+   * - ``dump_done``
+     - in
+     - 4
+     - One per partition, from ``dump_done`` of each partition
+   * - ``dump_slot``
+     - in
+     - 8
+     - Partition ``p`` in bits ``2p+1:2p``
+   * - ``dump_mask``
+     - in
+     - ``4*CHANNELS``
+     - Partition ``p`` in bits ``CHANNELS*p`` upwards
+   * - ``mem_est_req``, ``mem_est_grant``, ``mem_est_rvalid``
+     - out, in, in
+     - 4 each
+     - Dump memory read handshake, one bit per partition
+   * - ``mem_est_addr``
+     - out
+     - 36
+     - Partition ``p`` in bits ``9p+8:9p``, all four carry the same address
+   * - ``mem_rdata``
+     - in
+     - 192
+     - Partition ``p`` in bits ``48p+47:48p``
+   * - ``fit_valid``, ``fit_ready``
+     - out, in
+     - 1 each
+     - One fit record per channel and epoch, held until ``fit_ready``
+   * - ``fit_channel``, ``fit_slot``, ``fit_iterations``
+     - out
+     - 5, 2, 4
+     - Receiver channel ``CHANNELS*p + c``, dump slot, iterations run
+   * - ``fit_unresolved``, ``fit_zero_divisor``, ``fit_saturated``, ``fit_converged``
+     - out
+     - 1 each
+     - Flags of the record, defined under Channel fit
+   * - ``fit_amp1_i``, ``fit_amp1_q``, ``fit_delay1``, ``fit_amp2_i``, ``fit_amp2_q``, ``fit_delay2``
+     - out
+     - 16 each
+     - Amplitudes (signed) and delays of the main and secondary peak
+   * - ``drop_pulse``
+     - out
+     - 1
+     - One cycle for every channel record dropped
+   * - ``zero_divisor_pulse``
+     - out
+     - 1
+     - One cycle for every zero divisor met
+
+All outputs are registered.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - Delay
+     - unsigned Q7.8, 0 to 0x7FFF
+     - Delay of a peak in samples, measured from tap 0 towards later taps
+   * - Shape value ``R``
+     - signed 16 bits, entry [15:0]
+     - Correlation shape, 16384 for the ideal peak
+   * - Slope ``dR``
+     - signed 16 bits, entry [31:16]
+     - Change of ``R`` per sample at that entry
+   * - Data ``y``
+     - signed 16 bits
+     - The 22-bit I or Q of a dump word shifted right by 6
+   * - Amplitude
+     - signed 16 bits
+     - The fitted tap sum is ``a * s / 2^14``, so a peak whose shape is 16384 at a tap gives that tap ``a``
+   * - Step
+     - signed, in delay units
+     - Change of a delay in one iteration
+
+Shifts to the right are arithmetic and round towards minus infinity.
+``sat16(x)`` clamps ``x`` to -32768..32767.
+``len(x)`` of a non-negative integer is its bit length (``len(0)`` = 0), and ``m1(x)`` of a signed integer is ``x`` for ``x >= 0`` and ``-x - 1`` otherwise, so that ``x >> n`` fits in 16 bits exactly when ``len(m1(x)) - n <= 15``.
+
+Shape table geometry
+--------------------
+
+Entry ``i`` holds the shape at a lag of ``i - 128`` samples, where the lag is the delay of the peak minus the delay of the tap.
+Tap ``k`` (0 to 11) lies ``8k`` samples after tap 0, so a peak at delay ``d`` is read at tap ``k`` from
+
+::
+
+   index = 128 + d[14:8] - 8k
+   s     = sat16(R[index] + ((d[7:0] * dR[index]) >> 8))
+   slope = dR[index]
+
+``d[7:0]`` is unsigned.
+Because delays stay in 0 to 0x7FFF, the index stays in 40 to 255 for every tap and never wraps.
+The slope must be the difference of neighbouring values (``dR[i] = R[i+1] - R[i]``) for the interpolation and the delay step to agree, and the model builds its test table (``triangle_table``) that way.
+Entry bits [63:32] are not used by the fit.
+
+One iteration
+-------------
+
+Gram pass
+^^^^^^^^^
+
+With ``s1, p1`` the shape and slope of the main peak at tap ``k``, ``s2, p2`` those of the secondary peak and ``y = yi + j*yq`` the scaled data of tap ``k``, the pass accumulates over ``k`` = 0 to 11:
+
+::
+
+   G11 = sum s1*s1     G22 = sum s2*s2     G12 = sum s1*s2
+   B1  = sum s1*y      B2  = sum s2*y      (complex, I and Q apart)
+   H1  = sum p1*p1     H2  = sum p2*p2
+
+Every sum is kept exactly in 36 bits (twelve products of at most 2^30).
+
+Normalization
+^^^^^^^^^^^^^
+
+A common shift brings the Gram entries into 16 bits, and the right-hand sides take one more bit of shift:
+
+::
+
+   n   = max(0, len(G11 | G22 | m1(G12)) - 15)
+   g11 = G11 >> n      g22 = G22 >> n      g12 = G12 >> n
+   b   = sat16(B >> (n + 1))              (b1i, b1q, b2i, b2q)
+
+``g11`` and ``g22`` are 0 to 32767 and ``g12`` is -32768 to 32767.
+The amplitude then follows as ``a = 2^15 * adj(g) * b / det``, which is ``2^14 * G^-1 * B``.
+``b`` saturates only for an amplitude near full scale.
+
+Guarded solve
+^^^^^^^^^^^^^
+
+::
+
+   P    = g11*g22                     det  = P - g12*g12
+   T    = DET_FLOOR * (P >> 16)
+   N1   = g22*b1 - g12*b2             N2   = g11*b2 - g12*b1      (complex)
+   mag  = max(|N2i|, |N2q|) + (min(|N2i|, |N2q|) >> 1)
+   det_low = det <= T
+   amp_low = not det_low and mag < (AMP_FLOOR * det) >> 15
+
+``amp_low`` is the test ``|a2| < AMP_FLOOR`` taken on the numerator, so that it is known before the division.
+When ``det_low`` or ``amp_low`` holds, the solve is for the main peak alone, ``a1 = q(b1, g11)`` and ``a2 = 0``, and the secondary peak is unresolved.
+Otherwise ``a1 = q(N1, det)`` and ``a2 = q(N2, det)``.
+Note that ``det`` can come out negative, since each entry is truncated on its own, and that case is caught by ``det_low`` with any floor.
+
+The quotient of a divider is sign and magnitude with 15 fraction bits:
+
+::
+
+   q(N, D) = sign(N) * (|N| >= D ? 32767 : floor(|N| * 2^15 / D))
+
+A zero divisor therefore gives 32767 with the sign of the numerator (+32767 for 0/0).
+Only the main-peak solve can meet one (``g11`` = 0), and it sets the zero-divisor flag of the record and pulses ``zero_divisor_pulse``.
+In the full solve ``det`` is at least 1.
+
+The solve takes 17 cycles from the edge that registers ``g`` and ``b`` to the edge that registers the amplitudes.
+Cycle ``c`` is the cycle after edge ``c``, a product started in cycle ``c`` is registered at edge ``c+2``, and M0 to M3 are the pool multipliers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Cycle
+     - Multipliers started
+     - Registered at the end of the cycle
+   * - 0
+     - M0 ``g11*g22``, M1 ``g12*g12``, M2 ``g11*b2i``, M3 ``g12*b1i``
+     -
+   * - 1
+     - M0 ``g11*b2q``, M1 ``g12*b1q``, M2 ``g22*b1i``, M3 ``g12*b2i``
+     -
+   * - 2
+     - M0 ``g22*b1q``, M1 ``g12*b2q``, M2 ``DET_FLOOR*(P>>16)``
+     - ``det``, ``N2i``
+   * - 3
+     - M0 ``AMP_FLOOR*det[29:15]``, M1 ``AMP_FLOOR*det[14:0]``
+     - ``N2q``, ``N1i``
+   * - 4
+     -
+     - ``N1q``, ``det_low``, ``|N2i|``, ``|N2q|``
+   * - 5
+     -
+     - ``mag``, ``(AMP_FLOOR*det) >> 15`` formed as ``AMP_FLOOR*det[29:15] + (AMP_FLOOR*det[14:0] >> 15)``
+   * - 6
+     -
+     - ``amp_low``
+   * - 7
+     -
+     - Divider operands, chosen by ``det_low | amp_low``
+   * - 8 to 15
+     -
+     - Quotient bits in each of the four dividers, one in cycle 8 and two in each later cycle
+   * - 16
+     -
+     - ``a1``, ``a2``, unresolved and zero-divisor flags
+
+The RTL asserts this latency of 17 cycles, one inside the 18-cycle limit.
+
+Residual pass
+^^^^^^^^^^^^^
+
+The pass reads the same entries as the Gram pass and forms, at each tap,
+
+::
+
+   r  = sat16(y - ((a1*s1 + a2*s2) >> 14))      (I and Q apart)
+   C1 = sum p1*r      C2 = sum p2*r              (complex, 36 bits)
+
+Delay step
+^^^^^^^^^^
+
+For each peak, with its amplitude ``a``, correlation ``C`` and slope energy ``H``:
+
+::
+
+   m   = max(0, len(m1(Ci) | m1(Cq) | H) - 15)
+   c   = C >> m             h = H >> m
+   num = (ai*ci + aq*cq) * 2^7
+   A   = ai*ai + aq*aq
+   den = A*h                (as (A[31:16]*h << 16) + A[15:0]*h)
+   t   = max(0, len(|num| | den) - 30)
+   step = sign(num) * q(|num| >> t, den >> t)
+
+This is ``2^22 * Re(conj(a) * C) / (|a|^2 * H)``, the Gauss-Newton step of one delay with the amplitudes held, in delay units.
+A zero ``den`` sets the zero-divisor flag and gives a saturated step.
+When the solve was for the main peak alone, the secondary step is 0 and no zero divisor is counted for it.
+
+Delay update
+^^^^^^^^^^^^
+
+Each step is clamped to ``MAX_STEP`` (unsigned) and added to its delay, and the sum is clamped to 0..0x7FFF.
+The secondary delay is then moved when it lies less than ``MIN_SEP`` from the main delay:
+
+- if it is at or above the main delay, it goes to ``main + MIN_SEP``, to ``main - MIN_SEP`` when ``main + MIN_SEP`` is above 0x7FFF, and to 0x7FFF when both are outside the table
+- if it is below, it goes to ``main - MIN_SEP``, to ``main + MIN_SEP`` when ``main - MIN_SEP`` is below 0, and to 0 when both are outside
+
+The iteration has converged when both clamped steps are at most ``CONV_STEP`` in magnitude.
+The secondary delay of an unresolved iteration is held and only the separation rule moves it.
+
+Channel fit
+-----------
+
+A fit runs iterations until one converges, unless ``force_iter`` is set, and at most ``ITER_MAX`` of them (0 acts as 1, above 8 as 8).
+The record carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Value
+   * - ``fit_amp1_*``, ``fit_amp2_*``
+     - Amplitudes of the last solve
+   * - ``fit_delay1``, ``fit_delay2``
+     - Delays after the last update
+   * - ``fit_iterations``
+     - Iterations run, 1 to 8
+   * - ``fit_unresolved``
+     - The last solve was for the main peak alone
+   * - ``fit_converged``
+     - The last iteration converged
+   * - ``fit_zero_divisor``
+     - A zero divisor was met in any iteration of this fit
+   * - ``fit_saturated``
+     - Bit 44 or 45 was set in any of the twelve dump words
+
+The delays a fit starts from are taken from the channel state.
+After reset, and on the first fitted epoch after an epoch in which the channel was missing from its partition's ``dump_mask``, both come from ``DELAY_INIT``.
+Otherwise they are the delays of the last record of that channel, and when that record was unresolved the secondary delay restarts at ``main + SEARCH_OFFSET`` (``SEARCH_OFFSET`` signed, the sum clamped to 0..0x7FFF), so that the singular-matrix guard cannot hold the secondary peak for good.
+Start delays above 0x7FFF are clamped to 0x7FFF.
+
+Epochs and channel order
+------------------------
+
+Every partition pulses ``dump_done`` once for every epoch marker.
+The estimator keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoch is complete once all four partitions have reported.
+If ``est_enable`` is low at that point the epoch is ignored.
+Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
+For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition, one request at a time in tap order, and then runs the fit.
+The record goes out on ``fit_valid`` with ``fit_slot`` set to that slot.
+
+Drop rule
+^^^^^^^^^
+
+When a newer epoch is complete while the estimator is still on an older one:
+
+- a record already on ``fit_valid`` is handed off first
+- a fit in progress stops at the end of its current pass or step (at most 48 cycles later), and a dump read already requested is completed and its data ignored
+- the units that the last step had already started run to their end (at most 25 cycles) and their results are not used
+- every channel of the older epoch without a handed-off record, the stopped one included, gives one ``drop_pulse``
+- the newest complete epoch is started
+
+A complete epoch that is overtaken by a newer one before it was started is dropped whole, with one pulse for each channel in its masks.
+Records are dropped whole, and after the newer dump is complete no read of the older slot is requested.
+The drop pulses come one a cycle and start after the last record of the older epoch.
+
+Channel state window
+--------------------
+
+Each receiver channel has four 32-bit words, reached at ``state_addr = {channel, word}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - Word
+     - Name
+     - Access
+     - Content
+   * - 0
+     - ``DELAY_INIT``
+     - RW
+     - [15:0] main, [31:16] secondary start delay
+   * - 1
+     - ``DELAY``
+     - RO
+     - Delays of the last record
+   * - 2
+     - ``AMP_MAIN``
+     - RO
+     - [15:0] I, [31:16] Q of the last record
+   * - 3
+     - ``AMP_SEC``
+     - RO
+     - As ``AMP_MAIN`` for the secondary peak
+
+A write to words 1 to 3 or to a channel number of ``4*CHANNELS`` or more is ignored, and such a channel reads as zero.
+``state_rdata`` is zero with the acknowledge of a write.
+Reset clears every word.
+Every access is answered one cycle after ``state_req``, whatever the estimator is doing.
+Where an access meets a fit of the same channel, the outcome is:
+
+- a write of ``DELAY_INIT`` in the cycle in which the fit takes its start delays is not seen by that fit
+- a read in the cycle in which a record is stored returns the previous record
+
+Shape table window
+^^^^^^^^^^^^^^^^^^
+
+The window writes or reads one 64-bit entry.
+The fit reads the table in two of every three cycles of a pass, and the window access waits for the next cycle without a fit read, at most two cycles.
+A write takes effect at once, so a fit in progress reads the old entry before that cycle and the new one after it.
+The outcome of such a fit is not covered by the model, and the table must be loaded while the estimator is idle.
+The window must not issue a new request before the previous one is acknowledged.
+
+Pipeline and throughput
+-----------------------
+
+A pass streams the twelve taps at one tap every three cycles.
+Within the period of tap ``k`` the table is read for the main peak, then for the secondary peak, and the third cycle is left to the window.
+Read data is registered next to the macro, loaded by the read flag, two cycles after the read.
+The interpolation multiplier takes each entry in the next cycle, and the shape values of tap ``k`` are ready six cycles after its first read.
+The Gram pass then uses three pool multipliers in three cycles (M0 to M2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - M0
+     - M1
+     - M2
+   * - 0
+     - ``s1*s1``
+     - ``s2*s2``
+     - ``s1*s2``
+   * - 1
+     - ``s1*yi``
+     - ``s1*yq``
+     - ``p1*p1``
+   * - 2
+     - ``s2*yi``
+     - ``s2*yq``
+     - ``p2*p2``
+
+The residual pass starts the four model products ``a1*s1`` and ``a2*s2`` in cycle 0, registers their sums in cycle 2 and the residual in the next cycle, and starts ``p1*r`` and ``p2*r`` on all four multipliers in cycle 1 of the next period.
+Each sum is added in two halves, the low 18 bits in the cycle the product arrives and the high 18 bits with the carry in the next cycle, because a 36-bit carry chain does not fit one cycle at the slow corner.
+A sum is updated at most every third cycle, so both halves are in place before it is used again.
+The Gram pass ends 45 cycles after its first read and the residual pass 47.
+
+The cycles of one iteration, as counted in simulation, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Gram pass
+     - 46
+   * - Normalization
+     - 3
+   * - Solve
+     - 17
+   * - Residual pass
+     - 48
+   * - Delay step
+     - 22
+   * - Delay update
+     - 3
+   * - Iteration
+     - 139
+
+A channel adds about 35 cycles to read its dump words, take its start delays and hand off its record, so 24 channels at 8 iterations take about 24 x (8 x 139 + 35) = 27,530 cycles, 20% of the 136,000-cycle epoch.
+Our unit testbench measured 27,488 cycles from the dumps to the last record with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
+
+Size and timing
+---------------
+
+We synthesized the estimator alone with Yosys, flattened, against the IHP SG13G2 slow corner library (1.08 V, 125 C) with ``abc -D 7350``.
+It maps to 37,930 cells, of which 7,433 are flops and 49 clock gates, plus the 256x64 SRAM, with 678,000 um2 of standard cells.
+With Kogge-Stone carry chains and every flop kept apart, as the project synthesis script keeps them, the count is 39,679.
+The estimator alone is therefore about three times the 13,000 cells that the plan gives the whole top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (hierarchical run)
+   * - Channel state (24 channels of four words)
+     - 6,186
+   * - Gram and residual passes, with the tap data
+     - 5,993
+   * - Five multipliers
+     - 9,261
+   * - Four dividers
+     - 5,371
+   * - Delay step
+     - 4,295
+   * - Solve
+     - 3,263
+   * - Normalization
+     - 2,603
+   * - Control, delay update, epochs, shape table port
+     - 3,360
+   * - Clock gates and the tie cells of the SRAM wrapper
+     - 257
+   * - Total
+     - 40,589
+
+The SRAM read data reaches its register 5.3 ns after the clock, 1.6 ns inside the period.
+For the register-to-register paths we placed the netlist at 48% utilization and let OpenROAD buffer and size it, outside the project flow, so the figures are estimates.
+The worst path is the digit loop of the dividers (three 34-bit subtractions and the remainder select), at about 8.9 ns, 2.0 ns over the limit after 0.22 ns of uncertainty.
+The next paths fail by 0.4 to 0.6 ns: the numerators of the solve, the model sums of the residual pass, the final sum of the multipliers and the dump address of the control.
+Almost every path that fails is a single carry chain of 32 to 35 bits between registers, so the result depends on the carry structure that synthesis builds (a 34-bit subtraction takes 6.5 ns with the default map and 4.9 ns with the Kogge-Stone map before placement).
+
+Clocking and reset
+------------------
+
+All estimator flops, and the shape table, run on the output of one ``clock_gate`` with ``test_enable`` tied to ``test_mode``.
+The gate is open while any work, pending dump, dropped record, window access or acknowledge is outstanding, and in any cycle in which ``dump_done``, ``state_req`` or ``shape_req`` is high, so that the event itself is captured.
+Below it, each channel has two gates for its state words, one opened by a ``DELAY_INIT`` write and one by the storing of a record, which replace a load multiplexer in front of each of the 128 flops.
+Every flop is reset asynchronously by ``rst_core_n``.
+Reset clears the channel state, the pending dumps and any fit in progress, and a record on ``fit_valid`` is withdrawn.
+
+Model usage
+-----------
+
+``model/estimator.py`` needs Python 3 and its standard library only.
+
+::
+
+   import estimator
+   settings = estimator.Settings(iter_max=8, force_iter=False, det_floor=0x100, amp_floor=50,
+                                 min_sep=0x400, max_step=0x800, conv_step=0x10, search_offset=0x800)
+   table = estimator.triangle_table()            # 256 entries, or the entries written to the table
+   fit = estimator.fit(words, table, settings, delay1, delay2, unresolved)
+   delay1, delay2, unresolved = fit.next_state()
+
+``words`` are the twelve 48-bit dump words in tap order.
+``delay1``, ``delay2`` and ``unresolved`` are the channel state: ``DELAY_INIT`` with ``unresolved`` false when the channel restarts, else the values returned by ``next_state`` for the previous record.
+The returned object has one attribute for each ``fit_*`` field of the same name (``iterations``, ``unresolved``, ``zero_divisor``, ``saturated``, ``converged``, ``amp1_i``, ``amp1_q``, ``delay1``, ``amp2_i``, ``amp2_q``, ``delay2``), all as Python integers or booleans, with amplitudes signed.
+``fit.trace`` lists the intermediate sums, solve values and steps of each iteration.

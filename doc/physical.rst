@@ -1,0 +1,371 @@
+Physical design
+===============
+
+The block is built in two levels on IHP SG13G2.
+One hardened ``corr_partition`` layout is placed four times around a vertical estimator spine in ``corr_top``, and a north strip across the full width holds the register bus, the tracker and the two 256x64 macros.
+The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script for each stage with a database saved after each, driven by ``make``.
+All sizes below follow from the current netlists, and the floorplan scripts derive them again whenever the netlist changes.
+
+Partition floorplan
+-------------------
+
+In its own frame the partition has the spine to the east and the west channel to the north.
+The other three copies are mirrored or turned, so that the spine-facing edge and the inner (north-east) corner always meet the die centre.
+
+- The two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros (596.48 x 118.78 um each) sit side by side on the south (outer) edge, mirrored about x (``MX``) so that their pins face north.
+- The band of about 150 um above them holds the dump writer, the arbiter and the read data registers, which are placed next to the macro pins.
+- The macro row starts at the west end. The south-east corner stays free for the arbiter next to the ``mem_*`` pins and for the test pins.
+- The six channels fill the rest of the core. Placement runs at a target density of 0.60, close to the utilization, so that the channel region is spread evenly instead of packed against the pins.
+- No row lies under a macro, and rows are cut 4.80 um (x) and 3.78 um (y) around each macro.
+
+Every pin is on the east (spine-facing) edge, on Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Position on the east edge
+     - Partner in the top
+   * - ``sample_*``, ``cfg_*``
+     - top 250 um, near the inner corner
+     - sample fan-out at the spine centre, register block in the north strip
+   * - ``mem_*``, ``dump_*``
+     - writer band, 5 to 150 um above the macros
+     - estimator in the spine, register window
+   * - ``clk_core``, ``rst_core_n``
+     - middle of the edge, within 10 um
+     - clock and reset trunks in the spine
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - below the writer band, beside the macros
+     - test ports at the south end of the spine
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+We size the core for 52% starting utilization.
+Starting utilization is the standard-cell area of the scan-inserted netlist plus the macro area, over the core area, before any repair or clock tree.
+The floorplan script measures the cell area after removing the ABC buffers and adds the growth of every flop to its scan version (``sg13g2_dfrbpq_1`` 48.99 um2 to ``sg13g2_sdfrbpq_1`` 63.50 um2).
+The core keeps the 1,360 : 1,105 shape of the first plan, its width is rounded up to whole sites (0.48 um) and its height to whole rows (3.78 um), and the die adds 4.80 um at the sides and 3.78 um at the top and bottom.
+
+For the current netlist (``CHANNELS`` = 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after synthesis, without buffers
+     - 27,507 (9,253 flops)
+   * - Cell area after the scan swap
+     - 755,447 um2
+   * - Macro area
+     - 141,700 um2
+   * - Core area at 52%
+     - (755,447 + 141,700) / 0.52 = 1,725,283 um2
+   * - Core
+     - 1,457.28 x 1,186.92 um
+   * - Die
+     - 1,466.88 x 1,194.48 um
+   * - Starting utilization, measured
+     - 51.87%
+
+The first plan assumed 8,300 flops and 8,200 other cells, or 0.62 mm2, in 1,360 x 1,105 um.
+The netlist has 11% more flops and about twice the other cells, so the outline is 1.75 mm2.
+
+Top floorplan
+-------------
+
+The die is a 1.2 : 1 rectangle.
+The partitions sit 2x2 with their instance names and orientations fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+   * - ``u_partition_0``
+     - north-west
+     - ``MX``
+   * - ``u_partition_1``
+     - north-east
+     - ``R180``
+   * - ``u_partition_2``
+     - south-west
+     - ``R0``
+   * - ``u_partition_3``
+     - south-east
+     - ``MY``
+
+- The west channel (between NW and SW) and the east channel (between NE and SE) are 26.46 um tall, seven rows. They are blocked during global placement and opened afterwards, so they take only repeaters.
+- The spine runs between the west and east partitions from the south edge to the strip.
+- The strip spans the full width above the north partitions. The two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros (784.48 x 118.78 um) stand against the north edge in ``R0`` with their pins facing south into the strip logic. They stand either side of the spine, so the register bus comes down between them from the north pins.
+
+The outline follows from the partition size.
+The spine starts at the 250 um of the first plan and widens in steps of 9.6 um until spine and strip hold the top's own cells and macros at 52%, and the strip is at least 230 um tall.
+The die height is then the width over 1.2, rounded to rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top cell area after the scan swap, without partitions
+     - 975,975 um2 (9,061 flops)
+   * - Macro area in the strip
+     - 186,361 um2
+   * - Spine width
+     - 412.80 um
+   * - Strip height
+     - 374.22 um
+   * - Die
+     - 3,346.56 x 2,789.64 um (1.200 : 1)
+   * - Starting utilization of spine, strip and channels
+     - 49.9%
+
+Top pins are placed on Metal2 to Metal5 by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``sample_*``, ``clk_sample``, ``rst_sample_n``
+     - west, within the west channel
+   * - ``s_axi_*``, ``epoch_strobe``, ``irq``, ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``
+     - north, within the spine
+   * - ``result_*``
+     - east, within the east channel
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, within the spine
+
+Partition port budgets
+----------------------
+
+The partition's port delays are its share of a path that starts or ends at a register of the top.
+We take them against the mean clock arrival at the port registers, as the top does.
+The outside share is the launch register's clock-to-output, the wire through the spine or the strip, and an allowance for the 0.7 ns skew that may stand between a top register and a partition register.
+
+We use these estimates at the slow corner:
+
+- clock-to-output of a scan flop with a repeater load, 0.45 ns
+- repeated wire (``sg13g2_buf_4`` every 250 um on Metal4 or Metal5), 0.6 ns per mm
+- setup of the capturing flop, 0.15 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Route in the top
+     - Outside share
+     - Budget (max, min)
+   * - ``sample_*``
+     - in
+     - fan-out register at the spine centre, up to 0.4 mm
+     - 0.45 + 0.25 + 0.7 = 1.4 ns
+     - 1.5, 0 ns
+   * - ``cfg_*``
+     - in
+     - register block in the north strip, up to 1.4 mm
+     - 0.45 + 0.85 + 0.7 = 2.0 ns
+     - 2.5, 0 ns
+   * - ``cfg_*``
+     - out
+     - to the register block
+     - 0.85 + 0.15 + 0.7 = 1.7 ns
+     - 2.5, 0 ns
+   * - ``mem_*``
+     - in
+     - estimator in the spine and register window in the strip, up to 1.5 mm
+     - 0.45 + 0.9 + 0.7 = 2.05 ns
+     - 2.5, 0 ns
+   * - ``mem_*``
+     - out
+     - same
+     - 0.9 + 0.15 + 0.7 = 1.75 ns
+     - 2.5, 0 ns
+   * - ``dump_*``
+     - out
+     - estimator in the spine, up to 1.0 mm
+     - 0.6 + 0.15 + 0.7 = 1.45 ns
+     - 2.2, 0 ns
+   * - ``rst_core_n``
+     - in
+     - top reset synchronizer
+     - bounded as an asynchronous input
+     - ``set_max_delay`` 5.0 ns inside
+
+In shift mode the scan ports get 10 ns of the 40 ns tester period, and the functional ports 2.5 ns.
+These budgets are not locked and must be given as ``[[timing.port]]`` entries of the partition's sign-off configuration.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode: ``flow/corr_partition_func.sdc``, ``flow/corr_partition_shift.sdc``, ``flow/corr_top_func.sdc`` and ``flow/corr_top_shift.sdc``.
+The sky130 reference reads the top's two files, which pick its own port driver and derate its typical-only memories by 10%.
+
+- ``clk_core`` 7.35 ns, ``clk_axi`` 14.70 ns and ``clk_sample`` 29.41 ns are created on their ports. ``clk_core`` and ``clk_axi`` both start at time zero, so every path between them is a single-cycle path.
+- Uncertainty is 0.22 ns for setup and 0.05 ns for hold. Cells and nets are derated 5% early and late.
+- Port delays count from ``at_mean_arrival`` of the port's clock, with ``sg13g2_buf_4`` drivers and 20 fF loads.
+- The only paths between ``clk_sample`` and ``clk_core`` are the sample FIFO's. They are bounded by ``set_max_delay -ignore_clock_latency`` at one ``clk_core`` period in each direction, and their hold checks are removed. No clock group is declared.
+- Reset ports are asynchronous inputs with a zero input delay, a ``set_max_delay`` bound and no hold check.
+- ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` runs every clock at 40 ns, holds both at 1 and holds the reset ports inactive.
+
+The flow optimizes against the ``func`` file.
+
+Clock tree plan
+---------------
+
+The ``clk_core`` port is at the north edge within the spine.
+The top's tree runs down the spine to the die centre and splits symmetrically to the four partition clock pins, which sit at the middle of each partition's spine-facing edge.
+Inside a partition the root gate sits next to the clock pin, and the tree fans out to the channels with one gate for each channel.
+
+The insertion budget to a partition flop, with the current outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Length
+     - Delay at the slow corner
+   * - Top trunk, north pin to the die centre and on to a partition pin
+     - about 2.2 mm
+     - 1.3 ns
+   * - Partition root gate
+     - 
+     - 0.3 ns
+   * - Partition tree to the far corner
+     - about 2.0 mm
+     - 1.2 ns
+   * - Five levels of fan-out 8
+     - 
+     - 1.0 ns
+   * - Total
+     - 
+     - 3.8 ns, against the 5.1 ns cap
+
+The leaves must have at most eight sinks, because the sg13g2 Liberty limits every net to a fan-out of 8.
+The SRAM clock pins may be clocked early to help their 5.3 to 5.5 ns read path.
+``clk_axi`` is built to the insertion of the top's ``clk_core`` registers, within the 0.7 ns skew, so that the synchronous crossings between the two need no hold repair.
+
+Power grid
+----------
+
+The 2.5% static IR-drop limit is split 1.5% (18 mV at 1.2 V) inside a partition and 1.0% (12 mV) at the top, because the drops of the two levels add.
+
+Partition grid:
+
+- Metal1 rails under every row.
+- TopMetal1 straps, 5.0 um wide at a 75.6 um pitch, from edge to edge. They are the partition's supply pins.
+- Over each macro, horizontal Metal5 straps 2.2 um wide at a 10.08 um pitch. They cross the macro's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
+
+Top grid:
+
+- Metal1 rails and TopMetal1 straps (5.0 um at 75.6 um) in the spine, the strip and the channels.
+- TopMetal2 straps, 10 um wide at a 60 um pitch, across the whole die. They join the partitions' TopMetal1 pins.
+- Metal5 straps over the strip macros, as in the partition.
+- The top has no supply pins. It is fed at the ends of the TopMetal2 straps on the west and east edges, which the sign-off configuration gives as ``power.sources``.
+
+Both levels are checked with ``check_power_grid`` on ``VDD`` and ``VSS`` after placement.
+The drop itself is measured by sign-off at each level and has not been run yet.
+
+Scan chains
+-----------
+
+The flow replaces every ``sg13g2_dfrbpq`` flop with ``sg13g2_sdfrbpq`` after the floorplan and before the power grid, because IHP's own ``scan_replace`` crashes once the grid exists.
+The scan enable of every scan flop is tied to ``scan_en``.
+Reset synchronizer flops are found as the only flops with ``RESET_B`` tied high, because the reset enters them on D. They stay plain flops and out of the chains.
+
+After global placement the flops of each clock domain are stitched by location.
+Each chain takes a horizontal band with an equal share of the flops and snakes through it in strips about 20 um tall.
+A chain never ends on a synchronizer's first stage (``u_first`` of a ``sync_cell``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+   * - Partition
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``, all ``clk_core``
+     - 1,157 (1,154 on chain 7), 9,253 in all
+   * - Top
+     - chains 0 to 31 through the partitions (partition p, chain c is bit 8p+c)
+     - as in the partition
+   * - Top
+     - chains 32 to 37, ``clk_core`` flops of the top
+     - 1,467 (8,802 in all), at most 1,500
+   * - Top
+     - chain 38 ``clk_axi``, chain 39 ``clk_sample``
+     - 154 and 91
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database under ``build/flow/LEVEL/``
+   * - Synthesis (Yosys, ``read_slang``)
+     - ``flow/synth.tcl``
+     - ``synth.v``
+   * - Floorplan, macros and pins
+     - ``flow/floorplan_partition.tcl``, ``flow/floorplan_top.tcl``
+     - ``floorplan.odb``
+   * - Scan replacement
+     - ``flow/scan_replace.tcl``
+     - ``scan.odb``
+   * - Power grid
+     - ``flow/pdn_partition.tcl``, ``flow/pdn_top.tcl``
+     - ``pdn.odb``
+   * - Global placement, scan stitching, repair and legalization
+     - ``flow/place.tcl``
+     - ``place.odb``, ``place.png``
+   * - Partition views for the top
+     - ``flow/views.tcl``
+     - ``corr_partition.lef``, ``corr_partition_slow.lib``
+
+Synthesis keeps equal registers apart, because the RTL copies them on purpose to split a fan-out.
+It maps with a delay-oriented ABC script, names every flop after its register, and fails when a flop has no asynchronous reset.
+The floorplan removes the ABC buffers, and cell counts are given without them.
+The top is synthesized with ``corr_partition`` as a black box and timed by the partition's views.
+The sky130 reference is the top and one partition synthesized apart with ``sky130_fd_sc_hd`` and joined, so that each partition stays a module.
+
+Each stage reruns when the content of its inputs changes.
+A checksum file beside each database records the scripts, the checkpoint of the stage before and the settings, and it is rewritten only when they differ, so a fresh checkout does not rebuild a current database.
+
+``make ci`` runs the sign-off tool's lock, design and bench checks at every level, the partition flow through placement, ``scripts/check_floorplan.tcl`` on the placed partition, the same check on a damaged copy (``make check-floorplan-bad``, which must fail), and ``signoff run --early`` at every level.
+The place stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply pin.
+
+Results at placement
+--------------------
+
+Timing is at ``slow_1p08V_125C`` with ideal clocks and placement parasitics, after ``repair_design`` and one ``repair_timing -setup`` pass.
+The top is timed against the partition's timing model written from its placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells without buffers after synthesis
+     - Standard cells placed
+     - WNS before setup repair
+     - WNS, TNS after setup repair
+   * - ``corr_partition``
+     - 27,507
+     - 31,377
+     - -4.64 ns
+     - -0.03 ns, -0.05 ns
+   * - ``corr_top`` (own cells)
+     - 53,609
+     - 62,207
+     - -15.19 ns
+     - -4.68 ns, -5,706 ns
+
+The partition misses by a few register-to-macro paths into the dump memories' data pins.
+The top misses in the register and estimator logic (``u_register_block.high_word`` to ``state_rdata``, and ``u_estimator.u_pass.select_model`` into the multiplier rows, both about -4.5 ns) and on the core reset, whose fan-out tree of small buffers misses the AXI read data registers by 1.2 ns.
+
+Not run yet: clock tree synthesis, routing, extraction, hold repair, the IR-drop analysis and the fast corner.

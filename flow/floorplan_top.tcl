@@ -1,0 +1,130 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# NETLIST
+read_verilog $level_dir/synth.v
+link_design $level
+source $::env(FLOW_DIR)/parasitics.tcl
+read_sdc $::env(SDC_FUNC)
+remove_buffers
+
+# OUTLINE
+# Four partitions 2x2 around a vertical spine, a north strip across the full width, and plain
+# channels of seven rows (26.46 um) between the north and south partitions. The spine starts at
+# the 250 um of the first plan and widens until the top's own cells fit at 52% in spine and
+# strip. The height then follows from the 1.2 : 1 shape.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set partition_master [$db findMaster corr_partition]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set channel 26.46
+set scan_growth [expr {[[$db findMaster sg13g2_sdfrbpq_1] getArea] - [[$db findMaster sg13g2_dfrbpq_1] getArea]}]
+set cell_area 0
+set memory_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "corr_partition"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set memory_area [expr {$memory_area + [$master getArea]}]
+  } else {
+    set cell_area [expr {$cell_area + [$master getArea]}]
+    if {[string match sg13g2_dfrbpq_* [$master getName]]} {
+      set cell_area [expr {$cell_area + $scan_growth}]
+    }
+  }
+}
+set top_target [expr {($cell_area + $memory_area) / $dbu2 / 0.52}]
+set spine 249.6
+while 1 {
+  set die_width [expr {2 * $partition_width + $spine}]
+  set die_height [expr {ceil($die_width / 1.2 / 3.78) * 3.78}]
+  set strip [expr {$die_height - 2 * $partition_height - $channel}]
+  set top_area [expr {$spine * (2 * $partition_height + $channel) + $die_width * $strip}]
+  if {$strip >= 230.0 && $top_area >= $top_target} {
+    break
+  }
+  set spine [expr {$spine + 9.6}]
+}
+puts [format "outline: top cells %.0f um2, memories %.0f um2, spine %.2f um, strip %.2f um, die %.2f x %.2f um" \
+  [expr {$cell_area / $dbu2}] [expr {$memory_area / $dbu2}] $spine $strip $die_width $die_height]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+source $::env(FLOW_DIR)/tracks.tcl
+
+# PARTITIONS
+# One layout in four orientations, so its spine-facing edge and its inner corner always meet the
+# die centre: SW as drawn, NW mirrored about x, SE about y, NE turned half round.
+set east_x [expr {$partition_width + $spine}]
+set north_y [expr {$partition_height + $channel}]
+set quadrants [dict create \
+  u_partition_0 [list MX 0 $north_y] \
+  u_partition_1 [list R180 $east_x $north_y] \
+  u_partition_2 [list R0 0 0] \
+  u_partition_3 [list MY $east_x 0]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "corr_partition"} {
+    continue
+  }
+  lassign [dict get $quadrants [$inst getName]] orient x y
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# STRIP MEMORIES
+# Both 256x64 macros sit against the north edge with their pins facing south into the strip
+# logic. They stand either side of the spine, so the register bus comes down between them from
+# the north pins to the register block, and each macro faces its own half of the estimator.
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "corr_partition"} {
+    lappend memories $inst
+  }
+}
+set memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $memories]
+if {[llength $memories] != 2} {
+  error "expected two strip memories, found [llength $memories]"
+}
+set memory_height [ord::dbu_to_microns [[[lindex $memories 0] getMaster] getHeight]]
+set memory_width [ord::dbu_to_microns [[[lindex $memories 0] getMaster] getWidth]]
+set memory_y [expr {floor(($die_height - $memory_height - 3.78) / 3.78) * 3.78}]
+set west_memory [lindex $memories 0]
+$west_memory setOrient R0
+$west_memory setLocation [ord::microns_to_dbu [expr {$partition_width - $memory_width}]] [ord::microns_to_dbu $memory_y]
+$west_memory setPlacementStatus FIRM
+set east_memory [lindex $memories 1]
+$east_memory setOrient R0
+$east_memory setLocation [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $memory_y]
+$east_memory setPlacementStatus FIRM
+
+# Rows only in the spine, the strip and the two channels. The channels take repeaters alone: they
+# are blocked for global placement and opened to repair buffers after it.
+cut_rows -halo_width_x 2.40 -halo_width_y 3.78
+foreach x [list 0 $east_x] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $partition_height] \
+    [ord::microns_to_dbu [expr {$x + $partition_width}]] [ord::microns_to_dbu $north_y]
+}
+
+# PINS
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+set channel_low [expr {$partition_height + 2}]
+set channel_high [expr {$north_y - 2}]
+set spine_low [expr {$partition_width + 5}]
+set spine_high [expr {$east_x - 5}]
+set_io_pin_constraint -region left:$channel_low-$channel_high \
+  -pin_names [port_names {sample_* clk_sample rst_sample_n}]
+set_io_pin_constraint -region top:$spine_low-$spine_high \
+  -pin_names [port_names {s_axi_* epoch_strobe irq clk_core clk_axi rst_core_n rst_axi_n}]
+set_io_pin_constraint -region right:$channel_low-$channel_high \
+  -pin_names [port_names {result_*}]
+set_io_pin_constraint -region bottom:$spine_low-$spine_high \
+  -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+# CHECKPOINT
+report_design_area
+write_db $level_dir/floorplan.odb

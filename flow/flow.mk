@@ -1,0 +1,156 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+export THREADS ?= 4
+export FLOW_DIR := flow
+
+FLOW_BUILD := build/flow
+PARTITION := $(FLOW_BUILD)/corr_partition
+TOP := $(FLOW_BUILD)/corr_top
+SKY130 := $(FLOW_BUILD)/corr_top_sky130
+CHECKSUM := flow/checksum.sh
+
+# KITS
+IHP_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+IHP_DONT_USE := sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_ebuf* sg13g2_einv*
+SKY130_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SKY130_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SKY130_DONT_USE := *__probe_* *__lpflow_* *__dlclkp_* *__sdlclkp_* *__dlx* *__ebuf* *__einv* *__sdf* *__dfxtp* *__dfxbp*
+
+# Each synthesis reads only the RTL files its top reaches, so it reruns only when they change.
+RTL_FILES_OF = $(shell python3 scripts/rtl_files.py $(1) rtl rtl/$(2))
+PARTITION_RTL := $(call RTL_FILES_OF,corr_partition,ihp)
+TOP_RTL := $(call RTL_FILES_OF,corr_top,ihp)
+SKY130_PARTITION_RTL := $(call RTL_FILES_OF,corr_partition,sky130)
+SKY130_TOP_RTL := $(call RTL_FILES_OF,corr_top,sky130)
+SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
+STAGE_SCRIPTS := flow/setup.tcl flow/parasitics.tcl flow/tracks.tcl
+
+.PHONY: FORCE
+.SECONDARY:
+FORCE:
+
+# Run one OpenROAD stage script; a constraint that matches nothing fails the stage.
+define openroad_stage
+	@mkdir -p $(@D)
+	openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
+	  || { tail -n 30 $(@D)/$(2).log; exit 1; }
+	@if grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(@D)/$(2).log; then \
+	  echo "$(@D)/$(2).log: a constraint matches nothing"; exit 1; fi
+endef
+
+# SYNTHESIS
+define synthesize
+	@mkdir -p $(@D)
+	yosys -q -c flow/synth.tcl -l $(@D)/synth.log > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(@D)/synth.log | tail -n 20; exit 1; }
+	python3 scripts/cell_count.py $(@D)/synth_stat.json | tee $(@D)/synth_cells.txt
+endef
+
+$(PARTITION)/% $(TOP)/%: export CELL_LIB := $(IHP_CELL_LIB)
+$(PARTITION)/% $(TOP)/%: export DONT_USE := $(IHP_DONT_USE)
+$(PARTITION)/% $(TOP)/%: export TIE_HIGH := sg13g2_tiehi L_HI
+$(PARTITION)/% $(TOP)/%: export TIE_LOW := sg13g2_tielo L_LO
+$(PARTITION)/% $(TOP)/%: export CLOCK_PERIOD_PS := 7350
+$(PARTITION)/% $(TOP)/%: export MACRO_LIBS := $(foreach size,256x48 256x64,$(IHP_SRAM_LIB)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+$(PARTITION)/%: export LEVEL := corr_partition
+$(PARTITION)/%: export RTL_FILES := $(PARTITION_RTL)
+$(PARTITION)/%: export LEVEL_DIR := $(PARTITION)
+$(PARTITION)/%: export DESIGN_TOP := corr_partition
+$(PARTITION)/%: export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
+$(PARTITION)/%: export BLACKBOX_MODULES :=
+$(PARTITION)/%: export BLOCK_LEFS :=
+$(PARTITION)/%: export BLOCK_LIBS :=
+$(PARTITION)/%: export SDC_FUNC := flow/corr_partition_func.sdc
+$(PARTITION)/%: export PLACE_DENSITY := 0.60
+$(PARTITION)/%: export SCAN_CHAINS := clk_core 0 7
+$(PARTITION)/%: export CHANNELS := $(CHANNELS)
+
+$(TOP)/%: export LEVEL := corr_top
+$(TOP)/%: export RTL_FILES := $(TOP_RTL)
+$(TOP)/%: export LEVEL_DIR := $(TOP)
+$(TOP)/%: export DESIGN_TOP := corr_top
+$(TOP)/%: export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+$(TOP)/%: export BLACKBOX_MODULES := corr_partition
+$(TOP)/%: export BLOCK_LEFS := $(PARTITION)/corr_partition.lef
+$(TOP)/%: export BLOCK_LIBS := $(PARTITION)/corr_partition_slow.lib
+$(TOP)/%: export SDC_FUNC := flow/corr_top_func.sdc
+$(TOP)/%: export PLACE_DENSITY := 0.60
+$(TOP)/%: export SCAN_CHAINS := clk_core 32 37 clk_axi 38 38 clk_sample 39 39
+
+# The sky130 reference keeps each partition as a module: the partition and the top are synthesized
+# apart and their netlists joined, as on IHP.
+$(SKY130)/%: export CELL_LIB := $(SKY130_CELL_LIB)
+$(SKY130)/%: export DONT_USE := $(SKY130_DONT_USE)
+$(SKY130)/%: export TIE_HIGH := sky130_fd_sc_hd__conb_1 HI
+$(SKY130)/%: export TIE_LOW := sky130_fd_sc_hd__conb_1 LO
+$(SKY130)/%: export MACRO_LIBS := $(SKY130_SRAM_LIB)
+$(SKY130)/%: export CLOCK_PERIOD_PS := 7350
+$(SKY130)/partition/%: export LEVEL_DIR := $(SKY130)/partition
+$(SKY130)/partition/%: export RTL_FILES := $(SKY130_PARTITION_RTL)
+$(SKY130)/partition/%: export DESIGN_TOP := corr_partition
+$(SKY130)/partition/%: export BLACKBOX_MODULES :=
+$(SKY130)/top/%: export LEVEL_DIR := $(SKY130)/top
+$(SKY130)/top/%: export RTL_FILES := $(SKY130_TOP_RTL)
+$(SKY130)/top/%: export DESIGN_TOP := corr_top
+$(SKY130)/top/%: export BLACKBOX_MODULES := corr_partition
+
+$(PARTITION)/synth.sum: FORCE
+	@$(CHECKSUM) $@ $(PARTITION_RTL) $(SYNTH_SCRIPTS) -- "channels=$(CHANNELS)"
+$(TOP)/synth.sum: FORCE
+	@$(CHECKSUM) $@ $(TOP_RTL) $(SYNTH_SCRIPTS)
+$(SKY130)/partition/synth.sum: FORCE
+	@$(CHECKSUM) $@ $(SKY130_PARTITION_RTL) $(SYNTH_SCRIPTS)
+$(SKY130)/top/synth.sum: FORCE
+	@$(CHECKSUM) $@ $(SKY130_TOP_RTL) $(SYNTH_SCRIPTS)
+$(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.sum
+	$(synthesize)
+$(SKY130)/synth.v: $(SKY130)/top/synth.v $(SKY130)/partition/synth.v
+	cat $^ > $@
+	python3 scripts/cell_count.py $(SKY130)/top/synth_stat.json $(SKY130)/partition/synth_stat.json:4 | tee $(SKY130)/synth_cells.txt
+
+# PARTITION STAGES
+$(PARTITION)/floorplan.sum: $(PARTITION)/synth.sum FORCE
+	@$(CHECKSUM) $@ $< flow/floorplan_partition.tcl $(STAGE_SCRIPTS) flow/corr_partition_func.sdc
+$(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.sum $(PARTITION)/synth.v
+	$(call openroad_stage,flow/floorplan_partition.tcl,floorplan)
+
+$(PARTITION)/pdn.sum: $(PARTITION)/scan.sum FORCE
+	@$(CHECKSUM) $@ $< flow/pdn_partition.tcl
+$(PARTITION)/pdn.odb: $(PARTITION)/pdn.sum $(PARTITION)/scan.odb
+	$(call openroad_stage,flow/pdn_partition.tcl,pdn)
+
+# TOP STAGES
+$(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/views.sum FORCE
+	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/views.sum flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth.v $(PARTITION)/corr_partition.lef
+	$(call openroad_stage,flow/floorplan_top.tcl,floorplan)
+
+$(TOP)/pdn.sum: $(TOP)/scan.sum FORCE
+	@$(CHECKSUM) $@ $< flow/pdn_top.tcl
+$(TOP)/pdn.odb: $(TOP)/pdn.sum $(TOP)/scan.odb
+	$(call openroad_stage,flow/pdn_top.tcl,pdn)
+
+# SHARED STAGES
+$(FLOW_BUILD)/%/scan.sum: $(FLOW_BUILD)/%/floorplan.sum FORCE
+	@$(CHECKSUM) $@ $< flow/scan_replace.tcl
+$(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/scan.sum $(FLOW_BUILD)/%/floorplan.odb
+	$(call openroad_stage,flow/scan_replace.tcl,scan)
+
+$(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/pdn.sum FORCE
+	@$(CHECKSUM) $@ $< flow/place.tcl flow/scan_stitch.tcl -- "density=$(PLACE_DENSITY)" "chains=$(SCAN_CHAINS)"
+$(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum $(FLOW_BUILD)/%/pdn.odb
+	$(call openroad_stage,flow/place.tcl,place)
+
+$(FLOW_BUILD)/%/place.png: export QT_QPA_PLATFORM := offscreen
+$(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/place.odb flow/image.tcl
+	$(call openroad_stage,flow/image.tcl,image)
+
+# PARTITION VIEWS FOR THE TOP
+# The abstract and the timing model come from the placed partition until it is routed.
+$(PARTITION)/views.sum: $(PARTITION)/place.sum FORCE
+	@$(CHECKSUM) $@ $< flow/views.tcl
+$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: $(PARTITION)/views.sum $(PARTITION)/place.odb
+	$(call openroad_stage,flow/views.tcl,views)

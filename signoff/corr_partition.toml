@@ -1,0 +1,71 @@
+include = "signoff/corr_partition.limits.toml"
+design = "designs/corr_partition.json"
+
+[files]
+synth = "build/flow/corr_partition/synth.v"
+odb = "build/flow/corr_partition/final.odb"
+gds = "build/flow/corr_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/corr_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/corr_partition_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# PORT BUDGETS
+# Derived from the top floorplan in the physical design notes.
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["cfg_*", "mem_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "dump_*"
+modes = ["func"]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["sample_*", "cfg_*", "mem_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "dump_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after floorplan and chains are stitched after placement"
