@@ -6,7 +6,8 @@ include flow/flow.mk
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place views vectors ci signoff early lock-design-bench \
+.PHONY: all synth floorplan place views vectors ci signoff early lock-design-bench check-model \
+  $(foreach level,$(LEVELS),lock-design-bench-$(level)) \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -26,10 +27,16 @@ vectors:
 	python3 model/gen_vectors.py $(if $(CHANNELS),--channels $(CHANNELS))
 
 # SIGN-OFF CHECKS
-lock-design-bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.ci || exit 1; \
-	done
+# Mutants are drawn at both IHP levels; the sky130 reference runs the same bench on its own wrappers.
+lock-design-bench: $(foreach level,$(LEVELS),lock-design-bench-$(level))
+lock-design-bench-corr_partition lock-design-bench-corr_top: lock-design-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 6 --out build/signoff/$*.ci
+lock-design-bench-corr_top_sky130:
+	signoff run signoff/corr_top_sky130.toml --only lock,design,bench -j 4 --out build/signoff/corr_top_sky130.ci
+
+# MODEL
+check-model:
+	python3 model/check_model.py
 
 early: $(foreach level,$(LEVELS),early-$(level))
 early-corr_partition: $(PARTITION)/place.odb
@@ -55,7 +62,7 @@ check-floorplan-bad: $(PARTITION)/place.odb
 	grep -E '^FAIL' $(FLOW_BUILD)/bad_case/check.log
 	@echo "check_floorplan failed on the damaged layout, as it must"
 
-ci: lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
+ci: check-model lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
 
 # The whole build and sign-off. Clock tree, routing and the hand-off views are not in the flow yet,
 # so this stops with an error after placement instead of reporting a pass.

@@ -45,6 +45,7 @@
       "rtl/estimator_state.sv",
       "rtl/gram_normalize.sv",
       "rtl/gram_pass.sv",
+      "rtl/multiply_fraction.sv",
       "rtl/multiply_pipe.sv",
       "rtl/register_block.sv",
       "rtl/reset_control.sv",

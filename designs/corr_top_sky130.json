@@ -23,6 +23,7 @@
     "rtl/gram_normalize.sv",
     "rtl/gram_pass.sv",
     "rtl/memory_arbiter.sv",
+    "rtl/multiply_fraction.sv",
     "rtl/multiply_pipe.sv",
     "rtl/register_block.sv",
     "rtl/reset_control.sv",

@@ -18,7 +18,7 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - After reset every channel is off, the partition root gate is closed, and the first channel enable written over ``cfg_*`` is never captured.
      - High
      - Fan-out and ``cfg_*`` port logic on an ungated branch, configuration registers behind a gate opened by their own writes, the root gate opened by any ``cfg_*`` access in flight, the slot number carried by the epoch marker, and the estimator gate opened by register-window accesses.
-     - ``enables``, ``estimator``
+     - ``idle``, ``enables``
    * - DR-2
      - A channel switched off in one epoch and on in a later one dumps samples of both epochs as the later one.
      - High
@@ -33,21 +33,21 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - With both delays on one shape entry (a clean signal) the Gram matrix is singular and the 2x2 solve divides by zero.
      - High
      - Below ``DET_FLOOR`` or ``AMP_FLOOR`` the main peak is solved alone and the secondary marked unresolved. Steps are clamped, delays kept apart and inside the table, and a zero divisor saturates and sets a flag, all within the 18-cycle schedule.
-     - ``estimator``
+     - ``estimator``, ``stalls``
    * - DR-5
      - ``rst_sample_n`` in mid-traffic clears several Gray pointer bits at once, and the core side reads a false fill level.
      - High
      - Each side of a crossing is reset by either domain's reset, synchronized to its own clock. The minimum lengths count both clocks, and the reset synchronizers are bypassed in test mode and kept out of the chains.
-     - ``reset_core``, ``reset_axi``, ``reset_sample``, ``reset_all``, scan shift simulation
+     - ``reset_core``, ``reset_axi``, ``reset_sample``, ``reset_all``, ``fifo``, scan shift simulation
    * - DR-6
      - A one-cycle ``clk_core`` pulse falls between two ``clk_axi`` edges and RVALID never rises, while static timing passes.
      - Medium
      - Requests from ``clk_axi`` are edge-detected into one core pulse, and responses from ``clk_core`` are levels held until acknowledged.
-     - ``axi``, ``stalls``
+     - ``axi``, ``reset_axi``
    * - DR-7
      - The sky130 SRAM model drives X between reads, so a register that captures read data every cycle holds X after a stall on sky130 only.
      - Medium
-     - The register next to each macro is loaded by a one-bit read flag in the shared RTL.
+     - The register next to each macro is loaded by a one-bit read flag in the RTL common to both kits.
      - ``stalls`` and every other run on both kits' netlists, compared cycle for cycle
    * - DR-8
      - With the macros at the ends of the spine-facing edge, the six channels are packed to about 75% in 723 x 1,105 um.
@@ -70,7 +70,8 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - Every flop has an asynchronous reset, and the cell count is taken again after floorplan.
      - Trial netlist run record (cell counts at synthesis and after floorplan)
 
-No clock tree has been built yet, so the run that covers DR-10 is still to come.
+No clock tree has been built yet and the scan shift simulation is still to be written, so DR-10 and the scan part of DR-5 are not covered by a run so far.
+Of the run records named above, only the trial synthesis exists, and it gives the cell counts at synthesis but not yet after floorplan.
 
 The review also recomputed the macro sizes and read paths, the AXI tracks against the channel width, the dump address and drain, the FIFO depth, the solve schedule, the estimator cycle budget, the port budgets, the clock insertion, the idle power and the IR split, and found them sound.
 
@@ -86,7 +87,7 @@ The fixed plan was reviewed again and five more cases were found.
 - **A partition with every channel off.**
   Such a partition would never report a dump, and the estimator, which waits for all four partitions before it starts an epoch or gives up an older one, would stall.
   Every partition pulses ``dump_done`` once for each marker from ungated logic, with an empty ``dump_mask`` when no channel was dumped.
-  The ``enables`` run keeps one partition off for two strobes.
+  The ``idle`` run keeps every partition off, and the ``enables`` run one partition, across several strobes.
 - **Asynchronous reset on the synchronous crossings.**
   A reset asserted between clock edges can clear the address and data bits of a ``clk_axi`` to ``clk_core`` request while its request bit is still captured.
   Assertion is therefore synchronized in each domain like release.

@@ -13,17 +13,22 @@ One iteration of a channel has five steps:
 - the delay step divides each correlation by the curvature of its peak, and the update clamps and separates the new delays
 
 The estimator works on one channel at a time.
-Every multiply is a 17x17 signed product in two register stages (a 16x16 signed multiply, with one more bit so that unsigned 16-bit register settings fit).
-The first stage forms radix-4 Booth partial products and reduces them to four rows in carry-save form, and the second stage reduces those to two rows and adds them.
-Four multipliers form a pool shared by the Gram pass, the residual pass, the solve and the delay step, which never run at the same time, and a fifth interpolates the shape.
-Four dividers give a quotient in eight cycles, one bit in the first and two bits in each of the others.
+Three multipliers (M0 to M2) form a pool shared by the Gram pass, the residual pass, the solve and the delay step, which never run at the same time.
+Each is a 16x16 signed multiply in two register stages, with a 17-bit first operand so that the unsigned 16-bit register settings fit:
+
+- the second operand is Booth-encoded in eight radix-4 digits, and the first stage reduces the eight rows and one row of constants to three rows in carry-save form
+- the second stage reduces those to two rows and adds them
+- every operand pair that the estimator issues has a product inside 32 signed bits, so the rows are kept to 32 bits and the product is sign-extended
+
+A smaller multiplier of its own interpolates the shape (an 8-bit unsigned fraction times a 16-bit signed slope), also in two register stages.
+One divider with four radix-4 lanes on a shared divisor gives four quotients in eight cycles, one bit in the first cycle and two in each of the others.
 
 The model in ``model/estimator.py`` is bit-exact to the RTL for the fit of one channel and epoch, and every rule below is written so that it can be checked against it.
 
 Ports
 -----
 
-``corr_top`` instantiates the estimator with its own ``CHANNELS``.
+``corr_top`` instantiates the estimator with its own ``CHANNELS`` (5, which is also the default of the parameter).
 The settings come straight from the register block and are sampled when a channel fit starts.
 
 .. list-table::
@@ -210,6 +215,7 @@ With ``s1, p1`` the shape and slope of the main peak at tap ``k``, ``s2, p2`` th
    H1  = sum p1*p1     H2  = sum p2*p2
 
 Every sum is kept exactly in 36 bits (twelve products of at most 2^30).
+Each sum has one adder cycle per tap, in the cycle its product arrives, and the first tap of a pass adds to zero, which clears the sums.
 
 Normalization
 ^^^^^^^^^^^^^
@@ -225,6 +231,10 @@ A common shift brings the Gram entries into 16 bits, and the right-hand sides ta
 ``g11`` and ``g22`` are 0 to 32767 and ``g12`` is -32768 to 32767.
 The amplitude then follows as ``a = 2^15 * adj(g) * b / det``, which is ``2^14 * G^-1 * B``.
 ``b`` saturates only for an amplitude near full scale.
+
+The sums are shifted in place, one bit a cycle, while any of ``G11``, ``G22`` and ``m1(G12)`` needs more than 15 bits.
+One more cycle shifts the right-hand sides and the next one saturates them, so the step takes ``n + 3`` cycles (at most 22, since every Gram sum stays below 2^34 in magnitude).
+The solve reads the low 16 bits of the sum registers.
 
 Guarded solve
 ^^^^^^^^^^^^^
@@ -254,7 +264,8 @@ Only the main-peak solve can meet one (``g11`` = 0), and it sets the zero-diviso
 In the full solve ``det`` is at least 1.
 
 The solve takes 17 cycles from the edge that registers ``g`` and ``b`` to the edge that registers the amplitudes.
-Cycle ``c`` is the cycle after edge ``c``, a product started in cycle ``c`` is registered at edge ``c+2``, and M0 to M3 are the pool multipliers.
+Cycle ``c`` is the cycle after edge ``c``, and a product started in cycle ``c`` is registered at edge ``c+2``.
+A numerator whose two products arrive in different cycles keeps the first in a holding register (``held``).
 
 .. list-table::
    :header-rows: 1
@@ -264,36 +275,37 @@ Cycle ``c`` is the cycle after edge ``c``, a product started in cycle ``c`` is r
      - Multipliers started
      - Registered at the end of the cycle
    * - 0
-     - M0 ``g11*g22``, M1 ``g12*g12``, M2 ``g11*b2i``, M3 ``g12*b1i``
+     - M0 ``g11*g22``, M1 ``g12*g12``, M2 ``g11*b2i``
      -
    * - 1
-     - M0 ``g11*b2q``, M1 ``g12*b1q``, M2 ``g22*b1i``, M3 ``g12*b2i``
+     - M0 ``g11*b2q``, M1 ``g12*b1q``, M2 ``g12*b1i``
      -
    * - 2
-     - M0 ``g22*b1q``, M1 ``g12*b2q``, M2 ``DET_FLOOR*(P>>16)``
-     - ``det``, ``N2i``
+     - M0 ``DET_FLOOR*(P>>16)``, M1 ``g22*b1i``, M2 ``g12*b2i``
+     - ``det``, ``held`` = ``g11*b2i``
    * - 3
-     - M0 ``AMP_FLOOR*det[29:15]``, M1 ``AMP_FLOOR*det[14:0]``
-     - ``N2q``, ``N1i``
+     - M0 ``AMP_FLOOR*det[29:15]``, M1 ``AMP_FLOOR*det[14:0]``, M2 ``g22*b1q``
+     - ``N2q``, ``N2i``
    * - 4
-     -
-     - ``N1q``, ``det_low``, ``|N2i|``, ``|N2q|``
+     - M2 ``g12*b2q``
+     - ``det_low``, ``N1i``, ``|N2i|``, ``|N2q|``
    * - 5
      -
-     - ``mag``, ``(AMP_FLOOR*det) >> 15`` formed as ``AMP_FLOOR*det[29:15] + (AMP_FLOOR*det[14:0] >> 15)``
+     - ``mag``, ``(AMP_FLOOR*det) >> 15`` formed as ``AMP_FLOOR*det[29:15] + (AMP_FLOOR*det[14:0] >> 15)``, ``held`` = ``g22*b1q``
    * - 6
      -
-     - ``amp_low``
+     - ``N1q``, ``amp_low``
    * - 7
      -
-     - Divider operands, chosen by ``det_low | amp_low``
+     - Divider operands and the shared divisor (``det``, or ``g11`` when ``det_low | amp_low``)
    * - 8 to 15
      -
-     - Quotient bits in each of the four dividers, one in cycle 8 and two in each later cycle
+     - Quotient bits in each of the four lanes, one in cycle 8 and two in each later cycle
    * - 16
      -
      - ``a1``, ``a2``, unresolved and zero-divisor flags
 
+In a main-peak solve the two lanes of the secondary peak also divide by ``g11``, and their quotients are dropped.
 The RTL asserts this latency of 17 cycles, one inside the 18-cycle limit.
 
 Residual pass
@@ -324,6 +336,16 @@ For each peak, with its amplitude ``a``, correlation ``C`` and slope energy ``H`
 This is ``2^22 * Re(conj(a) * C) / (|a|^2 * H)``, the Gauss-Newton step of one delay with the amplitudes held, in delay units.
 A zero ``den`` sets the zero-divisor flag and gives a saturated step.
 When the solve was for the main peak alone, the secondary step is 0 and no zero divisor is counted for it.
+
+The step works on the main peak and then on the secondary peak, and uses M0, M1 and divider lane 0:
+
+- ``C`` and ``H`` are shifted in place, one bit a cycle, until all three fit 16 bits (``m + 1`` cycles)
+- ``ai*ci`` and ``aq*cq`` start in the last of those cycles, ``ai*ai`` and ``aq*aq`` in the next, and the two ``A``-by-``h`` products two cycles later
+- ``|num| * 2^7`` and ``den`` are shifted right together, one bit a cycle, until both fit 30 bits (``t + 1`` cycles)
+- the quotient is ready nine cycles after the divider is loaded, and the clamped step is registered in the cycle after
+
+A peak takes ``m + t + 17`` cycles.
+Since ``C`` and ``H`` stay below 2^34 in magnitude and ``den`` below 2^47, ``m`` is at most 19 and ``t`` at most 17, so a peak takes at most 53 cycles.
 
 Delay update
 ^^^^^^^^^^^^
@@ -385,8 +407,8 @@ Drop rule
 When a newer epoch is complete while the estimator is still on an older one:
 
 - a record already on ``fit_valid`` is handed off first
-- a fit in progress stops at the end of its current pass or step (at most 48 cycles later), and a dump read already requested is completed and its data ignored
-- the units that the last step had already started run to their end (at most 25 cycles) and their results are not used
+- a fit in progress stops at the end of its current pass or step (at most 106 cycles later), and a dump read already requested is completed and its data ignored
+- the units that the last step had already started run to their end (at most 106 cycles) and their results are not used
 - every channel of the older epoch without a handed-off record, the stopped one included, gives one ``drop_pulse``
 - the newest complete epoch is started
 
@@ -430,7 +452,7 @@ Reset clears every word.
 Every access is answered one cycle after ``state_req``, whatever the estimator is doing.
 Where an access meets a fit of the same channel, the outcome is:
 
-- a write of ``DELAY_INIT`` in the cycle in which the fit takes its start delays is not seen by that fit
+- the fit reads ``DELAY_INIT`` and then ``DELAY`` through the window multiplexer, each in the first cycle without ``state_req`` after its dump words are in, so a ``DELAY_INIT`` write whose ``state_req`` comes before that read is used by the fit and a later one is not
 - a read in the cycle in which a record is stored returns the previous record
 
 Shape table window
@@ -449,12 +471,15 @@ A pass streams the twelve taps at one tap every three cycles.
 Within the period of tap ``k`` the table is read for the main peak, then for the secondary peak, and the third cycle is left to the window.
 Read data is registered next to the macro, loaded by the read flag, two cycles after the read.
 The interpolation multiplier takes each entry in the next cycle, and the shape values of tap ``k`` are ready six cycles after its first read.
-The Gram pass then uses three pool multipliers in three cycles (M0 to M2):
+The twelve dump words of the channel sit in a ring of registers that turns by one tap in each tap period, so the data of the current tap is always at its head.
+
+Phase 0 of tap ``k`` is the cycle after its secondary shape is registered, and phases 3 to 5 of tap ``k`` are phases 0 to 2 of tap ``k+1``.
+The Gram pass uses the pool as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Phase
      - M0
      - M1
      - M2
@@ -471,10 +496,28 @@ The Gram pass then uses three pool multipliers in three cycles (M0 to M2):
      - ``s2*yq``
      - ``p2*p2``
 
-The residual pass starts the four model products ``a1*s1`` and ``a2*s2`` in cycle 0, registers their sums in cycle 2 and the residual in the next cycle, and starts ``p1*r`` and ``p2*r`` on all four multipliers in cycle 1 of the next period.
-Each sum is added in two halves, the low 18 bits in the cycle the product arrives and the high 18 bits with the carry in the next cycle, because a 36-bit carry chain does not fit one cycle at the slow corner.
-A sum is updated at most every third cycle, so both halves are in place before it is used again.
-The Gram pass ends 45 cycles after its first read and the residual pass 47.
+The residual pass forms the I model sum in phase 2 and the Q model sum in phase 3 in one register, and each residual one cycle later.
+Its correlations of tap ``k-1`` fill the pool in the phases of tap ``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - M0
+     - M1
+     - M2
+   * - 0
+     - ``a1i*s1``
+     - ``a2i*s2``
+     -
+   * - 1
+     - ``a1q*s1``
+     - ``a2q*s2``
+     - ``p1*ri`` of tap ``k-1``
+   * - 2
+     - ``p2*ri`` of tap ``k-1``
+     - ``p1*rq`` of tap ``k-1``
+     - ``p2*rq`` of tap ``k-1``
 
 The cycles of one iteration, as counted in simulation, are:
 
@@ -483,70 +526,128 @@ The cycles of one iteration, as counted in simulation, are:
 
    * - Step
      - Cycles
+     - Worst case
    * - Gram pass
-     - 46
+     - 45
+     - 45
    * - Normalization
-     - 3
+     - ``n + 3``, typically 18
+     - 22
    * - Solve
+     - 17
      - 17
    * - Residual pass
      - 48
-   * - Delay step
-     - 22
+     - 48
+   * - Delay step, both peaks
+     - typically 51 (35 for the main peak alone)
+     - 106
    * - Delay update
      - 3
+     - 3
    * - Iteration
-     - 139
+     - about 182
+     - 241
 
-A channel adds about 35 cycles to read its dump words, take its start delays and hand off its record, so 24 channels at 8 iterations take about 24 x (8 x 139 + 35) = 27,530 cycles, 20% of the 136,000-cycle epoch.
-Our unit testbench measured 27,488 cycles from the dumps to the last record with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
+A channel adds about 45 cycles to read its dump words, take its start delays and hand off its record.
+So 20 channels at 8 iterations take about 20 x (8 x 182 + 45) = 30,000 cycles, and at most 20 x (8 x 241 + 45) = 39,500, against the 136,000-cycle epoch.
+Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
 
 Size and timing
 ---------------
 
-We synthesized the estimator alone with Yosys, flattened, against the IHP SG13G2 slow corner library (1.08 V, 125 C) with ``abc -D 7350``.
-It maps to 37,930 cells, of which 7,433 are flops and 49 clock gates, plus the 256x64 SRAM, with 678,000 um2 of standard cells.
-With Kogge-Stone carry chains and every flop kept apart, as the project synthesis script keeps them, the count is 39,679.
-The estimator alone is therefore about three times the 13,000 cells that the plan gives the whole top.
+We synthesized the estimator alone at ``CHANNELS`` = 5 with the project script (flattened, flops kept apart, ``abc.script`` with ``-D 7350``, against the IHP SG13G2 slow corner library at 1.08 V and 125 C), and once more with the default ABC script.
+The script and runs are kept with the unit testbench in the build area, outside the project flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells, buffers excluded
+     - Buffers
+     - Flops
+   * - Previous estimator, default ABC script
+     - 38,109
+     - 0
+     - 7,091
+   * - Previous estimator, project script
+     - 47,033
+     - 40,044
+     - 7,091
+   * - This estimator, default ABC script
+     - 26,267
+     - 0
+     - 5,484
+   * - This estimator, project script
+     - 35,274
+     - 5,337
+     - 5,484
+
+The top is locked at 26,000 cells with a size ratio of 1.5, so 39,000 at most, and the rest of the top needs about 12,000.
+We aimed at 24,000 cells for the estimator to keep a margin, and neither figure reaches it.
+With the default script the estimator and the rest of the top come to about 38,300 cells, inside the limit, and with the project script, which upsizes and duplicates logic for delay, to about 47,300.
+What remains is set by the interface and by the 18-cycle solve:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (hierarchical run)
-   * - Channel state (24 channels of four words)
-     - 6,186
-   * - Gram and residual passes, with the tap data
-     - 5,993
-   * - Five multipliers
-     - 9,261
-   * - Four dividers
-     - 5,371
-   * - Delay step
-     - 4,295
+     - Cells (hierarchical run, default ABC script)
+   * - Channel state (20 channels of four words, 2,560 flops)
+     - 4,480
+   * - Gram and residual passes, with the tap data and sums
+     - 5,241
+   * - Interpolation multiplier
+     - 737
+   * - Divider, four lanes
+     - 3,668
    * - Solve
-     - 3,263
-   * - Normalization
-     - 2,603
-   * - Control, delay update, epochs, shape table port
-     - 3,360
-   * - Clock gates and the tie cells of the SRAM wrapper
-     - 257
+     - 3,429
+   * - Three pool multipliers
+     - 3,663
+   * - Delay step
+     - 1,657
+   * - Control, delay update, epochs, normalization, shape table port
+     - 3,193
    * - Total
-     - 40,589
+     - 26,068
+
+The solve needs three multipliers and four radix-4 lanes to finish in 17 cycles.
+With two multipliers its last numerator is registered at edge 9 and the amplitudes at edge 19, and a radix-2 lane gives 15 bits in no fewer than 15 cycles after the numerators are known.
 
 The SRAM read data reaches its register 5.3 ns after the clock, 1.6 ns inside the period.
-For the register-to-register paths we placed the netlist at 48% utilization and let OpenROAD buffer and size it, outside the project flow, so the figures are estimates.
-The worst path is the digit loop of the dividers (three 34-bit subtractions and the remainder select), at about 8.9 ns, 2.0 ns over the limit after 0.22 ns of uncertainty.
-The next paths fail by 0.4 to 0.6 ns: the numerators of the solve, the model sums of the residual pass, the final sum of the multipliers and the dump address of the control.
-Almost every path that fails is a single carry chain of 32 to 35 bits between registers, so the result depends on the carry structure that synthesis builds (a 34-bit subtraction takes 6.5 ns with the default map and 4.9 ns with the Kogge-Stone map before placement).
+For the register-to-register paths we placed the netlist of the project script at 45% utilization with OpenROAD, buffered it and repaired setup (three passes), outside the project flow, so the figures are estimates.
+Every input was given 2.0 ns of input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous estimator (24 channels)
+     - This estimator
+   * - Worst slack
+     - -1.97 ns, divider digit loop
+     - -0.23 ns, magnitude of ``N2i`` in the solve (a 32-bit negation that synthesis built as a ripple chain)
+   * - Divider digit loop
+     - -1.97 ns
+     - -0.22 ns
+   * - Pool multipliers
+     - -0.4 to -0.6 ns, final sum
+     - -0.17 ns, first stage
+   * - Total negative slack
+     - -182.9 ns
+     - -3.3 ns
+
+The divider lanes hold the shifted remainder itself, so the three compares start straight from a register, and the digit select is the only logic after them.
+The window inputs pass through the 80-word multiplexer in the cycle of ``state_req``, so the register block should drive ``state_req``, ``state_we`` and ``state_addr`` from flops with at most about 1.8 ns of delay to the estimator.
+The remaining paths are left to the repair of the project flow, which runs more passes than this estimate.
 
 Clocking and reset
 ------------------
 
 All estimator flops, and the shape table, run on the output of one ``clock_gate`` with ``test_enable`` tied to ``test_mode``.
 The gate is open while any work, pending dump, dropped record, window access or acknowledge is outstanding, and in any cycle in which ``dump_done``, ``state_req`` or ``shape_req`` is high, so that the event itself is captured.
-Below it, each channel has two gates for its state words, one opened by a ``DELAY_INIT`` write and one by the storing of a record, which replace a load multiplexer in front of each of the 128 flops.
+Below it, each channel has two gates for its state words, one opened by a ``DELAY_INIT`` write and one by the storing of a record, which replace a load multiplexer in front of each of the 127 flops (the delays of a record are stored in 15 bits each).
 Every flop is reset asynchronously by ``rst_core_n``.
 Reset clears the channel state, the pending dumps and any fit in progress, and a record on ``fit_valid`` is withdrawn.
 

@@ -111,7 +111,7 @@ Clocking
 --------
 
 Budgets count from the mean clock arrival at our port registers, not from the clock pin.
-The chip block on the other side of an interface must therefore clock its own registers with the latency of our port registers, at every corner.
+The block on the other side of an interface must therefore clock its own registers with the latency of our port registers, at every corner.
 This applies to the time-transfer engine on the result stream, to the register master on the AXI4-Lite bus, the epoch strobe and the interrupt, and to the front end on the samples.
 The latency of each clock at our port registers, per corner, will be given in the sign-off report of the release.
 It has not been measured yet.
@@ -160,7 +160,7 @@ Power
 
 The block has one core supply (``VDD``, ``VSS``) at 1.20 V nominal.
 Its grid ends in TopMetal2 straps that run east to west over the whole die, and these must be fed at both ends, on the west and east edges.
-The static IR drop is signed off with exactly those feed points.
+The IR-drop budget below holds for exactly those feed points.
 
 Of the 2.5% limit, 1.0% is allotted to the top, measured to the partition pins, and 1.5% to each partition, measured from its TopMetal1 pins.
 Any drop that the chip grid adds before the feed points is outside this budget.

@@ -517,7 +517,7 @@ Control and status registers
 
 Every register resets to zero.
 A ``STATUS`` bit is set by its event and cleared by writing 1 to it, and an event in the cycle of the clearing write leaves the bit set.
-The same holds for ``DROP_COUNT`` (a drop in the clearing cycle leaves the count at 1) and for ``TRK_FLAGS``.
+The same holds for ``DROP_COUNT`` (a drop in the clearing cycle leaves the count at 1) and for ``TRK_FLAGS``, whose clearing cycle is the core cycle after that of the write.
 ``STATUS`` [8] is 0 in every ``OKAY`` read, because an access while the core domain is in reset is answered with ``SLVERR`` and the read data ``0x0000_0100``.
 
 Windows

@@ -123,7 +123,7 @@ Targets
    * - Routing layers
      - Metal1 to Metal5 and TopMetal1 in the partitions, TopMetal2 added at the top for power only
    * - Static IR drop
-     - At most 2.5% of the supply on every rail, shared between the levels as derived below
+     - At most 2.5% of the supply on every rail, split between the levels as derived below
    * - Idle power
      - At most 15% of standard-cell power at full load
    * - Refit throughput
@@ -143,7 +143,7 @@ Partition area and outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A channel holds about 1,350 flops: 528 accumulator bits (12 taps, I and Q, 22 bits), as many dump register bits, and the NCO, code and tap-line state.
-Six channels and the shared logic of the partition come to about 8,300 flops.
+Six channels and the common logic of the partition come to about 8,300 flops.
 
 - Standard cells: 8,300 scan flops at 63.5 um2 give 0.527 mm2, and about 8,200 other cells at 11 um2 give 0.090 mm2, so 0.62 mm2 in all.
 - Macros: two ``RM_IHPSG13_1P_256x48_c2_bm_bist``, each 596.5 x 118.8 um, give 2 x 70,850 um2 = 0.142 mm2.
@@ -209,7 +209,7 @@ Estimator throughput
 An epoch is 1 ms x 136 MHz = 136,000 core cycles.
 One iteration of a channel takes about 24 shape reads (two delays at twelve taps), 40 cycles of products, 18 cycles of solve and a delay step of up to a few hundred cycles, so 100 to 300 cycles.
 With eight iterations for each of the 24 planned channels the epoch needs 192 x (100 to 300) = 19,200 to 57,600 cycles, at most 42% of the epoch, and five channels a partition need a sixth less.
-The estimator as designed needs about 27,500 cycles for 24 channels, counted from its unit testbench, which is 20% of the epoch (estimator specification, section Pipeline and throughput).
+The estimator as designed needs at most 39,500 cycles for 20 channels, 29% of the epoch (estimator specification, section Pipeline and throughput).
 
 ``refit_cycles`` counts from the epoch strobe to the last result word of that epoch, with eight iterations forced and ``result_ready`` held high.
 
@@ -237,8 +237,9 @@ Only the tree above the root gates, the sample crossing, the fan-out registers a
 
 The ratio is measured on the final netlist with extracted parasitics, at the corner that sign-off uses for power.
 Full-load power is the standard-cell power of the workload run (total power less macro power).
-Idle power is that of the ``idle`` bench run, computed the same way.
+Idle power is that of the ``idle`` bench run up to its ``idle_end_ns`` figure, computed the same way.
 The ratio must be at most 0.15.
+The script that computes it is not written yet, and no ratio has been measured.
 
 Documents
 ---------

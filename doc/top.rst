@@ -62,7 +62,7 @@ The stop level therefore falls at the edge after the one that first samples the 
 Release follows the same four stages, and the domain is *live* when both levels are high.
 
 The hold stage is built once for every unit that the reset clears, all on the same stop level, so every copy asserts and releases on the same edge.
-A single hold flop for the core domain drove the reset pins of about 8,800 flops and of the four partitions, and its buffer tree across the die took the whole period.
+A single hold flop for the core domain would drive the reset pins of every ``clk_core`` flop of the top and of the four partitions, and a buffer tree across the whole die does not fit in the period.
 The copies are assigned as follows:
 
 .. list-table::
@@ -71,7 +71,7 @@ The copies are assigned as follows:
    * - Domain
      - Copies
    * - ``clk_core``
-     - sample FIFO read side, epoch path, AXI slave (the ``live`` level only), register block, estimator, tracker, result stream, and one for each partition
+     - sample FIFO read side, epoch path, AXI slave (the ``live`` level only), register block, estimator, tracker, result stream, result port buffer, and one for each partition
    * - ``clk_axi``
      - AXI slave, epoch path (strobe register and ``live``), register block (``live``)
    * - ``clk_sample``
@@ -128,8 +128,9 @@ Register bus
 The AXI4-Lite slave keeps the write address, the write data and the read address in three registers and forwards one complete access at a time.
 Forwarding uses a request level, ``forward_req``, with the access held in ``clk_axi`` flops.
 The register block takes the request on the first ``clk_core`` edge at which it sees ``forward_req`` high and has not taken it yet, and works from its own copy of the access.
-At the take it decodes the address into one-hot region, partition and control-register selects, and it loads a separate copy of the address and write data for each target (partitions, estimator windows, history window, dump window, control registers).
-Every request, read multiplexer and write enable behind the take therefore starts at a flop with a small fan-out.
+While it is idle it decodes the forwarded address into one-hot region, partition, read-data and control-register selects, and it loads a separate copy of the address and write data for each group of targets (partitions, estimator and history windows, control registers).
+These flops hold from the take on, and their load enables come from four copies of the idle state.
+Every request, read multiplexer and write enable behind the take therefore starts at a flop with a small fan-out, and each read-data select has a copy for either half of the word.
 Its response is the level ``done`` with the read data and the error bit, held until ``forward_req`` falls.
 The slave lowers ``forward_req`` at the edge at which it raises ``s_axi_bvalid`` or ``s_axi_rvalid``, and ``done`` falls one core cycle later.
 
@@ -160,8 +161,9 @@ A window access is sent to its target as a one-cycle request and waits for the a
 
 ``cfg_req`` is driven in the cycle after the take, because the order against a marker is decided in that cycle.
 ``state_req``, ``shape_req`` and ``history_req`` come from flops one cycle later, so that the long read multiplexers of the estimator and the tracker start at a flop.
-The answer of every window is registered before the response is raised, and the read data is loaded in the same cycle, so a window access takes one core cycle more than its target needs.
-A control register access is unchanged by this and still raises the response at the AXI edge given in the interface specification.
+The answer of every window is registered, with its read data, in the cycle after the target gives it, and ``done`` and ``done_rdata`` follow one cycle later.
+A channel or dump-window access therefore takes one core cycle more than its target needs, and an estimator or tracker window access two.
+A control register access is not affected and still raises the response at the AXI edge given in the interface specification.
 
 The register block never sends a second window request before the answer to the first, and every target must answer each request, including one that arrives while the target's clock gate is closed.
 
@@ -215,6 +217,7 @@ A history read waits for any cycle without a tracker write.
 The tracker shares the estimator's work but not its timing, so it has a clock gate of its own.
 The gate is open while a record is in the pipeline (four cycles from the take), a history access is pending or in progress, or the flags are being cleared.
 The flags and counts are held in gated flops, which the register block reads directly.
+The flag clear from a ``STATUS`` [3] write comes from a flop in the register block and acts one core cycle after the write, which is still before the write response.
 
 Result stream
 -------------
@@ -224,17 +227,20 @@ The result stream holds one record.
 A new offer is therefore taken two cycles after ``fit_valid`` rises at the earliest, and the estimator sees back-pressure one cycle after the record is taken.
 A record takes five cycles from one take to the next when ``result_ready`` is high and the next record is already offered.
 The record registers load on every cycle in which ``fit_ready`` is high, so ``fit_valid`` reaches only the take and not their enables, and the same holds for the tracker's capture registers.
-The header is built from the record and the copied table entry, and the four words are then pushed into the skid buffer one per cycle while it accepts them.
-The word multiplexer is selected by four one-hot flops.
+The header is built from the record and the copied table entry, and the four words are then pushed one per cycle into a word register, which passes them on to the skid buffer while it accepts them.
+The word multiplexer is selected by one-hot flops, with a copy of them for each half of the word.
+The word register makes both inputs of the skid buffer's output multiplexer flops, so the path from the spine to the east edge is a wire between flops.
 Word 3 waits for the tracker.
 
 The skid buffer has two entries.
-The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the serializer is a flop as well.
-``result_ready`` reaches only the skid flag and the enable of a clock gate in front of the output entry, which keeps the 3.65 ns left after the 3.7 ns input budget for a short local path instead of a select on 66 flops.
-The gate is open when ``result_ready`` is high or the output entry is empty, and the entry then loads the skid entry if it is full and the serializer's word otherwise.
+The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the word register is a flop of its own as well.
+``result_ready`` reaches only the skid flags and the enable of a clock gate in front of the output entry, which keeps the 3.65 ns left after the 3.7 ns input budget for a short local path instead of a select on 66 flops.
+The gate is open when ``result_ready`` is high or the output entry is empty, and the entry then loads the skid entry if it is full and the word register otherwise.
+That choice is made by four copies of the skid flag, one for each quarter of the word.
 The output entry may therefore load a stale word while ``result_valid`` is low.
-The skid entry follows the serializer while it is empty, so its enable does not depend on ``result_ready`` either.
+The skid entry follows the word register while it is empty, so its enable does not depend on ``result_ready`` either.
 The skid buffer has its own copy of the core reset, because it sits at the east end of the spine, away from the rest of the result stream.
+``result_valid`` has a copy inside the buffer for its own logic, so the port flop drives only the port.
 The result stream has its own clock gate, open while ``fit_valid`` is high, an offer is recorded or any word is held.
 
 Clock gating
@@ -250,7 +256,7 @@ Clock gating
    * - Tracker
      - A record taken, a history access, a flag clear
    * - Result stream
-     - ``fit_valid``, an offer recorded, a record held, a word in the skid buffer
+     - ``fit_valid``, an offer recorded, a record held, a word in the word register or the skid buffer
    * - Result port output entry (behind the result stream gate)
      - ``result_ready``, or the output entry empty
 
@@ -275,4 +281,6 @@ Timing notes
 - The sample capture register sits with the FIFO at the centre of the spine, at the end of the west channel. After the 10.3 ns input delay the samples have 19 ns of the 29.41 ns period for that wire.
 - Every AXI output is a flop, and every AXI input reaches a flop through a few gates at most, because 6.6 ns of the 14.70 ns period is outside on each side.
 - Paths between ``clk_axi`` and ``clk_core`` flops are single core cycles (7.35 ns) in both directions.
+- The top's units are spread over the strip, the spine and the east channel, so a signal that crosses between them leaves a flop and enters a flop with little logic on the way. Selects and load enables with a fan-out above about 30 are built from copied flops, and the reset of each unit comes from its own hold stage.
+- ``result_ready`` reaches the clock gate of the output entry and the skid flags, and nothing else.
 - The synchronized pointers and the overflow toggle are the only ``clk_sample`` crossings. The FIFO entries are a qualified crossing, selected by the read pointer after the write pointer has passed its synchronizer.

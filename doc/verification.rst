@@ -1,11 +1,128 @@
 Verification
 ============
 
-The top-level testbench ``corr_top_tb`` (``tb/corr_top_tb.sv``) drives ``corr_top`` through its ports alone and checks what it sees against this specification and the reference model.
-It is written from the interface and unit documents, not from the RTL.
-The same bench runs on the RTL, on the IHP netlist and on the sky130 reference netlist, and must give the same result stream cycle for cycle on all three.
+The top-level testbench ``corr_top_tb`` (``tb/corr_top_tb.sv``) drives ``corr_top`` through its ports alone and checks what it sees against the interface specification, the unit specifications and the reference model.
+It was written from the specification, not from the RTL.
+The same bench runs on the RTL, on the IHP netlist and on the sky130 reference netlist, and must give the same result stream cycle for cycle on all three, so it uses no kit cell, no hierarchical reference into ``dut`` and no random source that a gate-level run reseeds.
 
-The test plan below is being filled in with the bench.
+Testbench
+---------
+
+We drive ``clk_core`` from ``+period_ns`` and derive the other two clocks from it:
+
+- ``clk_axi`` toggles on every rising edge of ``clk_core``, so its rising edges coincide with every second core edge.
+- ``clk_sample`` has exactly four core periods (29.40 ns, 0.03% short of 29.41 ns) and rises 0.3 core periods after a core edge. The phase is fixed, so every run is repeatable and never puts a sample edge on a core edge.
+
+Inputs change 1 ns after the edge of their clock.
+Outputs are judged at the falling edge of ``clk_core`` before the edge that takes them, which works on the netlists with their clock trees as well.
+The AXI master has separate AW, W and AR queues with a delay per request and an optional stall in front of every ``BREADY`` and ``RREADY``.
+From a bus reset until edge ``u+3`` it keeps every valid and ready low and treats the requests in flight as lost.
+
+The bench keeps its own reference of the channels: carrier NCO and mixer table, code NCO and C/A generator, tap line and 22-bit saturating sums, as the partition specification gives them.
+It matches 564 dump words of ``model/channel.py`` exactly.
+After each reset the bench finds the sample on which the markers land by matching the first dump of a freshly started channel against marker positions from 16 samples before to 16 after the strobe, and it then checks later dumps through the dump window without a vector file.
+The estimator's records are checked only against the model's vector files.
+
+A run stops at its third error (``+max_errors=N`` changes this) and has a watchdog of 2,000,000 core cycles.
+Random choices come from the bench's own generator, seeded by ``+seed``.
+
+Checks in every cycle
+---------------------
+
+Edges ``t`` and ``u`` of a reset are counted in its own domain as in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Rule
+   * - ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_rvalid``, ``s_axi_rdata``, ``s_axi_rresp``
+     - Held unchanged until the handshake, only for an accepted request, ``OKAY`` or ``SLVERR``
+   * - AXI readies
+     - Low from edge ``t+2`` to ``u+3`` of ``rst_axi_n``. ``s_axi_awready`` and ``s_axi_arready`` low from core edge ``t+4`` to ``u+3`` of ``rst_core_n``, and ``s_axi_wready`` too unless a write address waits for its data
+   * - Responses during a core reset
+     - A response raised from core edge ``t+4`` to ``u+3`` is ``SLVERR``, with read data ``0x0000_0100``
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``, ``irq``
+     - Low from edge ``t+3`` to ``u+3`` of ``rst_axi_n``
+   * - ``irq``
+     - Low from core edge ``t+5`` of ``rst_core_n`` to ``u+3``, low while ``IRQ_ENABLE`` is zero, high while a ``STATUS`` bit that a read has shown is enabled
+   * - ``result_valid``, ``result_data``, ``result_last``
+     - Held until accepted, ``result_last`` on every fourth word and on no other, ``result_valid`` low from core edge ``t+3`` to ``u+3``
+   * - Record fields
+     - Reserved bits zero, channel below ``4*CHANNELS``, 1 to 8 iterations, channels rising within an epoch
+
+Runs
+----
+
+``signoff`` runs the bench once for each entry below and adds ``+period_ns``.
+Each run starts from all three resets, with ``rst_sample_n`` released last so that the first sample written into the FIFO is known.
+The times are processor seconds of the RTL runs with Verilator, 33 s for the twelve together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 12 10
+
+   * - Run
+     - What it does and checks
+     - Findings
+     - Time
+   * - ``+test=workload``
+     - Model case ``workload``: 24 channels, eight iterations forced, ``result_ready`` high. Every word of the 72 records and the 288 dump words is compared. Prints ``FIGURE refit_cycles`` from the last strobe to the last word of its epoch, and gives the activity for power.
+     -
+     - 8.4 s
+   * - ``+test=idle``
+     - Every channel off with ``est_enable`` set and six strobes 2,000 samples apart: no result word, ``STATUS`` zero, ``irq`` low, ``EPOCH`` stepping once a strobe. ``FIGURE idle_end_ns`` marks the end of the idle window. One channel is then switched on and gives exactly one record, so the partitions with every channel off still report each marker.
+     - DR-1
+     - 2.0 s
+   * - ``+test=reset_core``
+     - ``rst_core_n`` for 8 core cycles while a record waits on the port and a write waits for its data. The write gets ``SLVERR``, a read posted at the release is taken no earlier than core edge ``u+5`` and no later than ``u+10`` and returns ``ID``. Every register reads zero afterwards, while the shape table and the dump words of the last epoch are kept and the shape staging register is cleared. Two epochs of traffic follow and their dumps and records are checked.
+     - DR-5
+     - 1.7 s
+   * - ``+test=reset_axi``
+     - ``rst_axi_n`` for 2 AXI cycles while the core side holds a dump read. The read is lost and the next read returns its own data, taken at edge ``u+5`` to ``u+7``. Register values, the sample stream and the records carry on (same marker position, start counts 1,500 apart), and only the epoch of the reset is invalid. A write is then reset in each of 7 cycles of its transfer, with its data on time and two cycles late: it must be carried out exactly when the reset is first sampled after the edge that completes it. A dump read is reset in each of 8 cycles, and a strobe during the reset is ignored.
+     - DR-5, DR-6
+     - 1.2 s
+   * - ``+test=reset_sample``
+     - ``rst_sample_n`` for 2 samples in mid-epoch, with an AXI read during the restart. That epoch is invalid, ``STATUS`` stays clear, and channels started after the restart dump what the reference gives. The next header counts its start from the sample captured at edge ``u+4``.
+     - DR-5
+     - 0.9 s
+   * - ``+test=reset_all +seed=3``
+     - Random configuration, strobes, back-pressure and AXI traffic, then all three resets together for 8 core cycles. Every register reads zero. All resets are then applied in each of 24 core cycles of a write and of a dump read, and the next accesses see reset values and their own data. Traffic from the reset state is checked as above.
+     - DR-5
+     - 1.0 s
+   * - ``+test=axi``
+     - Register map: ``ID``, every field of every read-write register, distinct values written back to back, read-only registers, ignored byte strobes, unused addresses and missing channels (``SLVERR``, read zero), channel registers, ``DELAY_INIT``, shape staging, read-only windows. Requests that meet: a read and a write taken at the same edge (new value), a read ahead of a write waiting for its data (old value), control response at least three edges after the handshake. Window reads during traffic: dump words of epoch ``EPOCH``-2, shape entries during fits, history and channel registers.
+     - DR-6
+     - 1.1 s
+   * - ``+test=fifo``
+     - Overflow (sample clock at 3.5 core periods for 64 samples) and underflow (clock stopped for 8 samples): sticky bits, ``irq`` and its mask, write-one-to-clear, the invalid bit of both epochs and clean start counts after them. Two strobes while the stream is stopped give one marker.
+     - DR-5
+     - 1.6 s
+   * - ``+test=backpressure``
+     - 12 channels, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``.
+     - DR-3
+     - 3.3 s
+   * - ``+test=enables``
+     - A channel enable as the first write after reset, seen as ``active`` at the next marker. The shape table loaded and read back with every channel off. Seven enable writes placed around a strobe, each acting before the marker exactly when it is forwarded before the strobe edge. Model case ``enable_toggle``: an idle partition across two strobes, enables toggled in mid-epoch, results of the following epochs.
+     - DR-1, DR-2
+     - 3.5 s
+   * - ``+test=estimator``
+     - Model cases ``clean``, ``equal_delays`` and ``late_counterfeit``: singular Gram matrix on a clean signal, equal start delays, a counterfeit after three clean epochs.
+     - DR-4
+     - 6.8 s
+   * - ``+test=stalls``
+     - Model case ``amp2_zero`` (second amplitude below its floor) with ``RREADY`` held 3 cycles and ``BREADY`` 2 cycles after every response and ``result_ready`` low in 30% of cycles, while shape, channel and ``ID`` reads run. The records must not change.
+     - DR-4, DR-7
+     - 1.6 s
+
+Not covered
+^^^^^^^^^^^
+
+- The model case ``saturation`` needs an epoch of 88,000 samples (about 8 s of simulation) and is not in the runs, to keep them within the 40 s budget.
+- Races whose order the specification fixes but which the bench cannot place from the ports: a ``STATUS`` clear in the cycle of an event, a history read in the cycle of a tracker write, and overflow in the cycle of a marker.
+- ``scan_out`` is not checked, because the netlists drive it after scan insertion.
+- DR-7 is covered by running the whole bench on both netlists, which ``signoff`` does, not by a check of its own.
 
 Vector files
 ------------

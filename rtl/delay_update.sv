@@ -64,7 +64,6 @@ module delay_update (
       up <= '0;
       down <= '0;
       above <= 1'b0;
-      close <= 1'b0;
       choosing <= 1'b0;
     end else begin
       choosing <= separating;
@@ -72,13 +71,14 @@ module delay_update (
         up <= moved1 + 19'(min_sep);
         down <= moved1 - 19'(min_sep);
         above <= moved2 >= moved1;
-        close <= ((moved2 >= moved1) ? (moved2 - moved1) : (moved1 - moved2)) < 19'(min_sep);
       end
     end
   end
 
   logic signed [18:0] separated;
 
+  // Closer than MIN_SEP means strictly between the main delay minus and plus MIN_SEP.
+  assign close = (moved2 < up) && (moved2 > down);
   assign busy = separating || choosing || done;
 
   always_comb begin

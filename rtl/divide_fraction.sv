@@ -39,6 +39,7 @@ module divide_fraction (
   // need 32 bits. The lane register holds the shifted remainder (2N after the load, 4r after each digit), so the
   // same compares give the first quotient bit, and 2N >= 2D in that cycle is the saturation test.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [31:1] shifted_held;     // bit 0 is always zero
     logic [31:0] shifted;
     logic [14:0] bits;
     logic        saturated;
@@ -51,6 +52,7 @@ module divide_fraction (
     logic [1:0]  digit;
     logic [29:0] remainder_next;
 
+    assign shifted = {shifted_held, 1'b0};
     assign minus_1x = {1'b0, shifted} - {3'b000, divisor_1x};
     assign minus_2x = {1'b0, shifted} - {2'b00, divisor_1x, 1'b0};
     assign minus_3x = {1'b0, shifted} - {1'b0, divisor_3x};
@@ -67,16 +69,16 @@ module divide_fraction (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        shifted <= '0;
+        shifted_held <= '0;
         bits <= '0;
         saturated <= 1'b0;
         negative_held <= 1'b0;
       end else if (load) begin
-        shifted <= {magnitude[lane], 1'b0};
+        shifted_held <= magnitude[lane];
         bits <= '0;
         negative_held <= negative[lane];
       end else if (count != 4'd0) begin
-        shifted <= {remainder_next, 2'b00};
+        shifted_held <= {remainder_next, 1'b0};
         bits <= {bits[12:0], digit};
         if (first) begin
           saturated <= !minus_2x[32];

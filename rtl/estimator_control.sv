@@ -127,6 +127,7 @@ module estimator_control #(
   endfunction
 
   logic [1:0]  slot;
+  logic [8:0]  read_address;     // one register drives the address of all four partitions
   logic [3:0]  granted;
   logic [3:0]  received;
   logic        requesting;
@@ -135,6 +136,7 @@ module estimator_control #(
   logic [47:0] read_word;
 
   assign slot = work_slot[2*partition +: 2];
+  assign mem_est_addr = {4{read_address}};
   assign grant = mem_est_grant[partition] && requesting;
   assign rvalid = mem_est_rvalid[partition] && (state == Fetch);
   assign read_word = mem_rdata[48*partition +: 48];
@@ -194,6 +196,13 @@ module estimator_control #(
   assign state_give_back = (state == Drop) && taken_restart;
   assign state_store = (state == Run) && update_done && !abort && finished;
 
+  // RECORD FIELDS
+  // The delays, channel and iteration count of a record sit in the working registers, which hold still in Record.
+  assign fit_channel = index;
+  assign fit_iterations = iterations;
+  assign fit_delay1 = delay1;
+  assign fit_delay2 = delay2;
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +216,7 @@ module estimator_control #(
       granted <= '0;
       received <= '0;
       mem_est_req <= '0;
-      mem_est_addr <= '0;
+      read_address <= '0;
       kick <= 1'b0;
       residual_held <= 1'b0;
       iterations <= '0;
@@ -226,15 +235,11 @@ module estimator_control #(
       delay1 <= '0;
       delay2 <= '0;
       fit_valid <= 1'b0;
-      fit_channel <= '0;
       fit_slot <= '0;
-      fit_iterations <= '0;
       fit_unresolved <= 1'b0;
       fit_zero_divisor <= 1'b0;
       fit_saturated <= 1'b0;
       fit_converged <= 1'b0;
-      fit_delay1 <= '0;
-      fit_delay2 <= '0;
     end else begin
       kick <= 1'b0;
       if (pass_start) begin
@@ -265,7 +270,7 @@ module estimator_control #(
             fit_saturated <= 1'b0;
             taken_restart <= 1'b0;
             mem_est_req <= 4'(1) << partition;
-            mem_est_addr <= {4{dump_address(4'd0, slot, local_channel)}};
+            read_address <= dump_address(4'd0, slot, local_channel);
             state <= Fetch;
           end else begin
             index <= index + 5'd1;
@@ -285,7 +290,7 @@ module estimator_control #(
               requesting <= 1'b0;
               mem_est_req <= '0;
             end else begin
-              mem_est_addr <= {4{dump_address(granted + 4'd1, slot, local_channel)}};
+              read_address <= dump_address(granted + 4'd1, slot, local_channel);
             end
           end
           if (rvalid) begin
@@ -345,13 +350,9 @@ module estimator_control #(
             state <= Drop;
           end else if (update_done && finished) begin
             fit_valid <= 1'b1;
-            fit_channel <= index;
             fit_slot <= slot;
-            fit_iterations <= iterations + 4'd1;
             fit_unresolved <= solve_main_only;
             fit_converged <= update_converged;
-            fit_delay1 <= update_delay1;
-            fit_delay2 <= update_delay2;
             taken_restart <= 1'b0;
             state <= Record;
           end

@@ -85,7 +85,7 @@ module estimator_state #(
     );
 
     logic [31:0] init_held;
-    logic [31:0] delay_held;
+    logic [29:0] delay_held;     // delays of a record never exceed 0x7FFF
     logic [31:0] main_held;
     logic [31:0] sec_held;
     logic        unresolved_held;
@@ -105,7 +105,7 @@ module estimator_state #(
         sec_held <= '0;
         unresolved_held <= 1'b0;
       end else begin
-        delay_held <= {store_delay2, store_delay1};
+        delay_held <= {store_delay2[14:0], store_delay1[14:0]};
         main_held <= store_amp_main;
         sec_held <= store_amp_sec;
         unresolved_held <= store_unresolved;
@@ -113,7 +113,7 @@ module estimator_state #(
     end
 
     assign init_word[index] = init_held;
-    assign delay_word[index] = delay_held;
+    assign delay_word[index] = {1'b0, delay_held[29:15], 1'b0, delay_held[14:0]};
     assign main_word[index] = main_held;
     assign sec_word[index] = sec_held;
     assign unresolved_flag[index] = unresolved_held;

@@ -139,7 +139,7 @@ module gram_pass (
 
   // INTERPOLATION
   logic [7:0]         fraction;
-  logic signed [23:0] interpolation;
+  logic signed [15:0] interpolation;     // fraction * slope >> 8
   logic signed [15:0] value_held [2];
   logic signed [15:0] slope_held [2];
   logic signed [16:0] shape_sum;
@@ -169,7 +169,7 @@ module gram_pass (
     end
   end
 
-  assign shape_sum = 17'(value_held[1]) + 17'($signed(interpolation[23:8]));
+  assign shape_sum = 17'(value_held[1]) + 17'(interpolation);
   assign shape_now = (shape_sum > 17'sd32767) ? 16'sh7FFF :
                      (shape_sum < -17'sd32768) ? 16'sh8000 : shape_sum[15:0];
 
@@ -423,13 +423,15 @@ module gram_pass (
     end
   end
 
-  function automatic logic signed [35:0] saturate16_wide(input logic signed [35:0] x);
+  // Only the low 16 bits of a saturated right-hand side are written, since the solve reads no more and the
+  // residual pass starts its sums from zero.
+  function automatic logic [15:0] saturate16_wide(input logic signed [35:0] x);
     if (x > 36'sd32767) begin
-      return 36'sd32767;
+      return 16'h7FFF;
     end else if (x < -36'sd32768) begin
-      return -36'sd32768;
+      return 16'h8000;
     end
-    return x;
+    return x[15:0];
   endfunction
 
   // Gram entries and right-hand sides, normalized here in place, then the residual correlations
@@ -456,10 +458,10 @@ module gram_pass (
       b2i <= b2i >>> 1;
       b2q <= b2q >>> 1;
     end else if (side_limit) begin
-      b1i <= saturate16_wide(b1i);
-      b1q <= saturate16_wide(b1q);
-      b2i <= saturate16_wide(b2i);
-      b2q <= saturate16_wide(b2q);
+      b1i[15:0] <= saturate16_wide(b1i);
+      b1q[15:0] <= saturate16_wide(b1q);
+      b2i[15:0] <= saturate16_wide(b2i);
+      b2q[15:0] <= saturate16_wide(b2q);
     end else if (peak_shift[0]) begin
       b1i <= b1i >>> 1;
       b1q <= b1q >>> 1;

@@ -4,7 +4,7 @@ module multiply_fraction (
   input  logic               rst_n,
   input  logic [7:0]         fraction,
   input  logic signed [15:0] slope,
-  output logic signed [23:0] product
+  output logic signed [15:0] product      // fraction * slope >> 8
 );
 
   // PARTIAL PRODUCTS
@@ -44,6 +44,9 @@ module multiply_fraction (
 
   // STAGE REGISTERS
   logic [23:0] rows_held [2];
+  logic [23:0] total;
+
+  assign total = rows_held[0] + rows_held[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,7 +56,7 @@ module multiply_fraction (
     end else begin
       rows_held[0] <= level4[0];
       rows_held[1] <= level4[1];
-      product <= $signed(rows_held[0] + rows_held[1]);
+      product <= $signed(total[23:8]);
     end
   end
 

@@ -84,12 +84,16 @@ module multiply_pipe (
     {level5[1], level5[0]} = compress(rows_held[0], rows_held[1], rows_held[2]);
   end
 
+  logic signed [31:0] product_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= '0;
+      product_held <= '0;
     end else begin
-      product <= 34'($signed(level5[0] + level5[1]));
+      product_held <= $signed(level5[0] + level5[1]);
     end
   end
+
+  assign product = 34'(product_held);
 
 endmodule

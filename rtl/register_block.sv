@@ -90,7 +90,6 @@ module register_block #(
   logic          taken;
   logic          take;
   logic          abandoned;
-  logic          op_we;
 
   assign take = (access_state == IDLE) & forward_req & ~taken & axi_live & stop_n;
 
@@ -135,23 +134,26 @@ module register_block #(
   logic        region_dump;
   logic        access_error;
   logic        shape_stage;
-  logic        high_word;
   logic [3:0]  partition_select;
   logic [15:0] write_select;        // one control register
   logic [15:0] read_select;
-  logic [3:0]  cfg_select;          // read data sources, one hot
-  logic        state_select;
-  logic [1:0]  shape_select;        // low and high word
-  logic [1:0]  history_select;
-  logic [3:0]  dump_low_select;
-  logic [3:0]  dump_high_select;
-  logic        idle;
-
-  assign idle = (access_state == IDLE);
+  logic [3:0]  cfg_target;          // channel access to this partition without an error
+  // Read data sources, one hot. Each select has a copy for either half of the data word.
+  logic [1:0]  cfg_select [4];
+  logic [1:0]  state_select;
+  logic [1:0]  shape_low_select;
+  logic [1:0]  shape_high_select;
+  logic [1:0]  history_low_select;
+  logic [1:0]  history_high_select;
+  logic [1:0]  dump_low_select [4];
+  logic        dump_high_select [4];
+  logic        load_decode;         // copies of "idle next cycle", one for each group of loads
+  logic        load_partition;
+  logic        load_estimator;
+  logic        load_local;
 
   always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin
-      op_we            <= 1'b0;
       region_control   <= 1'b0;
       region_state     <= 1'b0;
       region_channel   <= 1'b0;
@@ -160,18 +162,20 @@ module register_block #(
       region_dump      <= 1'b0;
       access_error     <= 1'b0;
       shape_stage      <= 1'b0;
-      high_word        <= 1'b0;
       partition_select <= '0;
-      write_select     <= '0;
       read_select      <= '0;
-      cfg_select       <= '0;
-      state_select     <= 1'b0;
-      shape_select     <= '0;
-      history_select   <= '0;
-      dump_low_select  <= '0;
-      dump_high_select <= '0;
-    end else if (idle) begin
-      op_we            <= forward_we;
+      cfg_target       <= '0;
+      state_select        <= '0;
+      shape_low_select    <= '0;
+      shape_high_select   <= '0;
+      history_low_select  <= '0;
+      history_high_select <= '0;
+      for (int index = 0; index < 4; index++) begin
+        cfg_select[index]       <= '0;
+        dump_low_select[index]  <= '0;
+        dump_high_select[index] <= 1'b0;
+      end
+    end else if (load_decode) begin
       region_control   <= decode_control;
       region_state     <= decode_state;
       region_channel   <= decode_channel;
@@ -180,53 +184,83 @@ module register_block #(
       region_dump      <= decode_dump;
       access_error     <= decode_error;
       shape_stage      <= decode_shape & forward_we & ~forward_addr[0];
-      high_word        <= forward_addr[0];
-      state_select     <= decode_state & ~forward_we;
-      shape_select     <= {2{decode_shape & ~forward_we}} & {forward_addr[0], ~forward_addr[0]};
-      history_select   <= {2{decode_history & ~forward_we}} & {forward_addr[0], ~forward_addr[0]};
+      state_select        <= {2{decode_state & ~forward_we}};
+      shape_low_select    <= {2{decode_shape & ~forward_we & ~forward_addr[0]}};
+      shape_high_select   <= {2{decode_shape & ~forward_we & forward_addr[0]}};
+      history_low_select  <= {2{decode_history & ~forward_we & ~forward_addr[0]}};
+      history_high_select <= {2{decode_history & ~forward_we & forward_addr[0]}};
       for (int index = 0; index < 4; index++) begin
         partition_select[index] <= (int'(decode_partition) == index);
-        cfg_select[index]       <= decode_channel & ~forward_we & (int'(decode_partition) == index);
-        dump_low_select[index]  <= decode_dump & ~forward_addr[0] & (int'(decode_partition) == index);
+        cfg_target[index]       <= decode_channel & ~decode_error & (int'(decode_partition) == index);
+        cfg_select[index]       <= {2{decode_channel & ~forward_we & (int'(decode_partition) == index)}};
+        dump_low_select[index]  <= {2{decode_dump & ~forward_addr[0] & (int'(decode_partition) == index)}};
         dump_high_select[index] <= decode_dump & forward_addr[0] & (int'(decode_partition) == index);
       end
       for (int index = 0; index < 16; index++) begin
-        write_select[index] <= decode_control & forward_we & (int'(forward_addr[3:0]) == index);
-        read_select[index]  <= decode_control & ~forward_we & (int'(forward_addr[3:0]) == index);
+        read_select[index] <= decode_control & ~forward_we & (int'(forward_addr[3:0]) == index);
       end
+    end
+  end
+
+  // Only the writable control registers get a write select flop.
+  localparam logic [15:0] WRITABLE = 16'h7FCE;
+
+  for (genvar index = 0; index < 16; index++) begin : g_write_select
+    if (WRITABLE[index]) begin : g_flop
+      always_ff @(posedge clk_core or negedge reset_n) begin
+        if (!reset_n) begin
+          write_select[index] <= 1'b0;
+        end else if (load_decode) begin
+          write_select[index] <= decode_control & forward_we & (forward_addr[3:0] == 4'(index));
+        end
+      end
+    end else begin : g_none
+      assign write_select[index] = 1'b0;
     end
   end
 
   // TARGET COPIES
   // Each target gets its own copy of the address and data, loaded with the access.
   logic [31:0] estimator_wdata;
-  logic [31:0] control_wdata;
+  logic [15:0] control_wdata;
 
   always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin
-      cfg_we          <= 1'b0;
-      cfg_addr        <= '0;
-      cfg_wdata       <= '0;
+      cfg_we       <= 1'b0;
+      cfg_addr     <= '0;
+      cfg_wdata    <= '0;
+      mem_reg_addr <= '0;
+    end else if (load_partition) begin
+      cfg_we       <= forward_we;
+      cfg_addr     <= forward_addr[5:0];
+      cfg_wdata    <= forward_wdata;
+      mem_reg_addr <= forward_addr[9:1];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
       state_we        <= 1'b0;
       state_addr      <= '0;
       shape_we        <= 1'b0;
       shape_addr      <= '0;
       estimator_wdata <= '0;
       history_addr    <= '0;
-      mem_reg_addr    <= '0;
-      control_wdata   <= '0;
-    end else if (idle) begin
-      cfg_we          <= forward_we;
-      cfg_addr        <= forward_addr[5:0];
-      cfg_wdata       <= forward_wdata;
+    end else if (load_estimator) begin
       state_we        <= forward_we;
       state_addr      <= forward_addr[6:0];
       shape_we        <= forward_we;
       shape_addr      <= forward_addr[8:1];
       estimator_wdata <= forward_wdata;
       history_addr    <= forward_addr[8:1];
-      mem_reg_addr    <= forward_addr[9:1];
-      control_wdata   <= forward_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      control_wdata <= '0;
+    end else if (load_local) begin
+      control_wdata <= forward_wdata[15:0];
     end
   end
 
@@ -237,9 +271,11 @@ module register_block #(
   logic issue_window;
   logic dump_pending;
 
+  logic cfg_issue;                  // copy of the issue state for the channel requests
+
   assign issue        = (access_state == ISSUE) & axi_live & ~access_error;
   assign issue_window = issue & ~(region_channel & marker_block);
-  assign cfg_req      = {4{issue_window & region_channel}} & partition_select;
+  assign cfg_req      = {4{cfg_issue & axi_live & ~marker_block}} & cfg_target;
   assign mem_reg_req  = {4{dump_pending}} & partition_select;
 
   // The estimator and tracker windows take their requests from flops, one cycle after the issue,
@@ -264,38 +300,34 @@ module register_block #(
   logic        answer_seen;
   logic [31:0] answer_data;
 
+  logic [31:0] cfg_word [4];
+  logic [31:0] dump_word [4];
+  logic [31:0] state_word;
+  logic [31:0] shape_word;
+  logic [31:0] history_word;
+
+  function automatic logic [31:0] pick(input logic [1:0] select, input logic [31:0] data);
+    pick = {{16{select[1]}} & data[31:16], {16{select[0]}} & data[15:0]};
+  endfunction
+
   always_comb begin
-    answer      = (region_state & state_ack) | (region_shape & shape_ack) | (region_history & history_ack);
-    answer_data = '0;
+    answer = (region_state & state_ack) | (region_shape & shape_ack) | (region_history & history_ack);
     for (int index = 0; index < 4; index++) begin
       answer = answer | (region_channel & partition_select[index] & cfg_ack[index]);
       answer = answer | (region_dump & partition_select[index] & mem_reg_rvalid[index]);
-      if (cfg_select[index]) begin
-        answer_data = answer_data | cfg_rdata[32*index +: 32];
-      end
-      if (dump_low_select[index]) begin
-        answer_data = answer_data | mem_rdata[48*index +: 32];
-      end
-      if (dump_high_select[index]) begin
-        answer_data = answer_data | {16'd0, mem_rdata[48*index+32 +: 16]};
-      end
+      cfg_word[index]  = pick(cfg_select[index], cfg_rdata[32*index +: 32]);
+      dump_word[index] = pick(dump_low_select[index], mem_rdata[48*index +: 32]) |
+                         {16'd0, {16{dump_high_select[index]}} & mem_rdata[48*index+32 +: 16]};
     end
-    if (state_select) begin
-      answer_data = answer_data | state_rdata;
-    end
-    if (shape_select[0]) begin
-      answer_data = answer_data | shape_rdata[31:0];
-    end
-    if (shape_select[1]) begin
-      answer_data = answer_data | shape_rdata[63:32];
-    end
-    if (history_select[0]) begin
-      answer_data = answer_data | history_rdata[31:0];
-    end
-    if (history_select[1]) begin
-      answer_data = answer_data | history_rdata[63:32];
-    end
+    state_word   = pick(state_select, state_rdata);
+    shape_word   = pick(shape_low_select, shape_rdata[31:0]) | pick(shape_high_select, shape_rdata[63:32]);
+    history_word = pick(history_low_select, history_rdata[31:0]) | pick(history_high_select, history_rdata[63:32]);
   end
+
+  // Written as a balanced tree, because an OR chain over 17 sources is too deep.
+  assign answer_data = ((cfg_word[0] | cfg_word[1]) | (cfg_word[2] | cfg_word[3])) |
+                       ((dump_word[0] | dump_word[1]) | (dump_word[2] | dump_word[3])) |
+                       (state_word | (shape_word | history_word));
 
   // CONTROL REGISTERS
   logic [15:0] control_write;
@@ -310,11 +342,19 @@ module register_block #(
   assign control_write = {16{(access_state == ISSUE) & axi_live}} & write_select;
   assign status_clear  = control_write[2] ? control_wdata[4:0] : 5'd0;
   assign status_event  = {zero_divisor_pulse, distortion_set, drop_pulse, underflow, overflow};
-  assign flag_clear    = status_clear[3];
+  // The flag clear is registered because the tracker flags sit apart from this block.
   assign irq_core      = |(status & irq_enable);
   assign est_enable    = control_bits[0];
   assign force_iter    = control_bits[1];
   assign trk_enable    = control_bits[2];
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      flag_clear <= 1'b0;
+    end else begin
+      flag_clear <= status_clear[3];
+    end
+  end
 
   always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin
@@ -422,17 +462,28 @@ module register_block #(
     end
   end
 
-  // ACCESS SEQUENCE
   // READ DATA
-  logic data_load;
+  // A window answer passes one more register on its way from the targets to the response.
+  logic [31:0] answer_word;
+  logic        answer_load;
+  logic        done_load;
 
-  assign data_load = (access_state == ISSUE) | ((access_state == WAIT) & ~answer_seen);
+  assign answer_load = (access_state == WAIT) & ~answer_seen;
+  assign done_load   = (access_state == ISSUE) | ((access_state == WAIT) & answer_seen);
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      answer_word <= '0;
+    end else if (answer_load) begin
+      answer_word <= answer_data;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin
       done_rdata <= '0;
-    end else if (data_load) begin
-      done_rdata <= (access_state == ISSUE) ? control_rdata : answer_data;
+    end else if (done_load) begin
+      done_rdata <= (access_state == ISSUE) ? control_rdata : answer_word;
     end
   end
 
@@ -441,6 +492,45 @@ module register_block #(
       answer_seen <= 1'b0;
     end else begin
       answer_seen <= (access_state == WAIT) & ~answer_seen & answer & ~dump_pending;
+    end
+  end
+
+  // ACCESS SEQUENCE
+  logic idle_next;
+
+  always_comb begin
+    case (access_state)
+      IDLE:    idle_next = ~take;
+      ISSUE:   idle_next = ~axi_live;
+      WAIT:    idle_next = answer_seen & (abandoned | ~axi_live);
+      default: idle_next = ~axi_live | ~forward_req;
+    endcase
+  end
+
+  logic issue_next;
+
+  assign issue_next = ((access_state == IDLE) & take) |
+                      ((access_state == ISSUE) & axi_live & ~access_error & ~region_control & ~shape_stage & ~issue_window);
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      cfg_issue <= 1'b0;
+    end else begin
+      cfg_issue <= issue_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      load_decode    <= 1'b1;
+      load_partition <= 1'b1;
+      load_estimator <= 1'b1;
+      load_local     <= 1'b1;
+    end else begin
+      load_decode    <= idle_next;
+      load_partition <= idle_next;
+      load_estimator <= idle_next;
+      load_local     <= idle_next;
     end
   end
 

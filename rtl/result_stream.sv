@@ -48,12 +48,13 @@ module result_stream (
   // CLOCK GATE
   logic gclk;
   logic record_valid;
+  logic word_valid;
   logic buffer_busy;
   logic offer_busy;
 
   clock_gate u_gate (
     .clk         (clk_core),
-    .enable      (fit_valid | offer_busy | record_valid | buffer_busy),
+    .enable      (fit_valid | offer_busy | record_valid | word_valid | buffer_busy),
     .test_enable (test_mode),
     .gclk        (gclk)
   );
@@ -149,25 +150,25 @@ module result_stream (
 
   // SERIALIZER
   logic [3:0]  word_select;       // one hot, header first
+  logic [3:0]  low_select;        // copies for the low and high half of the word
+  logic [3:0]  high_select;
   logic        push_ready;
   logic [63:0] word;
 
   assign last_word = word_select[3];
   assign push      = record_valid & push_ready & (~last_word | word_ready);
 
+  logic [63:0] tracker_word;
+
+  assign tracker_word = {43'd0, word_flag, word_count, word_magnitude};
+
   always_comb begin
     word = '0;
-    if (word_select[0]) begin
-      word = word | header;
-    end
-    if (word_select[1]) begin
-      word = word | main_peak;
-    end
-    if (word_select[2]) begin
-      word = word | secondary_peak;
-    end
-    if (word_select[3]) begin
-      word = word | {43'd0, word_flag, word_count, word_magnitude};
+    for (int index = 0; index < 64; index++) begin
+      logic [3:0] select;
+      select = (index < 32) ? low_select : high_select;
+      word[index] = (select[0] & header[index]) | (select[1] & main_peak[index]) |
+                    (select[2] & secondary_peak[index]) | (select[3] & tracker_word[index]);
     end
   end
 
@@ -175,13 +176,39 @@ module result_stream (
     if (!reset_n) begin
       record_valid <= 1'b0;
       word_select  <= 4'b0001;
+      low_select   <= 4'b0001;
+      high_select  <= 4'b0001;
     end else begin
       record_valid <= record_valid_next;
       if (record_take) begin
         word_select <= 4'b0001;
+        low_select  <= 4'b0001;
+        high_select <= 4'b0001;
       end else if (push) begin
         word_select <= {word_select[2:0], word_select[3]};
+        low_select  <= {low_select[2:0], low_select[3]};
+        high_select <= {high_select[2:0], high_select[3]};
       end
+    end
+  end
+
+  // WORD REGISTER
+  // The word is registered before the port buffer, so that both inputs of the buffer's output
+  // multiplexer are flops and only a wire runs from the spine to the east edge.
+  logic [64:0] word_data;
+  logic        buffer_ready;
+
+  assign push_ready = ~word_valid | buffer_ready;
+
+  always_ff @(posedge gclk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_valid <= 1'b0;
+      word_data  <= '0;
+    end else if (push) begin
+      word_valid <= 1'b1;
+      word_data  <= {last_word, word};
+    end else if (buffer_ready) begin
+      word_valid <= 1'b0;
     end
   end
 
@@ -192,9 +219,9 @@ module result_stream (
     .clk       (gclk),
     .reset_n   (port_reset_n),
     .test_mode (test_mode),
-    .in_valid  (push),
-    .in_ready  (push_ready),
-    .in_data   ({last_word, word}),
+    .in_valid  (word_valid),
+    .in_ready  (buffer_ready),
+    .in_data   (word_data),
     .out_valid (result_valid),
     .out_data  ({result_last, result_data}),
     .out_ready (result_ready),

@@ -14,15 +14,19 @@ module skid_buffer #(
   output logic             busy
 );
 
+  localparam int SLICES = 4;
+  localparam int SLICE  = (WIDTH + SLICES - 1) / SLICES;
+
   logic             skid_valid;
+  logic [SLICES-1:0] skid_select;     // copies of skid_valid, one for each slice of the word
   logic [WIDTH-1:0] skid_data;
   logic             in_fire;
   logic             out_free;
+  logic             held_valid;      // copy of out_valid for the logic here, so out_valid drives only the port
 
-  assign in_ready = ~skid_valid;
   assign in_fire  = in_valid & ~skid_valid;
-  assign out_free = out_ready | ~out_valid;
-  assign busy     = out_valid | skid_valid;
+  assign out_free = out_ready | ~held_valid;
+  assign busy     = held_valid | skid_valid;
 
   // OUTPUT ENTRY
   // out_ready arrives late from the east edge, so it enables a clock gate for the output entry
@@ -38,23 +42,34 @@ module skid_buffer #(
 
   always_ff @(posedge out_clock or negedge reset_n) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-      out_data  <= '0;
+      out_valid  <= 1'b0;
+      held_valid <= 1'b0;
+      out_data   <= '0;
     end else begin
-      out_valid <= skid_valid | in_fire;
-      out_data  <= skid_valid ? skid_data : in_data;
+      out_valid  <= skid_valid | in_fire;
+      held_valid <= skid_valid | in_fire;
+      for (int index = 0; index < WIDTH; index++) begin
+        out_data[index] <= skid_select[index / SLICE] ? skid_data[index] : in_data[index];
+      end
     end
   end
 
   // SKID ENTRY
   // The entry follows the input while it is empty, so its load enable does not wait for out_ready.
+  // in_ready is a separate copy of the empty flag, placed with the logic upstream.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      skid_valid <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
+      in_ready    <= 1'b1;
     end else if (out_free) begin
-      skid_valid <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= '0;
+      in_ready    <= 1'b1;
     end else if (in_fire) begin
-      skid_valid <= 1'b1;
+      skid_valid  <= 1'b1;
+      skid_select <= '1;
+      in_ready    <= 1'b0;
     end
   end
 

@@ -117,18 +117,15 @@ module solve_2x2 (
   end
 
   // NUMERATORS AND GUARDS
-  logic [31:0] n2i_abs;
-  logic [31:0] n2q_abs;
-  logic [31:0] n2i_size;
-  logic [31:0] n2q_size;
+  logic        n1i_negative;
+  logic        n2i_negative;
+  logic        n2q_negative;
   logic [32:0] magnitude;
   logic [31:0] floor_product;    // AMP_FLOOR * det / 2^15
   logic        det_low;
   logic        amp_low;
 
-  assign n2i_abs = n2i[31] ? 32'(-n2i) : 32'(n2i);
-  assign n2q_abs = n2q[31] ? 32'(-n2q) : 32'(n2q);
-
+  // Each numerator register is replaced by its magnitude once its sign is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det <= '0;
@@ -137,8 +134,9 @@ module solve_2x2 (
       n2i <= '0;
       n2q <= '0;
       held <= '0;
-      n2i_size <= '0;
-      n2q_size <= '0;
+      n1i_negative <= 1'b0;
+      n2i_negative <= 1'b0;
+      n2q_negative <= 1'b0;
       magnitude <= '0;
       floor_product <= '0;
       det_low <= 1'b0;
@@ -156,15 +154,19 @@ module solve_2x2 (
         5'd4: begin
           det_low <= 34'(det) <= product[0];
           n1i <= 32'(product[1] - product[2]);
-          n2i_size <= n2i_abs;
-          n2q_size <= n2q_abs;
+          n2i <= n2i[31] ? -n2i : n2i;
+          n2q <= n2q[31] ? -n2q : n2q;
+          n2i_negative <= n2i[31];
+          n2q_negative <= n2q[31];
         end
         5'd5: begin
-          if (n2i_size > n2q_size) begin
-            magnitude <= 33'(n2i_size) + 33'(n2q_size >> 1);
+          if (n2i > n2q) begin
+            magnitude <= 33'(n2i) + 33'(n2q >>> 1);
           end else begin
-            magnitude <= 33'(n2q_size) + 33'(n2i_size >> 1);
+            magnitude <= 33'(n2q) + 33'(n2i >>> 1);
           end
+          n1i <= n1i[31] ? -n1i : n1i;
+          n1i_negative <= n1i[31];
           floor_product <= product[0][31:0] + 32'(product[1][30:15]);
           held <= 32'(product[2]);
         end
@@ -202,15 +204,15 @@ module solve_2x2 (
         divide_magnitude[1] = absolute(32'(b1q));
         divide_negative[1] = b1q[15];
       end else begin
-        divide_magnitude[0] = absolute(n1i);
-        divide_negative[0] = n1i[31];
+        divide_magnitude[0] = n1i[30:0];
+        divide_negative[0] = n1i_negative;
         divide_magnitude[1] = absolute(n1q);
         divide_negative[1] = n1q[31];
       end
-      divide_magnitude[2] = n2i_size[30:0];
-      divide_negative[2] = n2i[31];
-      divide_magnitude[3] = n2q_size[30:0];
-      divide_negative[3] = n2q[31];
+      divide_magnitude[2] = n2i[30:0];
+      divide_negative[2] = n2i_negative;
+      divide_magnitude[3] = n2q[30:0];
+      divide_negative[3] = n2q_negative;
     end
   end
 

@@ -17,6 +17,10 @@ sdc = ["flow/corr_partition_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The bench runs the partition inside the whole top, whose shape table and history need this model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # Derived from the top floorplan in the physical design notes.
 [[timing.port]]

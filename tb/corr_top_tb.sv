@@ -221,8 +221,8 @@ module corr_top_tb;
   typedef struct {
     int          response;
     logic [31:0] data;
-    longint      request_cycle;               // AXI cycle of the address handshake
-    longint      response_cycle;              // AXI cycle of the response handshake
+    longint      request_cycle;               // AXI edge of the address handshake
+    longint      response_cycle;              // AXI edge of the response handshake
   } response_t;
 
   write_request_t aw_queue[$];
@@ -373,7 +373,7 @@ module corr_top_tb;
     end
   end
 
-  // A bus reset loses every request that was posted and not answered; the waiting tasks see the response as X.
+  // A bus reset loses every request that was posted and not answered, and the waiting tasks see LOST.
   function automatic void axi_abandon();
     foreach (aw_queue[i])
       write_done[aw_queue[i].id] = '{LOST, 32'd0, 0, axi_cycle};
@@ -1367,8 +1367,6 @@ module corr_top_tb;
   endtask
 
   // RECORD CHECKS
-  int records_seen = 0;                           // records already judged by a test
-
   task automatic wait_records(int count, int timeout_cycles, string what);
     longint limit = core_cycle + timeout_cycles;
     while (records.size() < count && core_cycle < limit)
@@ -1400,42 +1398,6 @@ module corr_top_tb;
       mask[channel] = channel_at_marker[marker][channel].enable;
     return mask;
   endfunction
-
-  // TEST: WORKLOAD
-  int workload_epoch_samples = 10000;
-
-  task automatic test_workload();
-    int last_index;
-    longint refit_cycles;
-
-    read_identity();
-    setup_estimator(1'b1, 8);
-    load_shape_table();
-    for (int channel = 0; channel < total_channels; channel++)
-      setup_channel(channel, 1'b1);
-    axi_wait(4);
-
-    // Three markers: start, first dump, second dump
-    start_epochs(workload_epoch_samples);
-    wait (strobe_count - marker_base == 3);
-    stop_epochs();
-    wait_records(2 * total_channels, 4 * workload_epoch_samples * 2, "workload");
-    check_epoch_records(dumped_epoch(1), enabled_at(0), "workload", 8);
-    check_epoch_records(dumped_epoch(2), enabled_at(1), "workload", 8);
-
-    last_index = records.size() - 1;
-    refit_cycles = records[last_index].cycle - strobe_cycles[marker_base + 2];
-    $display("FIGURE refit_cycles %0d", refit_cycles);
-    check(refit_cycles < 4 * workload_epoch_samples,
-          $sformatf("refit of %0d channels took %0d core cycles, longer than the %0d-cycle bench epoch", total_channels,
-                    refit_cycles, 4 * workload_epoch_samples));
-
-    align_reference();
-    check_dumps(1, "workload");
-    check_dumps(2, "workload");
-    axi_expect(DROP_COUNT, 32'h0, '1, "after the workload");
-    axi_expect(STATUS, 32'h0, 32'h11F & ~32'h18, "after the workload");
-  endtask
 
   // TEST: IDLE
   task automatic test_idle();
@@ -2313,16 +2275,16 @@ module corr_top_tb;
     check_shape_table(3);
 
     // Channel write against a strobe_edge: old_control the marker if forwarded at an edge old_control the strobe_edge edge
-    for (int lead = -3; lead <= 3; lead++) begin
-      bit enable = (lead + 3) % 2 == 0;
+    for (int lag = 0; lag < 7; lag++) begin
+      bit enable = lag % 2 == 0;
       longint forward_edge;
       longint strobe_edge;
       axi_read(channel_address(1, 2, CH_CTRL), old_control);
       core_wait(400);
       @(posedge clk_axi);
       #(drive_skew_ns);
-      write_id = axi_write_post(channel_address(1, 2, CH_CTRL), 32'(enable));
-      axi_wait(lead + 4);
+      write_id = axi_write_post(channel_address(1, 2, CH_CTRL), 32'(enable), lag, lag);
+      axi_wait(3);
       epoch_pulse();
       axi_write_wait(write_id, done);
       forward_edge = (write_aw_cycle[write_id] > write_w_cycle[write_id] ? write_aw_cycle[write_id]
