@@ -452,7 +452,7 @@ Reset clears every word.
 Every access is answered one cycle after ``state_req``, whatever the estimator is doing.
 Where an access meets a fit of the same channel, the outcome is:
 
-- the fit reads ``DELAY_INIT`` and then ``DELAY``, each in the first cycle without ``state_req`` after its dump words are in, so a ``DELAY_INIT`` write whose ``state_req`` comes before that read is used by the fit and a later one is not
+- the fit reads ``DELAY_INIT`` and then ``DELAY`` through the window multiplexer, each in the first cycle without ``state_req`` after its dump words are in, so a ``DELAY_INIT`` write whose ``state_req`` comes before that read is used by the fit and a later one is not
 - a read in the cycle in which a record is stored returns the previous record
 
 Shape table window
@@ -639,8 +639,7 @@ Every input was given 2.0 ns of input delay.
      - -3.3 ns
 
 The divider lanes hold the shifted remainder itself, so the three compares start straight from a register, and the digit select is the only logic after them.
-The window address passes through the 80-word multiplexer in the cycle of ``state_req``, so the register block should drive ``state_req``, ``state_we`` and ``state_addr`` from flops with at most about 1.8 ns of delay to the estimator.
-The fit reads its start delays through a 40-word multiplexer of its own, addressed by the fit's channel register, and ``state_req`` only enables the loads of the read data and of the fit's start delays.
+The window inputs pass through the 80-word multiplexer in the cycle of ``state_req``, so the register block should drive ``state_req``, ``state_we`` and ``state_addr`` from flops with at most about 1.8 ns of delay to the estimator.
 The remaining paths are left to the repair of the project flow, which runs more passes than this estimate.
 
 Clocking and reset

@@ -340,6 +340,75 @@ A checksum file beside each database records the scripts, the checkpoint of the 
 ``make ci`` runs the sign-off tool's lock, design and bench checks at every level, the partition flow through placement, ``scripts/check_floorplan.tcl`` on the placed partition, the same check on a damaged copy (``make check-floorplan-bad``, which must fail), and ``signoff run --early`` at every level.
 The place stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply pin.
 
+Placement settings
+------------------
+
+Both levels are placed by ``flow/place.tcl`` with the same settings:
+
+- Global placement is timing-driven as well as routability-driven. Its virtual repair sizes and buffers the critical nets while the cells are still spread, and the placer keeps that result.
+- ``sg13g2_buf_1`` is excluded from repair (``set_dont_use``), so new buffers start at ``sg13g2_buf_2``.
+- ``repair_design`` buffers every wire longer than 400 um.
+- ``repair_timing -setup`` works to a 0.3 ns setup margin, which is kept for the clock tree and routing.
+
+Without these, the top missed by 1.34 ns (TNS -537.70 ns) after repair, and the worst paths were made by the repair itself rather than by the logic:
+
+- ``repair_timing`` strung 23 ``sg13g2_buf_1`` rebuffers in series, 0.10 to 0.12 ns each, on ``u_estimator.u_control.held_restart`` to ``fit_delay2[4]`` (-1.34 ns).
+- ``repair_design`` built fan-out trees of ``sg13g2_buf_1`` on long wires. On the reset from ``u_reset_core.g_hold[11]`` to ``result_data`` two of them drove 0.39 and 0.31 pF at 1.80 ns each (-0.82 ns recovery).
+- x1 gates drove wires across the strip, as on ``u_register_block.cfg_select[2]`` to ``answer_word[11]`` (-1.04 ns):
+
+::
+
+     1    0.12    1.95    5.68 ^ _74400_/Y (sg13g2_a221oi_1)
+     1    0.05    1.65    7.33 v _74415_/Y (sg13g2_nand4_1)
+
+We judged each setting on the top's power-grid database.
+Runs A and B used the partition views from before the change, and C and D the views of the partition placed with setting A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - WNS before setup repair
+     - WNS, TNS after setup repair
+     - Standard cells
+     - Place stage
+   * - Earlier
+     - routability-driven only, default repair
+     - -13.19 ns
+     - -1.34 ns, -537.70 ns
+     - 46,892
+     - not recorded
+   * - A
+     - timing-driven, no ``buf_1``, 400 um wires
+     - -0.14 ns
+     - 0.00 ns, 0.00 ns
+     - 51,843
+     - 326 s
+   * - B
+     - A with 60% slew and 50% capacitance margins in ``repair_design``
+     - -0.14 ns
+     - 0.00 ns, 0.00 ns
+     - 52,004
+     - 470 s
+   * - C
+     - A without timing-driven placement
+     - -5.02 ns
+     - -0.72 ns, -15.51 ns
+     - 50,608
+     - 572 s
+   * - D
+     - A with a 0.3 ns setup margin
+     - -0.08 ns
+     - +0.13 ns, 0.00 ns
+     - 51,621
+     - 337 s
+
+Timing-driven placement gives most of the gain, and the rest comes from the buffer and wire settings.
+The margins of B changed nothing and cost 161 cells, so they are not used.
+We kept D.
+The cells added against the earlier run are mostly buffers that the placer's repair kept, and they add 1.3% to the design area.
+
 Results at placement
 --------------------
 
@@ -355,17 +424,41 @@ The top is timed against the partition's timing model written from its placed da
      - WNS before setup repair
      - WNS, TNS after setup repair
    * - ``corr_partition``
-     - 27,507
-     - 31,377
-     - -4.64 ns
-     - -0.03 ns, -0.05 ns
+     - 23,000
+     - 26,372
+     - +0.43 ns
+     - +0.43 ns, 0.00 ns
    * - ``corr_top`` (own cells)
-     - 53,609
-     - 62,207
-     - -15.19 ns
-     - -4.68 ns, -5,706 ns
+     - 40,564
+     - 51,621
+     - -0.08 ns
+     - +0.13 ns, 0.00 ns
 
-The partition misses by a few register-to-macro paths into the dump memories' data pins.
-The top misses in the register and estimator logic (``u_register_block.high_word`` to ``state_rdata``, and ``u_estimator.u_pass.select_model`` into the multiplier rows, both about -4.5 ns) and on the core reset, whose fan-out tree of small buffers misses the AXI read data registers by 1.2 ns.
+Both levels meet the 7.35 ns period at placement.
+The partition keeps 0.43 ns, more than the repair margin, so repair leaves it unchanged.
+In the top, only the output path from ``result_data[24]`` to ``scan_out[34]`` stays under the margin, at +0.13 ns, and every other endpoint has at least 0.30 ns.
+The paths that missed before now read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - ``state_req`` to ``u_estimator.u_control.held_*`` and ``state_rdata``
+     - -1.01 ns
+     - +0.34 ns
+   * - ``u_register_block`` selects to ``answer_word``
+     - -1.04 ns
+     - +1.11 ns
+   * - ``u_reset_core.g_hold[11]`` to ``result_data`` (recovery)
+     - -0.82 ns
+     - +0.75 ns
+   * - ``u_reset_core`` stop level to the sample FIFO read pointer
+     - -0.65 ns
+     - +2.75 ns
+
+None of them needed an RTL change.
+We did not try a wire limit other than 400 um. The resizer warns (RSZ-0065) that it is below the 1,471 um it computes for the least wire delay.
 
 Not run yet: clock tree synthesis, routing, extraction, hold repair, the IR-drop analysis and the fast corner.

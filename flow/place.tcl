@@ -5,8 +5,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 read_sdc $::env(SDC_FUNC)
 
 # GLOBAL PLACEMENT
-# Timing-driven mode is left off, the setting that is known to work with scan flops on sg13g2.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Placement blockages keep logic out of the top's channels, and only repair buffers may use them.
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -19,8 +18,11 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
 }
 
 # ELECTRICAL REPAIR AND LEGALIZATION
+# Repair buffers start at buf_2, because buf_1 fan-out trees on the spine's long wires cost up to
+# 1.8 ns a stage. Wires are cut at 400 um, because x1 gates on nets across the strip took up to 2 ns.
 estimate_parasitics -placement
-repair_design
+set_dont_use sg13g2_buf_1
+repair_design -max_wire_length 400
 # Flops pulled into a top channel by their edge pin must reach the spine, which lies up to a
 # partition width away, so legalization may move a cell that far.
 detailed_placement -max_displacement {3200 200}
@@ -30,7 +32,8 @@ report_worst_slack -max
 report_tns
 
 # SETUP REPAIR
-repair_timing -setup -repair_tns 100
+# Repair aims 0.3 ns past zero, to leave room for the clock tree and routing.
+repair_timing -setup -repair_tns 100 -setup_margin 0.3
 detailed_placement -max_displacement {3200 200}
 global_connect
 check_placement -verbose

@@ -21,7 +21,7 @@ module estimator_state #(
   // FIT
   input  logic [4:0]            channel,
   input  logic                  fit_select,    // 0 DELAY_INIT, 1 DELAY
-  output logic [31:0]           fit_word,      // taken only while state_req is low
+  output logic [31:0]           fit_word,      // through the window mux, valid while state_req is low
   output logic                  unresolved,
   output logic                  restart,
   input  logic                  take,          // fit takes its start delays
@@ -147,12 +147,17 @@ module estimator_state #(
     end
   end
 
-  // WINDOW AND FIT READ
-  // The window and the fit have a multiplexer each, so that state_req selects neither and only enables
-  // the loads. The fit still takes its word only in cycles without a window access.
-  logic [31:0] words [4*Total];
+  // WINDOW READ
+  // The fit reads its start delays through the window multiplexer in cycles without a window access.
+  logic [4:0]  read_channel;
+  logic [1:0]  read_word;
   logic [31:0] window_word;
-  logic [31:0] start_words [2*Total];
+
+  assign read_channel = state_req ? window_channel : channel;
+  assign read_word = state_req ? state_addr[1:0] : {1'b0, fit_select};
+  assign fit_word = window_word;
+
+  logic [31:0] words [4*Total];
 
   always_comb begin
     for (int index = 0; index < Total; index++) begin
@@ -160,13 +165,10 @@ module estimator_state #(
       words[4*index+1] = delay_word[index];
       words[4*index+2] = main_word[index];
       words[4*index+3] = sec_word[index];
-      start_words[2*index] = init_word[index];
-      start_words[2*index+1] = delay_word[index];
     end
   end
 
-  assign window_word = (window_channel < 5'(Total)) ? words[state_addr] : '0;
-  assign fit_word = (channel < 5'(Total)) ? start_words[{channel, fit_select}] : '0;
+  assign window_word = (read_channel < 5'(Total)) ? words[{read_channel, read_word}] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
