@@ -15,7 +15,7 @@ The other three copies are mirrored or turned, so that the spine-facing edge and
 - The two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros (596.48 x 118.78 um each) sit side by side on the south (outer) edge, mirrored about x (``MX``) so that their pins face north.
 - The band of about 150 um above them holds the dump writer, the arbiter and the read data registers, which are placed next to the macro pins.
 - The macro row starts at the west end. The south-east corner stays free for the arbiter next to the ``mem_*`` pins and for the test pins.
-- The six channels fill the rest of the core. Placement runs at a target density of 0.60, close to the utilization, so that the channel region is spread evenly instead of packed against the pins.
+- The five channels fill the rest of the core. Placement runs at a target density of 0.60, close to the utilization, so that the channel region is spread evenly instead of packed against the pins.
 - No row lies under a macro, and rows are cut 4.80 um (x) and 3.78 um (y) around each macro.
 
 Every pin is on the east (spine-facing) edge, on Metal3:
@@ -47,7 +47,7 @@ Starting utilization is the standard-cell area of the scan-inserted netlist plus
 The floorplan script measures the cell area after removing the ABC buffers and adds the growth of every flop to its scan version (``sg13g2_dfrbpq_1`` 48.99 um2 to ``sg13g2_sdfrbpq_1`` 63.50 um2).
 The core keeps the 1,360 : 1,105 shape of the first plan, its width is rounded up to whole sites (0.48 um) and its height to whole rows (3.78 um), and the die adds 4.80 um at the sides and 3.78 um at the top and bottom.
 
-For the current netlist (``CHANNELS`` = 6):
+For the current netlist (``CHANNELS`` = 5):
 
 .. list-table::
    :header-rows: 1
@@ -55,22 +55,22 @@ For the current netlist (``CHANNELS`` = 6):
    * - Item
      - Value
    * - Cells after synthesis, without buffers
-     - 27,507 (9,253 flops)
+     - 23,000 (7,747 flops)
    * - Cell area after the scan swap
-     - 755,447 um2
+     - 635,280 um2
    * - Macro area
      - 141,700 um2
    * - Core area at 52%
-     - (755,447 + 141,700) / 0.52 = 1,725,283 um2
+     - (635,280 + 141,700) / 0.52 = 1,494,192 um2
    * - Core
-     - 1,457.28 x 1,186.92 um
+     - 1,356.48 x 1,103.76 um
    * - Die
-     - 1,466.88 x 1,194.48 um
+     - 1,366.08 x 1,111.32 um
    * - Starting utilization, measured
-     - 51.87%
+     - 51.89%
 
 The first plan assumed 8,300 flops and 8,200 other cells, or 0.62 mm2, in 1,360 x 1,105 um.
-The netlist has 11% more flops and about twice the other cells, so the outline is 1.75 mm2.
+At five channels the netlist has 7% fewer flops and about 85% more other cells, and the scan-inserted cell area is 0.64 mm2, so the outline stays within 1% of the planned 1,360 x 1,105 um.
 
 Top floorplan
 -------------
@@ -111,17 +111,17 @@ The die height is then the width over 1.2, rounded to rows.
    * - Item
      - Value
    * - Top cell area after the scan swap, without partitions
-     - 975,975 um2 (9,061 flops)
+     - 755,523 um2 (7,260 flops)
    * - Macro area in the strip
      - 186,361 um2
    * - Spine width
-     - 412.80 um
+     - 364.80 um
    * - Strip height
-     - 374.22 um
+     - 332.64 um
    * - Die
-     - 3,346.56 x 2,789.64 um (1.200 : 1)
+     - 3,096.96 x 2,581.74 um (1.200 : 1)
    * - Starting utilization of spine, strip and channels
-     - 49.9%
+     - 48.95%
 
 Top pins are placed on Metal2 to Metal5 by interface:
 
@@ -289,13 +289,13 @@ A chain never ends on a synchronizer's first stage (``u_first`` of a ``sync_cell
      - Flops a chain
    * - Partition
      - ``scan_in[7:0]`` to ``scan_out[7:0]``, all ``clk_core``
-     - 1,157 (1,154 on chain 7), 9,253 in all
+     - 969 (964 on chain 7), 7,747 in all
    * - Top
      - chains 0 to 31 through the partitions (partition p, chain c is bit 8p+c)
      - as in the partition
    * - Top
      - chains 32 to 37, ``clk_core`` flops of the top
-     - 1,467 (8,802 in all), at most 1,500
+     - 1,163 (1,160 on chain 37), 6,975 in all, at most 1,500
    * - Top
      - chain 38 ``clk_axi``, chain 39 ``clk_sample``
      - 154 and 91

@@ -181,7 +181,7 @@ The strobe register on ``clk_axi`` is followed by an edge detector on ``clk_core
 A new strobe holds back channel-register requests from the cycle in which it is seen, even while the core domain is stopped, so the stop level does not reach the ``cfg_req`` pins.
 The samples read from the FIFO pass one more register stage, where the marker, the slot and the tag are added, and that stage drives the sample ports of all four partitions.
 The counters and the epoch table are updated one cycle later, from local copies of the read strobe, the marker and the invalid events, because the FIFO read register and the table sit far apart.
-One set of flops feeds all 24 channels, and the partitions have fan-out trees of equal depth, so every channel sees the marker on the same sample.
+One set of flops feeds all 20 channels, and the partitions have fan-out trees of equal depth, so every channel sees the marker on the same sample.
 
 The epoch path counts markers (16 bits), the slot (a separate counter modulo 3) and samples sent since the read side last left reset (16 bits).
 An epoch table of three entries, one per slot, holds the epoch number, the start sample count and the invalid bit of the epoch dumped into that slot.

@@ -57,7 +57,7 @@ Runs
 
 ``signoff`` runs the bench once for each entry below and adds ``+period_ns``.
 Each run starts from all three resets, with ``rst_sample_n`` released last so that the first sample written into the FIFO is known.
-The times are processor seconds of the RTL runs with Verilator, 33 s for the twelve together.
+The times are processor seconds of the RTL runs with Verilator, 32.5 s for the twelve together.
 
 .. list-table::
    :header-rows: 1
@@ -68,21 +68,21 @@ The times are processor seconds of the RTL runs with Verilator, 33 s for the twe
      - Findings
      - Time
    * - ``+test=workload``
-     - Model case ``workload``: 24 channels, eight iterations forced, ``result_ready`` high. Every word of the 72 records and the 288 dump words is compared. Prints ``FIGURE refit_cycles`` from the last strobe to the last word of its epoch, and gives the activity for power.
+     - Model case ``workload``: 20 channels, eight iterations forced, ``result_ready`` high. Every word of the 60 records and the 240 dump words is compared. Prints ``FIGURE refit_cycles`` from the last strobe to the last word of its epoch, and gives the activity for power.
      -
-     - 8.4 s
+     - 8.6 s
    * - ``+test=idle``
      - Every channel off with ``est_enable`` set and six strobes 2,000 samples apart: no result word, ``STATUS`` zero, ``irq`` low, ``EPOCH`` stepping once a strobe. ``FIGURE idle_end_ns`` marks the end of the idle window. One channel is then switched on and gives exactly one record, so the partitions with every channel off still report each marker.
      - DR-1
-     - 2.0 s
+     - 1.3 s
    * - ``+test=reset_core``
-     - ``rst_core_n`` for 8 core cycles while a record waits on the port and a write waits for its data. The write gets ``SLVERR``, a read posted at the release is taken no earlier than core edge ``u+5`` and no later than ``u+10`` and returns ``ID``. Every register reads zero afterwards, while the shape table and the dump words of the last epoch are kept and the shape staging register is cleared. Two epochs of traffic follow and their dumps and records are checked.
+     - ``rst_core_n`` for 8 core cycles while a record waits on the port, a write waits for its data and every idle channel holds nonzero settings. The write gets ``SLVERR``, a read posted at the release is taken no earlier than core edge ``u+5`` and no later than ``u+10`` and returns ``ID``. Every register, with all five registers of every channel, reads zero afterwards, while the shape table and the dump words of the last epoch are kept and the shape staging register is cleared. Two epochs of traffic follow and their dumps and records are checked.
      - DR-5
-     - 1.7 s
+     - 1.5 s
    * - ``+test=reset_axi``
      - ``rst_axi_n`` for 2 AXI cycles while the core side holds a dump read. The read is lost and the next read returns its own data, taken at edge ``u+5`` to ``u+7``. Register values, the sample stream and the records carry on (same marker position, start counts 1,500 apart), and only the epoch of the reset is invalid. A write is then reset in each of 7 cycles of its transfer, with its data on time and two cycles late: it must be carried out exactly when the reset is first sampled after the edge that completes it. A dump read is reset in each of 8 cycles, and a strobe during the reset is ignored.
      - DR-5, DR-6
-     - 1.2 s
+     - 1.3 s
    * - ``+test=reset_sample``
      - ``rst_sample_n`` for 2 samples in mid-epoch, with an AXI read during the restart. That epoch is invalid, ``STATUS`` stays clear, and channels started after the restart dump what the reference gives. The next header counts its start from the sample captured at edge ``u+4``.
      - DR-5
@@ -90,39 +90,69 @@ The times are processor seconds of the RTL runs with Verilator, 33 s for the twe
    * - ``+test=reset_all +seed=3``
      - Random configuration, strobes, back-pressure and AXI traffic, then all three resets together for 8 core cycles. Every register reads zero. All resets are then applied in each of 24 core cycles of a write and of a dump read, and the next accesses see reset values and their own data. Traffic from the reset state is checked as above.
      - DR-5
-     - 1.0 s
+     - 0.9 s
    * - ``+test=axi``
-     - Register map: ``ID``, every field of every read-write register, distinct values written back to back, read-only registers, ignored byte strobes, unused addresses and missing channels (``SLVERR``, read zero), channel registers, ``DELAY_INIT``, shape staging, read-only windows. Requests that meet: a read and a write taken at the same edge (new value), a read ahead of a write waiting for its data (old value), control response at least three edges after the handshake. Window reads during traffic: dump words of epoch ``EPOCH``-2, shape entries during fits, history and channel registers.
-     - DR-6
-     - 1.1 s
+     - Register map: ``ID``, every field of every read-write register, distinct values written back to back, read-only registers, ignored byte strobes, unused addresses and missing channels (``SLVERR``, read zero), channel registers, ``DELAY_INIT``, shape staging, read-only windows. Requests that meet: a read and a write taken at the same edge (new value), a read ahead of a write waiting for its data (old value), control response at least three edges after the handshake. Window reads during traffic: dump words of epoch ``EPOCH``-2, shape entries during fits, history and channel registers. Dump reads against the writer: channels 1 to 4 of every partition start with a ``CARR_FREQ`` of 2 to 9 and a ``CARR_INIT`` just below a multiple of 2^29, so the low phase bits decide when the carrier sector changes. Channels 3 and 4 stop after one epoch. That epoch is read back over and over while channels 0 to 2 dump four more times (epochs of 400 samples, the last dump into the same slot), and every word must match the reference.
+     - DR-2, DR-6
+     - 1.6 s
    * - ``+test=fifo``
      - Overflow (sample clock at 3.5 core periods for 64 samples) and underflow (clock stopped for 8 samples): sticky bits, ``irq`` and its mask, write-one-to-clear, the invalid bit of both epochs and clean start counts after them. Two strobes while the stream is stopped give one marker.
      - DR-5
-     - 1.6 s
+     - 1.2 s
    * - ``+test=backpressure``
      - 12 channels, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``.
      - DR-3
-     - 3.3 s
+     - 3.8 s
    * - ``+test=enables``
      - A channel enable as the first write after reset, seen as ``active`` at the next marker. The shape table loaded and read back with every channel off. Seven enable writes placed around a strobe, each acting before the marker exactly when it is forwarded before the strobe edge. Model case ``enable_toggle``: an idle partition across two strobes, enables toggled in mid-epoch, results of the following epochs.
      - DR-1, DR-2
-     - 3.5 s
+     - 3.1 s
    * - ``+test=estimator``
      - Model cases ``clean``, ``equal_delays`` and ``late_counterfeit``: singular Gram matrix on a clean signal, equal start delays, a counterfeit after three clean epochs.
      - DR-4
-     - 6.8 s
+     - 6.5 s
    * - ``+test=stalls``
      - Model case ``amp2_zero`` (second amplitude below its floor) with ``RREADY`` held 3 cycles and ``BREADY`` 2 cycles after every response and ``result_ready`` low in 30% of cycles, while shape, channel and ``ID`` reads run. The records must not change.
      - DR-4, DR-7
-     - 1.6 s
+     - 1.9 s
 
 Not covered
 ^^^^^^^^^^^
 
-- The model case ``saturation`` needs an epoch of 88,000 samples (about 8 s of simulation) and is not in the runs, to keep them within the 40 s budget.
+- The model case ``saturation`` needs an epoch of 88,000 samples (about 14 s of simulation at the rate of the workload run) and is not in the runs, to keep them within the 40 s budget.
 - Races whose order the specification fixes but which the bench cannot place from the ports: a ``STATUS`` clear in the cycle of an event, a history read in the cycle of a tracker write, and overflow in the cycle of a marker.
 - ``scan_out`` is not checked, because the netlists drive it after scan insertion.
 - DR-7 is covered by running the whole bench on both netlists, which ``signoff`` does, not by a check of its own.
+
+Mutants left
+^^^^^^^^^^^^
+
+The partition is tested where it stands in the top, so a mutant that changes only a partition port which the top does not pass on, a memory pin while the memory is not used, or a clock gate enable, cannot be seen by this bench.
+These survive in ``corr_partition``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - ``dump_writer``, bit 0 of the channel count forced to zero while the writer waits
+     - The count is used only while writing. While waiting it reaches only the write data pins of the memories, with no write enabled.
+   * - ``dump_writer``, ``waiting`` not reset
+     - A reset inside the four cycles after a marker gives one extra ``dump_done`` with a zero mask after the reset. The estimator fits nothing for it, so no result, register or window read changes.
+   * - ``memory_arbiter``, ``read_valid`` not reset
+     - A read granted just before the reset still enables the memory for one cycle while the read flags are held in reset, and its data is never used.
+   * - ``corr_partition``, root gate enable held high
+     - Clock activity only. Idle power is measured from the ``idle`` run by the power script, not by the bench.
+   * - ``accumulator_bank``, saturation flag not held on channel 1
+     - The flag can only drop after a 22-bit sum has clamped, which needs at least 87,382 samples at the largest step of 24. That is the ``saturation`` case above.
+
+The control mutants ``dump_writer`` ``busy`` held high and ``memory_arbiter`` memory enable held high also change only clock activity and idle memory reads.
+With these left, the partition catches 25 of 30 mutants of the main draw, one short of its bar, and 18 of 20 control mutants.
+A bench of the partition on its own could see ``dump_done`` and reach a saturated sum in far less simulation time.
+
+At the top level 27 of 30 and 18 of 20 are caught.
+The mutants left there have not been worked through yet: the invalid bits of the epoch table, the second delay of the delay update and the distortion judgement of the tracker, each without its reset, the stop level of the sample-domain reset held high, and the start of the delay update held high.
 
 Vector files
 ------------
@@ -131,7 +161,7 @@ The expected results come from the bit-exact model in ``model/``.
 ``python3 model/gen_vectors.py`` writes every file in ``tests/cases/`` from the cases in ``model/cases.py``, and two runs give identical files.
 ``python3 model/check_model.py`` checks the model itself, against the first chips of PRN 1 to 32 in IS-GPS-200 (Table 3-Ia) and against peaks injected at known delays.
 Each file is read with ``$readmemh``, one value per line, after a first comment line that names the generator.
-The files are written for ``CHANNELS`` = 6 (the generator takes ``--channels``), and a run must fail when ``ID`` [15:8] differs from the ``CHANNELS`` line of the parameter file.
+The files are written for ``CHANNELS`` = 5 (the generator takes ``--channels``), and a run must fail when ``ID`` [15:8] differs from the ``CHANNELS`` line of the parameter file.
 
 Every case has five files, named after the case:
 

@@ -1719,8 +1719,9 @@ module corr_top_tb;
     foreach (control_registers[i])
       axi_expect(control_registers[i].address, 32'h0, '1, what);
     for (int channel = 0; channel < total_channels; channel++) begin
-      axi_expect(channel_address(channel / channels, channel % channels, CH_CTRL), 32'h0, '1, what);
-      axi_expect(channel_address(channel / channels, channel % channels, 1 + channel % 4), 32'h0, '1, what);
+      for (int register_index = CH_CTRL; register_index <= CH_CODE_INIT; register_index++)
+        axi_expect(channel_address(channel / channels, channel % channels, register_index), 32'h0, '1,
+                   $sformatf("%s, channel %0d register %0d", what, channel, register_index));
       axi_expect(state_address(channel, channel % 4), 32'h0, '1, what);
     end
     check(!irq, $sformatf("%s: irq high", what));
@@ -1762,6 +1763,12 @@ module corr_top_tb;
     align_reference();
     check_dumps(1, "before core reset");
     axi_write(shape_address(7, 0), 32'h5A5A_1234);
+
+    // Settings in every idle channel, so that the reset has something to clear
+    for (int partition = 0; partition < 4; partition++)
+      for (int channel = 1; channel < channels; channel++)
+        for (int register_index = CH_CARR_FREQ; register_index <= CH_CODE_INIT; register_index++)
+          channel_write(channels * partition + channel, register_index, pattern(partition, channel, register_index) | 1);
 
     // Reset while a record is on the port and a write waits for its data
     ready_stall_percent = 60;
@@ -2122,6 +2129,57 @@ module corr_top_tb;
     check_channel_state("after window traffic");
   endtask
 
+  // TEST: DUMP READS AGAINST THE WRITER
+  // Channels 1 to 4 of every partition run for one epoch, and 3 and 4 then stop, so their words stay in the memory
+  // while the other channels dump around them. The words are read back over and over across four dumps.
+  task automatic test_dump_reads();
+    int start;
+    int stop;
+    int reads = 0;
+    dump_t words;
+
+    axi_write(CTRL, 32'h0);
+    core_wait(400);
+
+    // Carrier words that cross a sector boundary within a few samples, so the low phase bits decide the sums
+    for (int partition = 0; partition < 4; partition++)
+      for (int channel = 1; channel < 5; channel++) begin
+        int receiver_channel = channels * partition + channel;
+        setup_channel(receiver_channel, 1'b0);
+        channel_write(receiver_channel, CH_CARR_FREQ, 32'(2 * channel + partition % 2));
+        channel_write(receiver_channel, CH_CARR_INIT, 32'h2000_0000 * (channel + partition) - 32'(16 * channel + 3));
+        channel_write(receiver_channel, CH_CTRL, 32'h1);
+      end
+    start = strobe_count - marker_base;
+    stop = start + 1;
+    start_epochs(400);
+
+    wait (strobe_count - marker_base == start + 1);
+    for (int partition = 0; partition < 4; partition++)
+      for (int channel = 3; channel < 5; channel++)
+        channel_write(channels * partition + channel, CH_CTRL, 32'h0);
+    check(strobe_count - marker_base == start + 1, "bench: stop writes not finished within the epoch");
+    wait_marker(stop);
+    reference_catch_up();
+
+    // Channels 1 and 2 are read only until their slot comes round again
+    while (strobe_count - marker_base < stop + 5) begin
+      bit early = strobe_count - marker_base < stop + 2;
+      int receiver_channel = channels * ((reads / 4) % 4) + (early ? 1 + reads % 4 : 3 + reads % 2);
+      read_dump(receiver_channel, slot_of(dumped_epoch(stop)), words);
+      for (int tap = 0; tap < TAPS; tap++)
+        check(words[tap] === expected_dump[stop][receiver_channel][tap],
+              $sformatf("epoch %0d channel %0d tap %0d read during later dumps: 0x%012h, expected 0x%012h",
+                        dumped_epoch(stop), receiver_channel, tap, words[tap], expected_dump[stop][receiver_channel][tap]));
+      reads++;
+      axi_wait(reads % 3);
+    end
+    stop_epochs();
+    core_wait(400);
+    $display("first epoch of channels 1 to 4 read back %0d times across four dumps", reads);
+    check_dumps(stop + 4, "channels 0 to 2 dumped around stopped channels");
+  endtask
+
   // TEST: SAMPLE FIFO
   task automatic test_fifo();
     logic [31:0] data;
@@ -2314,6 +2372,7 @@ module corr_top_tb;
       "axi": begin
         test_registers();
         test_collisions();
+        test_dump_reads();
       end
       "fifo": test_fifo();
       "backpressure": test_backpressure();

@@ -1,0 +1,86 @@
+Runs
+====
+
+Every run below was made on this machine with the project flow (``make``), at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics.
+No run has reached the clock tree, so hold, global-route overflow and DRC counts do not exist yet and are marked "not run".
+WNS and TNS are setup figures after ``repair_design`` and ``repair_timing`` in the place stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - ``corr_partition``, trial synthesis at 5, 6 and 7 channels
+     - synthesis
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 18,885 cells at 5 channels
+     - ``trial_synthesis.rst``
+   * - 2
+     - ``corr_partition``, six channels
+     - global placement
+     - -0.03
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 51.87% starting utilization, die 1,466.88 x 1,194.48 um
+     - ``placement_timing.rst``
+   * - 3
+     - ``corr_top``, first RTL
+     - global placement
+     - -4.68
+     - -5,706
+     - not run
+     - not run
+     - not run
+     - 62,207 placed cells
+     - ``placement_timing.rst``
+   * - 4
+     - ``corr_top``, pipelined register, reset and result paths
+     - global placement
+     - -1.34
+     - -537.70
+     - not run
+     - not run
+     - not run
+     - 46,892 placed cells
+     - ``placement_timing.rst``
+   * - 5
+     - ``corr_partition``, five channels, timing-driven placement
+     - global placement
+     - +0.43
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 51.89% starting utilization, die 1,366.08 x 1,111.32 um, 809,218 um2 design area
+     - ``placement_timing.rst``
+   * - 6
+     - ``corr_top``, timing-driven placement
+     - global placement
+     - +0.13
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 48.95% starting utilization, die 3,096.96 x 2,581.74 um, 51,621 placed cells
+     - ``placement_timing.rst``
+
+Runs 5 and 6 are the current state, made from commit ac9449f.
+
+.. image:: corr_top_place.png
+
+.. image:: corr_partition_place.png
