@@ -88,6 +88,7 @@ The fixed plan was reviewed again and five more cases were found.
   Such a partition would never report a dump, and the estimator, which waits for all four partitions before it starts an epoch or gives up an older one, would stall.
   Every partition pulses ``dump_done`` once for each marker from ungated logic, with an empty ``dump_mask`` when no channel was dumped.
   The ``idle`` run keeps every partition off, and the ``enables`` run one partition, across several strobes.
+  The ``backpressure`` run holds ``result_ready`` low for 3.5 epochs with every channel of partition 3 off, and records are still dropped whole and counted.
 - **Asynchronous reset on the synchronous crossings.**
   A reset asserted between clock edges can clear the address and data bits of a ``clk_axi`` to ``clk_core`` request while its request bit is still captured.
   Assertion is therefore synchronized in each domain like release.

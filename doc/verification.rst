@@ -100,7 +100,7 @@ The times are processor seconds of the RTL runs with Verilator, 32.5 s for the t
      - DR-5
      - 1.2 s
    * - ``+test=backpressure``
-     - 12 channels, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``.
+     - Nine channels in partitions 0 to 2, with every channel of partition 3 off, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``.
      - DR-3
      - 3.8 s
    * - ``+test=enables``

@@ -1647,10 +1647,11 @@ module corr_top_tb;
 
   // COMMON TRAFFIC
   // One channel at the start of each partition, fitted every epoch
-  task automatic start_traffic(int epoch, int iterations = 4, int first_channel = 0, int per_partition = 1);
+  task automatic start_traffic(int epoch, int iterations = 4, int first_channel = 0, int per_partition = 1,
+                               int partitions = 4);
     setup_estimator(1'b1, iterations);
     load_shape_table();
-    for (int partition = 0; partition < 4; partition++)
+    for (int partition = 0; partition < partitions; partition++)
       for (int channel = first_channel; channel < first_channel + per_partition; channel++)
         setup_channel(channels * partition + channel, 1'b1);
     start_epochs(epoch);
@@ -2258,7 +2259,9 @@ module corr_top_tb;
 
     read_identity();
     axi_write(IRQ_ENABLE, 32'h4);
-    start_traffic(EPOCH_SAMPLES, 2, 0, 3);
+
+    // Partition 3 stays off, so the drop rule must go on with its empty dump reports
+    start_traffic(EPOCH_SAMPLES, 2, 0, 3, 3);
     wait_marker(1);
     align_reference();
 
@@ -2271,7 +2274,7 @@ module corr_top_tb;
     ready_low_until = core_cycle + 14 * EPOCH_SAMPLES;
     wait (strobe_count - marker_base == 13);
     stop_epochs();
-    wait_epoch_records(12, 12, 40000, "after back-pressure");
+    wait_epoch_records(12, 9, 40000, "after back-pressure");
     core_wait(2000);
 
     // Conservation: every fitted record arrives or is counted
