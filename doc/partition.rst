@@ -1,7 +1,7 @@
 Correlator partition
 ====================
 
-``corr_partition`` holds ``CHANNELS`` correlator channels (default 6, from 5 to 7), the two 256x48 dump memories they share, and the logic that connects them to the top.
+``corr_partition`` holds ``CHANNELS`` correlator channels (5, chosen from 5 to 7 by the trial synthesis below), the two 256x48 dump memories they share, and the logic that connects them to the top.
 Every fourth core cycle at most, the top presents one 4-bit I/Q sample on the ``sample_*`` ports.
 The partition copies it to every channel through two register stages.
 Each enabled channel mixes the sample to baseband with its carrier replica, multiplies it by twelve delayed chips of its C/A replica and adds the twelve products into complex accumulators.
@@ -160,9 +160,9 @@ Dump writer
 The writer captures the ``active`` bits of all channels in cycle P+2 of a marker as ``dump_mask``.
 After four cycles it visits the channels in order, six cycles each, whether or not they were dumped.
 In cycle P+7+6c+k it writes word pair k of channel c, if channel c is in the mask, to address ``{sample_slot, c, k}`` of both memories, with ``sample_tag`` of the marker in bits 47:46.
-A partition of six channels finishes in 36 cycles.
+A partition of five channels finishes in 30 cycles, and one of six in 36.
 
-``dump_done`` is high for one cycle in cycle P+7+6*CHANNELS (P+43 at six channels), with ``dump_slot`` and ``dump_mask``.
+``dump_done`` is high for one cycle in cycle P+7+6*CHANNELS (P+37 at five channels), with ``dump_slot`` and ``dump_mask``.
 It follows every marker, also when the mask is zero and nothing was written, and it comes from logic that is never clock gated.
 Channels outside the mask keep their old words in the memories.
 
@@ -305,8 +305,8 @@ The flops of one channel follow from the datapath.
      - 1,505
 
 The rest of the partition adds 223 flops (fan-out port stage and writer copy 19, register port 73, dump writer 17, reads 114).
-At six channels this gives 9,253 flops.
-Synthesis keeps 9,241, because the two top bits of each mixer output always agree (the magnitude is at most 24) and are merged.
+At five channels this gives 7,748 flops, and at six 9,253.
+The trial synthesis keeps 7,737 and 9,241, because the two top bits of each mixer output always agree (the magnitude is at most 24) and are merged.
 
 We synthesized the partition with Yosys against the IHP slow-corner Liberty, with the SRAM as a black box, and counted cells without buffers.
 The counts include the two SRAM macros and the clock gates.
@@ -331,4 +331,5 @@ The counts include the two SRAM macros and the clock gates.
      - 10,745
      - 57
 
+Five channels come nearest the 16,500-cell target, so ``CHANNELS`` is 5.
 A channel costs about 3,600 cells, of which about 1,000 are the six saturating adders and about 1,500 are flops.

@@ -84,3 +84,13 @@ Runs 5 and 6 are the current state, made from commit ac9449f.
 .. image:: corr_top_place.png
 
 .. image:: corr_partition_place.png
+
+Test command
+------------
+
+``make ci`` (through ``.ci/run``) on a clean clone of commit 46b884b took 13 min 49 s and ended with exit 0:
+
+- ``corr_partition``: lock, design and bench pass; mutants open at 25 of 30 (bar 26) and 18 of 20 in control logic, as listed in ``signoff/pending``.
+- ``corr_top``: lock, design and bench pass; mutants pass at 27 of 30 and 18 of 20.
+- ``corr_top_sky130``: lock, design and bench pass.
+- The partition flow through global placement, the floorplan and scan check (and its failure on the damaged layout) and ``signoff run --early`` at all three levels pass.

@@ -41,3 +41,15 @@ The parameter defaults to 5 in ``corr_partition``, and ``corr_top`` instantiates
 The same partition synthesized on sky130 has exactly the same 9,241 flops at six channels, so the flop count does not depend on the kit.
 
 The project flow's own synthesis (``flow/synth.tcl``, which keeps equal registers apart and maps adders for speed) gives more cells than this trial script, and its figures are the ones in the runs table.
+
+Count after floorplan
+---------------------
+
+The project flow at five channels (commit ac9449f) gives 24,012 cells after synthesis, 23,000 of them other than buffers, with 7,747 flops and 2 tie cells.
+The floorplan stage removes the synthesis buffers and adds no tie cells, because every flop has its reset in the RTL:
+
+::
+
+    after floorplan: 23000 cells, 2 ties, 0 buffers, 7747 flops
+
+(counted from ``build/flow/corr_partition/floorplan.odb`` with an OpenROAD query of the instances by master).

@@ -13,7 +13,7 @@ The specification starts at [doc/plan.rst](doc/plan.rst), and the ports and regi
 
 The design is **not signed off**. It is placed at both IHP levels with timing met at the slow corner; the clock tree, routing, GDS and the full `signoff` runs are not in the flow yet.
 
-Figures are from commit ac9449f (runs 5 and 6 of [runs/runs.rst](runs/runs.rst)) and, for the bench, from `signoff run --only lock,design,bench,mutants` on the same commit.
+Layout figures are from commit ac9449f (runs 5 and 6 of [runs/runs.rst](runs/runs.rst)); later commits changed only the testbench and documents. Bench and mutant figures are from `make ci` on commit 46b884b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,12 +35,12 @@ Figures are from commit ac9449f (runs 5 and 6 of [runs/runs.rst](runs/runs.rst))
 ## What is closed and what is open
 
 Closed:
-- Full-size RTL of every unit, the bit-exact model in `model/` with its vectors in `tests/cases/`, and the top-level testbench (12 runs). `signoff run --only lock,design,bench` passes at `corr_partition`, `corr_top` and `corr_top_sky130`; mutants pass at `corr_top`.
+- Full-size RTL of every unit, the bit-exact model in `model/` with its vectors in `tests/cases/`, and the top-level testbench (12 runs). `signoff run --only lock,design,bench` passes at `corr_partition`, `corr_top` and `corr_top_sky130`; mutants pass at `corr_top` (27 of 30 caught, 18 of 20 in control logic).
 - Synthesis, floorplan, scan replacement and stitching, power grid and global placement of both IHP levels, within timing at the slow corner.
 
 Open:
-- Mutants at `corr_partition` (21 of 30 caught against the 26 required, on the first draw) while the bench is strengthened.
-- The top's own cell count is over its size bar by about 1,600 cells.
+- Mutants at `corr_partition`: 25 of 30 caught against the 26 required (18 of 20 in control logic). The survivors and their reasons are listed in [doc/verification.rst](doc/verification.rst); the item stands in `signoff/pending`.
+- The top's own cell count is over its size bar by about 1,600 cells (in `signoff/pending`).
 - Clock trees, routing, antenna repair, fill, GDS, partition abstracts per corner, the full sign-off runs, and the project's own scripts for scan shift simulation, four-state simulation, flat timing, clock insertion, idle power and the two port results on netlists.
 - `make signoff` and `make views` stop with an error that says so.
 
