@@ -6,7 +6,7 @@ include flow/flow.mk
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place views vectors ci signoff early lock-design-bench check-model \
+.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model \
   $(foreach level,$(LEVELS),lock-design-bench-$(level)) \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
@@ -64,10 +64,25 @@ check-floorplan-bad: $(PARTITION)/place.odb
 
 ci: check-model lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
 
-# The whole build and sign-off. Clock tree, routing and the hand-off views are not in the flow yet,
-# so this stops with an error after placement instead of reporting a pass.
-signoff: place
-	@echo "signoff: clock tree synthesis, routing and GDS are not in the flow yet"; exit 1
+# LAYOUT AND HAND-OFF VIEWS
+route: $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)
+gds: $(PARTITION)/final.gds $(TOP)/final.gds
+views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
+  $(foreach level,$(PLACED_LEVELS),$(foreach view,final.v final.def final.spef,$(FLOW_BUILD)/$(level)/$(view)))
 
-views:
-	@echo "views: GDS, LEF, Liberty, SPEF and SDC need the routed partition and top, which the flow does not build yet"; exit 1
+# SIGN-OFF
+# Every level is judged even when an earlier one fails, and every own check runs, so one pass
+# lists all that is open. The partition goes first, because the top's level check reads its run.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
+  flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
+  port-rtl port-rtl-bad port-netlist port-netlist-bad
+signoff: views
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

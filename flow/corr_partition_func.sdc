@@ -56,8 +56,9 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # RESET
 # The top asserts rst_core_n without a clock, so the port is bounded as an asynchronous input.
 # The 5.0 ns bound leaves the top about 2.1 ns of the period for its synchronizer and wire. The
-# zero input delay only gives the port a clock, and the bound replaces its setup check.
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+# zero input delay only gives the port a clock, and the bound replaces its setup check. It takes
+# the clock without a reference pin, because the bound counts from the pin and not from the tree.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_core_n]
 # An asynchronous input has no hold relation to clk_core, and the bound above stays in force.
 set_false_path -hold -from [get_ports rst_core_n]

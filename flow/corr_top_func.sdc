@@ -83,10 +83,11 @@ set_output_delay {*}$sample -min 0.0 [get_ports {scan_out[39]}]
 # RESETS
 # Each reset port is asserted without a clock and reaches only reset synchronizers, so it is bounded
 # as an asynchronous input within one clk_core period. The zero input delays only give each port
-# the clock of its own domain, and the bound replaces their setup checks.
-set_input_delay {*}$core 0.0 [get_ports rst_core_n]
-set_input_delay {*}$axi 0.0 [get_ports rst_axi_n]
-set_input_delay {*}$sample 0.0 [get_ports rst_sample_n]
+# the clock of its own domain, and the bound replaces their setup checks. They take the clocks
+# without reference pins, because the bound counts from the pin and not from the tree.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_axi 0.0 [get_ports rst_axi_n]
+set_input_delay -clock clk_sample 0.0 [get_ports rst_sample_n]
 set_max_delay 7.35 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n rst_sample_n}]
 # Asynchronous inputs have no hold relation to any clock, and the bound above stays in force.
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n rst_sample_n}]

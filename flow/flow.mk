@@ -32,6 +32,9 @@ STAGE_SCRIPTS := flow/setup.tcl flow/parasitics.tcl flow/tracks.tcl
 .SECONDARY:
 FORCE:
 
+# Each stage names the previous database ahead of its own sum file. In the other order, make 4.4
+# remade a database whose sum file had already been checked for a later stage.
+
 # Run one OpenROAD stage script; a constraint that matches nothing fails the stage.
 define openroad_stage
 	@mkdir -p $(@D)
@@ -114,43 +117,96 @@ $(SKY130)/synth.v: $(SKY130)/top/synth.v $(SKY130)/partition/synth.v
 # PARTITION STAGES
 $(PARTITION)/floorplan.sum: $(PARTITION)/synth.sum FORCE
 	@$(CHECKSUM) $@ $< flow/floorplan_partition.tcl $(STAGE_SCRIPTS) flow/corr_partition_func.sdc
-$(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.sum $(PARTITION)/synth.v
+$(PARTITION)/floorplan.odb: $(PARTITION)/synth.v $(PARTITION)/floorplan.sum
 	$(call openroad_stage,flow/floorplan_partition.tcl,floorplan)
 
 $(PARTITION)/pdn.sum: $(PARTITION)/scan.sum FORCE
 	@$(CHECKSUM) $@ $< flow/pdn_partition.tcl
-$(PARTITION)/pdn.odb: $(PARTITION)/pdn.sum $(PARTITION)/scan.odb
+$(PARTITION)/pdn.odb: $(PARTITION)/scan.odb $(PARTITION)/pdn.sum
 	$(call openroad_stage,flow/pdn_partition.tcl,pdn)
 
 # TOP STAGES
-$(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/views.sum FORCE
-	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/views.sum flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc
-$(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP)/synth.v $(PARTITION)/corr_partition.lef
+# The top's floorplan follows the partition's abstract by content, and its clock tree stage the
+# partition's timing views, so a rerun of the partition that changes neither leaves the top alone.
+$(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/corr_partition.lef FORCE
+	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.sum
 	$(call openroad_stage,flow/floorplan_top.tcl,floorplan)
 
 $(TOP)/pdn.sum: $(TOP)/scan.sum FORCE
 	@$(CHECKSUM) $@ $< flow/pdn_top.tcl
-$(TOP)/pdn.odb: $(TOP)/pdn.sum $(TOP)/scan.odb
+$(TOP)/pdn.odb: $(TOP)/scan.odb $(TOP)/pdn.sum
 	$(call openroad_stage,flow/pdn_top.tcl,pdn)
 
 # SHARED STAGES
 $(FLOW_BUILD)/%/scan.sum: $(FLOW_BUILD)/%/floorplan.sum FORCE
 	@$(CHECKSUM) $@ $< flow/scan_replace.tcl
-$(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/scan.sum $(FLOW_BUILD)/%/floorplan.odb
+$(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.sum
 	$(call openroad_stage,flow/scan_replace.tcl,scan)
 
 $(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/pdn.sum FORCE
 	@$(CHECKSUM) $@ $< flow/place.tcl flow/scan_stitch.tcl -- "density=$(PLACE_DENSITY)" "chains=$(SCAN_CHAINS)"
-$(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum $(FLOW_BUILD)/%/pdn.odb
+$(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/place.sum
 	$(call openroad_stage,flow/place.tcl,place)
+
+# Clock tree and routing repair hold at the fast corner beside setup at the slow one.
+$(FLOW_BUILD)/%/cts.sum: $(FLOW_BUILD)/%/place.sum FORCE
+	@$(CHECKSUM) $@ $< flow/cts.tcl flow/corners.tcl
+$(FLOW_BUILD)/%/cts.odb: export CORNERS := slow fast
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/place.odb $(FLOW_BUILD)/%/cts.sum
+	$(call openroad_stage,flow/cts.tcl,cts)
+
+$(FLOW_BUILD)/%/groute.sum: $(FLOW_BUILD)/%/cts.sum FORCE
+	@$(CHECKSUM) $@ $< flow/groute.tcl
+$(FLOW_BUILD)/%/groute.odb: export CORNERS := slow fast
+$(FLOW_BUILD)/%/groute.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/groute.sum
+	$(call openroad_stage,flow/groute.tcl,groute)
+
+$(FLOW_BUILD)/%/route.sum: $(FLOW_BUILD)/%/groute.sum FORCE
+	@$(CHECKSUM) $@ $< flow/droute.tcl
+$(FLOW_BUILD)/%/route.odb: export CORNERS := slow fast
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
+	$(call openroad_stage,flow/droute.tcl,route)
+
+# The final stage writes the hand-off database, DEF, netlist and SPEF, and reports both corners.
+$(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/route.sum FORCE
+	@$(CHECKSUM) $@ $< flow/final.tcl
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: export CORNERS := slow fast
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
+    $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.sum
+	$(call openroad_stage,flow/final.tcl,final)
+
+# GDS
+IHP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+IHP_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist.$(1)
+$(PARTITION)/final.gds: $(PARTITION)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top corr_partition --out $@ \
+	  --lef $(IHP_LEFS) $(call SRAM_VIEWS,lef,256x48) --gds $(IHP_GDS) $(call SRAM_VIEWS,gds,256x48) \
+	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+$(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top corr_top --out $@ \
+	  --lef $(IHP_LEFS) $(call SRAM_VIEWS,lef,256x64) $(PARTITION)/corr_partition.lef \
+	  --gds $(IHP_GDS) $(call SRAM_VIEWS,gds,256x64) $(call SRAM_VIEWS,gds,256x48) $(PARTITION)/final.gds \
+	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 
 $(FLOW_BUILD)/%/place.png: export QT_QPA_PLATFORM := offscreen
 $(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/place.odb flow/image.tcl
 	$(call openroad_stage,flow/image.tcl,image)
 
 # PARTITION VIEWS FOR THE TOP
-# The abstract and the timing model come from the placed partition until it is routed.
-$(PARTITION)/views.sum: $(PARTITION)/place.sum FORCE
+# Each corner's timing model comes from a session of its own on the routed partition.
+$(PARTITION)/views.sum: $(PARTITION)/final.sum FORCE
 	@$(CHECKSUM) $@ $< flow/views.tcl
-$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: $(PARTITION)/views.sum $(PARTITION)/place.odb
-	$(call openroad_stage,flow/views.tcl,views)
+$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: export CORNERS := slow
+$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: $(PARTITION)/final.odb $(PARTITION)/views.sum
+	$(call openroad_stage,flow/views.tcl,views_slow)
+$(PARTITION)/corr_partition_typ.lib: export CORNERS := typ
+$(PARTITION)/corr_partition_typ.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
+	$(call openroad_stage,flow/views.tcl,views_typ)
+$(PARTITION)/corr_partition_fast.lib: export CORNERS := fast
+$(PARTITION)/corr_partition_fast.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
+	$(call openroad_stage,flow/views.tcl,views_fast)
+PARTITION_VIEWS := $(PARTITION)/corr_partition.lef $(foreach corner,slow typ fast,$(PARTITION)/corr_partition_$(corner).lib)
+$(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
+	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl $(PARTITION_VIEWS)

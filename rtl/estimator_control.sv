@@ -300,7 +300,7 @@ module estimator_control #(
           if (abort && !requesting && (received == granted)) begin
             state <= Drop;
           end else if (rvalid && (received == 4'd11)) begin
-            state <= abort ? Drop : Load;
+            state <= state_t'(abort ? Drop : Load);
           end
         end
 

@@ -94,7 +94,7 @@ module result_stream (
         end
       end
       OFFER_SLOT: begin
-        offer_next = fit_valid ? OFFER_READY : OFFER_IDLE;
+        offer_next = offer_state_t'(fit_valid ? OFFER_READY : OFFER_IDLE);
       end
       default: begin
         if (record_take || !fit_valid) begin

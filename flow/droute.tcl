@@ -1,0 +1,30 @@
+set_thread_count $::env(THREADS)
+read_db $::env(LEVEL_DIR)/groute.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use sg13g2_buf_1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# DETAILED ROUTE
+set route_options [list -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+  -output_drc $::env(LEVEL_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+
+# Each further antenna round reroutes only the nets that still break the rule.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $::env(LEVEL_DIR)/antennas.txt
+
+# FILL
+# Decap cells are left out, because they break Metal1 spacing next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# CHECKPOINT
+write_db $::env(LEVEL_DIR)/route.odb

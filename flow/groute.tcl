@@ -1,0 +1,90 @@
+set_thread_count $::env(THREADS)
+read_db $::env(LEVEL_DIR)/cts.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use sg13g2_buf_1
+
+# BLOCK ANTENNA DIODES
+# A partition's abstract has no antenna values, so the router cannot see the gate area behind a
+# partition input, nor the gates that a partition output drives. A diode is placed beside each
+# such block input pin and beside each gate pin that such a block output drives. The SRAM views
+# carry their antenna values and need none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] hasDefaultAntennaModel]} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend targets $sink
+        }
+      }
+    }
+    foreach target $targets {
+      lassign [$target getAvgXY] found x y
+      if {!$found} {
+        set box [[$target getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      odb::dbITerm_connect [$diode findITerm A] $net
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "block antenna diodes: $diodes"
+  global_connect
+  detailed_placement
+}
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 carry most pin access, so they keep more spare tracks than the upper layers.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route, before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR ON ROUTED WIRES
+# Only slew and load are repaired here. Setup and hold repair on routed wires each stayed on
+# their first pass for over ten minutes on the partition, so timing is repaired after the clock
+# tree with margins that cover the routing.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "global route, after repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# CHECKPOINT
+write_db $::env(LEVEL_DIR)/groute.odb
