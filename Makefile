@@ -2,12 +2,16 @@ SHELL := /bin/bash
 export CHANNELS ?=
 
 include flow/flow.mk
+include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
+
+# Make runs one recipe at a time. Under make -j, make 4.4 remade databases whose content sum was
+# unchanged, so parallel work is done inside the recipes instead.
+.NOTPARALLEL:
 
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
 .PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model \
-  $(foreach level,$(LEVELS),lock-design-bench-$(level)) \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -27,12 +31,20 @@ vectors:
 	python3 model/gen_vectors.py $(if $(CHANNELS),--channels $(CHANNELS))
 
 # SIGN-OFF CHECKS
-# Mutants are drawn at both IHP levels; the sky130 reference runs the same bench on its own wrappers.
-lock-design-bench: $(foreach level,$(LEVELS),lock-design-bench-$(level))
-lock-design-bench-corr_partition lock-design-bench-corr_top: lock-design-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 6 --out build/signoff/$*.ci
-lock-design-bench-corr_top_sky130:
-	signoff run signoff/corr_top_sky130.toml --only lock,design,bench -j 4 --out build/signoff/corr_top_sky130.ci
+# Mutants and coverage are judged at both IHP levels; the sky130 reference runs the same bench on
+# its own wrappers. The three runs go side by side inside one recipe, because make itself runs
+# serially (see below).
+lock-design-bench:
+	@pids=""; \
+	for level in corr_partition corr_top; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$$level.ci \
+	    > build/signoff/$$level.ci.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	signoff run signoff/corr_top_sky130.toml --only lock,design,bench -j 3 --out build/signoff/corr_top_sky130.ci \
+	  > build/signoff/corr_top_sky130.ci.log 2>&1 & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(LEVELS); do tail -n 25 build/signoff/$$level.ci.log; done; \
+	exit $$failed
 
 # MODEL
 check-model:

@@ -4,6 +4,7 @@ Verification
 The top-level testbench ``corr_top_tb`` (``tb/corr_top_tb.sv``) drives ``corr_top`` through its ports alone and checks what it sees against the interface specification, the unit specifications and the reference model.
 It was written from the specification, not from the RTL.
 The same bench runs on the RTL, on the IHP netlist and on the sky130 reference netlist, and must give the same result stream cycle for cycle on all three, so it uses no kit cell, no hierarchical reference into ``dut`` and no random source that a gate-level run reseeds.
+A second bench, ``corr_partition_tb``, drives one partition through its own ports (see Partition testbench below).
 
 Testbench
 ---------
@@ -119,16 +120,107 @@ The times are processor seconds of the RTL runs with Verilator, 32.5 s for the t
 Not covered
 ^^^^^^^^^^^
 
-- The model case ``saturation`` needs an epoch of 88,000 samples (about 14 s of simulation at the rate of the workload run) and is not in the runs, to keep them within the 40 s budget.
+- The model case ``saturation`` needs an epoch of 88,000 samples (about 14 s of simulation at the rate of the workload run) and is not in the runs, to keep them within the 40 s budget. The partition bench clamps every sum instead.
 - Races whose order the specification fixes but which the bench cannot place from the ports: a ``STATUS`` clear in the cycle of an event, a history read in the cycle of a tracker write, and overflow in the cycle of a marker.
 - ``scan_out`` is not checked, because the netlists drive it after scan insertion.
 - DR-7 is covered by running the whole bench on both netlists, which ``signoff`` does, not by a check of its own.
 
-Mutants left
-^^^^^^^^^^^^
+Partition testbench
+-------------------
 
-The partition is tested where it stands in the top, so a mutant that changes only a partition port which the top does not pass on, a memory pin while the memory is not used, or a clock gate enable, cannot be seen by this bench.
-These survive in ``corr_partition``:
+``corr_partition_tb`` (``tb/corr_partition_tb.sv``) drives the ports of one ``corr_partition`` and checks them against the partition specification and the section "Partition ports" of the interface specification, from which it was written.
+It reaches what the top cannot: register accesses within 16 cycles of a marker, a read request held through a reset, a reset in the four cycles after a marker, and a sum that clamps at 22 bits, which needs an epoch of at least 87,382 samples.
+``signoff`` runs it as an extra bench of the partition configuration, so it counts for coverage and mutants, but not at a release.
+
+The bench drives ``clk_core`` alone, from ``+period_ns``.
+Inputs change 1 ns after the rising edge and ``rst_core_n`` 0.5 ns after it, and every output is judged at the falling edge.
+Inputs that no request qualifies carry random values, for example ``cfg_addr`` without ``cfg_req`` and ``sample_i`` without ``sample_valid``.
+The bench keeps three references, all updated from the inputs seen at the ports:
+
+- the channels, one sample at a time, with the same carrier, code, tap line and saturating sums as the top bench
+- the channel registers as written, and the ``active`` bits of the last four cycles
+- an image of both memories, written in the cycles of the dump schedule
+
+A word that was never written, or whose write falls in the cycle in which a reset starts, is unknown, and its data is not compared.
+A run stops at its third error and has a watchdog of 1,500,000 cycles.
+
+Checks in every cycle
+^^^^^^^^^^^^^^^^^^^^^
+
+P is the cycle of a marker sample at the ports, G that of a grant and R that of a ``cfg_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Rule
+   * - ``dump_done``, ``dump_slot``, ``dump_mask``
+     - High in cycle P+37 of every marker, with its slot and the channels active in the epoch that ended, a zero mask included, and low in every other cycle
+   * - ``mem_est_grant``
+     - Equal to ``mem_est_req``, except low in cycles P+6+6c+k before each write of a dumped channel c
+   * - ``mem_reg_grant``
+     - As ``mem_est_grant``, and low while ``mem_est_req`` is high
+   * - ``mem_est_rvalid``, ``mem_reg_rvalid``, ``mem_rdata``
+     - Valid in cycle G+3 of each grant of that requester and in no other, with the word of the memory image after the writes of cycle G
+   * - ``cfg_ack``, ``cfg_rdata``
+     - Acknowledge in cycle R+2 of every request. A read returns the writes of earlier requests and ``active`` after the markers up to cycle R-2, and zero for reserved registers and channels 5 to 7. Data is zero for writes and in every cycle without ``cfg_ack``
+   * - All of the above, in reset
+     - ``cfg_ack``, ``cfg_rdata``, both ``rvalid`` outputs and ``dump_done`` low
+
+Note that the specification does not say what ``mem_*_grant`` shows while ``rst_core_n`` is low.
+The partition grants a request there, because the grant follows the request through one gate, so the bench ignores grants in reset and treats them as lost.
+
+Runs
+^^^^
+
+Times are processor seconds of RTL runs with Verilator, about 5 s for the six together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 70 12
+
+   * - Run
+     - What it does and checks
+     - Time
+   * - ``+test=registers``
+     - A read and an enable as the first accesses after reset, with every clock gate closed. Every register index of channel numbers 0 to 7, written back to back and read back to back, twice, then each register read in the cycle after its write. Four markers with every channel off, reporting a zero mask in slots 0, 1, 2 and 0. An enable toggled by a write at P-2, P-1, P, P+1 and P+2 of a marker, with ``CTRL`` read at P to P+3. Twelve setting changes across epochs of 40 samples, with every dumped word read back.
+     - 0.02 s
+   * - ``+test=dumps``, ``+test=dumps +seed=2``
+     - 61 markers with epochs of 9 to 14 samples (the shortest that the dump allows at four to six cycles a sample) or of 40 to 400 samples. Enables and settings are written at any time, also just after a marker, and ``sample_epoch`` rises without ``sample_valid``. Both readers request with random gaps, following every dumped word and adding random addresses.
+     - 0.5 s
+   * - ``+test=arbiter``
+     - Dump masks 11111, 10101, 01010, 00001, 10000 and 00000 against both readers without gaps, against each reader alone and against both with gaps of up to two cycles, so reads meet the refused cycles, each other and the words being written. At least 100 cycles with both requests and 100 refused requests.
+     - 0.02 s
+   * - ``+test=reset``
+     - ``rst_core_n`` for 1 to 4 cycles at each offset from 0 to 40 cycles after a marker, so through the wait of the writer and the whole dump. Both readers hold their requests through the reset, register reads are posted for the first cycle after it, and on odd offsets ``cfg_req`` is high during the reset. Afterwards every register reads zero, the next marker reports a zero mask, and the words of earlier dumps read back unchanged.
+     - 0.1 s
+   * - ``+test=saturation``
+     - One epoch of 149,700 samples with both NCOs stopped and the constant samples (I, Q) = (-8, -8), then (7, -8), then (-8, 7). Channel 1 sits in carrier sector 0, so every I sum clamps, then every Q sum clamps while I comes back into range, and Q comes back at the end, and both flags must hold to the dump. Channels 0, 2, 3 and 4 sit in sectors 3, 1, 7 and 4. A 50-sample epoch of noise follows, whose words have clear flags.
+     - 4.1 s
+
+Mutants
+-------
+
+The partition is tested by the top bench where it stands in the top and by the partition bench.
+``signoff run signoff/corr_partition.toml --only design,bench,mutants -j 2`` gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Benches
+     - Main draw (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - Top bench alone
+     - 25
+     - 18
+   * - Top and partition benches
+     - 28
+     - 18
+
+The partition bench catches the three that the top bench left: the saturation flag of channel 1 not held (``saturation``), ``read_valid`` of the arbiter not reset (``reset``, a read held through the reset is answered one cycle early) and ``waiting`` of the dump writer not reset (an extra ``dump_done`` after a reset).
+At a release only the top bench counts, which leaves the partition at 25 of 30.
+These survive, and no port shows them:
 
 .. list-table::
    :header-rows: 1
@@ -137,22 +229,58 @@ These survive in ``corr_partition``:
    * - Mutant
      - Why no run catches it
    * - ``dump_writer``, bit 0 of the channel count forced to zero while the writer waits
-     - The count is used only while writing. While waiting it reaches only the write data pins of the memories, with no write enabled.
-   * - ``dump_writer``, ``waiting`` not reset
-     - A reset inside the four cycles after a marker gives one extra ``dump_done`` with a zero mask after the reset. The estimator fits nothing for it, so no result, register or window read changes.
-   * - ``memory_arbiter``, ``read_valid`` not reset
-     - A read granted just before the reset still enables the memory for one cycle while the read flags are held in reset, and its data is never used.
+     - The count is set to zero before the first write. While waiting it reaches only the write data pins of the memories, with no write enabled.
    * - ``corr_partition``, root gate enable held high
-     - Clock activity only. Idle power is measured from the ``idle`` run by the power script, not by the bench.
-   * - ``accumulator_bank``, saturation flag not held on channel 1
-     - The flag can only drop after a 22-bit sum has clamped, which needs at least 87,382 samples at the largest step of 24. That is the ``saturation`` case above.
-
-The control mutants ``dump_writer`` ``busy`` held high and ``memory_arbiter`` memory enable held high also change only clock activity and idle memory reads.
-With these left, the partition catches 25 of 30 mutants of the main draw, one short of its bar, and 18 of 20 control mutants.
-A bench of the partition on its own could see ``dump_done`` and reach a saturated sum in far less simulation time.
+     - The root gate is already open whenever a flop behind it can change. The channel gates repeat the channel requests, and the read flags and read data registers are back at rest before the gate closes, so the extra edges change no state.
+   * - ``dump_writer``, ``busy`` held high (control)
+     - The same extra root clock edges, while the writer waits or writes with a zero mask.
+   * - ``memory_arbiter``, memory enable held high (control)
+     - The memories are read at every root clock edge with no write enabled, and the read data registers load only in the cycle after a granted read.
 
 At the top level 27 of 30 and 18 of 20 are caught.
 The mutants left there have not been worked through yet: the invalid bits of the epoch table, the second delay of the delay update and the distortion judgement of the tracker, each without its reset, the stop level of the sample-domain reset held high, and the start of the delay update held high.
+
+Coverage
+--------
+
+Coverage is measured on the RTL over every run of the benches of a configuration::
+
+   signoff run signoff/corr_partition.toml --only coverage -j 2
+   signoff run signoff/corr_top.toml --only coverage -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Benches
+     - Lines
+     - Branches
+   * - ``corr_partition``
+     - Top and partition benches
+     - 100% (273 of 273)
+     - 100% (123 of 123)
+   * - ``corr_partition``
+     - Top bench alone
+     - 98.5%
+     - 98.4%
+   * - ``corr_top``
+     - Top bench and ``+test=iterations``
+     - 99.4% (1,977 of 1,988)
+     - 98.1% (824 of 840)
+
+Both configurations meet the bars of 90% for lines and for branches.
+Every RTL file has procedures, so no toggle figure is taken.
+The run ``+test=iterations`` of ``corr_top_tb`` is a second bench of the top, because the top bench already has twelve runs.
+It plays the model case ``clean`` with ``ITER_MAX`` 12, which must act as 8 and give the model's records exactly, and again with ``ITER_MAX`` 0, where every record must report one iteration (2.5 s).
+
+Three exclusions in the top configuration cover branches that no input reaches: the ``default`` arms of the state machines of ``delay_step`` and ``estimator_control``, and the guard in ``tracker`` for a channel number of ``4*CHANNELS`` or more.
+The clamp of a 22-bit sum in ``accumulator_bank`` is reachable and reached by the partition bench, but not by the top bench, for the reason given under Not covered.
+The other branches left in the top have not yet been worked through for a test or a reason:
+
+- the separation clamps of ``delay_update`` and the clamp of the secondary restart delay in ``estimator_control``
+- the ``abort`` path of ``estimator_control`` and its two waits on the state window, and one arm of the restart flag in ``estimator_state``
+- the 16-bit clamps of the shape sum in ``gram_pass`` and of the secondary magnitude in ``tracker``, and the count of distorted epochs at 15
+- one ``axi_live`` arm in ``register_block`` and one arm of the offer state in ``result_stream``
 
 Vector files
 ------------

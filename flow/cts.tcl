@@ -3,6 +3,9 @@ read_db $::env(LEVEL_DIR)/place.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 read_sdc $::env(SDC_FUNC)
+# The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
+# get hold repair. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
 
 # ROOT GATES
 # Every clock gate that the clk_core port drives directly is a root gate, and the tree starts
@@ -52,6 +55,7 @@ foreach corner $corners {
 # arrival at its registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 write_db $::env(LEVEL_DIR)/cts_tree.odb
 puts "before repair:"

@@ -9,13 +9,12 @@ set_dont_use sg13g2_buf_1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # DETAILED ROUTE
-set route_options [list -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-  -output_drc $::env(LEVEL_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_options [list -output_drc $::env(LEVEL_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
 # Each further antenna round reroutes only the nets that still break the rule.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 20
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route {*}$route_options
 }
 check_antennas -report_file $::env(LEVEL_DIR)/antennas.txt

@@ -210,3 +210,4 @@ $(PARTITION)/corr_partition_fast.lib: $(PARTITION)/final.odb $(PARTITION)/views.
 PARTITION_VIEWS := $(PARTITION)/corr_partition.lef $(foreach corner,slow typ fast,$(PARTITION)/corr_partition_$(corner).lib)
 $(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
 	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl $(PARTITION_VIEWS)
+

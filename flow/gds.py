@@ -40,8 +40,11 @@ output = kdb.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(args.top)
 output_top.copy_tree(top)
+# Every cell that the DEF places must have come with a layout. Cells inside a kit's macro are
+# left as the kit draws them, and some of its SRAM edge cells are empty there.
+placed = {instance.cell_index for instance in output_top.each_inst()}
 for cell in output.each_cell():
-    if cell.is_empty():
+    if cell.cell_index() in placed and not cell.name.startswith("VIA_") and cell.is_empty():
         print(f"gds.py: cell {cell.name} has no layout")
         errors += 1
     if cell.cell_index() != output_top.cell_index() and cell.parent_cells() == 0:

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+# The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
+# get hold repair. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use sg13g2_buf_1
@@ -82,8 +85,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
+# Antennas are repaired on the detailed routes. On the global routes repair_antennas ran for over
+# 20 minutes on the partition without an end.
 check_placement -verbose
 
 # CHECKPOINT

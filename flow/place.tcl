@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 read_sdc $::env(SDC_FUNC)
+# The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
+# get hold repair. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
 
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -pad_left 1 -pad_right 1

@@ -21,6 +21,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The partition bench drives the ports directly, so it can hold reads through a reset,
+# check every dump report and reach a saturated sum, which the top cannot do in its time budget.
+[[extra_bench]]
+top = "corr_partition_tb"
+files = ["tb/corr_partition_tb.sv"]
+plusargs = ["+test=registers", "+test=dumps", "+test=dumps +seed=2", "+test=arbiter", "+test=reset", "+test=saturation"]
+
 # PORT BUDGETS
 # Derived from the top floorplan in the physical design notes.
 [[timing.port]]

@@ -1535,6 +1535,7 @@ module corr_top_tb;
   endtask
 
   int max_mismatch_lines = 4;
+  int case_iter_max = -1;                         // ITER_MAX written after the setup, -1 to keep the case's own
 
   task automatic run_case(string name, int ready_stall_percent_during = 0);
     int set = -1;
@@ -1554,6 +1555,8 @@ module corr_top_tb;
                                                channels));
 
     play_setup();
+    if (case_iter_max >= 0)
+      axi_write(ITER_MAX, 32'(case_iter_max));
     check(sample_edges - sample_origin < case_first_strobe,
           $sformatf("case %s: setup finished at sample %0d, after the first strobe at %0d", name,
                     sample_edges - sample_origin, case_first_strobe));
@@ -1567,6 +1570,16 @@ module corr_top_tb;
     ready_stall_percent = 0;
     if (records.size() < case_records_per_set)
       return;
+
+    // ITER_MAX 0 acts as 1, so the records differ from the model's only in their fits
+    if (case_iter_max == 0) begin
+      foreach (records[index])
+        check(record_iterations(records[index]) == 1,
+              $sformatf("case %s with ITER_MAX 0: record %0d runs %0d iterations, expected 1", name, index,
+                        record_iterations(records[index])));
+      use_sample_vector = 1'b0;
+      return;
+    end
 
     // Alignment set from the first header
     for (int candidate = 0; candidate < case_align_sets; candidate++)
@@ -1618,6 +1631,16 @@ module corr_top_tb;
     end
     check(mismatches == 0, $sformatf("case %s: %0d dump words differ from the model", name, mismatches));
     use_sample_vector = 1'b0;
+  endtask
+
+  // TEST: ITERATION LIMITS
+  // ITER_MAX above 8 acts as 8, which the case itself writes, so the records must match the model exactly.
+  task automatic test_iteration_limits();
+    case_iter_max = 12;
+    run_case("clean");
+    case_iter_max = 0;
+    run_case("clean");
+    case_iter_max = -1;
   endtask
 
   // TEST: STALLS
@@ -2387,6 +2410,7 @@ module corr_top_tb;
         run_case("late_counterfeit");
       end
       "idle": test_idle();
+      "iterations": test_iteration_limits();
       "stalls": test_stalls();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
