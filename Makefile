@@ -35,7 +35,7 @@ vectors:
 # its own wrappers. The three runs go side by side inside one recipe, because make itself runs
 # serially (see below).
 lock-design-bench:
-	@pids=""; \
+	@mkdir -p build/signoff; pids=""; \
 	for level in corr_partition corr_top; do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/$$level.ci \
 	    > build/signoff/$$level.ci.log 2>&1 & pids="$$pids $$!"; \
@@ -85,15 +85,19 @@ views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
 # SIGN-OFF
 # Every level is judged even when an earlier one fails, and every own check runs, so one pass
 # lists all that is open. The partition goes first, because the top's level check reads its run.
+# The sky130 reference has no layout, so only its function and size are judged there; the port
+# checks compare it with the IHP netlists.
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
   port-rtl port-rtl-bad port-netlist port-netlist-bad
 signoff: views
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(PLACED_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
+	signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/corr_top_sky130 || failed="$$failed corr_top_sky130"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -53,7 +53,7 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - With the macros at the ends of the spine-facing edge, the six channels are packed to about 75% in 723 x 1,105 um.
      - Medium
      - Macros side by side along the outer edge under a 150 um writer band, channels in three rows of two, and the read-out mux inside each channel.
-     - Partition floorplan run record (density map and layout picture)
+     - Routed partition picture and utilization (``partition_signoff.rst``)
    * - DR-9
      - Four chains per partition carry 2,075 flops each, over the 1,500 limit.
      - Medium
@@ -63,15 +63,19 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - Against a small ``clk_axi`` tree, about 60 crossing bits into the top's ``clk_core`` registers miss hold by 2.1 ns.
      - Medium
      - ``clk_axi`` is built to the insertion of the top's ``clk_core`` registers, within 0.7 ns.
-     - Top clock tree run record (fast-corner hold on the crossings, hold buffer count)
+     - Top clock tree run record (``top_clock_tree.rst``)
    * - DR-11
      - About 6,300 reset-less flops each take a tie cell after ``CHANNELS`` has been set, and a partition grows to about 22,800 cells.
      - Medium
      - Every flop has an asynchronous reset, and the cell count is taken again after floorplan.
      - Trial netlist run record (cell counts at synthesis and after floorplan)
 
-No clock tree has been built yet and the scan shift simulation is still to be written, so DR-10 and the scan part of DR-5 are not covered by a run so far.
-Of the run records named above, only the trial synthesis exists, and it gives the cell counts at synthesis but not yet after floorplan.
+The design-review runs of the first full pass:
+
+- DR-8: the routed partition picture (``runs/corr_partition_final.png``) shows the channels spread over the core with the densest band next to the writer and the spine-facing pins, and the north-west corner lightly used. Sign-off measures 63.1% utilization after the tree and repair, from 51.89% at the start. No separate density map was written.
+- DR-9: the scan shift simulation on the final partition netlist passes through 8 chains of at most 969 flops. On the placed top it passes through all 40 chains, the longest 1,163 flops, with none ending on a synchronizer's first stage.
+- DR-10: building ``clk_axi`` to the mean insertion of the top's ``clk_core`` registers took the crossing paths from -4.21 ns setup and -2.45 ns fast-corner hold to +0.88 ns and -0.26 ns, and the hold buffers of the top from 1,023 to 377 (``runs/top_clock_tree.rst``). The top is not routed yet, so the crossings have not been timed on extracted parasitics.
+- DR-11: the cell counts at synthesis and after floorplan are in the trial netlist record (23,000 and 23,000 without buffers, 2 ties).
 
 The review also recomputed the macro sizes and read paths, the AXI tracks against the channel width, the dump address and drain, the FIFO depth, the solve schedule, the estimator cycle budget, the port budgets, the clock insertion, the idle power and the IR split, and found them sound.
 

@@ -219,7 +219,7 @@ Clock tree plan
 
 The ``clk_core`` port is at the north edge within the spine.
 The top's tree runs down the spine to the die centre and splits symmetrically to the four partition clock pins, which sit at the middle of each partition's spine-facing edge.
-Inside a partition the root gate sits next to the clock pin, and the tree fans out to the channels with one gate for each channel.
+Inside a partition the root gate is the first cell of the tree, and the tree fans out to the channels with one gate for each channel.
 
 The insertion budget to a partition flop, with the current outline:
 
@@ -337,7 +337,7 @@ The sky130 reference is the top and one partition synthesized apart with ``sky13
 Each stage reruns when the content of its inputs changes.
 A checksum file beside each database records the scripts, the checkpoint of the stage before and the settings, and it is rewritten only when they differ, so a fresh checkout does not rebuild a current database.
 
-``make ci`` runs the sign-off tool's lock, design and bench checks at every level, the partition flow through placement, ``scripts/check_floorplan.tcl`` on the placed partition, the same check on a damaged copy (``make check-floorplan-bad``, which must fail), and ``signoff run --early`` at every level.
+``make ci`` runs the sign-off tool's lock, design and bench checks at every level, with mutants and coverage at both IHP levels, the partition flow through placement, ``scripts/check_floorplan.tcl`` on the placed partition, the same check on a damaged copy (``make check-floorplan-bad``, which must fail), and ``signoff run --early`` at every level.
 The place stage fails on an unconstrained endpoint, a constraint that matches nothing, an illegal placement or an unconnected supply pin.
 
 Placement settings
@@ -461,4 +461,34 @@ The paths that missed before now read:
 None of them needed an RTL change.
 We did not try a wire limit other than 400 um. The resizer warns (RSZ-0065) that it is below the 1,471 um it computes for the least wire delay.
 
-Not run yet: clock tree synthesis, routing, extraction, hold repair, the IR-drop analysis and the fast corner.
+Clock tree stage
+----------------
+
+``flow/cts.tcl`` builds the tree of every clock with the slow and the fast corner loaded:
+
+- Every clock gate that the ``clk_core`` port drives directly is a root gate (``u_root_gate`` in a partition, the estimator, tracker and result stream gates in the top). Each is placed on the driver of its enable and held there while the tree is built, because the tree builder otherwise moves a clock gate to the middle of its loads and the enable then crosses the block.
+- Leaf clusters hold at most 8 sinks, within 60 um, with ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and a ``sg13g2_buf_16`` at the root.
+- After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.15 ns margin) are repaired at both corners. The hold margin covers what routing later takes.
+
+The partition tree has three gate levels in series (root, channel, and the sample, bank and configuration gates) and the tree builder balances the ungated registers to the deepest gated branch.
+On the routed partition the model written for the top gives a clock tree path of 3.20 to 4.35 ns at the slow corner and 1.40 to 1.96 ns at the fast corner, which with the top's trunk is over the 5.1 ns cap.
+This is the main open item of the clock plan.
+
+Routing stage
+-------------
+
+- ``flow/groute.tcl`` places an antenna diode beside every input pin of a hardened block whose abstract carries no antenna values, and beside every gate that such a block output drives. The SRAM abstracts carry their values and need none. It then routes globally with 0.65, 0.5 and 0.15 of the tracks reserved on Metal2, Metal3 and the layers above, and repairs slew and load on the routed wires. Timing is not repaired there, because setup and hold repair on global-route parasitics stayed on their first pass for over ten minutes.
+- ``flow/droute.tcl`` routes in detail from Metal2 to TopMetal1, repairs antennas on the detailed routes in up to three rounds, and places fill (``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells).
+- ``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` before extraction, extracts ``final.spef`` with the platform's RC rules, and reports both corners.
+- ``flow/gds.py`` reads the DEF with KLayout and fills every placed cell from the kit's GDS (and, at the top, from the partition's ``final.gds``).
+
+The flow leaves ``scan_en`` free in its repair stages.
+Case analysis holds it at 0 in the functional SDC, and with it held no repair buffered its 7,748-pin net, on which the antenna checker then stalled.
+
+Partition views
+---------------
+
+The top is built with the partition's ``corr_partition.lef`` (``write_abstract_lef -bloat_occupied_layers``) and a Liberty model for each corner (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``).
+Each model is written from the routed partition with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output.
+The clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
+The top's floorplan reruns only when the content of the abstract changes, and its clock tree stage when a model changes.

@@ -50,6 +50,11 @@ foreach corner $corners {
   report_clock_skew -scenes $corner
 }
 
+# Level-specific balancing between clocks, before the port budgets are taken.
+if {[info exists ::env(CLOCK_BALANCE)]} {
+  source $::env(CLOCK_BALANCE)
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again once the tree exists, so that each port budget counts from the mean
 # arrival at its registers.

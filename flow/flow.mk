@@ -171,36 +171,41 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports both corners.
 $(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/route.sum FORCE
 	@$(CHECKSUM) $@ $< flow/final.tcl
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: export CORNERS := slow fast
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef &: \
-    $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.sum
+$(FLOW_BUILD)/%/final.odb: export CORNERS := slow fast
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.sum
 	$(call openroad_stage,flow/final.tcl,final)
+# The final stage writes these beside its database. They have no rule of their own, because make
+# 4.4 remade a grouped target that was reached through one of its other files.
+$(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef: $(FLOW_BUILD)/%/final.odb ;
 
 # GDS
 IHP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 IHP_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(2)_c2_bm_bist.$(1)
-$(PARTITION)/final.gds: $(PARTITION)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --top corr_partition --out $@ \
+$(PARTITION)/final.gds: $(PARTITION)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(PARTITION)/final.def --top corr_partition --out $@ \
 	  --lef $(IHP_LEFS) $(call SRAM_VIEWS,lef,256x48) --gds $(IHP_GDS) $(call SRAM_VIEWS,gds,256x48) \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
-$(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --top corr_top --out $@ \
+$(TOP)/final.gds: $(TOP)/final.odb $(PARTITION)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(TOP)/final.def --top corr_top --out $@ \
 	  --lef $(IHP_LEFS) $(call SRAM_VIEWS,lef,256x64) $(PARTITION)/corr_partition.lef \
 	  --gds $(IHP_GDS) $(call SRAM_VIEWS,gds,256x64) $(call SRAM_VIEWS,gds,256x48) $(PARTITION)/final.gds \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 
-$(FLOW_BUILD)/%/place.png: export QT_QPA_PLATFORM := offscreen
-$(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/place.odb flow/image.tcl
-	$(call openroad_stage,flow/image.tcl,image)
+# LAYOUT PICTURES
+$(FLOW_BUILD)/%.png: export QT_QPA_PLATFORM := offscreen
+$(FLOW_BUILD)/%.png: export IMAGE_STAGE = $(notdir $*)
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
+	$(call openroad_stage,flow/image.tcl,image_$(notdir $*))
 
 # PARTITION VIEWS FOR THE TOP
 # Each corner's timing model comes from a session of its own on the routed partition.
 $(PARTITION)/views.sum: $(PARTITION)/final.sum FORCE
 	@$(CHECKSUM) $@ $< flow/views.tcl
-$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: export CORNERS := slow
-$(PARTITION)/corr_partition.lef $(PARTITION)/corr_partition_slow.lib &: $(PARTITION)/final.odb $(PARTITION)/views.sum
+$(PARTITION)/corr_partition_slow.lib: export CORNERS := slow
+$(PARTITION)/corr_partition_slow.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
 	$(call openroad_stage,flow/views.tcl,views_slow)
+$(PARTITION)/corr_partition.lef: $(PARTITION)/corr_partition_slow.lib ;
 $(PARTITION)/corr_partition_typ.lib: export CORNERS := typ
 $(PARTITION)/corr_partition_typ.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
 	$(call openroad_stage,flow/views.tcl,views_typ)
@@ -209,5 +214,6 @@ $(PARTITION)/corr_partition_fast.lib: $(PARTITION)/final.odb $(PARTITION)/views.
 	$(call openroad_stage,flow/views.tcl,views_fast)
 PARTITION_VIEWS := $(PARTITION)/corr_partition.lef $(foreach corner,slow typ fast,$(PARTITION)/corr_partition_$(corner).lib)
 $(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
-	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl $(PARTITION_VIEWS)
+	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl flow/balance_axi.tcl $(PARTITION_VIEWS)
+$(TOP)/cts.odb: export CLOCK_BALANCE := flow/balance_axi.tcl
 

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run below was made on this machine with the project flow (``make``), at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics.
-No run has reached the clock tree, so hold, global-route overflow and DRC counts do not exist yet and are marked "not run".
-WNS and TNS are setup figures after ``repair_design`` and ``repair_timing`` in the place stage.
+Every run below was made on this machine with the project flow (``make``).
+Runs 1 to 6 are at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics, and WNS and TNS are setup figures after repair in the place stage.
+Runs 7 to 9 give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on the routed partition (extracted, both modes, slow, typical and fast corners).
+Hold is the worst hold slack over the corners that the run loaded.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +80,43 @@ WNS and TNS are setup figures after ``repair_design`` and ``repair_timing`` in t
      - 48.95% starting utilization, die 3,096.96 x 2,581.74 um, 51,621 placed cells
      - ``placement_timing.rst``
 
-Runs 5 and 6 are the current state, made from commit ac9449f.
+   * - 7
+     - ``corr_partition``, clock tree, routing and GDS
+     - GDS, ``signoff run``
+     - -0.344
+     - -1.43
+     - -0.154 (fast)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1,518,152 um2 die, 63.1% final utilization, 32,091 placed cells
+     - ``partition_clock_tree.rst``
+   * - 8
+     - ``corr_top``, clock tree without the ``clk_axi`` balance
+     - clock tree
+     - -4.80
+     - -1,505
+     - +0.12
+     - not run
+     - not run
+     - 1,023 hold buffers
+     - ``top_clock_tree.rst``
+   * - 9
+     - ``corr_top``, clock tree with the ``clk_axi`` balance
+     - global route, not converged
+     - -2.83
+     - -378
+     - +0.05
+     - still removing overflow after 30 minutes
+     - not run
+     - 377 hold buffers
+     - ``top_clock_tree.rst``
+
+Run 7 is the current partition and run 9 the current top.
+Both were built in this session from the flow of the commit that adds this table; the partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
+
+.. image:: corr_partition_final.png
 
 .. image:: corr_top_place.png
-
-.. image:: corr_partition_place.png
 
 Test command
 ------------

@@ -28,6 +28,16 @@ top = "corr_partition_tb"
 files = ["tb/corr_partition_tb.sv"]
 plusargs = ["+test=registers", "+test=dumps", "+test=dumps +seed=2", "+test=arbiter", "+test=reset", "+test=saturation"]
 
+# CROSSINGS
+# The partition has no reset synchronizer of its own. The top's reset control asserts and releases
+# rst_core_n on clk_core edges, so the port is a clk_core signal that the partition SDC bounds as
+# an asynchronous input.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "synchronized to clk_core for assertion and release in the top's reset control, which the top's own crossings check judges"
+
 # PORT BUDGETS
 # Derived from the top floorplan in the physical design notes.
 [[timing.port]]
