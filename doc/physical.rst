@@ -468,6 +468,7 @@ Clock tree stage
 
 - Every clock gate that the ``clk_core`` port drives directly is a root gate (``u_root_gate`` in a partition, the estimator, tracker and result stream gates in the top). Each is placed on the driver of its enable and held there while the tree is built, because the tree builder otherwise moves a clock gate to the middle of its loads and the enable then crosses the block.
 - Leaf clusters hold at most 8 sinks, within 60 um, with ``sg13g2_buf_4`` to ``sg13g2_buf_16`` and a ``sg13g2_buf_16`` at the root.
+- At the top, ``flow/balance_axi.tcl`` then puts ``sg13g2_dlygate4sd3_1`` cells in series at the ``clk_axi`` root until the mean arrival of the ``clk_axi`` registers reaches that of the top's own ``clk_core`` registers, because the tree builder balances each clock alone. Nine cells took ``clk_axi`` from 0.56 to 6.18 ns against 5.96 ns.
 - After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.15 ns margin) are repaired at both corners. The hold margin covers what routing later takes.
 
 The partition tree has three gate levels in series (root, channel, and the sample, bank and configuration gates) and the tree builder balances the ungated registers to the deepest gated branch.

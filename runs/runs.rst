@@ -106,7 +106,7 @@ Hold is the worst hold slack over the corners that the run loaded.
      - -2.83
      - -378
      - +0.05
-     - still removing overflow after 30 minutes
+     - not converged after 95 minutes (stopped)
      - not run
      - 377 hold buffers
      - ``top_clock_tree.rst``
@@ -121,9 +121,10 @@ Both were built in this session from the flow of the commit that adds this table
 Test command
 ------------
 
-``make ci`` (through ``.ci/run``) on a clean clone of commit 46b884b took 13 min 49 s and ended with exit 0:
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit b82a1c5 took 19 min 54 s and ended with exit 0:
 
-- ``corr_partition``: lock, design and bench pass; mutants open at 25 of 30 (bar 26) and 18 of 20 in control logic, as listed in ``signoff/pending``.
-- ``corr_top``: lock, design and bench pass; mutants pass at 27 of 30 and 18 of 20.
+- ``corr_partition`` and ``corr_top``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, as an ``--only`` run always is).
 - ``corr_top_sky130``: lock, design and bench pass.
 - The partition flow through global placement, the floorplan and scan check (and its failure on the damaged layout) and ``signoff run --early`` at all three levels pass.
+
+The top's global route of run 9 was stopped after five rounds of overflow removal (about 95 minutes) without converging.

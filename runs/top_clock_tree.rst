@@ -82,7 +82,7 @@ They come from skew between the estimator's gated branch and the ungated registe
 Global route
 ------------
 
-The global route of this tree was still removing overflow after 30 minutes (extra iteration 27 of 30).
+The global route of this tree went through five rounds of 30 extra iterations to remove overflow and was stopped after about 95 minutes, still not converged.
 The reduction table shows the cost of the track reserve taken from the partition:
 
 .. code-block:: text
