@@ -11,7 +11,7 @@ include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model \
+.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -81,6 +81,14 @@ route: $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)
 gds: $(PARTITION)/final.gds $(TOP)/final.gds
 views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
   $(foreach level,$(PLACED_LEVELS),$(foreach view,final.v final.def final.spef,$(FLOW_BUILD)/$(level)/$(view)))
+
+# DENSITY MAP (DR-8)
+# The routed partition's standard-cell density in 20 um bins, drawn as runs/corr_partition_density.png.
+density-map: $(PARTITION)/final.odb
+	DB=$< OUT=$(PARTITION)/density.csv openroad -no_init -exit -threads 1 scripts/density_map.tcl \
+	  > $(PARTITION)/density.log 2>&1 || { cat $(PARTITION)/density.log; exit 1; }
+	grep -q '^density map:' $(PARTITION)/density.log || { cat $(PARTITION)/density.log; exit 1; }
+	python3 scripts/density_png.py $(PARTITION)/density.csv runs/corr_partition_density.png
 
 # SIGN-OFF
 # Every level is judged even when an earlier one fails, and every own check runs, so one pass

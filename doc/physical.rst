@@ -102,26 +102,29 @@ The partitions sit 2x2 with their instance names and orientations fixed:
 - The strip spans the full width above the north partitions. The two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros (784.48 x 118.78 um) stand against the north edge in ``R0`` with their pins facing south into the strip logic. They stand either side of the spine, so the register bus comes down between them from the north pins.
 
 The outline follows from the partition size.
-The spine starts at the 250 um of the first plan and widens in steps of 9.6 um until spine and strip hold the top's own cells and macros at 52%, and the strip is at least 230 um tall.
+The spine starts at the 250 um of the first plan and widens in steps of 9.6 um until spine and strip hold the top's own cells and macros at the flow's ``TOP_UTILIZATION`` (40%), and the strip is at least 230 um tall.
 The die height is then the width over 1.2, rounded to rows.
+The first outline used 52%, as in the partitions. Scan, the clock tree and repair then raised the placer's minimum feasible density to 0.61, and global routing did not converge in the spine (run 10 in the runs table), so the top now starts lower. The specification sets 52% for the partitions only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Top cell area after the scan swap, without partitions
-     - 755,523 um2 (7,260 flops)
+   * - Top cell area at the floorplan, with the scan flops' growth, without partitions
+     - 757,026 um2 (7,260 flops)
    * - Macro area in the strip
      - 186,361 um2
    * - Spine width
-     - 364.80 um
+     - 470.40 um
    * - Strip height
-     - 332.64 um
+     - 423.36 um
    * - Die
-     - 3,096.96 x 2,581.74 um (1.200 : 1)
+     - 3,202.56 x 2,672.46 um (1.198 : 1)
    * - Starting utilization of spine, strip and channels
-     - 48.95%
+     - 37.92%
+
+These figures are from run 11 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
 
 Top pins are placed on Metal2 to Metal5 by interface:
 

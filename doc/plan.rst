@@ -170,7 +170,7 @@ A north strip across the whole width holds the AXI slave, the register block, th
 - Area: 2,970 x 2,470 um = 7.34 mm2, of which the four partitions take 6.01 mm2 and the top 1.33 mm2.
 
 A 256x64 macro is 784 um wide and cannot stand in the spine without rotation, so both sit in the strip, one on each side of the spine.
-The spine is widened until the top's own cells and macros fit at 52% in spine and strip, and the height follows from the 1.2:1 shape (physical design, section Top floorplan).
+The spine is widened until the top's own cells and macros fit at a set utilization in spine and strip (40% since run 11, after 52% left the spine unroutable), and the height follows from the 1.2:1 shape (physical design, section Top floorplan).
 
 Clock insertion
 ^^^^^^^^^^^^^^^

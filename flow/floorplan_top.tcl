@@ -10,8 +10,10 @@ remove_buffers
 # OUTLINE
 # Four partitions 2x2 around a vertical spine, a north strip across the full width, and plain
 # channels of seven rows (26.46 um) between the north and south partitions. The spine starts at
-# the 250 um of the first plan and widens until the top's own cells fit at 52% in spine and
-# strip. The height then follows from the 1.2 : 1 shape.
+# the 250 um of the first plan and widens until the top's own cells fit at TOP_UTILIZATION in
+# spine and strip. The height then follows from the 1.2 : 1 shape. At 52% the placer found a
+# minimum feasible density of 0.61 once scan, the tree and repair had grown the cells, and global
+# routing did not converge in the spine; the flow therefore starts the top lower.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -35,7 +37,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set top_target [expr {($cell_area + $memory_area) / $dbu2 / 0.52}]
+set top_target [expr {($cell_area + $memory_area) / $dbu2 / $::env(TOP_UTILIZATION)}]
 set spine 249.6
 while 1 {
   set die_width [expr {2 * $partition_width + $spine}]

@@ -70,6 +70,7 @@ $(PARTITION)/%: export SDC_FUNC := flow/corr_partition_func.sdc
 $(PARTITION)/%: export PLACE_DENSITY := 0.60
 $(PARTITION)/%: export SCAN_CHAINS := clk_core 0 7
 $(PARTITION)/%: export CHANNELS := $(CHANNELS)
+$(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15
 
 $(TOP)/%: export LEVEL := corr_top
 $(TOP)/%: export RTL_FILES := $(TOP_RTL)
@@ -80,7 +81,11 @@ $(TOP)/%: export BLACKBOX_MODULES := corr_partition
 $(TOP)/%: export BLOCK_LEFS := $(PARTITION)/corr_partition.lef
 $(TOP)/%: export BLOCK_LIBS := $(PARTITION)/corr_partition_slow.lib
 $(TOP)/%: export SDC_FUNC := flow/corr_top_func.sdc
-$(TOP)/%: export PLACE_DENSITY := 0.60
+$(TOP)/%: export PLACE_DENSITY := 0.55
+$(TOP)/%: export TOP_UTILIZATION := 0.40
+# With the partition's reserve (0.65 on Metal2, 0.5 on Metal3), the top's first global route left
+# a total overflow of 10,545; with 0.3 and 0.1 it left 1,160, most of it at the channel mouths.
+$(TOP)/%: export GROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.1
 $(TOP)/%: export SCAN_CHAINS := clk_core 32 37 clk_axi 38 38 clk_sample 39 39
 
 # The sky130 reference keeps each partition as a module: the partition and the top are synthesized
@@ -129,7 +134,8 @@ $(PARTITION)/pdn.odb: $(PARTITION)/scan.odb $(PARTITION)/pdn.sum
 # The top's floorplan follows the partition's abstract by content, and its clock tree stage the
 # partition's timing views, so a rerun of the partition that changes neither leaves the top alone.
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/corr_partition.lef FORCE
-	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc
+	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc \
+	  -- "utilization=$(TOP_UTILIZATION)"
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.sum
 	$(call openroad_stage,flow/floorplan_top.tcl,floorplan)
 
@@ -157,7 +163,7 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/place.odb $(FLOW_BUILD)/%/cts.sum
 	$(call openroad_stage,flow/cts.tcl,cts)
 
 $(FLOW_BUILD)/%/groute.sum: $(FLOW_BUILD)/%/cts.sum FORCE
-	@$(CHECKSUM) $@ $< flow/groute.tcl
+	@$(CHECKSUM) $@ $< flow/groute.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)"
 $(FLOW_BUILD)/%/groute.odb: export CORNERS := slow fast
 $(FLOW_BUILD)/%/groute.odb: $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/groute.sum
 	$(call openroad_stage,flow/groute.tcl,groute)

@@ -59,11 +59,13 @@ if {$diodes} {
 }
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 carry most pin access, so they keep more spare tracks than the upper layers.
+# The track reserve of each layer comes from the level (GROUTE_ADJUSTMENTS, layer and fraction
+# pairs). In the partition, Metal2 and Metal3 carry most pin access and keep more spare tracks,
+# which shortens detailed routing. The top's spine and channel mouths need the tracks instead.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+foreach {layers fraction} $::env(GROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $fraction
+}
 global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route, before repair:"

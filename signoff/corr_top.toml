@@ -1,5 +1,7 @@
 include = "signoff/corr_top.limits.toml"
 design = "design.json"
+# The top is about six times the partition in area, and its layout checks read the partitions too.
+patience = 4
 
 [files]
 synth = "build/flow/corr_top/synth.v"
@@ -83,8 +85,8 @@ output_ns = [0.0, 3.7]
 # The points are printed by scripts/power_sources.tcl from the top's power grid database.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 5.00, 2570.00], ["TopMetal2", 3091.96, 2570.00], ["TopMetal2", 5.00, 2510.00], ["TopMetal2", 3091.96, 2510.00], ["TopMetal2", 5.00, 2450.00], ["TopMetal2", 3091.96, 2450.00], ["TopMetal2", 5.00, 2390.00], ["TopMetal2", 3091.96, 2390.00], ["TopMetal2", 5.00, 2330.00], ["TopMetal2", 3091.96, 2330.00], ["TopMetal2", 5.00, 2270.00], ["TopMetal2", 3091.96, 2270.00], ["TopMetal2", 5.00, 2210.00], ["TopMetal2", 3091.96, 2210.00], ["TopMetal2", 5.00, 2150.00], ["TopMetal2", 3091.96, 2150.00], ["TopMetal2", 5.00, 2090.00], ["TopMetal2", 3091.96, 2090.00], ["TopMetal2", 5.00, 2030.00], ["TopMetal2", 3091.96, 2030.00], ["TopMetal2", 5.00, 1970.00], ["TopMetal2", 3091.96, 1970.00], ["TopMetal2", 5.00, 1910.00], ["TopMetal2", 3091.96, 1910.00], ["TopMetal2", 5.00, 1850.00], ["TopMetal2", 3091.96, 1850.00], ["TopMetal2", 5.00, 1790.00], ["TopMetal2", 3091.96, 1790.00], ["TopMetal2", 5.00, 1730.00], ["TopMetal2", 3091.96, 1730.00], ["TopMetal2", 5.00, 1670.00], ["TopMetal2", 3091.96, 1670.00], ["TopMetal2", 5.00, 1610.00], ["TopMetal2", 3091.96, 1610.00], ["TopMetal2", 5.00, 1550.00], ["TopMetal2", 3091.96, 1550.00], ["TopMetal2", 5.00, 1490.00], ["TopMetal2", 3091.96, 1490.00], ["TopMetal2", 5.00, 1430.00], ["TopMetal2", 3091.96, 1430.00], ["TopMetal2", 5.00, 1370.00], ["TopMetal2", 3091.96, 1370.00], ["TopMetal2", 5.00, 1310.00], ["TopMetal2", 3091.96, 1310.00], ["TopMetal2", 5.00, 1250.00], ["TopMetal2", 3091.96, 1250.00], ["TopMetal2", 5.00, 1190.00], ["TopMetal2", 3091.96, 1190.00], ["TopMetal2", 5.00, 1130.00], ["TopMetal2", 3091.96, 1130.00], ["TopMetal2", 5.00, 1070.00], ["TopMetal2", 3091.96, 1070.00], ["TopMetal2", 5.00, 1010.00], ["TopMetal2", 3091.96, 1010.00], ["TopMetal2", 5.00, 950.00], ["TopMetal2", 3091.96, 950.00], ["TopMetal2", 5.00, 890.00], ["TopMetal2", 3091.96, 890.00], ["TopMetal2", 5.00, 830.00], ["TopMetal2", 3091.96, 830.00], ["TopMetal2", 5.00, 770.00], ["TopMetal2", 3091.96, 770.00], ["TopMetal2", 5.00, 710.00], ["TopMetal2", 3091.96, 710.00], ["TopMetal2", 5.00, 650.00], ["TopMetal2", 3091.96, 650.00], ["TopMetal2", 5.00, 590.00], ["TopMetal2", 3091.96, 590.00], ["TopMetal2", 5.00, 530.00], ["TopMetal2", 3091.96, 530.00], ["TopMetal2", 5.00, 470.00], ["TopMetal2", 3091.96, 470.00], ["TopMetal2", 5.00, 410.00], ["TopMetal2", 3091.96, 410.00], ["TopMetal2", 5.00, 350.00], ["TopMetal2", 3091.96, 350.00], ["TopMetal2", 5.00, 290.00], ["TopMetal2", 3091.96, 290.00], ["TopMetal2", 5.00, 230.00], ["TopMetal2", 3091.96, 230.00], ["TopMetal2", 5.00, 170.00], ["TopMetal2", 3091.96, 170.00], ["TopMetal2", 5.00, 110.00], ["TopMetal2", 3091.96, 110.00], ["TopMetal2", 5.00, 50.00], ["TopMetal2", 3091.96, 50.00]]
-sources.VSS = [["TopMetal2", 3091.96, 1118.00], ["TopMetal2", 5.00, 1118.00], ["TopMetal2", 5.00, 2540.00], ["TopMetal2", 3091.96, 2540.00], ["TopMetal2", 5.00, 2480.00], ["TopMetal2", 3091.96, 2480.00], ["TopMetal2", 5.00, 2420.00], ["TopMetal2", 3091.96, 2420.00], ["TopMetal2", 5.00, 2360.00], ["TopMetal2", 3091.96, 2360.00], ["TopMetal2", 5.00, 2300.00], ["TopMetal2", 3091.96, 2300.00], ["TopMetal2", 5.00, 2240.00], ["TopMetal2", 3091.96, 2240.00], ["TopMetal2", 5.00, 2180.00], ["TopMetal2", 3091.96, 2180.00], ["TopMetal2", 5.00, 2120.00], ["TopMetal2", 3091.96, 2120.00], ["TopMetal2", 5.00, 2060.00], ["TopMetal2", 3091.96, 2060.00], ["TopMetal2", 5.00, 2000.00], ["TopMetal2", 3091.96, 2000.00], ["TopMetal2", 5.00, 1940.00], ["TopMetal2", 3091.96, 1940.00], ["TopMetal2", 5.00, 1880.00], ["TopMetal2", 3091.96, 1880.00], ["TopMetal2", 5.00, 1820.00], ["TopMetal2", 3091.96, 1820.00], ["TopMetal2", 5.00, 1760.00], ["TopMetal2", 3091.96, 1760.00], ["TopMetal2", 5.00, 1700.00], ["TopMetal2", 3091.96, 1700.00], ["TopMetal2", 5.00, 1640.00], ["TopMetal2", 3091.96, 1640.00], ["TopMetal2", 5.00, 1580.00], ["TopMetal2", 3091.96, 1580.00], ["TopMetal2", 5.00, 1520.00], ["TopMetal2", 3091.96, 1520.00], ["TopMetal2", 5.00, 1460.00], ["TopMetal2", 3091.96, 1460.00], ["TopMetal2", 5.00, 1400.00], ["TopMetal2", 3091.96, 1400.00], ["TopMetal2", 5.00, 1340.00], ["TopMetal2", 3091.96, 1340.00], ["TopMetal2", 5.00, 1280.00], ["TopMetal2", 3091.96, 1280.00], ["TopMetal2", 5.00, 1220.00], ["TopMetal2", 3091.96, 1220.00], ["TopMetal2", 5.00, 1160.00], ["TopMetal2", 3091.96, 1160.00], ["TopMetal2", 5.00, 1100.00], ["TopMetal2", 3091.96, 1100.00], ["TopMetal2", 5.00, 1040.00], ["TopMetal2", 3091.96, 1040.00], ["TopMetal2", 5.00, 980.00], ["TopMetal2", 3091.96, 980.00], ["TopMetal2", 5.00, 920.00], ["TopMetal2", 3091.96, 920.00], ["TopMetal2", 5.00, 860.00], ["TopMetal2", 3091.96, 860.00], ["TopMetal2", 5.00, 800.00], ["TopMetal2", 3091.96, 800.00], ["TopMetal2", 5.00, 740.00], ["TopMetal2", 3091.96, 740.00], ["TopMetal2", 5.00, 680.00], ["TopMetal2", 3091.96, 680.00], ["TopMetal2", 5.00, 620.00], ["TopMetal2", 3091.96, 620.00], ["TopMetal2", 5.00, 560.00], ["TopMetal2", 3091.96, 560.00], ["TopMetal2", 5.00, 500.00], ["TopMetal2", 3091.96, 500.00], ["TopMetal2", 5.00, 440.00], ["TopMetal2", 3091.96, 440.00], ["TopMetal2", 5.00, 380.00], ["TopMetal2", 3091.96, 380.00], ["TopMetal2", 5.00, 320.00], ["TopMetal2", 3091.96, 320.00], ["TopMetal2", 5.00, 260.00], ["TopMetal2", 3091.96, 260.00], ["TopMetal2", 5.00, 200.00], ["TopMetal2", 3091.96, 200.00], ["TopMetal2", 5.00, 140.00], ["TopMetal2", 3091.96, 140.00], ["TopMetal2", 5.00, 80.00], ["TopMetal2", 3091.96, 80.00], ["TopMetal2", 5.00, 20.00], ["TopMetal2", 3091.96, 20.00]]
+sources.VDD = [["TopMetal2", 5.00, 2630.00], ["TopMetal2", 3197.56, 2630.00], ["TopMetal2", 5.00, 2570.00], ["TopMetal2", 3197.56, 2570.00], ["TopMetal2", 5.00, 2510.00], ["TopMetal2", 3197.56, 2510.00], ["TopMetal2", 5.00, 2450.00], ["TopMetal2", 3197.56, 2450.00], ["TopMetal2", 5.00, 2390.00], ["TopMetal2", 3197.56, 2390.00], ["TopMetal2", 5.00, 2330.00], ["TopMetal2", 3197.56, 2330.00], ["TopMetal2", 5.00, 2270.00], ["TopMetal2", 3197.56, 2270.00], ["TopMetal2", 5.00, 2210.00], ["TopMetal2", 3197.56, 2210.00], ["TopMetal2", 5.00, 2150.00], ["TopMetal2", 3197.56, 2150.00], ["TopMetal2", 5.00, 2090.00], ["TopMetal2", 3197.56, 2090.00], ["TopMetal2", 5.00, 2030.00], ["TopMetal2", 3197.56, 2030.00], ["TopMetal2", 5.00, 1970.00], ["TopMetal2", 3197.56, 1970.00], ["TopMetal2", 5.00, 1910.00], ["TopMetal2", 3197.56, 1910.00], ["TopMetal2", 5.00, 1850.00], ["TopMetal2", 3197.56, 1850.00], ["TopMetal2", 5.00, 1790.00], ["TopMetal2", 3197.56, 1790.00], ["TopMetal2", 5.00, 1730.00], ["TopMetal2", 3197.56, 1730.00], ["TopMetal2", 5.00, 1670.00], ["TopMetal2", 3197.56, 1670.00], ["TopMetal2", 5.00, 1610.00], ["TopMetal2", 3197.56, 1610.00], ["TopMetal2", 5.00, 1550.00], ["TopMetal2", 3197.56, 1550.00], ["TopMetal2", 5.00, 1490.00], ["TopMetal2", 3197.56, 1490.00], ["TopMetal2", 5.00, 1430.00], ["TopMetal2", 3197.56, 1430.00], ["TopMetal2", 5.00, 1370.00], ["TopMetal2", 3197.56, 1370.00], ["TopMetal2", 5.00, 1310.00], ["TopMetal2", 3197.56, 1310.00], ["TopMetal2", 5.00, 1250.00], ["TopMetal2", 3197.56, 1250.00], ["TopMetal2", 5.00, 1190.00], ["TopMetal2", 3197.56, 1190.00], ["TopMetal2", 5.00, 1130.00], ["TopMetal2", 3197.56, 1130.00], ["TopMetal2", 5.00, 1070.00], ["TopMetal2", 3197.56, 1070.00], ["TopMetal2", 5.00, 1010.00], ["TopMetal2", 3197.56, 1010.00], ["TopMetal2", 5.00, 950.00], ["TopMetal2", 3197.56, 950.00], ["TopMetal2", 5.00, 890.00], ["TopMetal2", 3197.56, 890.00], ["TopMetal2", 5.00, 830.00], ["TopMetal2", 3197.56, 830.00], ["TopMetal2", 5.00, 770.00], ["TopMetal2", 3197.56, 770.00], ["TopMetal2", 5.00, 710.00], ["TopMetal2", 3197.56, 710.00], ["TopMetal2", 5.00, 650.00], ["TopMetal2", 3197.56, 650.00], ["TopMetal2", 5.00, 590.00], ["TopMetal2", 3197.56, 590.00], ["TopMetal2", 5.00, 530.00], ["TopMetal2", 3197.56, 530.00], ["TopMetal2", 5.00, 470.00], ["TopMetal2", 3197.56, 470.00], ["TopMetal2", 5.00, 410.00], ["TopMetal2", 3197.56, 410.00], ["TopMetal2", 5.00, 350.00], ["TopMetal2", 3197.56, 350.00], ["TopMetal2", 5.00, 290.00], ["TopMetal2", 3197.56, 290.00], ["TopMetal2", 5.00, 230.00], ["TopMetal2", 3197.56, 230.00], ["TopMetal2", 5.00, 170.00], ["TopMetal2", 3197.56, 170.00], ["TopMetal2", 5.00, 110.00], ["TopMetal2", 3197.56, 110.00], ["TopMetal2", 5.00, 50.00], ["TopMetal2", 3197.56, 50.00]]
+sources.VSS = [["TopMetal2", 3197.56, 1118.00], ["TopMetal2", 5.00, 1118.00], ["TopMetal2", 5.00, 2660.00], ["TopMetal2", 3197.56, 2660.00], ["TopMetal2", 5.00, 2600.00], ["TopMetal2", 3197.56, 2600.00], ["TopMetal2", 5.00, 2540.00], ["TopMetal2", 3197.56, 2540.00], ["TopMetal2", 5.00, 2480.00], ["TopMetal2", 3197.56, 2480.00], ["TopMetal2", 5.00, 2420.00], ["TopMetal2", 3197.56, 2420.00], ["TopMetal2", 5.00, 2360.00], ["TopMetal2", 3197.56, 2360.00], ["TopMetal2", 5.00, 2300.00], ["TopMetal2", 3197.56, 2300.00], ["TopMetal2", 5.00, 2240.00], ["TopMetal2", 3197.56, 2240.00], ["TopMetal2", 5.00, 2180.00], ["TopMetal2", 3197.56, 2180.00], ["TopMetal2", 5.00, 2120.00], ["TopMetal2", 3197.56, 2120.00], ["TopMetal2", 5.00, 2060.00], ["TopMetal2", 3197.56, 2060.00], ["TopMetal2", 5.00, 2000.00], ["TopMetal2", 3197.56, 2000.00], ["TopMetal2", 5.00, 1940.00], ["TopMetal2", 3197.56, 1940.00], ["TopMetal2", 5.00, 1880.00], ["TopMetal2", 3197.56, 1880.00], ["TopMetal2", 5.00, 1820.00], ["TopMetal2", 3197.56, 1820.00], ["TopMetal2", 5.00, 1760.00], ["TopMetal2", 3197.56, 1760.00], ["TopMetal2", 5.00, 1700.00], ["TopMetal2", 3197.56, 1700.00], ["TopMetal2", 5.00, 1640.00], ["TopMetal2", 3197.56, 1640.00], ["TopMetal2", 5.00, 1580.00], ["TopMetal2", 3197.56, 1580.00], ["TopMetal2", 5.00, 1520.00], ["TopMetal2", 3197.56, 1520.00], ["TopMetal2", 5.00, 1460.00], ["TopMetal2", 3197.56, 1460.00], ["TopMetal2", 5.00, 1400.00], ["TopMetal2", 3197.56, 1400.00], ["TopMetal2", 5.00, 1340.00], ["TopMetal2", 3197.56, 1340.00], ["TopMetal2", 5.00, 1280.00], ["TopMetal2", 3197.56, 1280.00], ["TopMetal2", 5.00, 1220.00], ["TopMetal2", 3197.56, 1220.00], ["TopMetal2", 5.00, 1160.00], ["TopMetal2", 3197.56, 1160.00], ["TopMetal2", 5.00, 1100.00], ["TopMetal2", 3197.56, 1100.00], ["TopMetal2", 5.00, 1040.00], ["TopMetal2", 3197.56, 1040.00], ["TopMetal2", 5.00, 980.00], ["TopMetal2", 3197.56, 980.00], ["TopMetal2", 5.00, 920.00], ["TopMetal2", 3197.56, 920.00], ["TopMetal2", 5.00, 860.00], ["TopMetal2", 3197.56, 860.00], ["TopMetal2", 5.00, 800.00], ["TopMetal2", 3197.56, 800.00], ["TopMetal2", 5.00, 740.00], ["TopMetal2", 3197.56, 740.00], ["TopMetal2", 5.00, 680.00], ["TopMetal2", 3197.56, 680.00], ["TopMetal2", 5.00, 620.00], ["TopMetal2", 3197.56, 620.00], ["TopMetal2", 5.00, 560.00], ["TopMetal2", 3197.56, 560.00], ["TopMetal2", 5.00, 500.00], ["TopMetal2", 3197.56, 500.00], ["TopMetal2", 5.00, 440.00], ["TopMetal2", 3197.56, 440.00], ["TopMetal2", 5.00, 380.00], ["TopMetal2", 3197.56, 380.00], ["TopMetal2", 5.00, 320.00], ["TopMetal2", 3197.56, 320.00], ["TopMetal2", 5.00, 260.00], ["TopMetal2", 3197.56, 260.00], ["TopMetal2", 5.00, 200.00], ["TopMetal2", 3197.56, 200.00], ["TopMetal2", 5.00, 140.00], ["TopMetal2", 3197.56, 140.00], ["TopMetal2", 5.00, 80.00], ["TopMetal2", 3197.56, 80.00], ["TopMetal2", 5.00, 20.00], ["TopMetal2", 3197.56, 20.00]]
 
 # SCAN
 [[inserted]]
