@@ -1,5 +1,6 @@
 set_thread_count $::env(THREADS)
-read_db $::env(LEVEL_DIR)/route.odb
+# FINAL_INPUT names the routed database: the detailed route, or the top's routing ECO.
+read_db $::env(LEVEL_DIR)/$::env(FINAL_INPUT).odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 set ::clock_tree_built 1

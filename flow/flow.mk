@@ -174,11 +174,25 @@ $(FLOW_BUILD)/%/route.odb: export CORNERS := slow fast
 $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
 	$(call openroad_stage,flow/droute.tcl,route)
 
+# The top's routing ECO reroutes the nets that the detailed router's report still names.
+$(TOP)/eco.sum: $(TOP)/route.sum FORCE
+	@$(CHECKSUM) $@ $< flow/eco.tcl
+$(TOP)/eco.odb: export CORNERS := slow fast
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/eco.sum
+	$(call openroad_stage,flow/eco.tcl,eco)
+
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports both corners.
-$(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/route.sum FORCE
-	@$(CHECKSUM) $@ $< flow/final.tcl
-$(FLOW_BUILD)/%/final.odb: export CORNERS := slow fast
-$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/final.sum
+$(PARTITION)/%: export FINAL_INPUT := route
+$(TOP)/%: export FINAL_INPUT := eco
+$(PARTITION)/final.sum: $(PARTITION)/route.sum FORCE
+	@$(CHECKSUM) $@ $< flow/final.tcl -- "input=$(FINAL_INPUT)"
+$(TOP)/final.sum: $(TOP)/eco.sum FORCE
+	@$(CHECKSUM) $@ $< flow/final.tcl -- "input=$(FINAL_INPUT)"
+$(PARTITION)/final.odb: export CORNERS := slow fast
+$(PARTITION)/final.odb: $(PARTITION)/route.odb $(PARTITION)/final.sum
+	$(call openroad_stage,flow/final.tcl,final)
+$(TOP)/final.odb: export CORNERS := slow fast
+$(TOP)/final.odb: $(TOP)/eco.odb $(TOP)/final.sum
 	$(call openroad_stage,flow/final.tcl,final)
 # The final stage writes these beside its database. They have no rule of their own, because make
 # 4.4 remade a grouped target that was reached through one of its other files.

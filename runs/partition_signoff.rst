@@ -51,3 +51,19 @@ The four failures stand in ``signoff/pending`` with their figures:
 
 The own scan shift simulation passed on the final netlist (``make scan-shift-corr_partition``: 8 chains, 969 flops at most, 56 s).
 Flat timing, clock insertion against 5.1 ns, idle power and the final utilization check need the routed top and were not run on this layout.
+
+Second full run, after the assertion fix (run 12)
+-------------------------------------------------
+
+The solve-latency assertion in ``rtl/estimator.sv`` is now armed once the core reset has been seen low, by a flag that exists in simulation only (commit a8ba6d0).
+On its own, ``signoff run signoff/corr_partition.toml --only gatesim -j 4`` then passed 24 of 25 items; the one item that failed said only that the pending row for gatesim had nothing left to cover, so the row was removed.
+
+The partition was then rebuilt from global route with the flow of commit 6d3dce2, whose reserve setting (``GROUTE_ADJUSTMENTS``) gives the partition its earlier values. Its LEF and its three Liberty views came out byte for byte equal to those of run 7.
+``signoff run signoff/corr_partition.toml -j 3 --record`` on that layout took 47 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_partition (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Every open check is on the pending list, with the same figures as in run 7 (setup -0.344 ns, fast hold -0.154 ns, port skew 0.689 ns, 208 to 247 slow SRAM pins behind the shared tie cell, 58 unbuffered output ports).
+``gatesim`` passed 24 of 24 items. The figures written to ``signoff.csv`` are those of run 7.

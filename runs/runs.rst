@@ -3,7 +3,7 @@ Runs
 
 Every run below was made on this machine with the project flow (``make``).
 Runs 1 to 6 are at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics, and WNS and TNS are setup figures after repair in the place stage.
-Runs 7 to 9 give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on the routed partition (extracted, both modes, slow, typical and fast corners).
+Runs 7 to 12 give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
 Hold is the worst hold slack over the corners that the run loaded.
 
 .. list-table::
@@ -110,13 +110,50 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 377 hold buffers
      - ``top_clock_tree.rst``
+   * - 10
+     - ``corr_top``, first outline (52%), global-route reserves
+     - global route, not converged
+     - 
+     - 
+     - 
+     - three reserves stopped after 15 to 35 minutes
+     - not run
+     - minimum feasible density 0.61
+     - ``top_route.rst``
+   * - 11
+     - ``corr_top``, outline at 40%, reserve 0.3 / 0.3 / 0.1, routing ECO
+     - GDS, ``signoff run``
+     - -2.028
+     - -214.8
+     - -0.104 (fast)
+     - 0
+     - 0 (router, after the ECO); 20 shorts to VSS at sign-off; DRC not ended at the time of the record
+     - die 3,202.56 x 2,672.46 um, 52.59% final utilization, 61,236 cells
+     - ``top_route.rst``
+   * - 12
+     - ``corr_partition``, run 7's layout rebuilt, assertion fix
+     - GDS, ``signoff run``
+     - -0.344
+     - -1.43
+     - -0.154 (fast)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 63.06% final utilization, 32,091 placed cells
+     - ``partition_signoff.rst``
 
-Run 7 is the current partition and run 9 the current top.
+Run 12 is the current partition and run 11 the current top.
+Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of the commit that adds them to this table. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
+
+Earlier record: run 7 was the partition and run 9 the top.
 Both were built in this session from the flow of the commit that adds this table; the partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
 
 .. image:: corr_partition_final.png
 
 .. image:: corr_top_place.png
+
+.. image:: corr_top_final.png
+
+.. image:: corr_partition_density.png
 
 Test command
 ------------

@@ -102,3 +102,77 @@ With 0.3 on Metal2 and Metal3 and 0.1 above, the global route converged after 12
 
 Slack on those routes was -3.14 ns setup and -0.14 ns hold, before the flow's repair on routed wires.
 Fix: the reserve is now a setting of each level (``GROUTE_ADJUSTMENTS``): the partition keeps 0.65, 0.5 and 0.15, and the top takes 0.3, 0.3 and 0.1.
+
+Detailed route (run 11)
+-----------------------
+
+``flow/droute.tcl`` on 12 threads: the first pass went from 35,948 violations to 15,208, 14,412, 689 and 78, and then stayed between 5 and 15 through the 64 iterations of each pass.
+Antenna repair took the nets that break the rule from 95 to 3, 1 and 0 in three rounds, each followed by a detailed route of about 20 minutes.
+The router's report then named 14 spacing violations on Metal2 at the north edge, all between the ``clk_core`` and ``clk_axi`` pins and their neighbouring ``s_axi_*`` pins:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:s_axi_wdata[2] net:clk_axi
+     bbox = (1626.3400, 2671.7400) - (1626.6200, 2672.4600) on Layer Metal2
+
+Diagnosis: the clock roots carry the tree's non-default rule (double spacing), which cannot be met beside port pins one track apart.
+Fix: a routing ECO stage (``flow/eco.tcl``) reads the router's report, takes the non-default rule off the nets it names, removes their wires and routes them again on the routed database. It named six nets and took the rule off ``clk_axi`` and ``clk_core``; its detailed route went from 531 violations to 0 in five iterations, with no antenna violation.
+The detailed route's own log was overwritten later by a stopped make run; the figures above were read from it before.
+
+Sign-off (run 11)
+-----------------
+
+``signoff run signoff/corr_top.toml -j 10 --record`` on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, placement, antenna, equiv, bench, parasitics, corners, grid, coverage, macros, clocks, constrained, exceptions, sdc, power, ir, rtl, mutants
+     - pass
+   * - size
+     - open: 40,626 logic cells against 39,000
+   * - structure
+     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` constant, address bits 1:0 and ``s_axi_wstrb`` unread
+   * - crossings
+     - fail: 1,553 crossings between ``clk_core`` and ``clk_axi``, and the reset and FIFO crossings, unlisted
+   * - electrical
+     - fail: 552 pins over their slew limit at slow (worst 11 ns on the ``SCE`` pins of the estimator's record clock gates), 72.69 fF on the shape table read data against 64 fF, 48 unbuffered ports
+   * - slack
+     - fail: setup -2.028 ns at slow (``state_req`` to ``u_estimator.u_control.held_delay[4]``, 692 of 14,993 endpoints); hold -0.104 ns at fast, -0.008 ns at typical
+   * - gatesim
+     - fail: the ``idle``, ``axi`` and ``backpressure`` runs from one random start each
+   * - routing
+     - fail: 20 shorts between VSS and ``scan_in`` pins on Metal2 at the south edge
+   * - lvs
+     - fail: the same short, and ``corr_partition`` is not signed off
+   * - drc
+     - not ended when this record was written
+
+Structure and crossings are specification matters: the interface notes ignore address bits 1:0 and the byte strobes and answer only ``OKAY`` or ``SLVERR``, and ``clk_axi`` is ``clk_core`` divided by two with aligned edges.
+``signoff/corr_top.toml`` now lists the allowances, ``related_clocks`` and the reset and FIFO crossings, and ``signoff run signoff/corr_top.toml --only structure,crossings`` then passed both (7 of 7 and 8 of 8 items).
+The rest stand in ``signoff/pending`` with their figures.
+
+The project's own checks on this layout, with the partition of run 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing`` (both netlists, sign-off's SPEF per corner, both modes)
+     - fail: setup -2.028 ns at slow (735 endpoints, TNS -222.9 ns); hold -0.172 ns at fast (278 endpoints, worst inside ``u_partition_0``), -0.074 ns typical, -0.051 ns slow
+   * - ``make clock-tree``
+     - fail at slow: ``clk_core`` registers 4.683 to 6.224 ns, skew 1.541 ns; ``clk_axi`` 0.387 ns from the top's ``clk_core`` mean (0.175 ns at fast)
+   * - ``make idle-power`` steps (final netlists, SPEF)
+     - pass: 9.93% (idle 31.75 mW, workload 319.64 mW of standard cells)
+   * - ``scripts/utilization.tcl``
+     - pass: partition 51.89% at the start, 63.06% final; top 37.92% and 52.59%
+   * - ``scripts/scan_shift.py`` on the final netlists
+     - pass: 40 chains, 38,208 scan flops, longest 1,163
+   * - ``make port-netlist``
+     - pass: five bench runs equal cycle for cycle on the sky130 netlist and on the synthesized and final IHP netlists; 38,248 flops on each
+
+The idle power, utilization and scan shift steps were run with their scripts' own command lines, outside make, because make would have started the top's detailed route again (see the Status section of the README).

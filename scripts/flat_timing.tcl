@@ -96,8 +96,11 @@ foreach partition $partitions {
 if {$no_spef} {
   puts "parasitics: none read (development run on a netlist without extraction)"
 } else {
-  set top_spef [require_file [string map [list \{corner\} $corner] [setting STA_TOP_SPEF]]]
-  set partition_spef [require_file [string map [list \{corner\} $corner] [setting STA_PARTITION_SPEF]]]
+  # {corner} stands for the short corner name, {view} for the corner's full name, as sign-off
+  # names its parasitics (slow_1p08V_125C.spef).
+  set spef_names [list \{corner\} $corner \{view\} [dict get $cell_views $corner]]
+  set top_spef [require_file [string map $spef_names [setting STA_TOP_SPEF]]]
+  set partition_spef [require_file [string map $spef_names [setting STA_PARTITION_SPEF]]]
   step spef {
     read_spef $top_spef
     foreach partition $partitions {

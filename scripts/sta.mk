@@ -14,8 +14,8 @@ STA_TOP_SPEF ?= $(FLOW_BUILD)/corr_top/final_{corner}.spef
 else ifeq ($(STA_INPUTS),signoff)
 STA_PARTITION_NETLIST ?= build/signoff/corr_partition/layout/final.v
 STA_TOP_NETLIST ?= build/signoff/corr_top/layout/final.v
-STA_PARTITION_SPEF ?= build/signoff/corr_partition/parasitics/{corner}.spef
-STA_TOP_SPEF ?= build/signoff/corr_top/parasitics/{corner}.spef
+STA_PARTITION_SPEF ?= build/signoff/corr_partition/parasitics/{view}.spef
+STA_TOP_SPEF ?= build/signoff/corr_top/parasitics/{view}.spef
 else ifneq ($(filter place cts,$(STA_INPUTS)),)
 STA_PARTITION_NETLIST ?= $(STA_BUILD)/$(STA_INPUTS)/corr_partition.v
 STA_TOP_NETLIST ?= $(STA_BUILD)/$(STA_INPUTS)/corr_top.v

@@ -7,49 +7,60 @@ A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs 
 
 ![corr_partition after routing](runs/corr_partition_final.png)
 
+![corr_top after routing](runs/corr_top_final.png)
+
 The specification starts at [doc/plan.rst](doc/plan.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
 The design is **not signed off**.
-The partition is routed to GDS and its full `signoff` run ends with 24 checks passed and 4 failed (gatesim, slack, clocks, electrical), each listed in `signoff/pending`.
-The top has its clock trees and stops in global routing, which did not converge, so it has no GDS or full `signoff` run yet.
-RTL is not frozen.
+Both levels are routed to GDS.
 
-Partition figures are from `signoff run signoff/corr_partition.toml` (run 7 of [runs/runs.rst](runs/runs.rst), [runs/partition_signoff.rst](runs/partition_signoff.rst)); top figures from runs 6 and 9. The top was built with the flow of the commit that adds run 9 to the runs table. The partition was built just before its last edits (the `clk_axi` balance hook, which only the top uses, and make rules), so the same flow rebuilds it unchanged. Bench, coverage and mutant figures are from the same partition sign-off run.
+- `corr_partition`: its full `signoff` run (run 12 of [runs/runs.rst](runs/runs.rst)) ends SIGNOFF OPEN with 25 checks passed and 3 open (slack, clocks, electrical), each listed in `signoff/pending` with its figure.
+- `corr_top`: its full `signoff` run (run 11) passed 17 checks and failed structure, crossings, electrical, slack, gatesim, routing and lvs, with size open; DRC had not ended when these figures were taken (see below). Structure and crossings then passed with the allowances and crossing entries added to `signoff/corr_top.toml` (`signoff run --only structure,crossings`). The other failures are in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit a8ba6d0, which arms the estimator's solve-latency assertion at the first core reset, the last change that the sign-off runs called for.
+A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit.
+
+Figures below come from the layouts built with the flow of commit 6d3dce2 and the routing ECO and final stages of the commit that adds run 11 to the runs table: `signoff run` on each level (runs 11 and 12), and the project's own checks on the same layouts. The top's routing ECO, final and GDS stages of run 11 were run with the flow's scripts and make's settings by hand, because make, once it had rebuilt the partition's views with unchanged content in the same invocation, started the top's global route again ([runs/top_route.rst](runs/top_route.rst)).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns | partition -0.344 ns (root gate enable); top -2.31 ns after its tree (estimator paths) | run 7, run 9 |
-| Hold, fast corner, 50 ps | no violation | partition -0.154 ns (109 endpoints); top +0.05 ns at the tree stage | run 7, run 9 |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | partition port budgets met (sdc and slack items); top not timed after routing | run 7 |
-| Outline | 1.2 : 1 | 3,096.96 x 2,581.74 um (1.1996) | run 6 |
-| Starting utilization in partitions | 52% | 51.89% (63.1% after tree and repair) | runs 5, 7 |
-| Channels between partitions | at most 30 um | 26.46 um | run 6 |
-| Partition layers | Metal1 to TopMetal1 | routed on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1 | run 7 |
-| Clock insertion to a partition flop / skew | 5.1 ns / 0.7 ns | missed: 3.2 to 4.35 ns inside the partition, top registers at 5.96 ns | runs 7, 9 |
-| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 6.18 ns against 5.96 ns | run 9 |
-| Idle power | at most 15% of full-load standard-cell power | not run on the final netlist (8.3% on the synthesized netlists, no parasitics) | `make idle-power` on synthesis |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.12%; top not run | run 7 |
+| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns | partition -0.344 ns (root gate enable); top -2.028 ns (estimator control), flat -2.028 ns over 735 endpoints | runs 11, 12, `make flat-timing` |
+| Hold, fast corner, 50 ps | no violation | partition -0.154 ns; top -0.104 ns; flat -0.172 ns over 278 endpoints, inside the partitions | runs 11, 12, `make flat-timing` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | partition met; top not reported apart from its failing slack check | runs 11, 12 |
+| Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | run 11 |
+| Starting utilization in partitions | 52% | 51.89% (63.06% final) | run 12, `make utilization` |
+| Top utilization (spine, strip and channels) | not set | 37.92% at the start, 52.59% final | run 11, `make utilization` |
+| Channels between partitions | at most 30 um | 26.46 um | run 11 |
+| Partition layers | Metal1 to TopMetal1 | routed on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1 | run 12 |
+| Clock insertion to any `clk_core` flop / skew | 5.1 ns / 0.7 ns | missed: 4.68 to 6.22 ns at slow, skew 1.54 ns (`make clock-tree`) | run 11 |
+| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.387 ns apart at slow, 0.175 ns at fast | `make clock-tree` |
+| Idle power | at most 15% of full-load standard-cell power | 9.93% (31.75 mW against 319.64 mW), final netlists with their SPEF | `make idle-power` on run 11 |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.12%; top passes its 1.0% bar | runs 11, 12 |
 | Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,567 | bench `workload` |
-| Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,012 | run 7 |
-| Top cells of its own after synthesis | at most 39,000 (1.5 x 26,000) | 40,564 without buffers (miss) | run 6 |
-| RTL outside the wrappers identical for both kits | identical | pass (`make port-rtl`) | this session |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces on five bench runs and 38,248 flops on both kits (`make port-netlist`, on a sky130 netlist synthesized before the last two RTL edits, which change no logic) | this session |
+| Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,012 | run 12 |
+| Top cells of its own after synthesis | at most 39,000 (1.5 x 26,000) | 40,626 without buffers (miss) | run 11 |
+| Scan chains | at most 1,500 flops | 40 chains at the top, longest 1,163 flops; shift simulation passes on the final netlists | `scripts/scan_shift.py` on run 11 |
+| RTL outside the wrappers identical for both kits | identical | pass (`make port-rtl`) | run on the RTL of commit a8ba6d0 |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces on five bench runs against both the synthesized and the final IHP netlists; 38,248 flops on both kits | `make port-netlist` on run 11 |
 
 ## What is closed and what is open
 
 Closed:
-- Full-size RTL of every unit, the bit-exact model in `model/` with its vectors in `tests/cases/`, the top-level testbench (13 runs) and a partition-level bench (6 runs). Mutants pass at both IHP levels (partition 28 of 30, top 27 of 30) and coverage passes (partition lines and branches 100%, top 99.5% and 98.1%).
-- The flow from synthesis to GDS for the partition: clock tree with root gates held on their enable drivers, global and detailed routing with antenna repair and fill, extraction, the hand-off netlist, DEF, SPEF and GDS, and its LEF and one Liberty model for each corner, each written in a session of its own. At sign-off the partition passes routing, DRC, LVS, antenna, grid, IR drop, power, equivalence and crossings.
-- The project's own checks, each seen to fail on its case in `tests/cases/`: scan shift through every chain (passes on the routed partition and the placed top), the four-state Icarus run on the RTL (passes), flat timing and clock insertion across the hierarchy, idle power, utilization and the two port results.
+- Full-size RTL of every unit, the bit-exact model in `model/` with its vectors in `tests/cases/`, the top-level testbench (13 runs) and a partition-level bench (6 runs). Mutants pass at both IHP levels (partition 28 of 30, top 27 of 30) and coverage passes (partition lines and branches 100%; top 99.2% and 97.6% by the design's own bench).
+- The flow from synthesis to GDS at both levels: clock trees with root gates held on their enable drivers and `clk_axi` balanced to the top's `clk_core` registers, global routing with a track reserve for each level, detailed routing with antenna repair and fill, the top's routing ECO, extraction, the hand-off netlist, DEF, SPEF and GDS, and the partition's LEF and one Liberty model for each corner, each written in a session of its own.
+- At sign-off the partition passes routing, DRC, LVS, antenna, grid, IR drop, power, equivalence, crossings and gatesim; the top passes placement, antenna, equivalence, grid, power, IR drop, macros, clocks, SDC and constraint checks.
+- The project's own checks, each seen to fail on its case in `tests/cases/`: scan shift (passes at both levels on the final netlists), the four-state Icarus run on the RTL (passes, 16,477 cycles), utilization (passes), idle power (passes), the two port results (pass), flat timing and clock insertion (both run on the final layouts, both fail, as listed below). The SDC sets no clock-path slew limit, so no clock-slew script is needed; sign-off's clocks check reads clock slew.
 
 Open:
-- The top's routing: global routing of the top did not converge within this pass ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); its detailed routing, GDS, full `signoff` run, flat timing, clock insertion, idle power on the final netlist and final utilization are not run.
-- Clock insertion: the partition's three gate levels in series put its registers at 3.2 to 4.35 ns, so no partition flop can meet the 5.1 ns cap once the top's trunk is added.
-- Partition sign-off failures listed in `signoff/pending`: gatesim (the estimator's solve-latency assertion fires from two of the four random starts before the synchronized reset arrives), slack, clock port skew and electrical (a shared SRAM tie cell and unbuffered output ports).
-- The top's own cell count is over its size bar by about 1,600 cells (in `signoff/pending`).
-- `make signoff` runs the whole chain and every own check, but has not been run end to end from a clean checkout.
+- Timing: the top misses setup by 2.03 ns on estimator control paths and both levels miss hold at the fast corner (flat timing, `signoff/pending`).
+- Clock insertion and skew: 6.22 ns and 1.54 ns against 5.1 ns and 0.7 ns. The partition's model gives 3.2 to 4.35 ns from its clock pin, through three gate levels in series.
+- The top's gatesim runs fail from one random start each: a channel register reads 0x2 after reset in the `axi` run, and result words appear with every channel off in `idle`. The RTL bench passes. Not yet diagnosed.
+- The top's scan-in pins at the south edge short to VSS on Metal2 (routing and LVS); the pin placement must avoid the grid's shapes.
+- The top's DRC result of run 11, and the top's LVS, which also needs the partition signed off first.
+- Electrical checks at both levels (a shared SRAM tie cell and unbuffered ports in the partition; slow scan-enable slew at the estimator's clock gates, shape table read-data load and unbuffered ports at the top), and the top's cell count (40,626 against 39,000), all in `signoff/pending`.
+- `make signoff` has not been run end to end from a clean checkout; its parts were run one by one on the layouts of runs 11 and 12.
 - At a release only the design's own bench counts, and the partition's mutant score by the top bench alone is 25 of 30.
 
 ## Tools
@@ -66,7 +77,7 @@ The test command is
 which runs the model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check (also on a damaged layout, which it must reject) and `signoff run --early` at every level.
 `.ci/run` calls it on a clean checkout.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty by corner, netlist, DEF and SPEF), `make signoff` (every level to GDS, the `signoff` runs and the own checks), `make vectors` (regenerates `tests/cases/` from the model).
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty by corner, netlist, DEF and SPEF), `make signoff` (every level to GDS, the `signoff` runs and the own checks), `make vectors` (regenerates `tests/cases/` from the model), `make density-map` (the routed partition's density picture, `runs/corr_partition_density.png`).
 Make runs one recipe at a time. Build results go to `build/`.
 
 ## Layout
