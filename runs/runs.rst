@@ -158,7 +158,7 @@ Both were built in this session from the flow of the commit that adds this table
 Test command
 ------------
 
-``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit b82a1c5 took 19 min 54 s and ended with exit 0:
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit 89ff4cc took 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
 
 - ``corr_partition`` and ``corr_top``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, as an ``--only`` run always is).
 - ``corr_top_sky130``: lock, design and bench pass.
