@@ -11,7 +11,7 @@ include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map \
+.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -96,17 +96,21 @@ density-map: $(PARTITION)/final.odb
 # The sky130 reference has no layout, so only its function and size are judged there; the port
 # checks compare it with the IHP netlists.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
   port-rtl port-rtl-bad port-netlist port-netlist-bad
 signoff: views
 	@failed=""; \
-	for level in $(PLACED_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size -j $(SIGNOFF_THREADS) \
-	  --out build/signoff/corr_top_sky130 || failed="$$failed corr_top_sky130"; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-corr_partition: $(PARTITION)/final.gds $(PARTITION_VIEWS) $(PARTITION)/final.v $(PARTITION)/final.def
+signoff-corr_top: $(TOP)/final.gds $(PARTITION)/final.gds $(PARTITION_VIEWS) $(TOP)/final.v $(TOP)/final.def
+$(foreach level,$(PLACED_LEVELS),signoff-$(level)):
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(@:signoff-%=%)
+signoff-corr_top_sky130: $(SKY130)/synth.v
+	signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/corr_top_sky130

@@ -125,7 +125,12 @@ set_io_pin_constraint -region right:$channel_low-$channel_high \
   -pin_names [port_names {result_*}]
 set_io_pin_constraint -region bottom:$spine_low-$spine_high \
   -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# The TopMetal1 straps stack vias down to the Metal1 rail at the south edge; pins on the south and
+# north edges keep clear of them (flow/top_straps.tcl), and the grid stage checks the result.
+source $::env(FLOW_DIR)/top_straps.tcl
+set strap_exclusions [concat [strap_pin_exclusions bottom $die_width 1.0] [strap_pin_exclusions top $die_width 1.0]]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
+  {*}$strap_exclusions
 
 # CHECKPOINT
 report_design_area

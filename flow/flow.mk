@@ -85,7 +85,9 @@ $(TOP)/%: export PLACE_DENSITY := 0.55
 $(TOP)/%: export TOP_UTILIZATION := 0.40
 # With the partition's reserve (0.65 on Metal2, 0.5 on Metal3), the top's first global route left
 # a total overflow of 10,545; with 0.3 and 0.1 it left 1,160, most of it at the channel mouths.
-$(TOP)/%: export GROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.1
+# Metal3 then goes to 0.25, because the east channel carries the result nets and 0.3 left one
+# overflow at its mouth after 30 extra iterations.
+$(TOP)/%: export GROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.25 Metal4-TopMetal1 0.1
 $(TOP)/%: export SCAN_CHAINS := clk_core 32 37 clk_axi 38 38 clk_sample 39 39
 
 # The sky130 reference keeps each partition as a module: the partition and the top are synthesized
@@ -134,13 +136,13 @@ $(PARTITION)/pdn.odb: $(PARTITION)/scan.odb $(PARTITION)/pdn.sum
 # The top's floorplan follows the partition's abstract by content, and its clock tree stage the
 # partition's timing views, so a rerun of the partition that changes neither leaves the top alone.
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/corr_partition.lef FORCE
-	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc \
+	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl flow/top_straps.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc \
 	  -- "utilization=$(TOP_UTILIZATION)"
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.sum
 	$(call openroad_stage,flow/floorplan_top.tcl,floorplan)
 
 $(TOP)/pdn.sum: $(TOP)/scan.sum FORCE
-	@$(CHECKSUM) $@ $< flow/pdn_top.tcl
+	@$(CHECKSUM) $@ $< flow/pdn_top.tcl flow/top_straps.tcl
 $(TOP)/pdn.odb: $(TOP)/scan.odb $(TOP)/pdn.sum
 	$(call openroad_stage,flow/pdn_top.tcl,pdn)
 

@@ -1,6 +1,7 @@
 read_db $::env(LEVEL_DIR)/scan.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(FLOW_DIR)/top_straps.tcl
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -16,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # run across the whole die and are fed at their west and east ends.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -35,6 +36,18 @@ add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
 pdngen
+
+# PORT PINS CLEAR OF THE GRID
+# The floorplan keeps the pins off the straps; a pin that still overlaps a supply shape on its
+# own layer stops the flow here, before placement.
+set overlaps [pin_supply_overlaps [ord::get_db_block]]
+if {[llength $overlaps] > 0} {
+  foreach overlap [lrange $overlaps 0 19] {
+    puts "pin over supply: $overlap"
+  }
+  error "[llength $overlaps] port pin shapes overlap VDD or VSS shapes on their own layer"
+}
+puts "port pins clear of the supply shapes"
 
 # CHECKPOINT
 write_db $::env(LEVEL_DIR)/pdn.odb

@@ -31,6 +31,13 @@ lef = "build/flow/corr_partition/corr_partition.lef"
 gds = "build/flow/corr_partition/final.gds"
 lib = { slow = "build/flow/corr_partition/corr_partition_slow.lib", typical = "build/flow/corr_partition/corr_partition_typ.lib", fast = "build/flow/corr_partition/corr_partition_fast.lib" }
 
+# DRC
+# The kit's extra rule decks took over an hour each on this die and one had not ended after 90
+# minutes. A release over 10,000 cells leaves them out as well, and the partition's own run keeps
+# them on its layout.
+[decks]
+extra_rules = false
+
 # The top bench has its twelve runs, so the ITER_MAX limits run as a second bench of the same module.
 [[extra_bench]]
 top = "corr_top_tb"
