@@ -67,3 +67,14 @@ The partition was then rebuilt from global route with the flow of commit 6d3dce2
 
 Every open check is on the pending list, with the same figures as in run 7 (setup -0.344 ns, fast hold -0.154 ns, port skew 0.689 ns, 208 to 247 slow SRAM pins behind the shared tie cell, 58 unbuffered output ports).
 ``gatesim`` passed 24 of 24 items. The figures written to ``signoff.csv`` are those of run 7.
+
+Sign-off through make (run 13)
+------------------------------
+
+``make signoff-corr_partition SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record``, the partition's step of ``make signoff``, ran on the same layout.
+Make found every flow stage of the partition up to date by content and started no OpenROAD stage.
+The run took about 38 minutes (its longest check ended at 2,262 s) and ended as run 12 did, with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_partition (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record

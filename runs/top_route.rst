@@ -176,3 +176,36 @@ The project's own checks on this layout, with the partition of run 12:
      - pass: five bench runs equal cycle for cycle on the sky130 netlist and on the synthesized and final IHP netlists; 38,248 flops on each
 
 The idle power, utilization and scan shift steps were run with their scripts' own command lines, outside make, because make would have started the top's detailed route again (see the Status section of the README).
+
+Gate-level runs from random starts (run 11 netlists)
+----------------------------------------------------
+
+Sign-off's gatesim check fails the ``axi``, ``idle`` and ``backpressure`` runs from one random start each, on both top netlists:
+
+.. code-block:: text
+
+   fail synth/test=axi: fails from seed1: BENCH FAIL [22153000] read 0x1020 channel CTRL: 0x00000002, expected 0x00000000
+   fail synth/test=idle: fails from seed1: BENCH FAIL [298337000] 4 result words with every channel off
+   fail synth/test=backpressure: fails from seed1: BENCH FAIL [548442000] 72 records received and 37 dropped, but 108 were fitted
+
+The check simulates the top's netlist with the partitions as RTL.
+A traced rebuild of the synthesized netlist's bench (seed 1) showed the cause.
+Each partition's ``rst_core_n`` comes from a hold synchronizer of the top's reset control, whose flops have no reset, so that the assertion is synchronized.
+When both flops of one chain start at 0, that partition's reset is low from time zero and never has a falling edge.
+The partition's RTL flops have ``negedge rst_core_n`` in their sensitivity lists, so in a two-state simulation they are cleared only when their clock runs during the reset.
+Behind a closed clock gate they keep their random start values.
+In the seed 1 run, channel 1 of ``u_partition_0`` kept ``active`` at 1 with ``enable`` at 0.
+Its ``CTRL`` then reads 0x2, it dumps an epoch with every channel off (the four words of ``idle``), and in ``backpressure`` the first enable does not start it, which gives the extra record.
+The final netlist fails the same way on partition 3 from seed 3.
+A silicon flop's reset pin acts on the level, and the netlist's own flops are given a power-on pulse by the check, so this is a behaviour of the simulation model and not of the design.
+The design's RTL bench shows it too: with random starts the ``axi`` run fails at seeds 14, 19 and 50 of 60.
+
+A change that opens the partition's root, channel, sample, register and bank clock gates while ``rst_core_n`` is low (an OR term on seven enables) made 72 of 72 runs of the three tests pass on the synthesized netlist (seeds 1 to 24, against 15 failures before), and 48 of 48 runs of all twelve tests from four starts.
+It was run on a copy of the RTL only.
+It has not been through equivalence, timing or the routed netlist, and it needs both levels hardened again, so it is not in the frozen RTL yet.
+
+The same trace showed a weakness of the bench.
+The ``axi`` run's later dump check (epoch 9, channel 1) expects the integration one sample later than the channel's own marker.
+The bench measures the marker's delay from the strobe once and reuses it, and the delay can differ by one sample edge with the phase of the strobe against ``clk_axi``.
+A variant of the bench that held the resets inactive for 24 cycles before the first reset shifted that timing and failed the check from seeds 2, 3, 11, 12 and 24; the committed bench passed it in every sign-off run whose resets were seen.
+This explanation comes from reading the bench and the one-sample offset, not from a trace of the bench.
