@@ -142,6 +142,9 @@ Top pins are placed on Metal2 to Metal5 by interface:
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, within the spine
 
+The core starts at the die edge, so the south row's VSS rail lies on the edge, and every TopMetal1 strap stacks vias down to it.
+Pins on the north and south edges therefore keep 1 um clear of every strap, and the grid stage stops the flow if a port pin overlaps a supply shape on its own layer.
+
 Partition port budgets
 ----------------------
 

@@ -3,7 +3,7 @@ Runs
 
 Every run below was made on this machine with the project flow (``make``).
 Runs 1 to 6 are at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics, and WNS and TNS are setup figures after repair in the place stage.
-Runs 7 to 12 give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
+Runs 7 to 13 give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
 Hold is the worst hold slack over the corners that the run loaded.
 
 .. list-table::
@@ -140,8 +140,28 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0 (router), DRC and LVS pass
      - 63.06% final utilization, 32,091 placed cells
      - ``partition_signoff.rst``
+   * - 13
+     - ``corr_partition``, run 12's layout, sign-off through ``make signoff-corr_partition``
+     - ``signoff run``
+     - -0.344
+     - -1.43
+     - -0.154 (fast)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - as run 12
+     - ``partition_signoff.rst``
+   * - 13
+     - ``corr_top``, pins off the grid straps, Metal3 reserve 0.25
+     - detailed route (not ended at the time of the record)
+     - -3.01 (global route, before repair)
+     - -1,476.5
+     - -0.42 (fast, global route)
+     - 0
+     - 3 router violations after the first pass; 105 antenna nets
+     - as run 11
+     - ``top_route.rst``
 
-Run 12 is the current partition and run 11 the current top.
+Run 13 is the current partition sign-off and run 11 the current top layout.
 Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of the commit that adds them to this table. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
 
 Earlier record: run 7 was the partition and run 9 the top.
@@ -158,7 +178,7 @@ Both were built in this session from the flow of the commit that adds this table
 Test command
 ------------
 
-``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit 89ff4cc took 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit 117c2c4 took about 22 minutes and passed, beside an 8-thread detailed route of the top; on commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
 
 - ``corr_partition`` and ``corr_top``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, as an ``--only`` run always is).
 - ``corr_top_sky130``: lock, design and bench pass.

@@ -177,6 +177,56 @@ The project's own checks on this layout, with the partition of run 12:
 
 The idle power, utilization and scan shift steps were run with their scripts' own command lines, outside make, because make would have started the top's detailed route again (see the Status section of the README).
 
+Run 13: pins off the grid, Metal3 reserve 0.25
+---------------------------------------------
+
+Sign-off's routing check on run 11 named 20 shorts, all alike:
+
+.. code-block:: text
+
+   fail shorts: 20 shorts: VSS to scan_in[16] on Metal2 at 1373.775 0.048 um, VSS to scan_in[18] on Metal2 at 1373.330 0.048 um, ...
+
+Diagnosis: the core area starts at the die edge, so the south row's VSS rail lies on the edge, and each TopMetal1 strap stacks vias from Metal1 to TopMetal1 onto it (Metal2 pad 1372.0 to 1376.8 um by -0.22 to 0.22 um for the strap at 1371.9 um).
+The floorplan had placed the south scan pins (Metal2, 0 to 0.72 um from the edge) before the grid existed, over two of these stacks.
+Fix: the floorplan now excludes every TopMetal1 strap, widened by 1 um, from pin placement on the south and north edges (``flow/top_straps.tcl``, which the grid stage reads for the strap pitch and offset).
+The grid stage then fails if any port pin overlaps a VDD or VSS shape on its own layer.
+On run 11's grid database that check named 20 pins (32 ``scan_in`` and 8 ``scan_out`` overlaps); on run 13's it reports ``port pins clear of the supply shapes``.
+
+The flow's global route of run 13 at run 11's reserve (Metal2 0.3, Metal3 0.3, upper layers 0.1) ended with one overflow after 30 extra iterations:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:net26432
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (1836.0000, 1137.6000) - (1843.2000, 1144.8000) on Layer -
+
+The gcell is the mouth of the east channel against ``u_partition_1``; the net runs from a spine buffer to a repeater in the channel, and the channel also carries the 67 result nets to the east edge.
+On a copy of the clock-tree database, a shifted gcell origin left the same overflow, while a Metal3 reserve of 0.25 or 0.2 converged in four or five extra iterations with no overflow.
+The flow takes 0.25, the smaller change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 13
+   * - Pins over a supply shape
+     - 20
+     - 0
+   * - Global route: extra iterations, overflow
+     - 12, 0
+     - 4, 0
+   * - Setup / hold WNS on the global routes, before repair
+     - -3.14 / -0.14 ns (trial copy)
+     - -3.01 / -0.42 ns
+   * - Detailed route, first pass: violations after 64 iterations; antenna nets
+     - 5 to 15; 95
+     - 3; 105
+
+The remaining router violations of run 13 are again the clock roots' non-default spacing against the neighbouring ``s_axi_*`` pins at the north edge (``clk_core`` and ``clk_axi`` on Metal2), which the routing ECO stage removes.
+Run 13 was still in its detailed route when these records were written, so it has no sign-off figures yet.
+
 Gate-level runs from random starts (run 11 netlists)
 ----------------------------------------------------
 
