@@ -149,7 +149,7 @@ Sign-off (run 11)
    * - lvs
      - fail: the same short, and ``corr_partition`` is not signed off
    * - drc
-     - not ended when this record was written
+     - not ended when this record was written; ``signoff run signoff/corr_top.toml --only drc -j 4`` on the same layout later, with the main rules only (18 minutes), failed on 2 markers of ``M2.b`` (Metal2 space 0.21 um) at (1371.99, 0.09) and (1825.59, 0.09) um, the scan pins against the VSS via stacks
 
 Structure and crossings are specification matters: the interface notes ignore address bits 1:0 and the byte strobes and answer only ``OKAY`` or ``SLVERR``, and ``clk_axi`` is ``clk_core`` divided by two with aligned edges.
 ``signoff/corr_top.toml`` now lists the allowances, ``related_clocks`` and the reset and FIFO crossings, and ``signoff run signoff/corr_top.toml --only structure,crossings`` then passed both (7 of 7 and 8 of 8 items).

@@ -16,13 +16,14 @@ The specification starts at [doc/plan.rst](doc/plan.rst), and the ports and regi
 The design is **not signed off**.
 Both levels are routed to GDS.
 
-- `corr_partition`: its full `signoff` run (run 12 of [runs/runs.rst](runs/runs.rst)) ends SIGNOFF OPEN with 25 checks passed and 3 open (slack, clocks, electrical), each listed in `signoff/pending` with its figure.
-- `corr_top`: its full `signoff` run (run 11) passed 17 checks and failed structure, crossings, electrical, slack, gatesim, routing and lvs, with size open; DRC had not ended when these figures were taken (see below). Structure and crossings then passed with the allowances and crossing entries added to `signoff/corr_top.toml` (`signoff run --only structure,crossings`). The other failures are in `signoff/pending`.
+- `corr_partition`: its full `signoff` run, repeated through `make signoff-corr_partition` on the same layout (runs 12 and 13 of [runs/runs.rst](runs/runs.rst)), ends SIGNOFF OPEN with 25 checks passed and 3 open (slack, clocks, electrical), each listed in `signoff/pending` with its figure.
+- `corr_top`: its full `signoff` run on the layout of run 11 passed 17 checks and failed structure, crossings, electrical, slack, gatesim, routing and lvs, with size open. Structure and crossings then passed with the allowances and crossing entries added to `signoff/corr_top.toml` (`signoff run --only structure,crossings`). Its DRC, run afterwards on the same layout with the kit's main rules (`signoff run --only drc`, 18 minutes), found 2 markers of M2.b at the south edge, where two scan pins meet the VSS via stacks, the same fault as the routing shorts. The other failures are in `signoff/pending`.
+- The top's rebuild (run 13) moves the edge pins off the grid's straps, which removes the cause of the routing and LVS shorts, and takes the Metal3 reserve to 0.25. It had reached detailed routing with no global-route overflow when these figures were taken, so it has no sign-off figures yet ([runs/top_route.rst](runs/top_route.rst)).
 
 RTL freeze: the RTL is frozen at commit a8ba6d0, which arms the estimator's solve-latency assertion at the first core reset, the last change that the sign-off runs called for.
 A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit.
 
-Figures below come from the layouts built with the flow of commit 6d3dce2 and the routing ECO and final stages of the commit that adds run 11 to the runs table: `signoff run` on each level (runs 11 and 12), and the project's own checks on the same layouts. The top's routing ECO, final and GDS stages of run 11 were run with the flow's scripts and make's settings by hand, because make, once it had rebuilt the partition's views with unchanged content in the same invocation, started the top's global route again ([runs/top_route.rst](runs/top_route.rst)).
+Figures below come from the layouts of runs 11 (top) and 12 (partition), built with the flow of commit 6d3dce2 and the routing ECO and final stages of commit 89ff4cc: `signoff run` on each level, and the project's own checks on the same layouts. The top's ECO, final and GDS stages of run 11 were run with the flow's scripts and make's settings outside make. Make had started the top's global route again. The likely cause, from the files' times, is that the global-route database then in place had been written outside make during the reserve trials, before its sum file changed; it could not be confirmed, because the rerun overwrote that database ([runs/top_route.rst](runs/top_route.rst)). Run 13 of the top went through make from the floorplan on, and the partition's sign-off step of `make signoff` rebuilt no stage.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,15 +53,18 @@ Closed:
 - The flow from synthesis to GDS at both levels: clock trees with root gates held on their enable drivers and `clk_axi` balanced to the top's `clk_core` registers, global routing with a track reserve for each level, detailed routing with antenna repair and fill, the top's routing ECO, extraction, the hand-off netlist, DEF, SPEF and GDS, and the partition's LEF and one Liberty model for each corner, each written in a session of its own.
 - At sign-off the partition passes routing, DRC, LVS, antenna, grid, IR drop, power, equivalence, crossings and gatesim; the top passes placement, antenna, equivalence, grid, power, IR drop, macros, clocks, SDC and constraint checks.
 - The project's own checks, each seen to fail on its case in `tests/cases/`: scan shift (passes at both levels on the final netlists), the four-state Icarus run on the RTL (passes, 16,477 cycles), utilization (passes), idle power (passes), the two port results (pass), flat timing and clock insertion (both run on the final layouts, both fail, as listed below). The SDC sets no clock-path slew limit, so no clock-slew script is needed; sign-off's clocks check reads clock slew.
+- The top's grid stage stops the flow when a port pin overlaps a supply shape on its own layer. It named the 20 scan pins on run 11's grid database and passed on run 13's.
 
 Open:
 - Timing: the top misses setup by 2.03 ns on estimator control paths and both levels miss hold at the fast corner (flat timing, `signoff/pending`).
 - Clock insertion and skew: 6.22 ns and 1.54 ns against 5.1 ns and 0.7 ns. The partition's model gives 3.2 to 4.35 ns from its clock pin, through three gate levels in series.
-- The top's gatesim runs fail from one random start each: a channel register reads 0x2 after reset in the `axi` run, and result words appear with every channel off in `idle`. The RTL bench passes. Not yet diagnosed.
-- The top's scan-in pins at the south edge short to VSS on Metal2 (routing and LVS); the pin placement must avoid the grid's shapes.
-- The top's DRC result of run 11, and the top's LVS, which also needs the partition signed off first.
+- The top's gatesim runs fail from one random start each. A partition whose reset synchronizer starts at 0 has `rst_core_n` low from time zero with no falling edge, so its RTL flops behind closed clock gates keep their random start values in the two-state simulation (a channel's `CTRL` reads 0x2, a channel with `enable` at 0 dumps). The top bench on the RTL fails the same way from random starts (3 of 60 seeds of the `axi` run). Opening the partition's clock gates while `rst_core_n` is low made 72 of 72 runs pass on a copy of the RTL and the synthesized netlist; it needs both levels hardened again and is not in the frozen RTL ([runs/top_route.rst](runs/top_route.rst)).
+- A weakness of the top bench: it measures the marker's delay after the strobe once and reuses it, so its dump check can be one sample off when the strobe's phase against `clk_axi` changes. The committed bench passes it in every run whose resets were seen.
+- The top's scan pins at the south edge short to VSS on Metal2 in run 11 (routing, DRC and LVS). The flow now keeps the edge pins off the straps and stops on any pin over a supply shape (run 13), but run 13 has not reached sign-off yet. The top's LVS also needs the partition signed off first.
+- The top's DRC runs the kit's main rules only (`extra_rules = false` in `signoff/corr_top.toml`). The extra decks ran over an hour each on this die and one had not ended after 90 minutes; a release over 10,000 cells leaves them out too, and the partition's run keeps them.
+- The clock roots' non-default rule cannot be spaced from the neighbouring AXI pins at the north edge, and the routing ECO takes the rule off those nets. Spacing the clock pins in the floorplan would remove the need.
 - Electrical checks at both levels (a shared SRAM tie cell and unbuffered ports in the partition; slow scan-enable slew at the estimator's clock gates, shape table read-data load and unbuffered ports at the top), and the top's cell count (40,626 against 39,000), all in `signoff/pending`.
-- `make signoff` has not been run end to end from a clean checkout; its parts were run one by one on the layouts of runs 11 and 12.
+- `make signoff` has not been run end to end from a clean checkout. Its steps are make targets of their own (`signoff-corr_partition`, `signoff-corr_top`, `signoff-corr_top_sky130` and the own checks). The partition's and the sky130 reference's sign-off steps and the top's flow from floorplan to detailed route have run through make on this machine (run 13).
 - At a release only the design's own bench counts, and the partition's mutant score by the top bench alone is 25 of 30.
 
 ## Tools
@@ -77,7 +81,7 @@ The test command is
 which runs the model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check (also on a damaged layout, which it must reject) and `signoff run --early` at every level.
 `.ci/run` calls it on a clean checkout.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty by corner, netlist, DEF and SPEF), `make signoff` (every level to GDS, the `signoff` runs and the own checks), `make vectors` (regenerates `tests/cases/` from the model), `make density-map` (the routed partition's density picture, `runs/corr_partition_density.png`).
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty by corner, netlist, DEF and SPEF), `make signoff` (every level to GDS, the `signoff` runs and the own checks; one level's run alone is `make signoff-LEVEL`, with `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`), `make vectors` (regenerates `tests/cases/` from the model), `make density-map` (the routed partition's density picture, `runs/corr_partition_density.png`).
 Make runs one recipe at a time. Build results go to `build/`.
 
 ## Layout
