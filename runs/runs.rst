@@ -178,7 +178,7 @@ Both were built in this session from the flow of the commit that adds this table
 Test command
 ------------
 
-``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit 117c2c4 took about 22 minutes and passed, beside an 8-thread detailed route of the top; on commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) on clean clones of commits 117c2c4 and e18d7b3 took about 22 and 20 minutes and passed, each beside an 8-thread detailed route of the top; on commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
 
 - ``corr_partition`` and ``corr_top``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, as an ``--only`` run always is).
 - ``corr_top_sky130``: lock, design and bench pass.
