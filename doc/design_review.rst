@@ -74,7 +74,7 @@ The design-review runs of the first full pass:
 
 - DR-8: the routed partition picture (``runs/corr_partition_final.png``) shows the channels spread over the core with the densest band next to the writer and the spine-facing pins, and the north-west corner lightly used. Sign-off measures 63.1% utilization after the tree and repair, from 51.89% at the start. The density map of the routed partition (``make density-map``, standard-cell area over free area in 20 um bins, drawn as ``runs/corr_partition_density.png`` by ``scripts/density_png.py``) has a mean of 0.562 and a median of 0.620 over 3,574 bins outside the macros; 14.8% of bins are over 0.8 and 3.0% over 0.9, the highest 0.996. In the picture the bins over 0.8 are spread over the channel area, with a small cluster in the north-east quarter, towards the sample and configuration pins; the west and north edges are the lightest.
 - DR-9: the scan shift simulation on the final partition netlist passes through 8 chains of at most 969 flops. On the placed top, and again on the final netlists of run 11, it passes through all 40 chains, the longest 1,163 flops, with none ending on a synchronizer's first stage.
-- DR-10: building ``clk_axi`` to the mean insertion of the top's ``clk_core`` registers took the crossing paths from -4.21 ns setup and -2.45 ns fast-corner hold to +0.88 ns and -0.26 ns, and the hold buffers of the top from 1,023 to 377 (``runs/top_clock_tree.rst``). On the routed top of run 11 the ``clk_axi`` registers sit 0.387 ns from the top's ``clk_core`` mean at slow and 0.175 ns at fast (``make clock-tree``); the worst setup and hold paths that sign-off names lie within ``clk_core``, and the crossing paths were not reported apart. The tree stage of run 13 put eight delay cells on ``clk_axi`` and brought its mean arrival to 5.732 ns against 5.686 ns for the top's ``clk_core`` registers (``cts.log``), where run 11 had stood 0.47 ns apart; run 13 has not been routed to sign-off yet.
+- DR-10: building ``clk_axi`` to the mean insertion of the top's ``clk_core`` registers took the crossing paths from -4.21 ns setup and -2.45 ns fast-corner hold to +0.88 ns and -0.26 ns, and the hold buffers of the top from 1,023 to 377 (``runs/top_clock_tree.rst``). On the routed top of run 11 the ``clk_axi`` registers sit 0.387 ns from the top's ``clk_core`` mean at slow and 0.175 ns at fast (``make clock-tree``); the worst setup and hold paths that sign-off names lie within ``clk_core``, and the crossing paths were not reported apart. The tree stage of run 13 put eight delay cells on ``clk_axi`` and brought its mean arrival to 5.732 ns against 5.686 ns for the top's ``clk_core`` registers (``cts.log``), where run 11 had stood 0.47 ns apart. On the routed and extracted top of run 13 (``make clock-tree``) the balance did not hold: the top's ``clk_core`` registers average 6.136 ns at slow and the ``clk_axi`` registers 5.423 ns, up to 0.720 ns apart against 0.7 ns (0.445 ns at fast). The tree stage's figure comes from placement parasitics, and the routing ECO takes the non-default rule off both clock roots, so the balance needs a check on the routed layout before it can be closed.
 - DR-11: the cell counts at synthesis and after floorplan are in the trial netlist record (23,000 and 23,000 without buffers, 2 ties).
 
 The review also recomputed the macro sizes and read paths, the AXI tracks against the channel width, the dump address and drain, the FIFO depth, the solve schedule, the estimator cycle budget, the port budgets, the clock insertion, the idle power and the IR split, and found them sound.

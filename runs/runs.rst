@@ -127,7 +127,7 @@ Hold is the worst hold slack over the corners that the run loaded.
      - -214.8
      - -0.104 (fast)
      - 0
-     - 0 (router, after the ECO); 20 shorts to VSS at sign-off; DRC not ended at the time of the record
+     - 0 (router, after the ECO); 20 shorts to VSS at sign-off; 2 markers of M2.b (main rules, run afterwards)
      - die 3,202.56 x 2,672.46 um, 52.59% final utilization, 61,236 cells
      - ``top_route.rst``
    * - 12
@@ -152,20 +152,21 @@ Hold is the worst hold slack over the corners that the run loaded.
      - ``partition_signoff.rst``
    * - 13
      - ``corr_top``, pins off the grid straps, Metal3 reserve 0.25
-     - detailed route (not ended at the time of the record)
-     - -3.01 (global route, before repair)
-     - -1,476.5
-     - -0.42 (fast, global route)
+     - GDS, ``signoff run``
+     - -2.432
+     - -331.2
+     - -0.473 (typical); -0.404 (fast)
      - 0
-     - 3 router violations after the first pass; 105 antenna nets
-     - as run 11
+     - 0 (router, after the ECO); routing, DRC (main rules) and LVS pass
+     - die 3,202.56 x 2,672.46 um, 52.52% final utilization, 61,100 cells
      - ``top_route.rst``
 
-Run 13 is the current partition sign-off and run 11 the current top layout.
-Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of the commit that adds them to this table. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
+Run 13 is the current sign-off of both levels: the partition on run 12's layout and the top on its own.
+Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
+The top of run 13 was built by make with the flow of commit da68b19, which is unchanged up to the commit that adds its figures; its detailed route and later stages ran through ``make THREADS=8`` at commit 6728b77. Its sign-off figures are from ``make signoff-corr_top SIGNOFF_FLAGS=--record``, repeated as ``signoff run signoff/corr_top.toml -j 10 --record`` after the pending rows of run 11's short were removed.
 
 Earlier record: run 7 was the partition and run 9 the top.
-Both were built in this session from the flow of the commit that adds this table; the partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
+Both were built from the flow of the commit that adds this table; the partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
 
 .. image:: corr_partition_final.png
 
@@ -174,6 +175,17 @@ Both were built in this session from the flow of the commit that adds this table
 .. image:: corr_top_final.png
 
 .. image:: corr_partition_density.png
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make THREADS=4 SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record signoff`` ran on a fresh clone of commit 6728b77 with an empty ``HOME`` and its own empty ``build/``.
+It synthesized both levels, took the partition through every stage to GDS and its LEF and three Liberty views, and the top from synthesis through global route, in about 75 minutes beside run 13's detailed route.
+It was then stopped in the top's detailed route, to give the cores to run 13; its later stages, sign-off runs and own checks were not run.
+Every database that it had written was compared with ``cmp`` against the build of runs 12 and 13:
+
+- equal byte for byte: the partition's placement, clock-tree, global-route, detailed-route and final databases and its LEF; the top's synthesized netlist and its floorplan, scan, grid, placement, clock-tree and global-route databases (run 13 had written these at 8 threads, the clean run at 4);
+- the partition's GDS differs from byte 16 on, in the library header where the write time stands; the rest of the file was not compared.
 
 Test command
 ------------

@@ -1,7 +1,7 @@
 Top clock tree and first global route
 ======================================
 
-These runs built the clock trees of ``corr_top`` on the placed top of this session, with the views of the routed partition (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``), using ``make build/flow/corr_top/final.gds`` on 10 threads.
+These runs built the clock trees of ``corr_top`` on the placed top, with the views of the routed partition (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``), using ``make build/flow/corr_top/final.gds`` on 10 threads.
 Figures are OpenROAD's own after the clock tree stage, with placement parasitics, at the slow and fast corners.
 
 Where the tree puts the top registers

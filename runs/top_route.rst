@@ -224,8 +224,79 @@ The flow takes 0.25, the smaller change.
      - 5 to 15; 95
      - 3; 105
 
-The remaining router violations of run 13 are again the clock roots' non-default spacing against the neighbouring ``s_axi_*`` pins at the north edge (``clk_core`` and ``clk_axi`` on Metal2), which the routing ECO stage removes.
-Run 13 was still in its detailed route when these records were written, so it has no sign-off figures yet.
+   * - Antenna nets after each repair round
+     - 3, 1, 0
+     - 2, 1, 0
+   * - Router violations before the ECO
+     - 14
+     - 14
+   * - ECO: nets named; violations in its detailed route
+     - 6; 531 to 0 in five iterations
+     - 6; 426 to 0 in four iterations, no antenna violation
+
+The router violations left in run 13 are again the clock roots' non-default spacing against the neighbouring ``s_axi_*`` pins at the north edge, reported as Metal2 shorts at the pins (``clk_axi`` against ``s_axi_wdata[9]`` and ``s_axi_wdata[24]``, ``clk_core`` against ``s_axi_araddr[0]`` and a spine net), and the routing ECO stage removed them:
+
+.. code-block:: text
+
+   eco: 6 nets named in build/flow/corr_top/route_drc.rpt: _38205_ clk_axi clk_core {s_axi_araddr[0]} {s_axi_wdata[24]} {s_axi_wdata[9]}
+   eco: non-default rule removed from clk_axi
+   eco: non-default rule removed from clk_core
+
+The detailed route stage of run 13 took about 4 hours 10 minutes at 8 threads (``make THREADS=8``), about 2 hours of it in the first pass.
+Each antenna round runs the router's 64 iterations again, and because the clock-pin violations cannot be removed by the router, each round spends them on the stubborn-tile iterations around those pins (3 to 10 minutes each).
+Spacing the clock pins in the floorplan would remove both the ECO's work and most of that time.
+
+Sign-off (run 13)
+-----------------
+
+``make THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record signoff-corr_top`` on the final layout of run 13, with the partition of run 12 (about 20 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, antenna, bench, placement, structure, crossings, grid, equiv, parasitics, corners, coverage, constrained, exceptions, sdc, macros, power, rtl, ir, mutants, goals
+     - pass
+   * - routing, drc (main rules only), lvs
+     - clean; each failed only because its pending row, written for run 11's scan-pin short, named nothing that still fails, and the rows were removed
+   * - clocks
+     - fail: clock slew 433.69 ps at typical against 150 ps at ``u_epoch_path.sample_sent`` (1 of 7,260 clock pins), both modes
+   * - slack
+     - open: setup -2.432 ns at slow (``u_estimator.u_control.state[2]`` to ``state_rdata[13]``, 1,105 of 14,995 endpoints, TNS -331.2 ns), -0.043 ns at the ``result_data[16]`` port; hold -0.418 ns slow, -0.473 ns typical, -0.404 ns fast on the scan data pins of the result register; removal -0.247 ns at fast
+   * - electrical
+     - open: 638 pins over their slew limit at slow (worst 17.5 ns on the estimator clock gates' ``SCE`` pins), 114 fF on the shape table read data against 64 fF, unbuffered ports
+   * - gatesim
+     - open: the synthesized netlist's ``idle``, ``axi`` and ``backpressure`` runs fail from seed 1; the final netlist passed every run
+   * - size
+     - open: 40,626 logic cells against 39,000
+   * - levels
+     - open: ``corr_partition`` is not signed off
+
+With those three rows removed and a row added for the clock slew, ``signoff run signoff/corr_top.toml -j 10 --record --out build/signoff/corr_top_13b`` on the same layout ended ``SIGNOFF OPEN corr_top (not signed off): 24 passed; open: gatesim, size, slack, clocks, electrical, levels`` (about 18 minutes; routing, DRC and LVS passed).
+
+The flop ``u_epoch_path.sample_sent`` sits at (2912.2, 2419.2) um in the north-east strip and hangs on the trunk net ``clknet_5_28_0_clk_core_regs`` of a level-5 buffer at (1822.1, 2143.3) um, beside four leaf buffers about 1 mm east, instead of on a leaf buffer; the long wire gives the slew.
+Hold is worse than in run 11 (-0.104 ns at fast): the misses lie on the scan data pins of the result register, and reset removal misses start at the top's reset hold synchronizers. Neither was diagnosed further here.
+
+The project's own checks on this layout, with the partition of run 12, each through make after the sign-off run (``THREADS`` 2 to 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing`` (both netlists, sign-off's SPEF per corner, both modes)
+     - fail: setup -2.431 ns at slow (1,154 endpoints, TNS -342.5 ns); hold -0.418 ns slow (51 endpoints), -0.473 ns typical (189), -0.404 ns fast (530); the shift mode meets setup and misses hold by the same figures
+   * - ``make clock-tree``
+     - fail: ``clk_core`` registers 5.302 to 6.652 ns at slow, skew 1.350 ns (2.414 to 3.126 ns and 0.712 ns at fast); ``clk_axi`` registers up to 0.720 ns from the top's ``clk_core`` mean at slow (means 5.423 and 6.136 ns), 0.445 ns at fast
+   * - ``make idle-power``
+     - pass: 9.90% (idle 31.656 mW, workload 319.610 mW of standard cells)
+   * - ``make utilization``
+     - pass: partition 51.89% at the start, 63.06% final; top 37.92% and 52.52%
+   * - ``make scan-shift-corr_top``
+     - pass: 40 chains, 38,208 scan flops, longest 1,163, 1,419 shift cycles
+   * - ``make port-netlist``
+     - flop counts equal (38,248 on each netlist) and the five bench runs pass on the synthesized IHP and the sky130 netlists; the run on the final netlist had not ended when this record was written
 
 Gate-level runs from random starts (run 11 netlists)
 ----------------------------------------------------
