@@ -23,7 +23,7 @@ Both levels are routed to GDS.
 RTL freeze: the RTL is frozen at commit a8ba6d0, which arms the estimator's solve-latency assertion at the first core reset, the last change that the sign-off runs called for.
 A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in its commit.
 
-Figures below come from the layouts of runs 13 (top) and 12 (partition), unless a row names another run. Both were built by make with the flow of commit da68b19; the flow's files have not changed since, up to the commit that adds these figures. The top's detailed route, ECO, final and GDS stages were run by `make THREADS=8` at commit 6728b77. The figures are from `signoff run` on each level and from the project's own checks, run through make on the same layouts.
+Figures below come from the layouts of runs 13 (top) and 12 (partition), unless a row names another run. The top was built by make with the flow of commit da68b19, whose flow files have not changed since, up to the commit that adds these figures; its detailed route, ECO, final and GDS stages were run by `make THREADS=8` at commit 6728b77. The partition was built with the flow of commit 6d3dce2, and a clean clone of 6728b77 rebuilt its databases byte for byte equal. The figures are from `signoff run` on each level and from the project's own checks, run through make on the same layouts.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
