@@ -296,7 +296,7 @@ The project's own checks on this layout, with the partition of run 12, each thro
    * - ``make scan-shift-corr_top``
      - pass: 40 chains, 38,208 scan flops, longest 1,163, 1,419 shift cycles
    * - ``make port-netlist``
-     - flop counts equal (38,248 on each netlist) and the five bench runs pass on the synthesized IHP and the sky130 netlists; the run on the final netlist had not ended when this record was written
+     - pass: 38,248 flops on each netlist; the five bench runs give equal traces cycle for cycle on the sky130 netlist and on the synthesized and final IHP netlists (``PORT NETLIST PASS``; the final netlist's bench took 1,135 s to build)
 
 Gate-level runs from random starts (run 11 netlists)
 ----------------------------------------------------

@@ -45,7 +45,7 @@ Figures below come from the layouts of runs 13 (top) and 12 (partition), unless 
 | Top cells of its own after synthesis | at most 39,000 (1.5 x 26,000) | 40,626 without buffers (miss) | run 13 |
 | Scan chains | at most 1,500 flops | 40 chains at the top, longest 1,163 flops; shift simulation passes on the final netlists | run 13, `make scan-shift-corr_top` |
 | RTL outside the wrappers identical for both kits | identical | pass (`make port-rtl`) | run on the RTL of commit a8ba6d0 |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces on five bench runs against both the synthesized and the final IHP netlists; 38,248 flops on both kits | `make port-netlist` on run 11; on run 13 the flop counts are equal (38,248) and the run was not finished at this commit |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces on five bench runs against both the synthesized and the final IHP netlists; 38,248 flops on both kits | run 13, `make port-netlist` |
 
 ## What is closed and what is open
 
