@@ -223,7 +223,6 @@ The flow takes 0.25, the smaller change.
    * - Detailed route, first pass: violations after 64 iterations; antenna nets
      - 5 to 15; 95
      - 3; 105
-
    * - Antenna nets after each repair round
      - 3, 1, 0
      - 2, 1, 0
