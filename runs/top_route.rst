@@ -178,7 +178,7 @@ The project's own checks on this layout, with the partition of run 12:
 The idle power, utilization and scan shift steps were run with their scripts' own command lines, outside make, because make would have started the top's detailed route again (see the Status section of the README).
 
 Run 13: pins off the grid, Metal3 reserve 0.25
----------------------------------------------
+----------------------------------------------
 
 Sign-off's routing check on run 11 named 20 shorts, all alike:
 
