@@ -508,6 +508,7 @@ Routing stage
 The flow leaves ``scan_en`` free in its repair stages.
 Case analysis holds it at 0 in the functional SDC, and with it held no repair buffered its 7,748-pin net, on which the antenna checker then stalled.
 With ``scan_en`` free, one session of the functional SDC also times the shift paths into the scan inputs, so the repair stages need no second mode.
+The port's own paths to the scan enables are cut there (``set_false_path -from``), because both sign-off modes hold it constant, and at the functional period they put 5,306 false setup misses into the top's repair.
 Hold in the ``shift`` mode was within 0.1 ps of ``func`` in every sign-off run of the partition, and its setup has more than 27 ns of slack.
 
 Post-route ECO
@@ -517,7 +518,7 @@ Both levels go through the same ECO stage between the detailed route and the fin
 
 - ``flow/extract.tcl`` extracts ``route.odb`` in a session of its own, because extraction drops the router's patches from the database in memory.
 - ``flow/eco.tcl`` reads that SPEF at three corners. The slow corner takes the extracted capacitance 12% up and the fast corner 12% down, as sign-off's maximum and minimum RC corners do, so the ECO's slack before repair equals sign-off's on the same layout.
-- Setup is repaired first, then hold in up to three passes, because a pass can stop with a few endpoints left (RSZ-0064). The resizer estimates each net that it changes from the global router.
+- Setup is repaired first, then hold in up to three passes, because a pass can stop with a few endpoints left (RSZ-0064). Hold repair covers the removal checks. The resizer estimates each net that it changes from the global router.
 - Every cell whose master, location and orientation are unchanged is locked while the new and resized cells are legalized.
 - Every net whose pins changed, or one of whose cells was resized or moved, loses its wires, and so does every net that the detailed router's report still names. Global routing is run again for the guides, and the detailed router routes those nets while the other wires stay. The antenna rounds and the fill of the route stage are then repeated.
 
@@ -558,6 +559,7 @@ The ECO repairs them on extracted parasitics with about 370 cells.
 
 The ECO scales the estimates of the nets that it changes by the same factors as the extracted capacitance, and it swaps no pins.
 Without both, a swapped input behind a long net from an ``sg13g2_a221oi_1`` read 0.33 ns better than it routed.
+It removes no buffers either, because a merge of two nets stopped the incremental global router at the top (GRT-0013).
 
 Partition views
 ---------------

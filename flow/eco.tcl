@@ -8,6 +8,10 @@ read_sdc $::env(SDC_FUNC)
 # As in the earlier stages, scan_en stays free, so that one session times the functional paths
 # and the shift paths into the scan inputs. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+# Both sign-off modes hold scan_en constant, so its own paths to the scan enables are never
+# timed there. At the top they put 5,306 more endpoints under the setup margin, down to
+# -3.06 ns at the functional period, and repair chased them, so they are cut in the flow.
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 # Fill goes first, because removing it later counts as a change to the supply nets.
@@ -55,9 +59,11 @@ foreach inst [$block getInsts] {
 # REPAIR ON EXTRACTED PARASITICS
 # Pins are not swapped, because a swap routes two nets again for a few picoseconds. In one
 # trial a swap on a long net from an sg13g2_a221oi_1 cost 0.33 ns once the net was routed again.
+# Buffers are not removed, because merging the nets stopped the incremental global router at the
+# top (GRT-0013).
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
 
 # A hold pass can stop with endpoints left under the margin (RSZ-0064) that a further pass
 # repairs, so up to three passes are run.

@@ -8,6 +8,10 @@ read_sdc $::env(SDC_FUNC)
 # The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
 # get hold repair. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+# Both sign-off modes hold scan_en constant, so its own paths to the scan enables are never
+# timed there. At the top they put 5,306 more endpoints under the setup margin, down to
+# -3.06 ns at the functional period, and repair chased them, so they are cut in the flow.
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use sg13g2_buf_1

@@ -122,9 +122,52 @@ The worst hold errors of the clock tree and global route stages are all on paths
 At ``cfg_rdata[4]`` the global-route estimate put the launch clock 0.31 ns late, most of it on the root gate output, which an ``sg13g2_slgcp_1`` drives through 1 mm of non-default-rule wire to its first buffer (0.33 ns there against 0.16 ns extracted at the fast corner).
 On run 15's route the global-route estimate gives the non-default-rule clock nets 1.71 times their extracted capacitance at the typical corner, the other clock nets 1.36 times and a tenth of the signal nets 1.32 times.
 
+Repair on the top of run 13, without the route
+----------------------------------------------
+
+The ECO's repair ran on the top's detailed route of run 13 in an OpenROAD session with the top's settings, stopped before legalization, because the clock nets that the router report names keep their non-default rule now and cannot be routed before the clock pins are spaced.
+The first attempt found 6,584 endpoints under the setup margin, the worst at -3.062 ns on a scan enable pin (``u_sample_fifo.entry[34]`` ``SCE``).
+The flow leaves ``scan_en`` free so that the scan data checks are timed, and with it free the port's own paths to the scan enables were timed at the functional period, although both sign-off modes hold it constant.
+The repair stages now cut them with ``set_false_path -from [get_ports scan_en]``, which left 1,278 endpoints and the worst slack of sign-off's path.
+The partition had no scan enable pin under a margin in runs 15 and 16 (the lowest was +0.13 ns at global route), so those runs would not change.
+The second attempt stopped in the incremental global router while the resizer merged two nets:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net net26293 is not present in FastRouteCore structures when trying to merge with net net26292
+
+Setup repair in the ECO now removes no buffers.
+The third attempt took 12 min 24 s on 3 threads, of which about 8 minutes were setup repair over the 1,278 endpoints behind the estimator's window multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session, top of run 13
+     - Sign-off, run 13
+     - ECO, before repair
+     - ECO, after repair (estimate)
+   * - Setup, slow
+     - -2.432 ns
+     - -2.428 ns
+     - -1.074 ns
+   * - Hold, slow / typical / fast
+     - -0.418 / -0.473 / -0.404 ns
+     - -0.420 / -0.460 / -0.392 ns
+     - +0.087 / +0.087 / +0.060 ns
+   * - Removal, typical / fast
+     - -0.205 / -0.247 ns
+     - -0.192 / -0.237 ns
+     - +0.204 / +0.074 ns
+
+Hold repair covers the removal checks, and it added 52 buffers in its last pass.
+Before repair, the ECO's hold and removal read up to 13 ps better than sign-off's at the top, where they had been equal at the partition. We did not find the cause.
+
+The global-route stage, with the cut on ``scan_en``, ran on the top's clock-tree database of run 13 and stopped there (18 min 11 s on 3 threads).
+Setup repair took about 10 minutes over 1,139 endpoints, again behind the window multiplexer, and took the worst from -2.477 to -2.077 ns (211 buffers, 1,087 resized, 11 buffers removed).
+Hold went from -0.337 ns, on scan inputs of the partitions, to +0.039 ns at fast.
+
 Not checked
 -----------
 
-- The ECO on the top was not run to the end. Its clock nets keep their non-default rule now, and the router violations at the clock pins of run 13 stay until the pins are spaced.
-- Removal repair was not exercised, because the partition has no removal check.
+- The ECO on the top was not routed, and no sign-off ran on it.
 - The clock-tree margins in the table of the physical design notes are those of run 12, and no clock tree was rebuilt with other margins.
