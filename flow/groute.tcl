@@ -82,8 +82,9 @@ global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congesti
 estimate_parasitics -global_routing
 report_slack "global route, before timing repair"
 
-# Setup goes first, then hold at both corners. The margins cover what the detailed routes give
-# back or take against the global routes, as measured against sign-off.
+# Setup goes first, then hold at both corners. The margins come from this stage's slack against
+# sign-off's on the routed result. The hold misses that the estimate hides behind the clock
+# gates are left to the post-route ECO.
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
 for {set pass 0} {$pass < 3 && [worst_slack min] < $::env(GROUTE_HOLD_MARGIN)} {incr pass} {
   repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -repair_tns 100 -verbose

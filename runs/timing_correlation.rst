@@ -55,6 +55,7 @@ ECO with corner estimates (run 16)
 The ECO now scales the estimates of the nets that it changes by the same 1.12 and 0.88 as the extracted capacitance, and it no longer swaps pins.
 Run 16 ran the ECO and final stages of the commit that adds this record on run 15's detailed route, in OpenROAD sessions with make's settings (28 min 30 s).
 Only the root gate enable misses.
+The ECO of commit 3584af4, which also cuts the paths of ``scan_en`` and removes no buffers, gave the same repair on the same route, 370 cells instead of 369, and at sign-off -0.307 ns of setup on the root gate enable and +0.286, +0.159 and +0.046 ns of hold (25 minutes for the ECO and final stages).
 
 .. list-table::
    :header-rows: 1
