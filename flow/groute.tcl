@@ -8,6 +8,10 @@ read_sdc $::env(SDC_FUNC)
 # The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
 # get hold repair. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+# Both sign-off modes hold scan_en constant, so its own paths to the scan enables are never
+# timed there. At the top they put 5,306 more endpoints under the setup margin, down to
+# -3.06 ns at the functional period, and repair chased them, so they are cut in the flow.
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use sg13g2_buf_1
@@ -83,8 +87,9 @@ global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/congesti
 estimate_parasitics -global_routing
 report_slack "global route, before timing repair"
 
-# Setup goes first, then hold at both corners. The margins cover what the detailed routes give
-# back or take against the global routes, as measured against sign-off.
+# Setup goes first, then hold at both corners. The margins come from this stage's slack against
+# sign-off's on the routed result. The hold misses that the estimate hides behind the clock
+# gates are left to the post-route ECO.
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
 for {set pass 0} {$pass < 3 && [worst_slack min] < $::env(GROUTE_HOLD_MARGIN)} {incr pass} {
   repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -repair_tns 100 -verbose
