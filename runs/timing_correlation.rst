@@ -55,7 +55,7 @@ ECO with corner estimates (run 20)
 The ECO now scales the estimates of the nets that it changes by the same 1.12 and 0.88 as the extracted capacitance, and it no longer swaps pins.
 Run 20 ran the ECO and final stages of the commit that adds this record on run 19's detailed route, in OpenROAD sessions with make's settings (28 min 30 s).
 Only the root gate enable misses.
-The ECO of commit 3584af4, which also cuts the paths of ``scan_en`` and removes no buffers, gave the same repair on the same route, 370 cells instead of 369, and at sign-off -0.307 ns of setup on the root gate enable and +0.286, +0.159 and +0.046 ns of hold (25 minutes for the ECO and final stages).
+On run 19's route, the ECO of commit 3584af4, which also cuts the paths of ``scan_en`` and removes no buffers, gave the same repair on the same route, 370 cells instead of 369, and at sign-off -0.307 ns of setup on the root gate enable and +0.286, +0.159 and +0.046 ns of hold (25 minutes for the ECO and final stages).
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ The ECO's repair ran on the top's detailed route of run 13 in an OpenROAD sessio
 The first attempt found 6,584 endpoints under the setup margin, the worst at -3.062 ns on a scan enable pin (``u_sample_fifo.entry[34]`` ``SCE``).
 The flow leaves ``scan_en`` free so that the scan data checks are timed, and with it free the port's own paths to the scan enables were timed at the functional period, although both sign-off modes hold it constant.
 The repair stages now cut them with ``set_false_path -from [get_ports scan_en]``, which left 1,278 endpoints and the worst slack of sign-off's path.
-The partition had no scan enable pin under a margin in runs 15 and 16 (the lowest was +0.13 ns at global route), so those runs would not change.
+The partition had no scan enable pin under a margin in runs 19 and 20 (the lowest was +0.13 ns at global route), so those runs would not change.
 The second attempt stopped in the incremental global router while the resizer merged two nets:
 
 .. code-block:: text
