@@ -4,6 +4,7 @@ set pad_buffer sg13g2_buf_4
 set repeater_span 400.0
 set group_span 500.0
 set leaf_span 800.0
+set leaf_reach 200.0
 set tree_branching 4
 set tree_nets {}
 set units {}
@@ -151,13 +152,49 @@ proc span {iterms} {
 }
 
 # Split loads into parts in four until each part spans at most limit um or holds at most 32.
-proc split_loads {iterms limit} {
-  if {[span $iterms] <= $limit || [llength $iterms] <= 32} {
+# With detach set, a register of a small part that lies more than twice limit um from the part's median
+# is taken out, with any such registers within 60 um of it, as a part of its own: the copies of a
+# reset synchronizer are spread over the top in pairs, and the tree builder hung one pair on a
+# leaf buffer 1.3 mm away (0.57 ns of clock slew) and five registers on one 1 mm away.
+proc split_loads {iterms limit {detach 0}} {
+  if {[span $iterms] <= $limit} {
     return [list $iterms]
+  }
+  if {[llength $iterms] <= 32} {
+    if {!$detach} {
+      return [list $iterms]
+    }
+    set middle [expr {[llength $iterms] / 2}]
+    set median_x [lindex [lsort -real [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]] $middle]
+    set median_y [lindex [lsort -real [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]] $middle]
+    set kept {}
+    set apart {}
+    foreach iterm $iterms {
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $median_x) + abs($y - $median_y) <= 2 * $limit} {
+        lappend kept $iterm
+        continue
+      }
+      set placed 0
+      for {set k 0} {$k < [llength $apart] && !$placed} {incr k} {
+        lassign [iterm_location [lindex $apart $k 0]] x0 y0
+        if {abs($x - $x0) + abs($y - $y0) <= 60.0} {
+          lset apart $k [concat [lindex $apart $k] [list $iterm]]
+          set placed 1
+        }
+      }
+      if {!$placed} {
+        lappend apart [list $iterm]
+      }
+    }
+    if {[llength $kept]} {
+      return [concat [list $kept] $apart]
+    }
+    return $apart
   }
   set parts {}
   foreach group [split_entries [entries_of $iterms] 4] {
-    lappend parts {*}[split_loads [lmap entry $group {lindex $entry 0}] $limit]
+    lappend parts {*}[split_loads [lmap entry $group {lindex $entry 0}] $limit $detach]
   }
   return $parts
 }
@@ -207,7 +244,7 @@ proc group_gate {gate} {
 proc group_loads {net loads kind} {
   global clock_buffer group_span tree_nets units
   set index 0
-  foreach part [split_loads $loads $group_span] {
+  foreach part [split_loads $loads $group_span 1] {
     set tree_net [buffer_loads $clock_buffer $net $part {*}[centroid $part] clock_$kind]
     lappend tree_nets $tree_net
     lappend units [dict create name ${kind}_$index entry [[driver $tree_net] findITerm A] \
@@ -225,9 +262,10 @@ proc group_loads {net loads kind} {
 # lie more than leaf_span um apart: in a sparse group the tree builder hung a register on a leaf
 # buffer 1.3 mm away, with a clock slew of 0.57 ns. The split adds a level below that leaf, which
 # at 200 and 400 um took the partition's skew from 0.18 to 0.43 and 0.42 ns, so it is kept for
-# the far cases.
+# the far cases. A leaf buffer that the tree builder left more than leaf_reach um from its
+# registers (one drove five registers 1 mm away) is moved to them, and its input wire repeated.
 proc build_leaf_trees {} {
-  global tree_nets block leaf_span
+  global tree_nets block leaf_span leaf_reach clock_buffer repeater_span
   set_dont_use sg13g2_buf_1
   clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -root_buf sg13g2_buf_8 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
@@ -235,6 +273,7 @@ proc build_leaf_trees {} {
     -distance_between_buffers 200 -dont_use_dummy_load
   set split 0
   set spread 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
       continue
@@ -244,13 +283,24 @@ proc build_leaf_trees {} {
     if {[llength $loads] > 8} {
       build_tree $net {*}[centre $inst] [entries_of $loads] [tree_levels [llength $loads]]
       incr split
-    } elseif {[llength $loads] > 1 && [span $loads] > $leaf_span
-              && ![llength [lmap load $loads {expr {[tree_output [$load getInst]] ne "NULL" ? 1 : [continue]}}]]} {
-      build_tree $net {*}[centre $inst] [entries_of $loads] 1
-      incr spread
+    } elseif {![llength [lmap load $loads {expr {[tree_output [$load getInst]] ne "NULL" ? 1 : [continue]}}]]} {
+      if {[llength $loads] > 1 && [span $loads] > $leaf_span} {
+        build_tree $net {*}[centre $inst] [entries_of $loads] 1
+        incr spread
+        continue
+      }
+      lassign [centre $inst] x y
+      lassign [centroid $loads] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $leaf_reach} {
+        set input [$inst findITerm A]
+        lassign [centre [driver [$input getNet]]] source_x source_y
+        move_to $inst $load_x $load_y
+        repeat_wire $clock_buffer $input $source_x $source_y $repeater_span
+        incr moved
+      }
     }
   }
-  puts "leaf trees: [llength $tree_nets], tree builder buffers split for more than 8 loads: $split, for loads over $leaf_span um apart: $spread"
+  puts "leaf trees: [llength $tree_nets], tree builder buffers split for more than 8 loads: $split, for loads over $leaf_span um apart: $spread, moved to loads over $leaf_reach um away: $moved"
 }
 
 # TREE TO THE ENTRIES OF A NET
