@@ -316,7 +316,9 @@ Partition tree
 - Each leaf gate stands at the centre of its registers. A leaf gate drives one buffer, the first buffer of its leaf tree or, for a group in parts, a buffer that feeds the part buffers through levels of four.
 - The registers and memories on the root clock, and the ungated registers, are split by place into groups of their own, each starting at a buffer that stands in place of a gate.
 - The root gate drives one buffer beside it. A trunk runs from there to a buffer at the centre of the leaf gates and group buffers, and levels of four then split them by place until a buffer drives at most eight. Wires longer than 400 um get a repeater. The ungated groups are reached the same way from a buffer beside the pin, so the pin carries two loads, both within 10 um.
-- The tree builder (``clock_tree_synthesis -clk_nets``) builds a tree on each group or part, with clusters of at most 8 sinks within 60 um. A buffer that it leaves with more than eight loads is split in four by place.
+- The tree builder (``clock_tree_synthesis -clk_nets``) builds a tree on each group or part, with clusters of at most 8 sinks within 60 um. A buffer that it leaves with more than eight loads is split in four by place, a leaf buffer whose registers lie over 800 um apart likewise, and a leaf buffer left over 200 um from its registers is moved to them.
+- Registers of a small part (32 or fewer) that lie over 1,000 um from the part's median form parts of their own, so that no register waits on a leaf buffer across the die. At the top the copies of the reset synchronizer stand in pairs near the partitions.
+- The script stops if any register or memory is on a net with more than eight loads or with a buffer or gate among its loads.
 - The trees are balanced at the slow corner with placement parasitics. Each tree is brought to the mean arrival of the latest one by ``sg13g2_buf_4`` buffers, which go in as high up the tree as the earliest tree below allows, so that trees which are early by the same amount share them.
 
 Top trunk and ``clk_axi``
@@ -567,29 +569,44 @@ After the tree the SDC is read again, so that every port budget counts from the 
 
 ``make clock-tree-stage-partition`` judges the partition's tree on ``cts.odb`` with placement parasitics, at the slow and the fast corner, against the partition's share of the budget (``scripts/flat_timing.tcl`` with ``STA_LEVEL=corr_partition``).
 ``make clock-tree-stage`` runs the flat check of both levels on their ``cts.odb`` in the same way.
-Run 14 gave, from the partition's pin:
+Run 18 gave, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - Slow (ns)
-     - Fast (ns)
-   * - Ungated, 170
+     - Slow
+     - Fast
+   * - Partition from its pin: ungated (170)
      - 2.404 to 2.534
      - 1.072 to 1.128
-   * - Root clock, 128
-     - 2.411 to 2.545
-     - 1.107 to 1.187
-   * - Behind a leaf gate, 7,450
+   * - Partition from its pin: root clock (128)
+     - 2.411 to 2.580
+     - 1.107 to 1.208
+   * - Partition from its pin: behind a leaf gate (7,450)
      - 2.393 to 2.574
      - 1.073 to 1.222
-   * - All 7,748 registers, skew
-     - 0.181
+   * - Partition from its pin: skew
+     - 0.187
      - 0.150
+   * - Flat: partition registers from the port
+     - 3.813 to 4.003
+     - 1.821 to 1.975
+   * - Flat: the top's own ``clk_core`` registers (7,001)
+     - 3.687 to 4.172
+     - 1.667 to 2.037
+   * - Flat: every ``clk_core`` register, skew
+     - 3.687 to 4.172, 0.485
+     - 1.667 to 2.037, 0.370
+   * - Flat: ``clk_axi`` registers (162), farthest from the top's ``clk_core`` mean
+     - 3.883 to 3.930, 0.105
+     - 1.708 to 1.748, 0.096
    * - Memories, reported only
-     - 2.298 to 2.340
-     - 1.072 to 1.098
+     - 3.532 to 3.763
+     - 1.623 to 1.852
+
+The partition's figures come from its own ``cts.odb``, and the top is balanced against the clock tree path of the routed partition's slow model (2.482 ns), so the two differ by the routing of the partition.
+The worst register clock pin slew is 0.138 ns in the partition and 0.184 ns at the top, both at the slow corner.
 
 Routing stage
 -------------

@@ -177,4 +177,43 @@ Every clock gate drives one buffer, and no clock net has more than eight loads.
 The worst setup path after repair is the memory write address (``u_arbiter.write_address[2]`` to ``u_bank_1.u_macro``, +0.01 ns), whose capturing memory is clocked 0.15 ns before the registers.
 ``make clock-tree-partition-bad STA_INPUTS=cts`` fails on its case (one register 1.0 ns late: skew 1.052 ns, insertion 3.531 ns), as it must.
 
-Not run yet: routing, extraction and sign-off of this tree, the partition's timing views, idle and full-load power on the new tree, and the top on it.
+Later runs (17 and 18)
+----------------------
+
+The top's tree stage (``top_clock_tree.rst``) changed the steps that both levels share, and each change was tried on the partition first:
+
+- Splitting every leaf buffer whose registers lay over 200 um apart (34 of them) or over 400 um (9) added a level below those leaves and raised the partition's skew at the tree stage to 0.429 and 0.416 ns (latest register ``gen_channel[2].u_channel.dump``, 2.728 ns). The split is kept for registers over 800 um apart, which the partition does not have.
+- Taking registers over 500 um from the median of a small group out as groups of their own made them the latest trees (2.734 ns against 2.600 ns). The bound is 1,000 um, which no partition register reaches.
+- Moving a leaf buffer that the tree builder left over 200 um from its registers moved three in the partition.
+
+Run 18 is the partition of the current scripts, built with ``make build/flow/corr_top/cts.odb THREADS=5`` and judged with ``make clock-tree-stage-partition``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - Run 14
+     - Run 18
+   * - Insertion from the pin, slow
+     - 2.393 to 2.574 ns
+     - 2.393 to 2.580 ns
+   * - Skew, slow
+     - 0.181 ns
+     - 0.187 ns
+   * - Insertion from the pin, fast
+     - 1.072 to 1.222 ns
+     - 1.072 to 1.222 ns
+   * - Skew, fast
+     - 0.150 ns
+     - 0.150 ns
+   * - Setup WNS before and after repair
+     - +0.23 ns, +0.01 ns
+     - +0.23 ns, +0.01 ns
+   * - Hold buffers
+     - 2,297
+     - 2,297
+   * - Worst register clock pin slew, slow
+     - 0.138 ns
+     - 0.138 ns
+
+Not run yet: sign-off of this tree, and idle and full-load power on it.

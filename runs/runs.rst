@@ -170,6 +170,46 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 2,597 clock tree cells, 2,297 hold buffers; insertion 2.393 to 2.574 ns at slow, skew 0.181 ns
      - ``partition_clock_tree.rst``
+   * - 15
+     - ``corr_top``, designed trunk, on the partition of run 14
+     - clock tree
+     - -0.91
+     - 
+     - +0.15
+     - not run
+     - not run
+     - 3,198 hold buffers; insertion 3.718 to 3.999 ns at slow, skew 0.281 ns; one register at 0.570 ns of clock slew
+     - ``top_clock_tree.rst``
+   * - 16
+     - ``corr_top``, small groups split over 1,000 um
+     - clock tree, stopped by the leaf check
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 1,677 balancing buffers, 16 registers on group buffers
+     - ``top_clock_tree.rst``
+   * - 17
+     - ``corr_top``, leaf buffers split over 800 um
+     - clock tree
+     - -0.92
+     - 
+     - +0.14
+     - not run
+     - not run
+     - skew 0.582 ns at slow, one register at 0.366 ns of clock slew
+     - ``top_clock_tree.rst``
+   * - 18
+     - ``corr_partition`` and ``corr_top``, far registers in groups of their own
+     - clock tree
+     - +0.01 partition, -0.92 top
+     - 0.00, -71.0
+     - +0.15, +0.13
+     - not run
+     - not run
+     - insertion 3.687 to 4.172 ns at slow over both levels, skew 0.485 ns; 2,297 and 3,227 hold buffers
+     - ``partition_clock_tree.rst``, ``top_clock_tree.rst``
 
 Run 13 is the current sign-off of both levels: the partition on run 12's layout and the top on its own.
 Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.

@@ -93,3 +93,91 @@ The reduction table shows the cost of the track reserve taken from the partition
 
 Every layer up to TopMetal1 is blocked over the four partitions, so all top signals run in the spine, the strip and the two 26.46 um channels, and the reserve of 0.65 on Metal2 and 0.5 on Metal3 that suited the partition leaves the channels short of tracks.
 The next run will take the top's own adjustments, read from the congestion map of this run. Detailed routing, GDS and the top's sign-off run were not reached in this pass.
+
+Designed trunk (runs 15 to 18)
+==============================
+
+These runs built the top's trees with ``flow/clock_trunk.tcl`` (physical design notes, section Clock tree plan) on the routed partition of the designed tree, with ``make build/flow/corr_top/cts.odb THREADS=5``, and judged them with ``make clock-tree-stage`` on both levels' ``cts.odb`` with placement parasitics.
+The top's placement is that of the same make run, on the pins of run 13.
+
+Cause
+-----
+
+The tree builder balanced the top's registers against the partitions' clock tree path of 3.20 to 4.35 ns, put ``clk_axi`` behind nine delay cells and hung ``u_epoch_path.sample_sent`` on a trunk net (433.69 ps of clock slew at typical in run 13).
+With two gates in series the partition's model now gives 2.483 ns (late, slow).
+
+Trials on run 13's placement
+----------------------------
+
+Before the make runs the script was tried on run 13's placed top:
+
+- With the top's registers reached from the tap and back up the spine, they came out at 5.84 ns (late, slow), and every partition was padded to it. A junction on the trunk where it passes the centre of the top's entries took the latest tree to 4.48 ns.
+- Levels of eight instead of four in the top's trees and trees of eight entries or fewer driven from their source took it to 4.02 ns, with the partitions at 4.00 ns.
+
+Runs
+----
+
+- Run 15 gave 3.718 to 3.999 ns at slow and a skew of 0.281 ns, but one register of the reset control hung on a leaf buffer 1.3 mm away. ``sample_sent`` was on a leaf net of five registers (0.054 ns of slew at slow).
+
+  .. code-block:: text
+
+     u_reset_core.g_hold\[10\].u_hold.u_second net clknet_1_0_1_clock_ungated_net27990
+       driver clkbuf_1_0_1_clock_ungated_net27990 sg13g2_buf_8 loads 6 at 1805280 582120 driver at 1827840 1848420
+     worst register clock pin slew 0.569946 at u_reset_core.g_hold[10].u_hold.u_second/CLK
+
+- Run 16 split every small group that spanned over 1,000 um. The top then had 535 leaf trees and 1,677 balancing buffers, and 16 registers were left on their group buffers, where the tree builder builds nothing for a single sink. The script's own leaf check stopped the stage:
+
+  .. code-block:: text
+
+     Error: cts.tcl, 13 16 clock sinks are not on a leaf buffer of at most 8 loads
+
+- Run 17 split leaf buffers whose registers lay over 800 um apart instead. The reset pair then came out last (skew 0.582 ns), and ``det_floor[12]`` sat with four other registers on a leaf buffer 1 mm away (0.366 ns of slew).
+- Run 18 takes registers over 1,000 um from the median of a small group out as groups of their own (the reset synchronizer copies stand in pairs near the partitions), and moves a leaf buffer left over 200 um from its registers to them (105 at the top, 3 in the partition).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Run 13, routed
+     - Run 15, tree stage
+     - Run 18, tree stage
+   * - Insertion, slow
+     - 5.30 to 6.65
+     - 3.718 to 3.999
+     - 3.687 to 4.172
+   * - Skew, slow
+     - 1.350
+     - 0.281
+     - 0.485
+   * - Insertion and skew, fast
+     - 2.41 to 3.13, 0.712
+     - 1.654 to 2.014, 0.360
+     - 1.667 to 2.037, 0.370
+   * - ``clk_axi`` from the top's ``clk_core`` mean, slow and fast
+     - 0.720, 0.445
+     - 0.091, 0.101
+     - 0.105, 0.096
+   * - Worst register clock pin slew
+     - 0.434 (typical)
+     - 0.570 (slow)
+     - 0.184 (slow)
+   * - Setup WNS before and after repair
+     - 
+     - -2.67, -0.91
+     - -2.67, -0.92 (TNS -71.0)
+   * - Hold buffers
+     - 
+     - 3,198
+     - 3,227
+   * - Balancing buffers at the top
+     - 
+     - 706
+     - 763
+
+The four partition pins are reached within 3 ps of each other, at 1.33 ns from the port at slow.
+The worst setup paths are the estimator's (section on run 13), which this run did not change.
+
+Not run: the routing of these trees, their extraction and sign-off, the clock slew at typical, and idle and full-load power. The placement estimate gives the trunks the same wire as every clock net, so the trunk on TopMetal1 will be faster once routed, and the balance must be judged again on the routed top.
