@@ -592,7 +592,7 @@ At the top the script:
 ``clk_sample`` gets a tree of the same kind but is not balanced, because its only paths to ``clk_core`` are the FIFO's, bounded without clock latency.
 The delay cells that once stood at the ``clk_axi`` root are gone.
 
-After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.15 ns margin) are repaired at both corners.
+After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.05 ns margin) are repaired at both corners. Hold is repaired again at global route and in the post-route ECO with margins from their correlation with sign-off, so the tree stage no longer takes the 0.15 ns that cost the partition 2,297 hold buffers. The paths of ``scan_en`` are cut here as in the later repair stages.
 
 ``make clock-tree-stage-partition`` judges the partition's tree on ``cts.odb`` with placement parasitics, at the slow and the fast corner, against the partition's share of the budget (``scripts/flat_timing.tcl`` with ``STA_LEVEL=corr_partition``).
 ``make clock-tree-stage`` runs the flat check of both levels on their ``cts.odb`` in the same way.
@@ -707,6 +707,6 @@ Partition views
 ---------------
 
 The top is built with the partition's ``corr_partition.lef`` (``write_abstract_lef -bloat_occupied_layers``) and a Liberty model for each corner (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``).
-Each model is written from the routed partition with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output.
+Each model is written from the routed partition with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF's capacitance is scaled by corner (1.12 slow, 1.0 typical, 0.88 fast) as in the ECO and final stages, and the final stage leaves ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` beside the database.
 The clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
 The top's floorplan reruns only when the content of the abstract changes, and its clock tree stage when a model changes.

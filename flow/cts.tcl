@@ -6,6 +6,10 @@ read_sdc $::env(SDC_FUNC)
 # The flow leaves scan_en free, so that its net is buffered like any other and the shift paths
 # get hold repair. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+# Both sign-off modes hold scan_en constant, so its own paths to the scan enables are never
+# timed there; at the top they led the tree stage's setup repair (down to -4.34 ns at the
+# functional period). They are cut as in the later repair stages.
+set_false_path -from [get_ports scan_en]
 
 # CLOCK TREE
 # Each level builds its own tree by script: flow/clock_partition.tcl from the partition's pin,
@@ -28,9 +32,11 @@ report_worst_slack -min
 report_tns
 
 # SETUP AND HOLD REPAIR
-# The hold margin covers the 0.1 ns that global routing took from the memory address paths.
+# Hold is repaired again at global route and on the extracted routes, each with a margin set
+# from its measured correlation with sign-off, so this stage takes 0.05 ns; 0.15 ns cost the
+# partition 2,297 hold buffers, most of which the later stages never needed.
 repair_timing -setup -repair_tns 100 -setup_margin 0.2
-repair_timing -hold -hold_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,9 +6,12 @@ set rc_scale {slow 1.12 typ 1.0 fast 0.88}
 proc read_extracted {spef} {
   foreach corner $::corners {
     set scale [dict get $::rc_scale $corner]
-    set file $spef
-    if {$scale != 1.0} {
-      set file [file rootname $spef]_$corner.spef
+    set file [file rootname $spef]_$corner.spef
+    file delete $file
+    if {$scale == 1.0} {
+      # A link gives the hand-off a SPEF named by corner without a second copy.
+      file link -hard $file $spef
+    } else {
       set source [open $spef]
       set copy [open $file w]
       while {[gets $source line] >= 0} {

@@ -5,7 +5,9 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LEVEL_DIR)/final.spef
+source $::env(FLOW_DIR)/slack.tcl
+# The corner's extracted capacitance is scaled as in the ECO and final stages (flow/slack.tcl).
+read_extracted $::env(LEVEL_DIR)/final.spef
 
 # Each corner's view is written in a session of its own, because with several corners loaded
 # the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The
