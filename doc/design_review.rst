@@ -53,7 +53,7 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - With the macros at the ends of the spine-facing edge, the six channels are packed to about 75% in 723 x 1,105 um.
      - Medium
      - Macros side by side along the outer edge under a 150 um writer band, channels in three rows of two, and the read-out mux inside each channel.
-     - Routed partition picture and utilization (``partition_signoff.rst``)
+     - Routed partition picture and utilization (run record "Partition sign-off, first full run")
    * - DR-9
      - Four chains per partition carry 2,075 flops each, over the 1,500 limit.
      - Medium
@@ -63,7 +63,7 @@ The last column names the bench run (``+test=NAME``) or the run record that show
      - Against a small ``clk_axi`` tree, about 60 crossing bits into the top's ``clk_core`` registers miss hold by 2.1 ns.
      - Medium
      - ``clk_axi`` is built to the insertion of the top's ``clk_core`` registers, within 0.7 ns.
-     - Top clock tree run record (``top_clock_tree.rst``)
+     - Run record "Top clock tree and first global route"
    * - DR-11
      - About 6,300 reset-less flops each take a tie cell after ``CHANNELS`` has been set, and a partition grows to about 22,800 cells.
      - Medium
@@ -72,9 +72,9 @@ The last column names the bench run (``+test=NAME``) or the run record that show
 
 The design-review runs of the first full pass:
 
-- DR-8: the routed partition picture (``runs/corr_partition_final.png``) shows the channels spread over the core with the densest band next to the writer and the spine-facing pins, and the north-west corner lightly used. Sign-off measures 63.1% utilization after the tree and repair, from 51.89% at the start. The density map of the routed partition (``make density-map``, standard-cell area over free area in 20 um bins, drawn as ``runs/corr_partition_density.png`` by ``scripts/density_png.py``) has a mean of 0.562 and a median of 0.620 over 3,574 bins outside the macros; 14.8% of bins are over 0.8 and 3.0% over 0.9, the highest 0.996. In the picture the bins over 0.8 are spread over the channel area, with a small cluster in the north-east quarter, towards the sample and configuration pins; the west and north edges are the lightest.
+- DR-8: the routed partition picture (``runs/corr_partition_final.png``) shows the channels spread over the core with the densest band next to the writer and the spine-facing pins, and the north-west corner lightly used. Sign-off measures 63.1% utilization after the tree and repair, from 51.89% at the start. The density map of the routed partition (``make density-map``, standard-cell area over free area in 20 um bins, drawn as ``runs/corr_partition_density.png`` by ``scripts/density_png.py``) has a mean of 0.562 and a median of 0.620 over 3,574 bins outside the macros. Of these bins 14.8% are over 0.8 and 3.0% over 0.9, and the highest is 0.996. In the picture the bins over 0.8 are spread over the channel area, with a small cluster in the north-east quarter, towards the sample and configuration pins. The west and north edges are the lightest.
 - DR-9: the scan shift simulation on the final partition netlist passes through 8 chains of at most 969 flops. On the placed top, and again on the final netlists of run 11, it passes through all 40 chains, the longest 1,163 flops, with none ending on a synchronizer's first stage.
-- DR-10: building ``clk_axi`` to the mean insertion of the top's ``clk_core`` registers took the crossing paths from -4.21 ns setup and -2.45 ns fast-corner hold to +0.88 ns and -0.26 ns, and the hold buffers of the top from 1,023 to 377 (``runs/top_clock_tree.rst``). On the routed top of run 11 the ``clk_axi`` registers sit 0.387 ns from the top's ``clk_core`` mean at slow and 0.175 ns at fast (``make clock-tree``); the worst setup and hold paths that sign-off names lie within ``clk_core``, and the crossing paths were not reported apart. The tree stage of run 13 put eight delay cells on ``clk_axi`` and brought its mean arrival to 5.732 ns against 5.686 ns for the top's ``clk_core`` registers (``cts.log``), where run 11 had stood 0.47 ns apart. On the routed and extracted top of run 13 (``make clock-tree``) the balance did not hold: the top's ``clk_core`` registers average 6.136 ns at slow and the ``clk_axi`` registers 5.423 ns, up to 0.720 ns apart against 0.7 ns (0.445 ns at fast). The tree stage's figure comes from placement parasitics, and the routing ECO takes the non-default rule off both clock roots, so the balance needs a check on the routed layout before it can be closed.
+- DR-10: building ``clk_axi`` to the mean insertion of the top's ``clk_core`` registers took the crossing paths from -4.21 ns setup and -2.45 ns fast-corner hold to +0.88 ns and -0.26 ns, and the hold buffers of the top from 1,023 to 377 (run record "Top clock tree and first global route"). On the routed top of run 11 the ``clk_axi`` registers sit 0.387 ns from the top's ``clk_core`` mean at slow and 0.175 ns at fast (``make clock-tree``). The worst setup and hold paths that sign-off names lie within ``clk_core``, and the crossing paths were not reported apart. The tree stage of run 13 put eight delay cells on ``clk_axi`` and brought its mean arrival to 5.732 ns against 5.686 ns for the top's ``clk_core`` registers (``cts.log``), where run 11 had stood 0.47 ns apart. On the routed and extracted top of run 13 (``make clock-tree``) the balance did not hold: the top's ``clk_core`` registers average 6.136 ns at slow and the ``clk_axi`` registers 5.423 ns, up to 0.720 ns apart against 0.7 ns (0.445 ns at fast). The tree stage's figure comes from placement parasitics, and the routing ECO takes the non-default rule off both clock roots, so the balance needs a check on the routed layout before it can be closed.
 - DR-11: the cell counts at synthesis and after floorplan are in the trial netlist record (23,000 and 23,000 without buffers, 2 ties).
 
 The review also recomputed the macro sizes and read paths, the AXI tracks against the channel width, the dump address and drain, the FIFO depth, the solve schedule, the estimator cycle budget, the port budgets, the clock insertion, the idle power and the IR split, and found them sound.
@@ -110,7 +110,9 @@ The fixed plan was reviewed again and five more cases were found.
 Review of the clock gating change
 ---------------------------------
 
-After the first full layout the partition's clock gating was changed: the channel gate was removed, so that every flop sits behind at most two gates, the root gate's enable became a flop beside the gate that takes each request one cycle ahead, and every gate opens while ``rst_core_n`` is low.
+After the first full layout the clock gating of the partition was changed.
+The channel gate was removed, so that each flop sits behind at most two gates.
+The enable of the root gate became a flop beside the gate that takes each request one cycle ahead, and all gates open while ``rst_core_n`` is low.
 The changed specification was reviewed from the requirements and the plan alone.
 The reviewer worked a channel enable written in the last cycle before a marker, register writes and memory reads with the root gate closed, a read granted next to the writer's start, a channel stopped at a marker beside an idle one, the writer's last write at the shortest marker spacing, reset release in each case, scan shift and idle, and found every needed edge present.
 
@@ -173,7 +175,7 @@ The reviewer recomputed the clock budget from the stated lengths at both corners
      - The physical design notes placed the root gates at their enable driver "because the enables are still combinational", and the estimator specification put every estimator flop behind the gate, including the enable flop and the registered dump inputs.
      - Low
      - Text corrected in both places.
-     - 
+     - None (text only)
    * - CT-5
      - The tree-stage record counted 7,748 registers in the partition against 7,747 in the outline and scan tables.
      - Low

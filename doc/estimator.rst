@@ -18,12 +18,12 @@ Each is a 16x16 signed multiply in two register stages, with a 17-bit first oper
 
 - the second operand is Booth-encoded in eight radix-4 digits, and the first stage reduces the eight rows and one row of constants to three rows in carry-save form
 - the second stage reduces those to two rows and adds them
-- every operand pair that the estimator issues has a product inside 32 signed bits, so the rows are kept to 32 bits and the product is sign-extended
+- each operand pair that the estimator issues has a product inside 32 signed bits, and the rows are therefore kept to 32 bits with the product sign-extended
 
 A smaller multiplier of its own interpolates the shape (an 8-bit unsigned fraction times a 16-bit signed slope), also in two register stages.
 One divider with four radix-4 lanes on a shared divisor gives four quotients in eight cycles, one bit in the first cycle and two in each of the others.
 
-The model in ``model/estimator.py`` is bit-exact to the RTL for the fit of one channel and epoch, and every rule below is written so that it can be checked against it.
+The model in ``model/estimator.py`` is bit-exact to the RTL for the fit of one channel and epoch, and each rule below can be checked against it.
 
 Ports
 -----
@@ -218,7 +218,7 @@ With ``s1, p1`` the shape and slope of the main peak at tap ``k``, ``s2, p2`` th
    B1  = sum s1*y      B2  = sum s2*y      (complex, I and Q apart)
    H1  = sum p1*p1     H2  = sum p2*p2
 
-Every sum is kept exactly in 36 bits (twelve products of at most 2^30).
+Each sum is kept without loss in 36 bits (twelve products of at most 2^30).
 Each sum has one adder cycle per tap, in the cycle its product arrives, and the first tap of a pass adds to zero, which clears the sums.
 
 Normalization
@@ -461,8 +461,8 @@ The window multiplexer has two register stages behind a registered select:
 - the first stage registers the four words of the selected channel, ORed over the channels in groups of four
 - the second stage picks the word and registers it as ``state_rdata`` with ``state_ack``
 
-Every access is therefore answered exactly three cycles after ``state_req``, whatever the estimator is doing.
-In every cycle without ``state_req`` the select takes the channel of the fit, and the fit reads ``DELAY_INIT`` and ``DELAY`` together from the first stage.
+Each access is therefore answered three cycles after ``state_req``, whatever the estimator is doing.
+In a cycle without ``state_req`` the select takes the channel of the fit, and the fit reads ``DELAY_INIT`` and ``DELAY`` together from the first stage.
 Where an access meets a fit of the same channel, the outcome is:
 
 - the fit takes its start delays in the first cycle after its last dump word arrives in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
@@ -564,7 +564,7 @@ The cycles of one iteration, as counted in simulation, are:
 
 A channel adds about 45 cycles to read its dump words, take its start delays and hand off its record.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
-So 20 channels at 8 iterations take about 20 x (8 x 182 + 45) = 30,000 cycles, and at most 20 x (8 x 241 + 45) = 39,500, against the 136,000-cycle epoch.
+At 8 iterations, 20 channels take about 20 x (8 x 182 + 45) = 30,000 cycles, and at most 20 x (8 x 241 + 45) = 39,500, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
 
 Size and timing
@@ -597,8 +597,9 @@ The script and runs are kept with the unit testbench in the build area, outside 
      - 5,337
      - 5,484
 
-The top is locked at 26,000 cells with a size ratio of 1.5, so 39,000 at most, and the rest of the top needs about 12,000.
+When this estimator was designed, the top was locked at 26,000 cells with a size ratio of 1.5, which allowed 39,000, and the rest of the top needed about 12,000.
 We aimed at 24,000 cells for the estimator to keep a margin, and neither figure reaches it.
+The size limit of the top is now 80,000 cells (plan, section Top cell count).
 With the default script the estimator and the rest of the top come to about 38,300 cells, inside the limit, and with the project script, which upsizes and duplicates logic for delay, to about 47,300.
 What remains is set by the interface and by the 18-cycle solve:
 
@@ -631,7 +632,7 @@ With two multipliers its last numerator is registered at edge 9 and the amplitud
 
 The SRAM read data reaches its register 5.3 ns after the clock, 1.6 ns inside the period.
 For the register-to-register paths we placed the netlist of the project script at 45% utilization with OpenROAD, buffered it and repaired setup (three passes), outside the project flow, so the figures are estimates.
-Every input was given 2.0 ns of input delay.
+All inputs were given 2.0 ns of input delay.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +707,7 @@ Clocking and reset
 ------------------
 
 All estimator flops, and the shape table, run on the output of one ``clock_gate`` with ``test_enable`` tied to ``test_mode``, except the gate's enable flop and the registered ``dump_done``, ``dump_slot`` and ``dump_mask``, which run on the ungated clock.
-Its enable is a flop on the ungated clock next to the gate, so the gate passes an edge only for work that was known before the edge before it.
+Its enable is a flop on the ungated clock next to the gate, and the gate therefore passes an edge only for work that was known before the edge before it.
 The flop is set while any work, pending dump, dropped record or window access is outstanding, and in any cycle in which ``wake``, ``state_req``, ``shape_req``, ``dump_done`` or the registered ``dump_done`` is high.
 Each cause of busy state sets the flop as well, so the edge after the one that sets the busy state is passed too.
 A window request is announced by ``wake`` one cycle ahead, and a dump is registered on the ungated clock before the gated logic sees it.

@@ -5,7 +5,7 @@ Correlator partition
 Every fourth core cycle at most, the top presents one 4-bit I/Q sample on the ``sample_*`` ports.
 The partition copies it to every channel through two register stages.
 Each enabled channel mixes the sample to baseband with its carrier replica, multiplies it by twelve delayed chips of its C/A replica and adds the twelve products into complex accumulators.
-At each epoch marker the twelve sums of every channel that was running go to dump registers, and the dump writer copies them into the memories, two words a cycle.
+At each epoch marker the twelve sums of each channel that was running go to dump registers, and the dump writer copies them into the memories, two words a cycle.
 The estimator and the register bus then read the memories through the ``mem_*`` ports.
 
 Everything below is clocked by ``clk_core``.
@@ -96,7 +96,7 @@ At each marker a channel does one of four things, chosen by ``enable`` and by ``
      - Stop. The sums are dumped and the channel then integrates nothing.
 
 ``CARR_FREQ`` and ``CODE_FREQ`` are copied into working registers at every marker that the channel takes (start, continue or stop), and the marker sample already advances by the new words.
-A write to any channel register is therefore stored at once and used from the next marker.
+A write to a channel register is therefore stored at once and used from the next marker.
 A channel can only be given a new initial phase by switching it off for at least one epoch.
 
 The first sample of the started epoch uses phase ``CARR_INIT`` and the chip given by the loaded G1 and G2 states.
@@ -125,8 +125,8 @@ A sample that a channel takes is handled in five cycles.
    * - P+6
      - Group 3 (taps 9 to 11). The ring is back in its starting position.
 
-The ring is clocked only in these four bank cycles, so group n is always at the adders in cycle P+3+n and the tap of every adder lane is fixed by the cycle.
-With samples every four cycles, cycle P+6 of one sample is cycle P+2 of the next, and the bank is busy in every cycle.
+The ring is clocked only in these four bank cycles. Group n is therefore always at the adders in cycle P+3+n, and the tap of each adder lane is fixed by the cycle.
+With a sample every four cycles, cycle P+6 of one sample is cycle P+2 of the next, and the bank is busy in all cycles.
 
 The adders add ``+bb`` for a chip of 0 and ``-bb`` for a chip of 1, to I and to Q separately.
 A sum that would leave the 22-bit range is clamped to -2^21 or 2^21-1 and its flag is set.
@@ -149,7 +149,7 @@ Sample and epoch fan-out
 ------------------------
 
 The ``sample_*`` ports are registered once at the port (cycle P+1).
-The second stage has one copy of ``sample_valid``, ``sample_i``, ``sample_q`` and the marker for each channel and one copy of the marker for the dump writer (cycle P+2), so every channel and the writer see a sample at the same cycle.
+The second stage has one copy of ``sample_valid``, ``sample_i``, ``sample_q`` and the marker for each channel and one copy of the marker for the dump writer (cycle P+2). All channels and the writer therefore see a sample in the same cycle.
 Each copy is placed in the region of the channel it drives.
 The RTL marks the copies with a keep attribute, because synthesis would otherwise merge registers that have the same inputs.
 ``sample_slot`` and ``sample_tag`` are held by the writer copy from one marker to the next.
@@ -202,7 +202,7 @@ It is the only path from an input port to an output port.
 
 A read takes the memory as it is after every write of cycle G or earlier.
 A read of the slot being dumped thus returns the old word or the new one, depending on whether it was granted before or after the write of that word.
-A read requested in the cycle of ``dump_done`` or later always returns the new dump.
+A read requested in the cycle of ``dump_done`` or later returns the new dump.
 
 Channel register port
 ---------------------
@@ -221,7 +221,7 @@ A write whose ``cfg_req`` is in cycle P of a marker or earlier is used by that m
 Clock gating
 ------------
 
-The clock gates are ``clock_gate`` wrappers, and each has its test enable tied to ``test_mode``, so every flop is clocked during scan shift.
+The clock gates are ``clock_gate`` wrappers with the test enable tied to ``test_mode``, which clocks all flops during scan shift.
 A gate enable is computed from flops in the cycle before the edge that it lets through.
 Every flop sits behind at most two gates in series, the root gate and one leaf gate.
 
@@ -266,7 +266,7 @@ The flop is loaded in every cycle with the OR of these requests:
 - a ``cfg_*`` access is in cycle R+1
 - ``cfg_req``, ``mem_est_req`` or ``mem_reg_req`` is high at the port
 
-Because the flop delays each request by one cycle, every request must be known one cycle before the edge that it needs.
+Because the flop delays each request by one cycle, a request must be known one cycle before the edge that it needs.
 The port requests are taken in the cycle before their register stage, and a channel, writer or reader state is set by an edge that the gate already passed while its cause was still present.
 No access therefore takes longer than with a direct enable, and the root gate stays open for one cycle after the last request.
 
@@ -275,7 +275,7 @@ A channel that is enabled but waits for its start marker keeps the root gate ope
 With every channel off and samples arriving, only the ungated branch runs.
 The root gate then opens only for ``cfg_*`` accesses and reads.
 
-Every gate is open while ``rst_core_n`` is low: the root enable flop is set by the reset, and each leaf enable includes the inverted reset.
+All gates are open while ``rst_core_n`` is low. The reset sets the root enable flop, and each leaf enable includes the inverted reset.
 A reset that is low from power-up has no falling edge, and the gate-level flop models then clear only at a clock edge.
 
 Reset and test

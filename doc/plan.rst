@@ -7,7 +7,7 @@ Each satellite is followed by a main channel and by a second channel whose windo
 
 The channels are held in four identical hardened partitions of ``CHANNELS`` channels, placed 2x2 under ``corr_top``.
 The plan was 24 channels (twelve satellites) in partitions of six.
-The trial synthesis set ``CHANNELS`` to 5, the count nearest the 16,500-cell target, so the block now tracks 20 channels (ten satellites).
+The trial synthesis set ``CHANNELS`` to 5, the count nearest the 16,500-cell target, and the block now tracks 20 channels (ten satellites).
 A partition takes one 4-bit I/Q sample every four core cycles.
 Each of its channels mixes the sample to baseband, correlates it against twelve taps of its C/A code and, at the end of each 1 ms epoch, dumps the twelve complex sums into the two 256x48 SRAMs of the partition, which keep three epochs.
 
@@ -149,7 +149,7 @@ Six channels and the common logic of the partition come to about 8,300 flops.
 - Macros: two ``RM_IHPSG13_1P_256x48_c2_bm_bist``, each 596.5 x 118.8 um, give 2 x 70,850 um2 = 0.142 mm2.
 - Outline at 52% starting utilization, as defined in the physical design notes: (0.617 + 0.142) mm2 / 0.52 = 1.46 mm2.
 
-The two macros stand side by side along the outer edge and take 1,193 um, so we fix the width at 1,360 um, which leaves about 80 um beyond each end of the row.
+The two macros stand side by side along the outer edge and take 1,193 um. We fix the width at 1,360 um, which leaves about 80 um beyond each end of the row.
 The height then comes to 1,073 um, which we round up to 1,105 um (1.50 mm2, 50.5% on these estimates).
 Above the macros a band of about 150 um holds the dump writer and arbiter, which leaves 1,360 x 836 um (1.14 mm2) for the six channels.
 At about 0.60 mm2 of channel logic that region starts near 53%, close to the partition as a whole.
@@ -195,7 +195,7 @@ At the slow corner we allow 0.6 ns per mm of repeated wire, 0.3 ns for a clock g
 - first outline: 1.9 x 0.6 + 0.3 + 1.9 x 0.6 + 5 x 0.2 = 3.6 ns
 - the built tree, with a root gate and one leaf gate on every path: 4.05 ns from the port at slow and 2.15 ns at fast (physical design, section Clock tree plan)
 
-Insertion is taken as the mean of the early and the late arrival, so the 5% derates do not add to it.
+Insertion is taken as the mean of the early and the late arrival, and the 5% derates therefore do not add to it.
 The 4.05 ns leaves 1.05 ns under the 5.1 ns cap, of which 0.5 ns is kept as the aim's margin and the rest for routing.
 
 Skew must stay within 0.7 ns over every ``clk_core`` register of the top and the partitions.
@@ -233,7 +233,7 @@ Scan
 
 Each partition has eight chains.
 At six channels that is 8,300 / 8, about 1,050 flops a chain, and about 1,200 at seven, against a limit of 1,500.
-At five channels the synthesized partition has fewer flops than the estimate for six, so its chains stay well inside the limit (physical design, section Scan chains).
+At five channels the synthesized partition has fewer flops than the estimate for six, and its chains stay well inside the limit (physical design, section Scan chains).
 The top brings each partition chain to a port of its own (32 chains) and adds six ``clk_core`` chains, one ``clk_axi`` chain and one ``clk_sample`` chain, 40 in all.
 No chain ends on the first stage of a synchronizer.
 
@@ -247,7 +247,7 @@ The ratio is measured on the final netlist with extracted parasitics, at the cor
 Full-load power is the standard-cell power of the workload run (total power less macro power).
 Idle power is that of the ``idle`` bench run up to its ``idle_end_ns`` figure, computed the same way.
 The ratio must be at most 0.15.
-The script that computes it is not written yet, and no ratio has been measured.
+``make idle-power`` computes it. It gave 9.90% on the frozen RTL in run 13 and has not been measured since the clock gating changes.
 
 Documents
 ---------

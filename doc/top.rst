@@ -2,8 +2,7 @@ Top level
 =========
 
 ``corr_top`` holds everything around the four partitions: the sample crossing from ``clk_sample``, the AXI4-Lite slave and the register block behind it, the epoch path, the estimator, the tracker and the result stream.
-What the ports show, the register map and every ordering rule are given in the interface specification.
-This note describes how the top is built and why, and it states ``EPOCH_MIN``.
+What the ports show, the register map and the ordering rules are given in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +13,7 @@ This note describes how the top is built and why, and it states ``EPOCH_MIN``.
      - Contents
    * - ``u_reset_sample``, ``u_reset_core``, ``u_reset_axi``
      - ``reset_control``
-     - own domain
+     - its domain
      - Reset synchronizer of each domain, with the stop and clear stages
    * - ``u_sample_fifo``
      - ``sample_fifo``
@@ -61,7 +60,7 @@ A second ``sync_cell``, the hold stage, delays the stop level by two more edges,
 The stop level therefore falls at the edge after the one that first samples the input low, and the registers clear two edges after that, as the interface specification states.
 Release follows the same four stages, and the domain is *live* when both levels are high.
 
-The hold stage is built once for every unit that the reset clears, all on the same stop level, so every copy asserts and releases on the same edge.
+The hold stage is built once for each unit that the reset clears, all on the same stop level. The copies therefore assert and release on the same edge.
 A single hold flop for the core domain would drive the reset pins of every ``clk_core`` flop of the top and of the four partitions, and a buffer tree across the whole die does not fit in the period.
 The copies are assigned as follows:
 
@@ -77,7 +76,7 @@ The copies are assigned as follows:
    * - ``clk_sample``
      - sample FIFO write side
 
-The ``sync_cell`` flops have their own reset pins tied high, because a reset that acted on them directly would make assertion asynchronous again.
+The reset pins of the ``sync_cell`` flops are tied high, because a reset that acted on them directly would make assertion asynchronous again.
 In ``test_mode`` both levels are forced high after the flops, so a shifted pattern never resets a domain.
 The flow keeps these flops, and the ``rst_core_n`` synchronizer of the sample FIFO, out of the scan chains.
 
@@ -95,7 +94,7 @@ The entries are read on ``clk_core`` through a multiplexer from flops that were 
 
 The write side compares its pointer with the synchronized read pointer.
 When the FIFO is full it drops the sample and inverts the overflow toggle.
-The read side converts the synchronized write pointer to binary and takes the difference with its own pointer as the occupancy.
+The read side converts the synchronized write pointer to binary and takes the difference with the read pointer as the occupancy.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +111,9 @@ The read side converts the synchronized write pointer to binary and takes the di
 In steady state the reader sees four entries just before each read, which leaves three samples of margin against underflow and four against overflow.
 Discarding one entry a cycle moves the read pointer by one Gray step at a time, so the write side always synchronizes a valid pointer.
 
-Each side is reset by its own domain's reset or by the other domain's reset brought in through a ``sync_cell`` on its own clock:
+Each side is reset by the reset of its domain or by that of the other domain, brought in through a ``sync_cell`` on its clock:
 
-- The write side is cleared by its own reset or by ``rst_core_n`` synchronized on ``clk_sample``.
+- The write side is cleared by ``rst_sample_n`` or by ``rst_core_n`` synchronized on ``clk_sample``.
 - The read side is cleared by the core reset or while the write side is not running. A flop on ``clk_sample`` (``write_running``) falls when the write side stops, one sample before its pointer clears, and rises when it runs again. It crosses through a ``sync_cell``, and two core edges are well inside that one sample.
 
 The read side therefore never synchronizes a pointer that is about to jump to zero, and it is running again before the first new sample is written, so it always starts from an empty FIFO and waits for four samples.
@@ -127,7 +126,7 @@ Register bus
 
 The AXI4-Lite slave keeps the write address, the write data and the read address in three registers and forwards one complete access at a time.
 Forwarding uses a request level, ``forward_req``, with the access held in ``clk_axi`` flops.
-The register block takes the request on the first ``clk_core`` edge at which it sees ``forward_req`` high and has not taken it yet, and works from its own copy of the access.
+The register block takes the request on the first ``clk_core`` edge at which it sees ``forward_req`` high and has not taken it yet, and works from a copy of the access.
 While it is idle it decodes the forwarded address into one-hot region, partition, read-data and control-register selects, and it loads a separate copy of the address and write data for each group of targets (partitions, estimator and history windows, control registers).
 These flops hold from the take on, and their load enables come from four copies of the idle state.
 Every request, read multiplexer and write enable behind the take therefore starts at a flop with a small fan-out, and each read-data select has a copy for either half of the word.
@@ -166,10 +165,10 @@ The answer of every window is registered, with its read data, in the cycle after
 A channel or dump-window access therefore takes one core cycle more than its target needs, and an estimator or tracker window access two.
 A control register access is not affected and still raises the response at the AXI edge given in the interface specification.
 
-The register block never sends a second window request before the answer to the first, and every target must answer each request, including one that arrives while the target's clock gate is closed.
+The register block never sends a second window request before the answer to the first, and each target must answer each request, including one that arrives while the clock gate of the target is closed.
 
 While a marker is pending, and for 16 core cycles after the marker cycle, the register block holds back channel-register requests.
-That keeps every configuration write clearly before or after a marker at the partition ports, so the partitions need no comparison with their own fan-out depth.
+That keeps each configuration write clearly before or after a marker at the partition ports, and the partitions need no comparison with their fan-out depth.
 
 After ``rst_axi_n`` the register block no longer answers the access it holds.
 A request already sent to a target is allowed to finish and its answer is dropped, so a late answer is never taken for the next access.
@@ -193,9 +192,9 @@ The result stream registers ``fit_slot`` at the first edge at which an offered r
 Estimator
 ---------
 
-The estimator is described in its own specification.
+The estimator is described in the estimator specification.
 The top gives it the settings from the control registers as static levels, the two windows, the dump ports of the four partitions and the fit port.
-It holds its own root clock gate.
+Its root clock gate sits inside it.
 
 The fit port is a valid/ready handshake.
 A record is *offered* while ``fit_valid`` is high and *taken* when ``fit_valid`` and ``fit_ready`` are both high at an edge, and from then on it is always sent whole.
@@ -215,7 +214,7 @@ Word 3 is ready three cycles after the take, which is the cycle in which the ser
 The history memory is a ``mem_256x64`` whose inputs are registered, and its read data is loaded into a register next to the macro by a one-bit read flag.
 A history read waits for any cycle without a tracker write.
 
-The tracker shares the estimator's work but not its timing, so it has a clock gate of its own.
+The tracker shares the work of the estimator but not its timing, and it has a separate clock gate.
 The gate is open while a record is in the pipeline (four cycles from the take), a history access is pending or in progress, or the flags are being cleared.
 Its enable is registered, so the result stream gives it the take one cycle ahead (``record_take_next``, the next value of ``fit_ready``), and the register block gives it the history request and the flag clear through ``tracker_wake``.
 The flags and counts are held in gated flops, which the register block reads directly.
@@ -237,15 +236,15 @@ The word register makes both inputs of the skid buffer's output multiplexer flop
 Word 3 waits for the tracker.
 
 The skid buffer has two entries.
-The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the word register is a flop of its own as well.
+The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the word register is a separate flop as well.
 ``result_ready`` reaches only the skid flags and the enable of a clock gate in front of the output entry, which keeps the 3.65 ns left after the 3.7 ns input budget for a short local path instead of a select on 66 flops.
 The gate is open when ``result_ready`` is high or the output entry is empty, and the entry then loads the skid entry if it is full and the word register otherwise.
 That choice is made by four copies of the skid flag, one for each quarter of the word.
 The output entry may therefore load a stale word while ``result_valid`` is low.
 The skid entry follows the word register while it is empty, so its enable does not depend on ``result_ready`` either.
-The skid buffer has its own copy of the core reset, because it sits at the east end of the spine, away from the rest of the result stream.
-``result_valid`` has a copy inside the buffer for its own logic, so the port flop drives only the port.
-The result stream has its own clock gate, open in the cycle after any cycle in which ``fit_valid`` is high, an offer is recorded or any word is held.
+The skid buffer has a separate copy of the core reset, because it sits at the east end of the spine, away from the rest of the result stream.
+``result_valid`` has a copy inside the buffer for the logic there, and the port flop drives only the port.
+The result stream has a clock gate that is open in the cycle after any cycle in which ``fit_valid`` is high, an offer is recorded or a word is held.
 ``fit_valid`` is held until the take, so the one cycle of delay loses no offer.
 
 Clock gating
@@ -299,8 +298,8 @@ Timing notes
 ------------
 
 - The sample capture register sits with the FIFO at the centre of the spine, at the end of the west channel. After the 10.3 ns input delay the samples have 19 ns of the 29.41 ns period for that wire.
-- Every AXI output is a flop, and every AXI input reaches a flop through a few gates at most, because 6.6 ns of the 14.70 ns period is outside on each side.
+- Each AXI output is a flop, and each AXI input reaches a flop through a few gates at most, because 6.6 ns of the 14.70 ns period is outside on each side.
 - Paths between ``clk_axi`` and ``clk_core`` flops are single core cycles (7.35 ns) in both directions.
-- The top's units are spread over the strip, the spine and the east channel, so a signal that crosses between them leaves a flop and enters a flop with little logic on the way. Selects and load enables with a fan-out above about 30 are built from copied flops, and the reset of each unit comes from its own hold stage.
+- The units of the top are spread over the strip, the spine and the east channel. A signal that crosses between them leaves a flop and enters a flop with little logic on the way. Selects and load enables with a fan-out above about 30 are built from copied flops, and the reset of each unit comes from a separate hold stage.
 - ``result_ready`` reaches the clock gate of the output entry and the skid flags, and nothing else.
 - The synchronized pointers and the overflow toggle are the only ``clk_sample`` crossings. The FIFO entries are a qualified crossing, selected by the read pointer after the write pointer has passed its synchronizer.

@@ -4,28 +4,28 @@ Verification
 The top-level testbench ``corr_top_tb`` (``tb/corr_top_tb.sv``) drives ``corr_top`` through its ports alone and checks what it sees against the interface specification, the unit specifications and the reference model.
 It was written from the specification, not from the RTL.
 The same bench runs on the RTL, on the IHP netlist and on the sky130 reference netlist, and must give the same result stream cycle for cycle on all three, so it uses no kit cell, no hierarchical reference into ``dut`` and no random source that a gate-level run reseeds.
-The partition configuration has a bench of its own, ``corr_partition_tb``, which drives one partition through its ports (see Partition testbench below).
+The partition configuration has a separate bench, ``corr_partition_tb``, which drives one partition through its ports (see Partition testbench below).
 
 Testbench
 ---------
 
 We drive ``clk_core`` from ``+period_ns`` and derive the other two clocks from it:
 
-- ``clk_axi`` toggles on every rising edge of ``clk_core``, so its rising edges coincide with every second core edge.
-- ``clk_sample`` has exactly four core periods (29.40 ns, 0.03% short of 29.41 ns) and rises 0.3 core periods after a core edge. The phase is fixed, so every run is repeatable and never puts a sample edge on a core edge.
+- ``clk_axi`` toggles on each rising edge of ``clk_core``, and its rising edges coincide with every second core edge.
+- ``clk_sample`` has exactly four core periods (29.40 ns, 0.03% short of 29.41 ns) and rises 0.3 core periods after a core edge. With a fixed phase the runs are repeatable and never put a sample edge on a core edge.
 
 Inputs change 1 ns after the edge of their clock.
 Outputs are judged at the falling edge of ``clk_core`` before the edge that takes them, which works on the netlists with their clock trees as well.
 The AXI master has separate AW, W and AR queues with a delay per request and an optional stall in front of every ``BREADY`` and ``RREADY``.
-From a bus reset until edge ``u+3`` it keeps every valid and ready low and treats the requests in flight as lost.
+From a bus reset until edge ``u+3`` it keeps all valids and readies low and treats the requests in flight as lost.
 
-The bench keeps its own reference of the channels: carrier NCO and mixer table, code NCO and C/A generator, tap line and 22-bit saturating sums, as the partition specification gives them.
+The bench keeps a reference of the channels (carrier NCO and mixer table, code NCO and C/A generator, tap line and 22-bit saturating sums), as the partition specification gives them.
 It matches 564 dump words of ``model/channel.py`` exactly.
 The bench places every marker itself (see Marker placement below) and checks the dumps through the dump window without a vector file.
 The estimator's records are checked only against the model's vector files.
 
 A run stops at its third error (``+max_errors=N`` changes this) and has a watchdog of 2,000,000 core cycles.
-Random choices come from the bench's own generator, seeded by ``+seed``.
+Random choices come from a generator inside the bench, seeded by ``+seed``.
 
 Marker placement
 ----------------
@@ -35,13 +35,13 @@ The stream sends the sample captured at a ``clk_sample`` edge a fixed number of 
 Because a sample takes four core cycles and a strobe comes on every second one, a strobe falls at one of two phases against the sample clock.
 For half of the possible lags the two phases put the marker at different distances from the strobe, so a distance measured at one strobe does not hold for every strobe.
 
-The bench records the core edge of every ``clk_sample`` edge and works from the lag:
+The bench records the core edge of each ``clk_sample`` edge and works from the lag:
 
 - After each reset or FIFO restart it reads the first dump of a channel that started at a marker and tries every lag that puts that marker from 16 samples before to 16 samples after the strobe, with the next marker placed by the same lag. The lags that reproduce the dump are kept as a range.
 - Every later marker is placed from the range. Where the range still allows two samples (a strobe at the phase not yet seen), the bench reads the dump of a channel that ran into the marker, keeps the sample that reproduces it and narrows the range.
 - A marker at an undecided phase that starts a channel with none running into it, or whose slot has already been written again, fails the run as a bench error.
 
-In the vector cases every strobe is raised at the AXI edge after a given sample edge, so all strobes of a case have the same phase (see Alignment below).
+In the vector cases each strobe is raised at the AXI edge after a given sample edge, and all strobes of a case have the same phase (see Alignment below).
 The run ``+test=axi +strobe_jitter=3`` moves the phase: its first two markers land on the sample captured 3 ``clk_sample`` edges before the strobe capture and its third on the one 4 edges before, which the bench measures once.
 
 Before this placement the bench measured one distance at the alignment and used it for every strobe.
@@ -160,10 +160,10 @@ Partition testbench
 ``corr_partition_tb`` (``tb/corr_partition_tb.sv``) drives the ports of one ``corr_partition`` and checks them against the partition specification and the section "Partition ports" of the interface specification, from which it was written.
 It reaches what the top cannot: register accesses within 16 cycles of a marker, a read request held through a reset, a reset in the four cycles after a marker, and a sum that clamps at 22 bits, which needs an epoch of at least 87,382 samples.
 It is the bench of the partition configuration (``designs/corr_partition.json``), so it alone counts for the partition's coverage and mutants at a release, and its ``workload`` run gives the partition's activity for power.
-The top bench still runs every partition where it stands in the top, under the top configuration.
+The top bench still runs all four partitions where they stand in the top, under the top configuration.
 
 The bench drives ``clk_core`` alone, from ``+period_ns``.
-Inputs change 1 ns after the rising edge and ``rst_core_n`` 0.5 ns after it, and every output is judged at the falling edge.
+Inputs change 1 ns after the rising edge and ``rst_core_n`` 0.5 ns after it, and the outputs are judged at the falling edge.
 ``rst_core_n`` starts high and falls after the first edge, so a netlist run from a random start also sees a falling reset edge.
 Inputs that no request qualifies carry random values, for example ``cfg_addr`` without ``cfg_req`` and ``sample_i`` without ``sample_valid``.
 The bench keeps three references, all updated from the inputs seen at the ports:
@@ -308,7 +308,7 @@ These survive in the top:
 Coverage
 --------
 
-Coverage is measured on the RTL over every run of the benches of a configuration, by the same runs as the mutants above.
+Coverage is measured on the RTL over all runs of the benches of a configuration, by the same runs as the mutants above.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +330,8 @@ Coverage is measured on the RTL over every run of the benches of a configuration
      - 99.5% (2,045 of 2,056)
      - 98.2% (834 of 849)
 
-Every configuration meets the bars of 90% for lines and for branches.
-Every RTL file has procedures, so no toggle figure is taken.
+Both configurations meet the bars of 90% for lines and for branches.
+All RTL files have procedures, and no toggle figure is taken.
 The run ``+test=iterations`` of ``corr_top_tb`` is a second bench of the top, because the top bench already has twelve runs.
 It plays the model case ``clean`` with ``ITER_MAX`` 12, which must act as 8 and give the model's records exactly, and again with ``ITER_MAX`` 0, where every record must report one iteration (2.5 s).
 
@@ -349,12 +349,12 @@ Vector files
 ------------
 
 The expected results come from the bit-exact model in ``model/``.
-``python3 model/gen_vectors.py`` writes every file in ``tests/cases/`` from the cases in ``model/cases.py``, and two runs give identical files.
+``python3 model/gen_vectors.py`` writes the vector files in ``tests/cases/`` from the cases in ``model/cases.py``, and two runs give identical files.
 ``python3 model/check_model.py`` checks the model itself, against the first chips of PRN 1 to 32 in IS-GPS-200 (Table 3-Ia) and against peaks injected at known delays.
 Each file is read with ``$readmemh``, one value per line, after a first comment line that names the generator.
 The files are written for ``CHANNELS`` = 5 (the generator takes ``--channels``), and a run must fail when ``ID`` [15:8] differs from the ``CHANNELS`` line of the parameter file.
 
-Every case has five files, named after the case:
+Each case has five files, named after the case:
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Alignment
 
 The marker of strobe ``e`` lands on sample ``FIRST_STROBE + e * STROBE_PERIOD + d``.
 The offset ``d`` depends on the crossing latency and on the strobe's phase against the sample clock, and it is normally negative because the FIFO holds about four samples.
-Every strobe of a case comes at the same phase, so ``d`` is the same for every strobe of a run.
+All strobes of a case come at the same phase, and ``d`` is therefore the same throughout a run.
 The model writes ``ALIGN_SETS`` sets, set ``a`` for ``d = ALIGN_FIRST + a``.
 Set ``a`` takes lines ``4 * RECORDS * a`` to ``4 * RECORDS * (a + 1) - 1`` of the record file and lines ``DUMP_WORDS * a`` to ``DUMP_WORDS * (a + 1) - 1`` of the dump file, counted from the first line after the comment.
 The bench selects the set whose first header has the same start sample count (bits [63:48]) as the first header it receives, and it uses the same set for the dump words.
@@ -442,21 +442,21 @@ Records
 
 Records are listed in stream order, epoch by epoch, and by receiver channel within an epoch.
 The first records belong to the epoch that begins at the first marker.
-Every word is compared in all 64 bits, and ``result_last`` must be high on every fourth word.
+Each word is compared in all 64 bits, and ``result_last`` must be high on every fourth word.
 A run may stop after any whole epoch of records.
 
 Dump words
 ^^^^^^^^^^
 
-After the last record has been received, the bench reads every listed word through the dump window, the low word at byte address ``0x4000 + 8 * index`` and bits [47:32] from [15:0] of the word at ``+4``.
-The list holds every channel dumped in the last epochs of the run (one epoch for ``workload`` and ``saturation``, three for the others), in order of epoch, receiver channel and tap.
+After the last record has been received, the bench reads each listed word through the dump window, the low word at byte address ``0x4000 + 8 * index`` and bits [47:32] from [15:0] of the word at ``+4``.
+The list holds each channel dumped in the last epochs of the run (one epoch for ``workload`` and ``saturation``, three for the others), in order of epoch, receiver channel and tap.
 The slot of each word is in its index, so the bench also checks the slot rotation.
 No strobe follows, so none of these slots is written again.
 
 Cases
 ^^^^^
 
-Every case uses ``FIRST_STROBE`` = 2500, ``ALIGN_FIRST`` = -12 and ``ALIGN_SETS`` = 16.
+All cases use ``FIRST_STROBE`` = 2500, ``ALIGN_FIRST`` = -12 and ``ALIGN_SETS`` = 16.
 The core cycles of a run are about ``4 * (FIRST_STROBE + (STROBES - 1) * STROBE_PERIOD)``, plus the fit of the last epoch.
 Channels are given as partition/channel, and the receiver channel is ``CHANNELS * partition + channel``.
 
@@ -524,4 +524,4 @@ At ``CHANNELS`` = 5 the ``workload`` case has 20 channels (ten satellites) and 6
 
 The signals use a code step of ``1023 * 2^17``, so that one code period is exactly 32,768 samples, and carrier steps that are multiples of 2^17.
 The ``workload`` sample file holds exactly one such period and loops without a seam.
-The estimator settings of every case are in its setup file (``ITER_MAX`` 8, ``DET_FLOOR`` 0x1000, ``AMP_FLOOR`` 64, ``MIN_SEP`` 0x0800, ``MAX_STEP`` 0x0400, ``CONV_STEP`` 0x0010, ``SEARCH_OFFSET`` 0x1000, ``TRK_THRESH`` 80, ``TRK_PERSIST`` 2).
+The estimator settings of each case are in its setup file (``ITER_MAX`` 8, ``DET_FLOOR`` 0x1000, ``AMP_FLOOR`` 64, ``MIN_SEP`` 0x0800, ``MAX_STEP`` 0x0400, ``CONV_STEP`` 0x0010, ``SEARCH_OFFSET`` 0x1000, ``TRK_THRESH`` 80, ``TRK_PERSIST`` 2).

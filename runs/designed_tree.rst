@@ -3,7 +3,7 @@ Designed clock tree: partition sign-off and top global route (runs 16 and 17)
 
 Run 16 rebuilt ``corr_partition`` from synthesis to GDS on the post-freeze RTL (two clock gates in series, a registered root-gate enable, gates open in reset), with the partition tree of ``flow/clock_partition.tcl``, the electrical fixes of the place stage and the post-route ECO stage.
 Run 17 took ``corr_top`` to global route on run 16's views, with the registered estimator window and root-gate enables and the trunk of ``flow/clock_trunk.tcl``.
-Both ran through make on this machine: the partition stages up to global route at 6 threads with the flow of commit 21988f5, the detailed route and later stages at 8 threads with the flow of commit dd7c157 (the route stage first stopped on ODB-0373, see below), and the top at 5 threads with the flow of commit dd7c157.
+Both ran through make on this machine, the partition stages up to global route at 6 threads with the flow of commit 21988f5, the detailed route and later stages at 8 threads with the flow of commit dd7c157 (the route stage first stopped on ODB-0373, as described below), and the top at 5 threads with the flow of commit dd7c157.
 
 Partition sign-off (run 16)
 ---------------------------
@@ -44,7 +44,8 @@ With the rows removed, ``make signoff-corr_partition SIGNOFF_THREADS=8 SIGNOFF_F
      - 1,518,200 um2 (goal 1,534,000 um2)
 
 The ECO stage found setup +0.283 ns and hold -0.034 ns at fast on the extracted route, changed 103 cells, rerouted 206 nets and ended at +0.181 ns setup and +0.061 ns hold, which sign-off read as +0.194 and +0.061 ns.
-The detailed route first stopped in its antenna round with ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net cfg_wdata[9]``: the nets between a port and its new buffer are held against hold repair, and the diode could not join one.
+The detailed route first stopped in its antenna round with ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net cfg_wdata[9]``.
+The nets between a port and its new buffer are held against hold repair, and the diode could not join one.
 The route and ECO stages now release those nets for the antenna rounds and hold them again after.
 
 The own scan shift simulation passed on the final netlist (``make scan-shift-corr_partition``: 8 chains, 1,225 shift cycles).
@@ -57,7 +58,8 @@ The partition's share of the clock budget is not met:
    CLOCK fast partition registers: 7748, insertion 1.034 to 1.122 ns from the pin, skew 0.087 ns   (routed)
 
 At the slow corner the routed tree is 0.057 ns over its 2.60 ns share (``make clock-tree-partition``).
-At the tree stage it came out about 0.13 ns later than in run 14, whose placement had neither the port buffers nor the memory read fences; we have not yet traced which leaf trees grew.
+At the tree stage it came out about 0.13 ns later than in run 14, whose placement had neither the port buffers nor the memory read fences.
+We have not yet traced which leaf trees grew.
 The top's trunk came out about 0.14 ns shorter than its budget (partition means 3.913 ns from the port and 2.599 ns from the pin), so the whole tree stays within the aim (below).
 
 Top to global route (run 17)

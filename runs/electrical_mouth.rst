@@ -1,9 +1,8 @@
 Electrical repair, clock pins and the east channel mouth
 ========================================================
 
-Run 15 of the runs table.
-It takes both levels of run 13 to global route again with four changes of the place stage and two of the top floorplan, and judges each at global route.
-Figures are OpenROAD's own: ``report_check_types -max_slew -max_capacitance -max_fanout`` at ``slow`` and ``fast`` with global-route parasitics and propagated clocks, the global router's log lines, and slack from the flow's stage logs.
+Run 15 of the runs table takes both levels of run 13 to global route again with four changes of the place stage and two of the top floorplan, and judges each at global route.
+The figures are OpenROAD's, from ``report_check_types -max_slew -max_capacitance -max_fanout`` at ``slow`` and ``fast`` with global-route parasitics and propagated clocks, the global router's log lines, and slack from the flow's stage logs.
 The partition stages ran through ``make build/flow/corr_partition/groute.odb THREADS=3``.
 The top's floorplan, scan and grid stages ran through make as well, and its place, clock-tree and global-route stages were run with the flow's own scripts and settings outside make, because make would have routed the partition in detail to rebuild its views.
 The top was therefore built on the partition views of run 12, and no level was routed in detail.
@@ -172,7 +171,8 @@ Slack at the end of each stage, ``slow`` corner, worst / total negative:
 
 The top's worst paths in the stage logs start at the ``scan_en`` port, which the flow leaves free and sign-off holds in both modes (sample FIFO flops under their ``clk_core`` to ``clk_sample`` bound).
 With ``scan_en`` held, the worst ``clk_core`` path of run 15 starts at ``u_partition_2/mem_est_grant`` of run 12's partition model (3.48 ns from its clock pin).
-An earlier top run, with the fence sized for 50% (five rows), read -2.14 ns there instead, on the estimator's window paths (``u_estimator.u_control.state[2]`` to ``held_delay[13]``): the clock-tree stage's legalization had moved gates of those paths up to 190 um under the shape table, where the fence took the most area.
+An earlier top run, with the fence sized for 50% (five rows), read -2.14 ns there instead, on the estimator's window paths (``u_estimator.u_control.state[2]`` to ``held_delay[13]``).
+The legalization of the clock-tree stage had moved gates of those paths up to 190 um under the shape table, where the fence took the most area.
 The fence was then made smaller, and the figures above are from the run with the committed flow.
 
 On the merged RTL and clock tree

@@ -98,22 +98,22 @@ Figures
      - 0.09
      - 
 
-Still open after these runs: the root gate enable and the other clock gate enables (-0.35 to -0.68 ns), and the clock insertion of about 4.7 ns inside the partition, which leaves no room for the top's trunk under the 5.1 ns cap.
+Still open after these runs were the root gate enable and the other clock gate enables (-0.35 to -0.68 ns), and the clock insertion of about 4.7 ns inside the partition, which leaves no room for the top's trunk under the 5.1 ns cap.
 
 Designed tree (run 14)
-======================
+----------------------
 
 Run 14 took ``corr_partition`` from synthesis to the clock tree stage with ``make build/flow/corr_partition/cts.odb THREADS=5``, on the RTL with two gates in series (the sample, bank, dump and register gates hang on the root gate, whose enable is a flop beside it).
 The tree is ``flow/clock_partition.tcl`` (physical design notes, section Clock tree plan), and the figures are from ``make clock-tree-stage-partition`` on ``cts.odb`` with placement parasitics.
 
 Cause
------
+^^^^^
 
 The old tree was the tree builder's alone.
 It moved nothing near the pin, balanced the ungated registers to the deepest of three gates in series, and left the partition's registers 3.59 to 4.41 ns from the pin at the tree stage of run 12 (slow), which with a 1.5 ns trunk at the top is over the 5.1 ns cap.
 
 What the first versions of the script showed
---------------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - One tree for each leaf gate, from the tree builder, spread by up to 0.53 ns between its near and far registers where the group was wide (the root clock's 130 registers and memories span the whole partition):
 
@@ -132,10 +132,10 @@ What the first versions of the script showed
   The group and part buffers are ``sg13g2_buf_16``, which is now kept out of the tree builder's list. The script stops if any register or memory is not on a leaf buffer of the tree builder with at most 8 loads.
 - With buffers only every 200 um, the tree builder gave 22 of its roots up to 32 loads (``clkbuf_0_clock_part_net14358/X``, fanout 32 against 8). The script splits such a net in four by place.
 - Balancing every tree to the latest one of each round chased a target that rose by 0.1 ns a round. The target is now the latest tree of the first round.
-- The SPEF of the placement estimate could not be read back, because buffer and net names were the same (``pin clock_part14588:0 not found``); the nets now end in ``_net``.
+- The SPEF of the placement estimate could not be read back, because buffer and net names were the same (``pin clock_part14588:0 not found``). The nets now end in ``_net``.
 
 Result
-------
+^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -175,12 +175,12 @@ Run 12's insertion comes from the same check on its ``cts.odb``, with insertion 
 The tree has 2,597 cells: 1,926 ``sg13g2_buf_8`` of the tree builder, 407 ``sg13g2_buf_16`` of the script and 256 ``sg13g2_buf_4`` balancing buffers.
 Every clock gate drives one buffer, and no clock net has more than eight loads.
 The worst setup path after repair is the memory write address (``u_arbiter.write_address[2]`` to ``u_bank_1.u_macro``, +0.01 ns), whose capturing memory is clocked 0.15 ns before the registers.
-``make clock-tree-partition-bad STA_INPUTS=cts`` fails on its case (one register 1.0 ns late: skew 1.052 ns, insertion 3.531 ns), as it must.
+``make clock-tree-partition-bad STA_INPUTS=cts`` fails on its case (one register 1.0 ns late, giving a skew of 1.052 ns and an insertion of 3.531 ns), as it must.
 
 Later runs (23 and 24)
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
-The top's tree stage (``top_clock_tree.rst``) changed the steps that both levels share, and each change was tried on the partition first:
+The top's tree stage (run record "Top clock tree and first global route") changed the steps that both levels share, and each change was tried on the partition first:
 
 - Splitting every leaf buffer whose registers lay over 200 um apart (34 of them) or over 400 um (9) added a level below those leaves and raised the partition's skew at the tree stage to 0.429 and 0.416 ns (latest register ``gen_channel[2].u_channel.dump``, 2.728 ns). The split is kept for registers over 800 um apart, which the partition does not have.
 - Taking registers over 500 um from the median of a small group out as groups of their own made them the latest trees (2.734 ns against 2.600 ns). The bound is 1,000 um, which no partition register reaches.

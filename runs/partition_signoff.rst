@@ -56,7 +56,8 @@ Second full run, after the assertion fix (run 12)
 -------------------------------------------------
 
 The solve-latency assertion in ``rtl/estimator.sv`` is now armed once the core reset has been seen low, by a flag that exists in simulation only (commit a8ba6d0).
-On its own, ``signoff run signoff/corr_partition.toml --only gatesim -j 4`` then passed 24 of 25 items; the one item that failed said only that the pending row for gatesim had nothing left to cover, so the row was removed.
+On its own, ``signoff run signoff/corr_partition.toml --only gatesim -j 4`` then passed 24 of 25 items.
+The one item that failed said only that the pending row for gatesim had nothing left to cover, and the row was removed.
 
 The partition was then rebuilt from global route with the flow of commit 6d3dce2, whose reserve setting (``GROUTE_ADJUSTMENTS``) gives the partition its earlier values. Its LEF and its three Liberty views came out byte for byte equal to those of run 7.
 ``signoff run signoff/corr_partition.toml -j 3 --record`` on that layout took 47 minutes and ended:

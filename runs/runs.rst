@@ -3,7 +3,7 @@ Runs
 
 Every run below was made on this machine with the project flow (``make``).
 Runs 1 to 6 are at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics, and WNS and TNS are setup figures after repair in the place stage.
-Runs 7 and later give the figures of their last stage: OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
+Runs 7 and later give the figures of their last stage. These are OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
 Hold is the worst hold slack over the corners that the run loaded.
 
 .. list-table::
@@ -281,12 +281,12 @@ Hold is the worst hold slack over the corners that the run loaded.
      - insertion 3.687 to 4.172 ns at slow over both levels, skew 0.485 ns; 2,297 and 3,227 hold buffers
      - ``partition_clock_tree.rst``, ``top_clock_tree.rst``
 
-Run 13 is the current sign-off of both levels: the partition on run 12's layout and the top on its own.
-Runs 11 and 12 were built with the flow of commit 6d3dce2; run 11's routing ECO, final and GDS stages with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
-The top of run 13 was built by make with the flow of commit da68b19, which is unchanged up to the commit that adds its figures; its detailed route and later stages ran through ``make THREADS=8`` at commit 6728b77. Its sign-off figures are from ``make signoff-corr_top SIGNOFF_FLAGS=--record``, repeated as ``signoff run signoff/corr_top.toml -j 10 --record`` after the pending rows of run 11's short were removed.
+Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
+Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
+The top of run 13 was built by make with the flow of commit da68b19, which is unchanged up to the commit that adds its figures. Its detailed route and later stages ran through ``make THREADS=8`` at commit 6728b77. Its sign-off figures are from ``make signoff-corr_top SIGNOFF_FLAGS=--record``, repeated as ``signoff run signoff/corr_top.toml -j 10 --record`` after the pending rows of run 11's short were removed.
 
-Earlier record: run 7 was the partition and run 9 the top.
-Both were built from the flow of the commit that adds this table; the partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
+Before run 13 the record was run 7 for the partition and run 9 for the top.
+Both were built from the flow of the commit that adds this table. The partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
 
 .. image:: corr_partition_final.png
 
@@ -301,16 +301,23 @@ Rebuild from a clean checkout
 
 ``make THREADS=4 SIGNOFF_THREADS=3 SIGNOFF_FLAGS=--record signoff`` ran on a fresh clone of commit 6728b77 with an empty ``HOME`` and its own empty ``build/``.
 It synthesized both levels, took the partition through every stage to GDS and its LEF and three Liberty views, and the top from synthesis through global route, in about 75 minutes beside run 13's detailed route.
-It was then stopped in the top's detailed route, to give the cores to run 13; its later stages, sign-off runs and own checks were not run.
-Every database that it had written was compared with ``cmp`` against the build of runs 12 and 13:
+It was then stopped in the top's detailed route, to give the cores to run 13, and its later stages, sign-off runs and own checks were not run.
+Every database that it had written was compared with ``cmp`` against the build of runs 12 and 13.
+These were equal byte for byte:
 
-- equal byte for byte: the partition's placement, clock-tree, global-route, detailed-route and final databases and its LEF; the top's synthesized netlist and its floorplan, scan, grid, placement, clock-tree and global-route databases (run 13 had written these at 8 threads, the clean run at 4);
-- the partition's GDS differs from byte 16 on, in the library header where the write time stands; the rest of the file was not compared.
+- the partition's placement, clock-tree, global-route, detailed-route and final databases and its LEF
+- the top's synthesized netlist and its floorplan, scan, grid, placement, clock-tree and global-route databases (run 13 had written these at 8 threads, the clean run at 4)
+
+The partition's GDS differs from byte 16 on, in the library header where the write time stands, and the rest of the file was not compared.
 
 Test command
 ------------
 
-``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed. On commit d13cff2 it took 15 min 3 s and passed, with no make error and every ``signoff`` run ending SIGNOFF PARTIAL; later commits change only documents. On clean clones of commits 117c2c4 and e18d7b3 it took about 22 and 20 minutes and passed, each beside an 8-thread detailed route of the top; on commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error; the same run on commit b82a1c5 had taken 19 min 54 s. On b82a1c5:
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On commit d13cff2 it took 15 min 3 s and passed, with no make error and every ``signoff`` run ending SIGNOFF PARTIAL, and later commits change only documents.
+On clean clones of commits 117c2c4 and e18d7b3 it took about 22 and 20 minutes and passed, each beside an 8-thread detailed route of the top.
+On commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error, and the same run on commit b82a1c5 had taken 19 min 54 s.
+On b82a1c5 the results were:
 
 - ``corr_partition`` and ``corr_top``: lock, design, bench, coverage and mutants pass (SIGNOFF PARTIAL, as an ``--only`` run always is).
 - ``corr_top_sky130``: lock, design and bench pass.

@@ -35,7 +35,7 @@ A delay cell on the root gate clock gave it 0.2 ns in a timing trial on run 18's
 Repair at global route (run 19)
 -------------------------------
 
-Run 19 took run 12's clock-tree database through ``make THREADS=3`` at commit 0219b56: global route with timing repair (1 minute), detailed route (47 minutes), ECO (29 minutes) and final (52 s).
+Run 19 took run 12's clock-tree database through ``make THREADS=3`` at commit 0219b56, with global route and timing repair (1 minute), detailed route (47 minutes), ECO (29 minutes) and final (52 s).
 Setup repair on global-route parasitics ended in 40 s:
 
 .. code-block:: text
@@ -47,7 +47,8 @@ Setup repair on global-route parasitics ended in 40 s:
 
 The earlier passes of 15 and 10 minutes ran while the root gate enable missed by 1.58 ns, before the gate was held on its enable driver, and we did not rerun that state.
 Hold read 0.086 ns at the fast corner, so no hold buffer was added, yet the extracted route missed by 0.148 ns.
-The ECO closed hold, but one memory data pin that it had passed (+0.056 ns) missed setup by 0.136 ns after it: it had swapped the inputs of the ``sg13g2_a22oi_1`` behind a 320 um net from an ``sg13g2_a221oi_1``, and the net, routed again, went from 50.5 to 61.3 fF where the resizer had estimated 43.3 fF.
+The ECO closed hold, but one memory data pin that it had passed (+0.056 ns) missed setup by 0.136 ns after it.
+The ECO had swapped the inputs of the ``sg13g2_a22oi_1`` behind a 320 um net from an ``sg13g2_a221oi_1``, and the net, routed again, went from 50.5 to 61.3 fF where the resizer had estimated 43.3 fF.
 
 ECO with corner estimates (run 20)
 ----------------------------------

@@ -30,9 +30,9 @@ The single-cycle paths between the two clocks then failed by up to 4.8 ns:
    u_reset_core.u_request.u_second (clk_core) to forward_wdata[0] (clk_axi)   -4.80 ns setup
    cfg_addr[4] (clk_axi to clk_core, fast corner)                              -2.45 ns hold
 
-``flow/balance_axi.tcl`` now puts ``sg13g2_dlygate4sd3_1`` cells in series at the ``clk_axi`` root until the mean arrival of its registers reaches that of the top's ``clk_core`` registers.
+``flow/balance_axi.tcl`` then put ``sg13g2_dlygate4sd3_1`` cells in series at the ``clk_axi`` root until the mean arrival of its registers reached that of the top's ``clk_core`` registers.
 Nine cells took ``clk_axi`` to a mean of 6.18 ns.
-A trial on a copy of the tree, before repair, gave these crossing figures. The flow's stage then inserted the same nine cells and reached the same mean (6.184 ns); its crossing paths were not reported apart:
+A trial on a copy of the tree, before repair, gave these crossing figures. The flow's stage then inserted the same nine cells and reached the same mean (6.184 ns), but its crossing paths were not reported apart:
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +95,19 @@ Every layer up to TopMetal1 is blocked over the four partitions, so all top sign
 The next run will take the top's own adjustments, read from the congestion map of this run. Detailed routing, GDS and the top's sign-off run were not reached in this pass.
 
 Designed trunk (runs 21 to 24)
-==============================
+------------------------------
 
 These runs built the top's trees with ``flow/clock_trunk.tcl`` (physical design notes, section Clock tree plan) on the routed partition of the designed tree, with ``make build/flow/corr_top/cts.odb THREADS=5``, and judged them with ``make clock-tree-stage`` on both levels' ``cts.odb`` with placement parasitics.
 The top's placement is that of the same make run, on the pins of run 13.
 
 Cause
------
+^^^^^
 
 The tree builder balanced the top's registers against the partitions' clock tree path of 3.20 to 4.35 ns, put ``clk_axi`` behind nine delay cells and hung ``u_epoch_path.sample_sent`` on a trunk net (433.69 ps of clock slew at typical in run 13).
 With two gates in series the partition's model now gives 2.483 ns (late, slow).
 
 Trials on run 13's placement
-----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Before the make runs the script was tried on run 13's placed top:
 
@@ -115,7 +115,7 @@ Before the make runs the script was tried on run 13's placed top:
 - Levels of eight instead of four in the top's trees and trees of eight entries or fewer driven from their source took it to 4.02 ns, with the partitions at 4.00 ns.
 
 Runs
-----
+^^^^
 
 - Run 21 gave 3.718 to 3.999 ns at slow and a skew of 0.281 ns, but one register of the reset control hung on a leaf buffer 1.3 mm away. ``sample_sent`` was on a leaf net of five registers (0.054 ns of slew at slow).
 
@@ -135,7 +135,7 @@ Runs
 - Run 24 takes registers over 1,000 um from the median of a small group out as groups of their own (the reset synchronizer copies stand in pairs near the partitions), and moves a leaf buffer left over 200 um from its registers to them (105 at the top, 3 in the partition).
 
 Figures
--------
+^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,6 @@ Figures
      - 763
 
 The four partition pins are reached within 3 ps of each other, at 1.33 ns from the port at slow.
-The worst setup paths are the estimator's (section on run 13), which this run did not change.
+The worst setup paths are the estimator's (run record "Top outline and global route", section Sign-off (run 13)), which this run did not change.
 
 Not run: the routing of these trees, their extraction and sign-off, the clock slew at typical, and idle and full-load power. The placement estimate gives the trunks the same wire as every clock net, so the trunk on TopMetal1 will be faster once routed, and the balance must be judged again on the routed top.

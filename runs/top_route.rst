@@ -1,10 +1,10 @@
 Top outline and global route
 ============================
 
-These runs took ``corr_top`` from the clock tree to a converged global route.
-Runs 10 and 11 of the runs table.
-Figures are OpenROAD's own: the placer's and the global router's log lines, and slack with placement or global-route parasitics at the slow and fast corners.
-The experiments at global route ran ``global_route`` on a copy of the clock-tree database outside the flow, with the same SDC and corners and without the flow's block antenna diodes and repair; the flow's own stage then repeated the chosen setting.
+Runs 10 and 11 of the runs table took ``corr_top`` from the clock tree to a converged global route.
+The figures are OpenROAD's, from the placer's and the global router's log lines and from slack with placement or global-route parasitics at the slow and fast corners.
+The experiments at global route ran ``global_route`` on a copy of the clock-tree database outside the flow, with the same SDC and corners and without the flow's block antenna diodes and repair.
+The flow's stage then repeated the chosen setting.
 
 Run 10: the first outline does not route
 ----------------------------------------
@@ -34,13 +34,13 @@ Three global routes on its clock-tree database, with 10 extra iterations a round
      - 35 minutes, in its second round
 
 The earlier flow run on this outline (run 9) had also been stopped after about 95 minutes.
-Diagnosis: the spine was too full; the reserve alone did not make it routable.
-Fix: the top's outline is now sized at 40% (``TOP_UTILIZATION`` in the flow), and the top's placement density is 0.55.
+The spine was too full, and the reserve alone did not make it routable.
+The outline of the top is now sized at 40% (``TOP_UTILIZATION`` in the flow), and its placement density is 0.55.
 
 Run 11: the wider spine
 -----------------------
 
-With 40%, the spine is 470.40 um, the strip 423.36 um and the die 3,202.56 x 2,672.46 um; the starting utilization of spine, strip and channels is 37.92%.
+With 40%, the spine is 470.40 um, the strip 423.36 um and the die 3,202.56 x 2,672.46 um, and the starting utilization of spine, strip and channels is 37.92%.
 The placer then reported a minimum feasible density of 0.46 (from 0.61).
 The clock tree stage (``flow/cts.tcl`` with the ``clk_axi`` balance, 8 threads) gave, with placement parasitics:
 
@@ -101,12 +101,13 @@ With 0.3 on Metal2 and Metal3 and 0.1 above, the global route converged after 12
    TopMetal1          82645          6885            8.33%             0 /  0 /  0
 
 Slack on those routes was -3.14 ns setup and -0.14 ns hold, before the flow's repair on routed wires.
-Fix: the reserve is now a setting of each level (``GROUTE_ADJUSTMENTS``): the partition keeps 0.65, 0.5 and 0.15, and the top takes 0.3, 0.3 and 0.1.
+The reserve is now a setting of each level (``GROUTE_ADJUSTMENTS``).
+The partition keeps 0.65, 0.5 and 0.15, and the top takes 0.3, 0.3 and 0.1.
 
 Detailed route (run 11)
 -----------------------
 
-``flow/droute.tcl`` on 12 threads: the first pass went from 35,948 violations to 15,208, 14,412, 689 and 78, and then stayed between 5 and 15 through the 64 iterations of each pass.
+With ``flow/droute.tcl`` on 12 threads, the first pass went from 35,948 violations to 15,208, 14,412, 689 and 78, and then stayed between 5 and 15 through the 64 iterations of each pass.
 Antenna repair took the nets that break the rule from 95 to 3, 1 and 0 in three rounds, each followed by a detailed route of about 20 minutes.
 The router's report then named 14 spacing violations on Metal2 at the north edge, all between the ``clk_core`` and ``clk_axi`` pins and their neighbouring ``s_axi_*`` pins:
 
@@ -116,9 +117,10 @@ The router's report then named 14 spacing violations on Metal2 at the north edge
      srcs: net:s_axi_wdata[2] net:clk_axi
      bbox = (1626.3400, 2671.7400) - (1626.6200, 2672.4600) on Layer Metal2
 
-Diagnosis: the clock roots carry the tree's non-default rule (double spacing), which cannot be met beside port pins one track apart.
-Fix: a routing ECO stage (``flow/eco.tcl``) reads the router's report, takes the non-default rule off the nets it names, removes their wires and routes them again on the routed database. It named six nets and took the rule off ``clk_axi`` and ``clk_core``; its detailed route went from 531 violations to 0 in five iterations, with no antenna violation.
-The detailed route's own log was overwritten later by a stopped make run; the figures above were read from it before.
+The clock roots carry the tree's non-default rule (double spacing), which cannot be met beside port pins one track apart.
+A routing ECO stage (``flow/eco.tcl``) was added. It reads the router's report, takes the non-default rule off the nets it names, removes their wires and routes them again on the routed database.
+It named six nets and took the rule off ``clk_axi`` and ``clk_core``, and its detailed route went from 531 violations to 0 in five iterations, with no antenna violation.
+The log of the detailed route was overwritten later by a stopped make run, and the figures above were read from it before that.
 
 Sign-off (run 11)
 -----------------
@@ -149,9 +151,10 @@ Sign-off (run 11)
    * - lvs
      - fail: the same short, and ``corr_partition`` is not signed off
    * - drc
-     - not ended when this record was written; ``signoff run signoff/corr_top.toml --only drc -j 4`` on the same layout later, with the main rules only (18 minutes), failed on 2 markers of ``M2.b`` (Metal2 space 0.21 um) at (1371.99, 0.09) and (1825.59, 0.09) um, the scan pins against the VSS via stacks
+     - not ended when this record was written. A later ``signoff run signoff/corr_top.toml --only drc -j 4`` on the same layout, with the main rules only (18 minutes), failed on 2 markers of ``M2.b`` (Metal2 space 0.21 um) at (1371.99, 0.09) and (1825.59, 0.09) um, the scan pins against the VSS via stacks
 
-Structure and crossings are specification matters: the interface notes ignore address bits 1:0 and the byte strobes and answer only ``OKAY`` or ``SLVERR``, and ``clk_axi`` is ``clk_core`` divided by two with aligned edges.
+Structure and crossings are matters of the specification.
+The interface notes ignore address bits 1:0 and the byte strobes and answer only ``OKAY`` or ``SLVERR``, and ``clk_axi`` is ``clk_core`` divided by two with aligned edges.
 ``signoff/corr_top.toml`` now lists the allowances, ``related_clocks`` and the reset and FIFO crossings, and ``signoff run signoff/corr_top.toml --only structure,crossings`` then passed both (7 of 7 and 8 of 8 items).
 The rest stand in ``signoff/pending`` with their figures.
 
@@ -186,11 +189,11 @@ Sign-off's routing check on run 11 named 20 shorts, all alike:
 
    fail shorts: 20 shorts: VSS to scan_in[16] on Metal2 at 1373.775 0.048 um, VSS to scan_in[18] on Metal2 at 1373.330 0.048 um, ...
 
-Diagnosis: the core area starts at the die edge, so the south row's VSS rail lies on the edge, and each TopMetal1 strap stacks vias from Metal1 to TopMetal1 onto it (Metal2 pad 1372.0 to 1376.8 um by -0.22 to 0.22 um for the strap at 1371.9 um).
+The core area starts at the die edge, so the south row's VSS rail lies on the edge, and each TopMetal1 strap stacks vias from Metal1 to TopMetal1 onto it (Metal2 pad 1372.0 to 1376.8 um by -0.22 to 0.22 um for the strap at 1371.9 um).
 The floorplan had placed the south scan pins (Metal2, 0 to 0.72 um from the edge) before the grid existed, over two of these stacks.
-Fix: the floorplan now excludes every TopMetal1 strap, widened by 1 um, from pin placement on the south and north edges (``flow/top_straps.tcl``, which the grid stage reads for the strap pitch and offset).
+The floorplan now excludes every TopMetal1 strap, widened by 1 um, from pin placement on the south and north edges (``flow/top_straps.tcl``, which the grid stage reads for the strap pitch and offset).
 The grid stage then fails if any port pin overlaps a VDD or VSS shape on its own layer.
-On run 11's grid database that check named 20 pins (32 ``scan_in`` and 8 ``scan_out`` overlaps); on run 13's it reports ``port pins clear of the supply shapes``.
+On run 11's grid database that check named 20 pins (32 ``scan_in`` and 8 ``scan_out`` overlaps), and on run 13's it reports ``port pins clear of the supply shapes``.
 
 The flow's global route of run 13 at run 11's reserve (Metal2 0.3, Metal3 0.3, upper layers 0.1) ended with one overflow after 30 extra iterations:
 
@@ -201,7 +204,8 @@ The flow's global route of run 13 at run 11's reserve (Metal2 0.3, Metal3 0.3, u
      comment: capacity:0 usage:1 overflow:1
      bbox = (1836.0000, 1137.6000) - (1843.2000, 1144.8000) on Layer -
 
-The gcell is the mouth of the east channel against ``u_partition_1``; the net runs from a spine buffer to a repeater in the channel, and the channel also carries the 67 result nets to the east edge.
+The gcell is the mouth of the east channel against ``u_partition_1``.
+The net runs from a spine buffer to a repeater in the channel, and the channel also carries the 67 result nets to the east edge.
 On a copy of the clock-tree database, a shifted gcell origin left the same overflow, while a Metal3 reserve of 0.25 or 0.2 converged in four or five extra iterations with no overflow.
 The flow takes 0.25, the smaller change.
 
@@ -258,7 +262,7 @@ Sign-off (run 13)
    * - lock, design, antenna, bench, placement, structure, crossings, grid, equiv, parasitics, corners, coverage, constrained, exceptions, sdc, macros, power, rtl, ir, mutants, goals
      - pass
    * - routing, drc (main rules only), lvs
-     - clean; each failed only because its pending row, written for run 11's scan-pin short, named nothing that still fails, and the rows were removed
+     - clean. Each failed only because its pending row, written for run 11's scan-pin short, named nothing that still fails, and the rows were removed
    * - clocks
      - fail: clock slew 433.69 ps at typical against 150 ps at ``u_epoch_path.sample_sent`` (1 of 7,260 clock pins), both modes
    * - slack
@@ -272,10 +276,12 @@ Sign-off (run 13)
    * - levels
      - open: ``corr_partition`` is not signed off
 
-With those three rows removed and a row added for the clock slew, ``signoff run signoff/corr_top.toml -j 10 --record --out build/signoff/corr_top_13b`` on the same layout ended ``SIGNOFF OPEN corr_top (not signed off): 24 passed; open: gatesim, size, slack, clocks, electrical, levels`` (about 18 minutes; routing, DRC and LVS passed).
+With those three rows removed and a row added for the clock slew, ``signoff run signoff/corr_top.toml -j 10 --record --out build/signoff/corr_top_13b`` on the same layout ended ``SIGNOFF OPEN corr_top (not signed off): 24 passed; open: gatesim, size, slack, clocks, electrical, levels`` (about 18 minutes, with routing, DRC and LVS passing).
 
-The flop ``u_epoch_path.sample_sent`` sits at (2912.2, 2419.2) um in the north-east strip and hangs on the trunk net ``clknet_5_28_0_clk_core_regs`` of a level-5 buffer at (1822.1, 2143.3) um, beside four leaf buffers about 1 mm east, instead of on a leaf buffer; the long wire gives the slew.
-Hold is worse than in run 11 (-0.104 ns at fast): the misses lie on the scan data pins of the result register, and reset removal misses start at the top's reset hold synchronizers. Neither was diagnosed further here.
+The flop ``u_epoch_path.sample_sent`` sits at (2912.2, 2419.2) um in the north-east strip and hangs on the trunk net ``clknet_5_28_0_clk_core_regs`` of a level-5 buffer at (1822.1, 2143.3) um, beside four leaf buffers about 1 mm east, instead of on a leaf buffer.
+The long wire gives the slew.
+Hold is worse than in run 11 (-0.104 ns at fast).
+The misses lie on the scan data pins of the result register, and reset removal misses start at the top's reset hold synchronizers. Neither was diagnosed further here.
 
 The project's own checks on this layout, with the partition of run 12, each through make after the sign-off run (``THREADS`` 2 to 4):
 
@@ -327,5 +333,6 @@ It has not been through equivalence, timing or the routed netlist, and it needs 
 The same trace showed a weakness of the bench.
 The ``axi`` run's later dump check (epoch 9, channel 1) expects the integration one sample later than the channel's own marker.
 The bench measures the marker's delay from the strobe once and reuses it, and the delay can differ by one sample edge with the phase of the strobe against ``clk_axi``.
-A variant of the bench that held the resets inactive for 24 cycles before the first reset shifted that timing and failed the check from seeds 2, 3, 11, 12 and 24; the committed bench passed it in every sign-off run whose resets were seen.
+A variant of the bench that held the resets inactive for 24 cycles before the first reset shifted that timing and failed the check from seeds 2, 3, 11, 12 and 24.
+The committed bench passed it in every sign-off run whose resets were seen.
 This explanation comes from reading the bench and the one-sample offset, not from a trace of the bench.

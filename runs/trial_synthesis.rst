@@ -26,7 +26,7 @@ The count includes the two SRAM macros and the clock gates.
 
 Every channel holds 1,505 flops (552 accumulator, 552 dump register, 170 in the NCOs and the code generator, 89 in the tap line, 125 channel registers, 10 fan-out copies and 7 control), and the partition adds 223 of its own.
 The flop count is on the plan's estimate.
-The other cells are not: a channel takes about 3,600 cells against the 1,370 that the plan allowed, about 1,000 of them in its six 22-bit saturating adders.
+The other cells are not. A channel takes about 3,600 cells against the 1,370 that the plan allowed, about 1,000 of them in its six 22-bit saturating adders.
 
 Before this count we removed about 4,500 cells at six channels (27,103 to 22,515).
 The accumulator ring is clocked only in its four bank cycles, the dump registers are read out by shifting instead of through a mux, and the mixer is built from shifts.
