@@ -31,9 +31,9 @@ vectors:
 	python3 model/gen_vectors.py $(if $(CHANNELS),--channels $(CHANNELS))
 
 # SIGN-OFF CHECKS
-# Mutants and coverage are judged at both IHP levels; the sky130 reference runs the same bench on
-# its own wrappers. The three runs go side by side inside one recipe, because make itself runs
-# serially (see below).
+# Mutants and coverage are judged at both IHP levels, and the sky130 reference runs the same bench
+# on its wrappers. The three runs go side by side inside one recipe, because make runs one recipe
+# at a time (.NOTPARALLEL above).
 lock-design-bench:
 	@mkdir -p build/signoff; pids=""; \
 	for level in corr_partition corr_top; do \
@@ -83,7 +83,7 @@ views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
   $(foreach level,$(PLACED_LEVELS),$(foreach view,final.v final.def final.spef,$(FLOW_BUILD)/$(level)/$(view)))
 
 # DENSITY MAP (DR-8)
-# The routed partition's standard-cell density in 20 um bins, drawn as runs/corr_partition_density.png.
+# Standard-cell density of the routed partition in 20 um bins, drawn as runs/corr_partition_density.png.
 density-map: $(PARTITION)/final.odb
 	DB=$< OUT=$(PARTITION)/density.csv openroad -no_init -exit -threads 1 scripts/density_map.tcl \
 	  > $(PARTITION)/density.log 2>&1 || { cat $(PARTITION)/density.log; exit 1; }
@@ -91,10 +91,10 @@ density-map: $(PARTITION)/final.odb
 	python3 scripts/density_png.py $(PARTITION)/density.csv runs/corr_partition_density.png
 
 # SIGN-OFF
-# Every level is judged even when an earlier one fails, and every own check runs, so one pass
-# lists all that is open. The partition goes first, because the top's level check reads its run.
-# The sky130 reference has no layout, so only its function and size are judged there; the port
-# checks compare it with the IHP netlists.
+# Each level is judged even when an earlier one fails, and all own checks run, so that one pass
+# lists all that is open. The partition goes first, because the level check of the top reads its
+# run. The sky130 reference has no layout, and only its function and size are judged there. The
+# port checks compare it with the IHP netlists.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \

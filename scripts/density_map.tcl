@@ -1,7 +1,3 @@
-# Writes the standard-cell density of a placed or routed database on a grid of square bins, as
-# CSV rows "x_um,y_um,density": the cell area in the bin over the bin's area outside macros.
-# Fill and decap cells (CORE_SPACER) and well taps hold no logic and are left out.
-# Inputs: DB (the database), BIN_UM (bin edge, default 20), OUT (the CSV file).
 set bin_um [expr {[info exists ::env(BIN_UM)] ? $::env(BIN_UM) : 20.0}]
 if {![file exists $::env(DB)]} {
   puts "FAIL input: $::env(DB) is missing"
@@ -44,6 +40,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     spread blocked [$inst getBBox]
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    # fill, decap and well taps hold no logic
     spread cell_area [$inst getBBox]
     incr cells
   }
@@ -54,6 +51,7 @@ if {$cells == 0} {
 }
 set handle [open $::env(OUT) w]
 puts $handle "x_um,y_um,density"
+# CELL AREA OVER FREE BIN AREA
 set full [expr {double($bin) * $bin}]
 for {set row 0} {$row < $rows} {incr row} {
   for {set col 0} {$col < $columns} {incr col} {

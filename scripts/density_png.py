@@ -1,8 +1,3 @@
-"""Renders a density CSV from scripts/density_map.tcl as a PNG heat map and prints its figures.
-
-Bins under macros (density -1) are grey; density runs from dark blue (0) through green and
-yellow to red (1.0 and over). One bin becomes one square of SCALE pixels, north up.
-"""
 import argparse
 import csv
 import struct
@@ -10,6 +5,8 @@ import sys
 import zlib
 
 
+# Bins under macros are grey, and density runs from dark blue (0) through green and yellow
+# to red (1.0 and over).
 def colour(density):
     if density < 0:
         return (96, 96, 96)
@@ -52,6 +49,7 @@ def main():
         return 1
     xs = sorted({x for x, _ in bins})
     ys = sorted({y for _, y in bins}, reverse=True)
+    # one bin to a square of scale pixels, north up
     pixels = []
     for y in ys:
         line = []

@@ -61,9 +61,8 @@ if {[llength $partitions] != 4 || [llength $memories] != 10} {
 }
 
 # PARASITICS
-# The flow writes one nominal extraction per level, which stands for the typical corner until a
-# typical file of its own is written. Each partition copy takes the partition's extraction under
-# its instance name.
+# The typical extraction of each level is read, or the nominal one where no typical file exists.
+# Each partition copy takes the extraction of the partition under its instance name.
 proc extraction {level} {
   global flow_build stage
   foreach name [list ${stage}_typ.spef $stage.spef] {

@@ -1,10 +1,10 @@
-# Prints the [power] sources of the top for signoff/corr_top.toml: the west and east ends of every
-# TopMetal2 strap, 5 um inside the die edge, for VDD and VSS.
 read_db $::env(DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set inset [ord::microns_to_dbu 5.0]
 
+# POWER SOURCES OF THE TOP
+# The [power] table of the top's sign-off configuration takes both ends of each TopMetal2 strap.
 foreach net_name {VDD VSS} {
   set points {}
   foreach swire [[$block findNet $net_name] getSWires] {

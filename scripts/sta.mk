@@ -6,7 +6,7 @@ STA_INPUTS ?= signoff
 # INPUTS
 # STA_INPUTS=place times netlists written here from the placed databases, without parasitics
 # and with ideal clocks, for development only. STA_INPUTS=cts judges the built tree before any
-# route: netlists and placement parasitics written here from each level's cts.odb.
+# route, on netlists and placement parasitics written here from the cts.odb of each level.
 ifeq ($(STA_INPUTS),flow)
 STA_PARTITION_NETLIST ?= $(FLOW_BUILD)/corr_partition/final.v
 STA_TOP_NETLIST ?= $(FLOW_BUILD)/corr_top/final.v

@@ -74,7 +74,7 @@ foreach level {corr_partition corr_top} {
   set starting [dict get $start utilization]
   puts [format "%s starting_utilization_pct %.2f (%s)" $level $starting [describe $start]]
 
-  # The flow writes its own figure when it swaps in the scan flops; both must use one definition.
+  # The flow writes its own figure when it swaps in the scan flops, and both must use one definition.
   if {$starting_db eq "$level_dir/scan.odb"} {
     set flow_file $level_dir/starting_utilization.txt
     if {![file exists $flow_file]} {

@@ -525,7 +525,7 @@ module corr_top_tb;
   always begin
     axi_sample_point();
 
-    // Own reset: readies low from edge t+2, outputs clear from t+3
+    // AXI reset, readies low from edge t+2 and outputs clear from t+3
     if (axi_stopped())
       check(!s_axi_awready && !s_axi_wready && !s_axi_arready, "AXI ready high while the AXI domain is stopped");
     if (axi_cleared())
@@ -1192,7 +1192,7 @@ module corr_top_tb;
     power_on_done = 1'b1;
   endtask
 
-  // Releases rst_sample_n after a sample edge; the write side captures its first sample four edges later
+  // Releases rst_sample_n after a sample edge, and the write side captures its first sample four edges later
   task automatic release_sample_reset();
     sample_wait(1);
     rst_sample_n = 1'b1;
@@ -1989,7 +1989,7 @@ module corr_top_tb;
     stop_epochs();
     core_wait(6000);
 
-    // A write against the bus reset in every cycle of its transfer: carried out only if the reset is first
+    // A write against the bus reset in every cycle of its transfer, carried out only if the reset is first
     // sampled after the edge that completes it
     for (int late_data = 0; late_data <= 2; late_data += 2)
       for (int offset = 0; offset < 7; offset++) begin
@@ -2016,7 +2016,7 @@ module corr_top_tb;
     check(carried_count > 0 && carried_count < 14,
           $sformatf("bench: bus reset sweep carried out %0d of 14 writes, so it misses an outcome", carried_count));
 
-    // A read against the bus reset: the next read gets its own data
+    // A read against the bus reset, after which the next read gets its own data
     for (int offset = 0; offset < 8; offset++) begin
       axi_wait(1);
       read_id = axi_read_post(dump_address(2, 0, 3, 0));
@@ -2170,7 +2170,7 @@ module corr_top_tb;
     longint longest = 0;
     logic [31:0] data;
 
-    // Read and write complete at the same edge: the write goes first
+    // Read and write complete at the same edge, write first
     axi_write(AMP_FLOOR, 32'h0000_1111);
     axi_wait(1);
     write_id = axi_write_post(AMP_FLOOR, 32'h0000_2222);
@@ -2184,7 +2184,7 @@ module corr_top_tb;
           $sformatf("read completed with a write to the same address returns 0x%08h, expected the new 0x2222",
                     read_done_early.data));
 
-    // Read complete while the write waits for its data: the read goes first
+    // Read complete while the write waits for its data, read first
     axi_wait(1);
     write_id = axi_write_post(AMP_FLOOR, 32'h0000_3333, 0, 8);
     read_id = axi_read_post(AMP_FLOOR, 1);
@@ -2210,7 +2210,7 @@ module corr_top_tb;
           $sformatf("channel-state read answered %0d AXI edges after its handshake, expected 6",
                     done.response_cycle - done.request_cycle));
 
-    // Window reads of variable latency while the design works; responses come in either core phase
+    // Window reads of variable latency while the design works, with responses in either core phase
     start_traffic(600, 1, 0, 1);
     wait_marker(3);
     align_reference();
@@ -2374,7 +2374,7 @@ module corr_top_tb;
   endtask
 
   // TEST: BACK-PRESSURE
-  // The result port holds off for 1.5 epochs and later for 3.5 epochs; every fitted record is either
+  // The result port holds off for 1.5 epochs and later for 3.5 epochs. Each fitted record must be
   // received whole or counted as dropped.
   task automatic test_backpressure();
     int EPOCH_SAMPLES = 1300;
@@ -2460,7 +2460,7 @@ module corr_top_tb;
     load_shape_table();
     check_shape_table(3);
 
-    // Channel write against a strobe_edge: old_control the marker if forwarded at an edge old_control the strobe_edge edge
+    // Enable writes around a strobe, taken by its marker when forwarded before the strobe edge
     for (int lag = 0; lag < 7; lag++) begin
       bit enable = lag % 2 == 0;
       longint forward_edge;

@@ -48,7 +48,7 @@ module four_state_tb;
   corr_top dut (.*);
 
   // CLOCKS
-  // clk_axi is clk_core divided by two with aligned rising edges, clk_sample runs on its own phase.
+  // clk_axi is clk_core divided by two with aligned rising edges, and clk_sample runs on its own phase.
   always #(CORE_NS / 2) clk_core = ~clk_core;
   always @(posedge clk_core) clk_axi <= ~clk_axi;
 
