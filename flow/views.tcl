@@ -1,5 +1,8 @@
 set_thread_count $::env(THREADS)
 read_db $::env(LEVEL_DIR)/final.odb
+# The session's one corner is defined by name, because read_extracted reads the SPEF for a named
+# corner. Left undefined, the corner's scene is not found (STA-0107).
+define_corners $::env(CORNERS)
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 set ::clock_tree_built 1
