@@ -79,8 +79,18 @@ ci: check-model lock-design-bench place-corr_partition check-floorplan check-flo
 # LAYOUT AND HAND-OFF VIEWS
 route: $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)
 gds: $(PARTITION)/final.gds $(TOP)/final.gds
-views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
-  $(foreach level,$(PLACED_LEVELS),$(foreach view,final.v final.def final.spef,$(FLOW_BUILD)/$(level)/$(view)))
+
+# The partition's views serve the top, and the top's serve chip integration. Each level hands
+# over its GDS, abstract, Liberty and SPEF by corner, netlist, DEF and an SDC for each mode and
+# corner.
+HANDOFF_VIEWS := $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(call LEVEL_VIEWS,$(level)) \
+    $(call LEVEL_SDCS,$(level)) $(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.def \
+    $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(level)/final_$(corner).spef)) \
+  $(SKY130)/synth.v
+views: $(HANDOFF_VIEWS)
+	@for view in $^; do \
+	  [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
 
 # DENSITY MAP (DR-8)
 # The routed partition's standard-cell density in 20 um bins, drawn as runs/corr_partition_density.png.

@@ -207,7 +207,8 @@ $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.sum
 	$(call openroad_stage,flow/final.tcl,final)
 # The final stage writes these beside its database. They have no rule of their own, because make
 # 4.4 remade a grouped target that was reached through one of its other files.
-$(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef: $(FLOW_BUILD)/%/final.odb ;
+$(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef \
+  $(FLOW_BUILD)/%/final_slow.spef $(FLOW_BUILD)/%/final_typ.spef $(FLOW_BUILD)/%/final_fast.spef: $(FLOW_BUILD)/%/final.odb ;
 
 # GDS
 IHP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -229,21 +230,40 @@ $(FLOW_BUILD)/%.png: export IMAGE_STAGE = $(notdir $*)
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
 	$(call openroad_stage,flow/image.tcl,image_$(notdir $*))
 
-# PARTITION VIEWS FOR THE TOP
-# Each corner's timing model comes from a session of its own on the routed partition.
-$(PARTITION)/views.sum: $(PARTITION)/final.sum FORCE
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session of its own on the routed level, and the slow
+# session also writes the abstract. The SDC that the level above reads is written for each mode
+# and corner, because it carries the clock latency measured at that corner.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+$(FLOW_BUILD)/%/views.sum: $(FLOW_BUILD)/%/final.sum FORCE
 	@$(CHECKSUM) $@ $< flow/views.tcl
-$(PARTITION)/corr_partition_slow.lib: export CORNERS := slow
-$(PARTITION)/corr_partition_slow.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
-	$(call openroad_stage,flow/views.tcl,views_slow)
-$(PARTITION)/corr_partition.lef: $(PARTITION)/corr_partition_slow.lib ;
-$(PARTITION)/corr_partition_typ.lib: export CORNERS := typ
-$(PARTITION)/corr_partition_typ.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
-	$(call openroad_stage,flow/views.tcl,views_typ)
-$(PARTITION)/corr_partition_fast.lib: export CORNERS := fast
-$(PARTITION)/corr_partition_fast.lib: $(PARTITION)/final.odb $(PARTITION)/views.sum
-	$(call openroad_stage,flow/views.tcl,views_fast)
-PARTITION_VIEWS := $(PARTITION)/corr_partition.lef $(foreach corner,slow typ fast,$(PARTITION)/corr_partition_$(corner).lib)
+$(FLOW_BUILD)/%/sdc.sum: $(FLOW_BUILD)/%/final.sum FORCE
+	@$(CHECKSUM) $@ $< flow/interface_sdc.tcl $(foreach mode,$(VIEW_MODES),flow/$(LEVEL)_$(mode).sdc)
+
+# Arguments: level, corner
+define corner_views
+$(FLOW_BUILD)/$(1)/$(1)_$(2).lib: export CORNERS := $(2)
+$(FLOW_BUILD)/$(1)/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/views.sum
+	$$(call openroad_stage,flow/views.tcl,views_$(2))
+endef
+
+# Arguments: level, mode, corner
+define mode_sdc
+$(FLOW_BUILD)/$(1)/$(1)_$(2)_$(3).sdc: export CORNERS := $(3)
+$(FLOW_BUILD)/$(1)/$(1)_$(2)_$(3).sdc: export VIEW_MODE := $(2)
+$(FLOW_BUILD)/$(1)/$(1)_$(2)_$(3).sdc: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/sdc.sum
+	$$(call openroad_stage,flow/interface_sdc.tcl,sdc_$(2)_$(3))
+endef
+
+$(foreach level,corr_partition corr_top,\
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(level),$(corner))))\
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_sdc,$(level),$(mode),$(corner)))))\
+  $(eval $(FLOW_BUILD)/$(level)/$(level).lef: $(FLOW_BUILD)/$(level)/$(level)_slow.lib ;))
+
+LEVEL_VIEWS = $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib)
+LEVEL_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(mode)_$(corner).sdc))
+PARTITION_VIEWS := $(call LEVEL_VIEWS,corr_partition)
 $(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
 	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trunk.tcl $(PARTITION_VIEWS)
 

@@ -10,18 +10,23 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/slack.tcl
 # The corner's extracted capacitance is scaled as in the ECO and final stages (flow/slack.tcl).
-read_extracted $::env(LEVEL_DIR)/final.spef
+read_extracted $level_dir/final.spef
 
 # Each corner's view is written in a session of its own, because with several corners loaded
-# the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The
-# clock port's driving cell would be counted into every arc of the model, so the clock gets an
-# ideal edge here instead.
+# the fast view takes the slow corner's clock-to-output and hides hold misses at the level
+# above. A clock port's driving cell would be counted into every arc of the model, so each
+# clock gets an ideal edge here instead.
 set corner [lindex $corners 0]
-set_input_transition 0 [get_ports clk_core]
-write_timing_model -library_name corr_partition_$corner -cell_name corr_partition \
-  $::env(LEVEL_DIR)/corr_partition_$corner.lib
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set_input_transition 0 [get_ports $clock_ports]
+write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/corr_partition.lef
+  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
 }
