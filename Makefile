@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export CHANNELS ?=
 
 include flow/flow.mk
-include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
+include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk scripts/lef.mk
 
 # Make runs one recipe at a time. Under make -j, make 4.4 remade databases whose content sum was
 # unchanged, so parallel work is done inside the recipes instead.
@@ -109,7 +109,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
-  port-rtl port-rtl-bad port-netlist port-netlist-bad
+  port-rtl port-rtl-bad port-netlist port-netlist-bad lef-corr_top lef-corr_top-bad
 signoff: views
 	@failed=""; \
 	for check in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
