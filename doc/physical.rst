@@ -706,7 +706,98 @@ It removes no buffers either, because a merge of two nets stopped the incrementa
 Partition views
 ---------------
 
-The top is built with the partition's ``corr_partition.lef`` (``write_abstract_lef -bloat_occupied_layers``) and a Liberty model for each corner (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``).
-Each model is written from the routed partition with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF's capacitance is scaled by corner (1.12 slow, 1.0 typical, 0.88 fast) as in the ECO and final stages, and the final stage leaves ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` beside the database.
-The clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
+Both levels write their abstract and models with ``flow/views.tcl`` on the routed database.
+The top is built with the partition's ``corr_partition.lef`` (``write_abstract_lef -bloat_occupied_layers``) and a Liberty model for each corner (``corr_partition_slow.lib``, ``_typ.lib`` and ``_fast.lib``), and the top's own views of the same kind go to chip integration.
+Each model is written from the routed level with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF's capacitance is scaled by corner (1.12 slow, 1.0 typical, 0.88 fast) as in the ECO and final stages, and the final stage leaves ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` beside the database.
+The session defines its one corner by name, because the scaled SPEF is read for a named corner.
+Every clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
 The top's floorplan reruns only when the content of the abstract changes, and its clock tree stage when a model changes.
+
+Constraints for the level above
+-------------------------------
+
+A level's own SDC counts its port delays from a register inside the level (``at_mean_arrival``), which the level above cannot see.
+``flow/interface_sdc.tcl`` therefore writes an SDC for each mode and corner (``LEVEL_MODE_CORNER.sdc`` beside the database) that the level above reads with the abstract and the model.
+It contains:
+
+- the clocks of the level's own SDC, on the same ports
+- the mean clock arrival at the level's registers at that corner, as ``set_clock_latency``
+- the case analysis of the mode
+- the input and output delays of the level's own SDC, without reference pins
+
+The budgets count from that latency, so a register outside that exchanges data with the ports must be clocked with the same latency at every corner.
+The file is generated from the constraints as OpenROAD reads them (``write_sdc``), so the budgets are written only once, in the level's own SDC.
+Reset ports are asynchronous inputs, bounded inside the level by ``set_max_delay -ignore_clock_latency``, and have no budget in the file.
+Clock uncertainty, derates, drivers and loads are left to the level that reads it.
+
+Each partition budget is a share of the 7.35 ns period.
+The top's share is its launching or capturing register, the wire through the spine or the strip and the skew allowance, as derived in section Partition port budgets.
+The partition keeps the rest, less the 0.22 ns setup uncertainty, for the path between the port and its own register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Top's share
+     - Budget (max)
+     - Partition's register at the port
+     - Left in the partition
+   * - ``sample_*``
+     - in
+     - 1.4 ns
+     - 1.5 ns
+     - input register of the sample fan-out (``u_fanout.input_*``)
+     - 5.63 ns
+   * - ``cfg_*``
+     - in
+     - 2.0 ns
+     - 2.5 ns
+     - request, write and channel registers of the register port, the channels' copies of the register select and write data, and the root gate's enable flop (``root_open``, from ``cfg_req``)
+     - 4.63 ns
+   * - ``cfg_*``
+     - out
+     - 1.7 ns
+     - 2.5 ns
+     - ``cfg_ack`` and ``cfg_rdata`` registers
+     - 4.63 ns
+   * - ``mem_*``
+     - in
+     - 2.05 ns
+     - 2.5 ns
+     - read request registers of the arbiter (``read_valid``, ``read_estimator``, ``read_address``) and ``root_open``
+     - 4.63 ns
+   * - ``mem_*``
+     - out
+     - 1.75 ns
+     - 2.5 ns
+     - ``mem_*_rvalid`` registers, and the arbiter's read data registers through the bank select (``mem_rdata``)
+     - 4.63 ns
+   * - ``mem_*_grant``
+     - out
+     - 2.05 + 1.75 ns
+     - 2.5 + 2.5 ns
+     - none, because the grant is decoded from ``mem_*_req`` in the same cycle
+     - 2.13 ns
+   * - ``dump_*``
+     - out
+     - 1.45 ns
+     - 2.2 ns
+     - ``dump_done``, ``dump_slot`` and ``dump_mask`` registers of the dump writer
+     - 4.93 ns
+
+The test ports, and every port in ``shift``, keep the budgets given in section Partition port budgets.
+
+Top abstract check
+------------------
+
+Sign-off checks the partition's abstract at the top (``macros:lef/corr_partition``), but no level of this project reads the top's.
+``make lef-corr_top`` runs ``scripts/check_lef.py`` in its place, on ``corr_top.lef`` against the routed ``final.def``:
+
+- the abstract's size equals the die, its origin is the die's lower-left corner, and its class is ``BLOCK``
+- every port of the DEF is a pin of the same direction and use, with a shape on the same layer and at the same place as each shape of the DEF pin, and the abstract has no other pin
+- on every routing layer that the layout uses (wires, special wires, pins, and the cells and macros placed on it), the area in use is covered by obstructions, apart from the pin shapes
+
+A missing file or section, or one that is cut short, fails the check.
+``make lef-corr_top-bad`` runs it on a copy damaged by ``tests/cases/lef_damage_top.awk`` (outline one site narrower, ``result_valid`` one site west, no Metal4 obstruction), which must fail once for each damage, and on a copy without obstructions, which must fail as an incomplete input.
+Both targets run in ``make signoff``.
