@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export CHANNELS ?=
 
 include flow/flow.mk
-include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
+include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk scripts/lef.mk
 
 # Make runs one recipe at a time. Under make -j, make 4.4 remade databases whose content sum was
 # unchanged, so parallel work is done inside the recipes instead.
@@ -79,8 +79,18 @@ ci: check-model lock-design-bench place-corr_partition check-floorplan check-flo
 # LAYOUT AND HAND-OFF VIEWS
 route: $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)
 gds: $(PARTITION)/final.gds $(TOP)/final.gds
-views: gds $(PARTITION_VIEWS) $(SKY130)/synth.v \
-  $(foreach level,$(PLACED_LEVELS),$(foreach view,final.v final.def final.spef,$(FLOW_BUILD)/$(level)/$(view)))
+
+# The partition's views serve the top, and the top's serve chip integration. Each level hands
+# over its GDS, abstract, Liberty and SPEF by corner, netlist, DEF and an SDC for each mode and
+# corner.
+HANDOFF_VIEWS := $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.gds $(call LEVEL_VIEWS,$(level)) \
+    $(call LEVEL_SDCS,$(level)) $(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.def \
+    $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(level)/final_$(corner).spef)) \
+  $(SKY130)/synth.v
+views: $(HANDOFF_VIEWS)
+	@for view in $^; do \
+	  [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
 
 # DENSITY MAP (DR-8)
 # Standard-cell density of the routed partition in 20 um bins, drawn as runs/corr_partition_density.png.
@@ -99,7 +109,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
-  port-rtl port-rtl-bad port-netlist port-netlist-bad
+  port-rtl port-rtl-bad port-netlist port-netlist-bad lef-corr_top lef-corr_top-bad
 signoff: views
 	@failed=""; \
 	for check in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
