@@ -11,7 +11,7 @@ include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
+.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -89,6 +89,15 @@ density-map: $(PARTITION)/final.odb
 	  > $(PARTITION)/density.log 2>&1 || { cat $(PARTITION)/density.log; exit 1; }
 	grep -q '^density map:' $(PARTITION)/density.log || { cat $(PARTITION)/density.log; exit 1; }
 	python3 scripts/density_png.py $(PARTITION)/density.csv runs/corr_partition_density.png
+
+# PIN MAP
+# The top's pins by edge and its supply strap ends, drawn as doc/corr_top_pins.png from the power-grid
+# database, which holds the pins of the floorplan and the TopMetal2 supply pins.
+pin-map: $(TOP)/pdn.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $(TOP)/pins.def > $(TOP)/pins.tcl
+	openroad -no_init -exit -threads 1 $(TOP)/pins.tcl > $(TOP)/pins.log 2>&1 || { tail -n 20 $(TOP)/pins.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/pin_map.py $(TOP)/pins.def doc/corr_top_pins.png \
+	  --lef $(PARTITION)/corr_partition.lef $(call SRAM_VIEWS,lef,256x64)
 
 # SIGN-OFF
 # Every level is judged even when an earlier one fails, and every own check runs, so one pass
