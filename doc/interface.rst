@@ -247,6 +247,8 @@ Result stream
 ``result_ready`` goes only to a two-entry skid buffer at the east edge, so the engine may lower it at any edge.
 A word is held until it is accepted, and words of different records never interleave.
 There is no limit on how long ``result_ready`` may stay low: the estimator stalls behind the skid buffer and, when a newer epoch is dumped, drops whole records of the older one (``DROP_COUNT``).
+A core reset clears the port registers at edge ``t+3`` (section Resets), so a record that is still being sent then ends without ``result_last``.
+The first word after the reset is the header of a new record.
 
 Partition ports
 ---------------
@@ -705,7 +707,17 @@ Where the order is free, the testbench must accept either outcome.
      - The event wins.
    * - ``EPOCH`` read and a marker
      - The read returns the number before or after the marker (order free).
+   * - ``STATUS``, ``DROP_COUNT`` or ``TRK_FLAGS`` read and an event that sets a bit or counts a drop
+     - Order free. The read returns the value before or after the event.
+   * - Channel-register write and the channel running
+     - As in section Channel registers. The write is stored at once and used from the next marker.
    * - Two strobes before a marker is sent
      - One marker, and the epoch counts once.
    * - Overflow or underflow and a marker in the same cycle
      - Both epochs are invalid.
+   * - A strobe and the dump of the previous marker
+     - They never meet in epochs of at least ``EPOCH_MIN``, and shorter epochs are outside this specification.
+   * - A newer dump and a record held back by ``result_ready``
+     - As in section Result record. The record on the port is sent whole, and the other channels of the older epoch are dropped and counted in ``DROP_COUNT``.
+   * - ``rst_core_n`` and a record on the result port
+     - The record ends without ``result_last`` (section Result stream).
