@@ -174,7 +174,7 @@ The allowed spans come from the floorplan script, and the placed spans from run 
 
 Signal pins stand at least one track apart, and every other pin keeps 3 um clear of a clock pin, because the clock roots carry a non-default rule with twice the spacing.
 Pins on the north and south edges also keep 1 um clear of the TopMetal1 straps.
-The final DEF of run 13, made before the clock pins were spaced, has ``clk_core`` at x = 1,823.52 um and ``clk_axi`` at x = 1,631.52 um, and it must not be used for the pin plan.
+The final DEF of run 13, made before the clock pins were spaced, has ``clk_core`` at x = 1,823.52 um, ``clk_axi`` at x = 1,631.52 um and ``clk_sample`` at y = 1,131.90 um, and it must not be used for the pin plan.
 
 Clocking
 --------
