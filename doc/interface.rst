@@ -184,6 +184,7 @@ When a read and a write are both waiting, the write is forwarded first.
 Readies are registered. A ready falls at the edge of its handshake and rises at the edge that completes the response of that access.
 For a control and status register, an access forwarded at AXI edge ``f`` raises ``s_axi_bvalid`` or ``s_axi_rvalid`` at edge ``f+2``, so its response handshake is at edge ``f+3`` at the earliest.
 A channel-state access (``DELAY_INIT`` to ``AMP_SEC``) that is not answered with ``SLVERR`` raises its response at edge ``f+4``, whatever the estimator is doing.
+The first access forwarded after ``rst_axi_n`` is released can answer later than this, because the core side first completes an access that the reset abandoned. In a directed case an abandoned dump-window read delayed the next ``EPOCH`` read to ``f+9``.
 Other window accesses take longer, depending on the estimator, the tracker or the dump-memory arbiter, and complete in either phase of ``clk_axi``.
 A response stays until its handshake.
 
@@ -356,7 +357,7 @@ Partition ports
      - With ``dump_done``, the channels dumped (zero when no channel was enabled)
 
 The top drives the sample ports of all four partitions from one set of flops, so every partition sees a sample and its marker in the same cycle.
-The top sends ``cfg_req`` to one partition at a time and never while a marker is pending, nor in the 16 cycles after the marker cycle at the partition ports.
+The top sends ``cfg_req`` to one partition at a time and never while a marker is pending, nor earlier than 16 cycles after the marker cycle at the partition ports.
 A partition must therefore:
 
 - act on a ``cfg_*`` access that was acknowledged before the marker cycle as before the marker, so a write is used from that marker
@@ -697,7 +698,9 @@ Where the order is free, the testbench must accept either outcome.
      - Order free. Written before the channel's first dump of an epoch, it is used.
    * - Channel-state read and the update of that channel's fit
      - Order free. The read returns the values of the last or of the current fit.
-   * - Estimator register write (``CTRL`` [1:0], ``ITER_MAX``, floors and steps) and a fit in progress
+   * - ``est_enable`` write and an epoch in progress
+     - ``est_enable`` is read when the four dumps of an epoch are complete. A write takes effect from the next complete epoch, and the fits of an epoch already taken all run.
+   * - Other estimator register write (``CTRL`` [1], ``ITER_MAX``, floors and steps) and a fit in progress
      - Order free for that fit. Every channel fit that starts after the write response uses the new value.
    * - Tracker-history read and a tracker write
      - The tracker write goes first, so a read of the entry being written returns the new entry.
