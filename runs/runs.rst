@@ -280,6 +280,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - insertion 3.687 to 4.172 ns at slow over both levels, skew 0.485 ns; 2,297 and 3,227 hold buffers
      - ``partition_clock_tree.rst``, ``top_clock_tree.rst``
+   * - 27
+     - ``corr_top_sky130``, current RTL (commit 35befb5)
+     - synthesis, bench on the RTL and netlists
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 142,283 cells, 38,464 flops, equal to IHP
+     - ``sky130_reference.rst``
 
 Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
 Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.

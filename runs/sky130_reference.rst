@@ -1,11 +1,11 @@
-sky130 reference on the current RTL
-===================================
+sky130 reference on the current RTL (run 27)
+============================================
 
 The sky130 reference ``corr_top_sky130`` is the whole design synthesized with ``sky130_fd_sc_hd`` and the sky130 bodies of the kit wrappers.
 The top and one partition are synthesized apart and joined, so each partition stays a module as on IHP.
 It carries two port results. The top-level testbench must give the same trace on the sky130 and IHP netlists cycle for cycle, and both netlists must hold the same number of flops.
 
-This record's run checked both on commit 35befb5 of the main branch, which holds the release RTL.
+Run 27 checked both on commit 35befb5 of the main branch, which holds the release RTL.
 The commits after it up to b7125d1 change documents, comments and the stages of the hand-off views only, so the figures hold for them as well.
 Every step ran through make in a fresh clone with its own ``build/`` folder, with at most three threads busy at a time (Yosys 0.69, Verilator 5.046, ``signoff`` 1.6d).
 
@@ -182,7 +182,7 @@ We synthesized the IHP levels of the frozen RTL (commit a8ba6d0) again with the 
 
    * - Figure
      - Run 13 (frozen RTL, levels synthesized again)
-     - This record's run (commit 35befb5)
+     - Run 27 (commit 35befb5)
    * - Flops of ``corr_top`` without its partitions
      - 7,260
      - 7,472
