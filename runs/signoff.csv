@@ -1,17 +1,17 @@
 name,figure,value
-corr_partition,cell_area_um2,796467
+corr_partition,cell_area_um2,763677
 corr_partition,core_area_um2,1.49723e+06
 corr_partition,die_area_um2,1.51815e+06
-corr_partition,excepted_endpoints,15570
+corr_partition,excepted_endpoints,15568
 corr_partition,exceptions,7
-corr_partition,hold_slack_ns,0.060685
+corr_partition,hold_slack_ns,0.01986
 corr_partition,max_delays_ns,5
 corr_partition,period_ns,7.35
-corr_partition,power_mw,53.6299
-corr_partition,setup_slack_ns,0.193613
+corr_partition,power_mw,52.524
+corr_partition,setup_slack_ns,0.288747
 corr_partition,synth_cells,24352
-corr_partition,timed_endpoints,39252
-corr_partition,wire_length_um,1.71721e+06
+corr_partition,timed_endpoints,39251
+corr_partition,wire_length_um,1.69334e+06
 corr_top,bench_idle_end_ns,298425
 corr_top,bench_refit_cycles,28567
 corr_top,cell_area_um2,1.11939e+06
