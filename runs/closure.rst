@@ -1,0 +1,91 @@
+Closure on the designed tree (runs 25 and 26)
+=============================================
+
+Run 25 rebuilt ``corr_partition`` from the clock tree to GDS after three flow changes, and signed it off.
+Run 26 took ``corr_top`` from its clock tree to GDS on run 25's views.
+Both ran through ``make THREADS=8`` with the flow stages of commit 35befb5. The partition's views were written by the views script of commit 5dfbdba and written again, with the same content, by that of commit cec17c2.
+
+The flow changes were these:
+
+- The tree stage repairs hold to 0.05 ns instead of 0.15 ns, because the global-route and ECO stages repair hold again with margins set from their correlation with sign-off.
+- Every repair stage cuts the paths of ``scan_en`` with a written reason, since both sign-off modes hold it constant.
+- A leaf buffer left over 200 um from its registers moves to them, and far registers of a small group form groups of their own (the top's reset synchronizer copies).
+- The partition's timing views read the extracted capacitance scaled by corner, as the ECO and sign-off do.
+
+Partition (run 25)
+------------------
+
+The tree stage inserted 156 hold buffers, against 2,297 with the old margin in run 16.
+Global route repaired setup from -0.460 to +0.092 ns and hold from -0.099 to +0.050 ns, both on memory write data, with 5 buffers, 10 resized cells and 97 hold buffers.
+The ECO found setup +0.602 ns and hold -0.064 ns at fast on the extracted route and ended at +0.181 and +0.060 ns with 54 hold buffers (237 cells legalized, 474 nets routed again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Clock tree
+     - 2 minutes
+   * - Global route with repair
+     - 1 minute
+   * - Detailed route
+     - 24 minutes
+   * - Extraction and ECO
+     - 15 minutes
+   * - Final and GDS
+     - 2 minutes
+
+``signoff run signoff/corr_partition.toml -j 6 --record --out build/signoff/corr_partition`` (20 minutes, DRC 1,193 s) ended:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 120 s
+   PASS  slack        33 of 33 items passed, 120 s
+   PASS  clocks       10 of 10 items passed, 284 s
+   PASS  gatesim      14 of 14 items passed, 459 s
+   PASS  mutants      2 of 2 items passed, 805 s
+   PASS  drc          3 of 3 items passed, 1193 s
+   SIGNOFF PASS corr_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 25
+   * - Setup at slow
+     - +0.194 ns
+     - +0.289 ns
+   * - Hold at fast
+     - +0.061 ns
+     - +0.020 ns
+   * - Cell area
+     - 796,467 um2
+     - 763,677 um2
+   * - Wire length
+     - 1,717,210 um
+     - 1,693,344 um
+   * - Power on the workload
+     - 53.63 mW
+     - 52.52 mW
+   * - Static IR drop
+     - 
+     - 0.054% (0.65 mV)
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 86.7%, 90.0%
+
+Hold at the fast corner is the thinnest figure, on ``u_bank_0.u_macro/A_DIN[29]``, and the flow's final stage read the same +0.020 ns.
+The own scan shift simulation passed on the final netlist (``make scan-shift-corr_partition``: 8 chains, longest 969, 1,225 shift cycles).
+
+The routed partition tree is still over its 2.60 ns share at the slow corner, by 0.046 ns (``make clock-tree-partition STA_INPUTS=signoff``):
+
+.. code-block:: text
+
+   CLOCK slow partition ungated: 170 clock pins, insertion 2.465 to 2.646 ns, mean 2.570 ns
+   CLOCK slow partition leaf: 7450 clock pins, insertion 2.412 to 2.616 ns, mean 2.494 ns
+   CLOCK slow partition registers: 7748, insertion 2.412 to 2.646 ns from the pin, skew 0.234 ns, mean 2.497 ns
+   CLOCK fast partition registers: 7748, insertion 1.033 to 1.118 ns from the pin, skew 0.086 ns, mean 1.069 ns
+
+The ungated branch routes 0.08 ns later on average than the gated leaves, although the tree stage balanced them with placement parasitics.
+The share is a budget line, and the flat check over both levels judges the total.
