@@ -357,10 +357,10 @@ Top grid:
 - Metal1 rails and TopMetal1 straps (5.0 um at 75.6 um) in the spine, the strip and the channels.
 - TopMetal2 straps, 10 um wide at a 60 um pitch, across the whole die. They join the partitions' TopMetal1 pins.
 - Metal5 straps over the strip macros, as in the partition.
-- The top has no supply pins. It is fed at the ends of the TopMetal2 straps on the west and east edges, which the sign-off configuration gives as ``power.sources``.
+- The TopMetal2 straps reach the west and east edges, and their ends there are the top's ``VDD`` and ``VSS`` pins. The sign-off configuration gives the same ends as ``power.sources``.
 
 Both levels are checked with ``check_power_grid`` on ``VDD`` and ``VSS`` after placement.
-The drop itself is measured by sign-off at each level and has not been run yet.
+The drop itself is measured by sign-off's ``ir`` check at each level, 0.054% in the partition (run 25) against its 1.5% share.
 
 Scan chains
 -----------
@@ -431,9 +431,12 @@ Flow
    * - Hand-off views and timing at three corners
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-   * - Partition views for the top
+   * - Views of each level, one corner a session
      - ``flow/views.tcl``
-     - ``corr_partition.lef``, ``corr_partition_slow.lib``
+     - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - SDC for the level above, by mode and corner
+     - ``flow/interface_sdc.tcl``
+     - ``LEVEL_func_slow.sdc`` and the other five
 
 Synthesis keeps equal registers apart, because the RTL copies them on purpose to split a fan-out.
 It maps with a delay-oriented ABC script, names every flop after its register, and fails when a flop has no asynchronous reset.
