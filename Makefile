@@ -11,7 +11,7 @@ include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk scripts/
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place route gds views vectors ci signoff early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
+.PHONY: all synth floorplan place route gds views vectors ci signoff run-checks early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
   check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -119,12 +119,26 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
   port-rtl port-rtl-bad port-netlist port-netlist-bad lef-corr_top lef-corr_top-bad
+# After the partition, two streams run side by side: the top's run and then the checks that read
+# its parasitics, and the sky130 reference with the other own checks. The second stream prints
+# as it goes, and the first stream's output follows from its log.
+SIGNOFF_LOGS := build/signoff/logs
+STA_CHECKS := flat-timing flat-timing-bad clock-tree clock-tree-bad
 signoff: views
-	@failed=""; \
-	for check in $(foreach level,$(LEVELS),signoff-$(level)) $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed
+	@$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_partition"
+	@$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_top $(STA_CHECKS)" > $(SIGNOFF_LOGS)/top.log 2>&1 & \
+	$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_top_sky130 $(filter-out $(STA_CHECKS),$(OWN_CHECKS))"; \
+	wait
+	@cat $(SIGNOFF_LOGS)/top.log
+	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
+	@echo "signoff: every level and own check passed"
+
+# Every check in CHECKS runs, and each one that fails is added to the list.
+run-checks:
+	@for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_LOGS)/failed; \
+	done
 
 signoff-corr_partition: $(PARTITION)/final.gds $(PARTITION_VIEWS) $(PARTITION)/final.v $(PARTITION)/final.def
 signoff-corr_top: $(TOP)/final.gds $(PARTITION)/final.gds $(PARTITION_VIEWS) $(TOP)/final.v $(TOP)/final.def
