@@ -61,6 +61,13 @@ foreach inst [$block getInsts] {
 # trial a swap on a long net from an sg13g2_a221oi_1 cost 0.33 ns once the net was routed again.
 # Buffers are not removed, because merging the nets stopped the incremental global router at the
 # top (GRT-0013).
+if {$::env(ECO_SLEW_MARGIN) > 0} {
+  # In the top's spine the detailed router takes some nets far beyond their global routes. In
+  # run 26 single-fanout nets from an sg13g2_a221oi_1 and an sg13g2_nand4_1 came out at 0.15 pF
+  # and 3 ns of slew, which setup repair resized but never buffered, so nets over the margin are
+  # buffered first.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose

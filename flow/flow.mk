@@ -72,6 +72,7 @@ $(PARTITION)/%: export SCAN_CHAINS := clk_core 0 7
 $(PARTITION)/%: export CHANNELS := $(CHANNELS)
 $(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15
 $(PARTITION)/%: export CLOCK_TREE := flow/clock_partition.tcl
+$(PARTITION)/%: export ECO_SLEW_MARGIN := 0
 
 $(TOP)/%: export LEVEL := corr_top
 $(TOP)/%: export RTL_FILES := $(TOP_RTL)
@@ -91,6 +92,9 @@ $(TOP)/%: export TOP_UTILIZATION := 0.40
 $(TOP)/%: export GROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.25 Metal4-TopMetal1 0.1
 $(TOP)/%: export SCAN_CHAINS := clk_core 32 37 clk_axi 38 38 clk_sample 39 39
 $(TOP)/%: export CLOCK_TREE := flow/clock_trunk.tcl
+# The ECO buffers nets over 60% of the slew and capacitance limits at the top only, where the
+# spine's detours appear. The partition passes sign-off's electrical check without it.
+$(TOP)/%: export ECO_SLEW_MARGIN := 40
 
 # The sky130 reference keeps each partition as a module: the partition and the top are synthesized
 # apart and their netlists joined, as on IHP.
@@ -192,7 +196,7 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
 # on those parasitics at three corners, then routes the changed nets and the nets of any router
 # violation again.
 $(FLOW_BUILD)/%/eco.sum: $(FLOW_BUILD)/%/route.sum FORCE
-	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)"
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)"
 $(FLOW_BUILD)/%/eco.odb: export CORNERS := slow typ fast
 $(FLOW_BUILD)/%/eco.odb: export EXTRACT_INPUT := route
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
