@@ -53,5 +53,9 @@ for cell in output.each_cell():
 if errors:
     sys.exit(f"gds.py: {errors} errors")
 
-output.write(args.out)
+# No time stamps, so that the same layout gives the same file and sign-off's record of a
+# partition's GDS still holds when the file is written again.
+options = kdb.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(args.out, options)
 print(f"gds.py: wrote {args.out} with {output.cells()} cells")
