@@ -89,3 +89,32 @@ The routed partition tree is still over its 2.60 ns share at the slow corner, by
 
 The ungated branch routes 0.08 ns later on average than the gated leaves, although the tree stage balanced them with placement parasitics.
 The share is a budget line, and the flat check over both levels judges the total.
+
+Top (runs 26 and 28)
+--------------------
+
+Run 26 built the top's clock tree, global route and detailed route on run 25's views.
+The tree stage inserted 640 hold buffers, against 3,227 in run 24 with the old margin, and its balancing took four rounds with 539 pad buffers.
+Global route ended with no overflow, and its repair took setup from -0.716 to -0.339 ns (106 buffers, 279 resized cells) and hold from -0.137 to -0.018 ns (241 hold buffers).
+Setup after repair read +0.023 ns inside the setup pass, and the hold buffers and their legalization took it back to -0.339 ns.
+
+The detailed route took 73 minutes at 8 threads, 52 of them in the first pass, and two antenna rounds (154 nets, then 1, with 188 diodes).
+Run 13 had taken 4 hours 10 minutes, most of it spent on the clock pins that could not be spaced.
+
+The ECO of run 26 read setup -2.182 ns at slow on the extracted route, on the register block's read data (``u_register_block.answer_word[19]``), where global route had read more than +0.3 ns.
+Two single-fanout nets in the spine had routed far beyond their global routes:
+
+.. code-block:: text
+
+   Fanout   Cap    Slew   Delay   Time
+        1  0.158  3.085   1.996   9.141 ^ _66627_/Y (sg13g2_a221oi_1)
+        1  0.149  2.984   3.501  12.691 v _66637_/Y (sg13g2_nand4_1)
+
+Setup repair resized the first but never buffered either net, and it stopped at -1.064 ns.
+That run's ECO then failed at its end, because its script was edited while it ran.
+Run 28 repeated the ECO and later stages on run 26's route with an electrical repair first, at the top only: ``repair_design`` with 40% slew and capacitance margins buffered 97 nets (39 buffers, 22 resized cells), and setup repair then ended at -0.607 ns on one endpoint.
+The partition's ECO ran again with the new script and the electrical repair off, and gave the same database and views as run 25.
+
+The endpoint left is ``u_register_block.answer_word[11]``, whose data start at the memory read data of ``u_partition_0``.
+The partition's model gives that output 5.195 ns after the clock pin at slow, within the partition's 2.5 ns output budget.
+On run 26's route the top's part of the path, from the partition pin through six gates of the read multiplexer to the register, took 5.0 ns of the 3.98 ns left. The placer spread its six gates up and down the spine (x about 1,795 um) between y = 1,845 and 2,393 um, hops of 100 to 260 um each and about 1.3 mm of wire in all, driven mostly by ``_1`` cells.

@@ -290,6 +290,26 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 142,283 cells, 38,464 flops, equal to IHP
      - ``sky130_reference.rst``
+   * - 25
+     - ``corr_partition``, tree-stage hold margin 0.05 ns, views on scaled extraction
+     - sign-off, SIGNOFF PASS
+     - +0.289
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 763,677 um2 of cells, die 1,518,152 um2; 156 tree-stage hold buffers
+     - ``closure.rst``
+   * - 26
+     - ``corr_top`` on run 25's views
+     - detailed route (ECO stopped)
+     - -2.18 routed, -0.34 at global route
+     - 
+     - -0.02 at global route
+     - 0
+     - 0 (router)
+     - 640 tree-stage hold buffers; detailed route 73 minutes
+     - ``closure.rst``
 
 Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
 Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
