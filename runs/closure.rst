@@ -118,3 +118,100 @@ The partition's ECO ran again with the new script and the electrical repair off,
 The endpoint left is ``u_register_block.answer_word[11]``, whose data start at the memory read data of ``u_partition_0``.
 The partition's model gives that output 5.195 ns after the clock pin at slow, within the partition's 2.5 ns output budget.
 On run 26's route the top's part of the path, from the partition pin through six gates of the read multiplexer to the register, took 5.0 ns of the 3.98 ns left. The placer spread its six gates up and down the spine (x about 1,795 um) between y = 1,845 and 2,393 um, hops of 100 to 260 um each and about 1.3 mm of wire in all, driven mostly by ``_1`` cells.
+
+After the ECO had routed its 1,228 changed nets again, the final stage read setup -0.842 ns at slow over 516 endpoints, on the same read multiplexer and on the estimator's step and pass registers (``u_estimator.u_step.power``, ``u_estimator.u_pass.data_i``), which had met before the ECO.
+The ECO estimates each changed net from its global route, and in the crowded spine the detailed router took many of them round it, so the ECO's view of 7 endpoints short was too hopeful at the top, where at the partition it had matched sign-off.
+
+Sign-off of run 28
+^^^^^^^^^^^^^^^^^^
+
+``make signoff-corr_top SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` (20 minutes, DRC 899 s) ended:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 204 s
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst _69271_/A 2.608 ns (at most 2.507)
+   OPEN  slack        35 of 36 items passed, 205 s
+         fail setup/func/slow_1p08V_125C: -0.84192 ns (at least 0), u_partition_2/mem_rdata[47] to
+              u_register_block.answer_word[15]$_DFFE_PN0P_/D; 517 of 15416 endpoints miss, by 94.65 ns in all
+   FAIL  clocks       22 of 23 items passed, 337 s
+         fail pending/*: nothing fails under the pending row corr_top:clocks: remove the row
+   FAIL  gatesim      24 of 25 items passed, 652 s
+         fail pending/*: nothing fails under the pending row corr_top:gatesim: remove the row
+   PASS  drc          3 of 3 items passed, 899 s
+   PASS  mutants      2 of 2 items passed, 1198 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: gatesim, clocks; open: slack, electrical
+
+The clocks and gatesim rows were removed, since both checks now pass, and the slack and electrical rows carry this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 28
+   * - Setup at slow
+     - -2.432 ns, 1,105 endpoints
+     - -0.842 ns, 517 endpoints, TNS -94.65 ns
+   * - Hold (worst corner)
+     - -0.473 ns at typical
+     - +0.053 ns
+   * - Removal at fast
+     - -0.247 ns
+     - passes
+   * - Clock slew at the registers
+     - 433.69 ps on a trunk net
+     - 126 ps
+   * - Port-register spread (sign-off)
+     - not recorded
+     - 0.135 ns
+   * - Mean ``clk_core`` and ``clk_axi`` arrival, slow
+     - not recorded
+     - 3.938 and 4.057 ns
+   * - Mean ``clk_core`` and ``clk_axi`` arrival, fast
+     - not recorded
+     - 1.688 and 1.704 ns
+   * - Slew misses at slow
+     - 638 pins
+     - 3 pins, up to 2.608 ns
+   * - Cell area, utilization
+     - 52.52% final
+     - 1,028,810 um2, 37.83% at the start and 48.88% final
+   * - Power on the workload, static IR drop
+     - 271.6 mW
+     - 238.5 mW, 0.204%
+   * - Detailed route
+     - 4 h 10 min
+     - 73 min
+   * - DRC (main rules), LVS, gatesim, equivalence, mutants
+     - DRC 2 markers
+     - pass, 86.7% and 90.0% of mutants
+
+The own checks on run 28 (commands from the Makefile, logs under ``build/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift-corr_top``
+     - pass, 40 chains, longest 1,198 flops, 38,424 scan flops
+   * - ``make idle-power``
+     - pass, 8.70% (idle 24.95 mW, workload 286.74 mW of standard cells, final netlists)
+   * - ``make utilization``
+     - pass, partition 51.92% to 60.47%, top 37.83% to 48.88%
+   * - ``make lef-corr_top``
+     - pass on the abstract of ``make views``
+   * - ``make flat-timing``
+     - fail, setup -0.839 ns at slow over 496 endpoints (both levels flat on sign-off's parasitics); hold +0.020 ns at fast, +0.064 ns at typical, +0.104 ns at slow; ``shift`` meets setup by 5.65 ns
+   * - ``make clock-tree``
+     - fail, skew 0.935 ns at slow over 38,205 ``clk_core`` registers (3.769 to 4.704 ns) against 0.7 ns; 0.499 ns at fast (1.609 to 2.109 ns); ``clk_axi`` within 0.149 ns (slow) and 0.035 ns (fast) of the top's ``clk_core`` mean
+   * - ``-bad`` twins of scan shift, idle power, utilization and the LEF check
+     - each failed on its case, as it must
+
+The clock-tree check fails on one late register, the first stage of the core reset request synchronizer (``u_reset_core.u_request.u_first``, 4.704 ns at slow).
+Every partition register lies between 3.774 and 4.079 ns, and the top's own registers start at 3.769 ns.
+This register was not traced further in this run. It is one of the small groups that the tree script stands apart, and the tree stage of run 26 was not judged by ``make clock-tree-stage`` before routing.
+
+Still open after run 28, at the top: setup on the read multiplexer and the estimator paths that the ECO's routes lengthened, slew on three pins, and the one late reset register.

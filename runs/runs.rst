@@ -310,6 +310,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0 (router)
      - 640 tree-stage hold buffers; detailed route 73 minutes
      - ``closure.rst``
+   * - 28
+     - ``corr_top``, run 26's route, ECO with electrical repair
+     - sign-off, not signed off (slack, electrical open)
+     - -0.842
+     - -94.65
+     - +0.053
+     - 0
+     - 0
+     - 1,028,810 um2 of cells, 48.88% final, die 8,558,713 um2; clock skew 0.935 ns (own check)
+     - ``closure.rst``
 
 Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
 Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
