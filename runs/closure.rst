@@ -214,4 +214,7 @@ The clock-tree check fails on one late register, the first stage of the core res
 Every partition register lies between 3.774 and 4.079 ns, and the top's own registers start at 3.769 ns.
 This register was not traced further in this run. It is one of the small groups that the tree script stands apart, and the tree stage of run 26 was not judged by ``make clock-tree-stage`` before routing.
 
+An OpenSTA session on the final database with the slow SPEF found the start points of the 517 failing endpoints: 278 at memory ports of ``u_partition_2`` (274 at ``mem_est_rvalid``, which enables the estimator's dump-word registers ``u_pass.data_i`` and ``data_q``, 2 at ``mem_est_grant`` and 2 at ``mem_rdata``), 111 at ``u_estimator.u_step.second``, 50 at ``u_estimator.u_step.state``, 38 at ``u_estimator.g12_sum``, 30 at ``u_estimator.b1q`` and 10 elsewhere.
+These outputs leave the partition within its 2.5 ns output budget (``mem_rdata`` 5.2 ns after the clock pin), and at the top one enable reaches 257 registers.
+
 Still open after run 28, at the top: setup on the read multiplexer and the estimator paths that the ECO's routes lengthened, slew on three pins, and the one late reset register.

@@ -3,85 +3,88 @@
 Highworth-CORR is the multi-correlator and spoofing-detection array of a secure GNSS timing receiver, built for IHP SG13G2 at 136 MHz.
 It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offset in delay, in four hardened partitions of five channels (`corr_partition`) under the top level `corr_top`.
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
-A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench.
+A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-![corr_partition after routing, run 16](runs/corr_partition_final.png)
+<img src="runs/corr_top_final.png" alt="corr_top after routing, run 28" width="480">
 
-![corr_top after routing, run 13 (frozen RTL, old clock tree)](runs/corr_top_final.png)
+The specification starts with the plan (*Highworth-CORR*), the ports and registers are in *Highworth-CORR interfaces*, the layout plan in *Physical design* and the hand-off in *Integration notes*, all under `doc/`.
 
-The specification starts at [doc/plan.rst](doc/plan.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
+## Targets
+
+Figures come from the runs named. Run 25 is the partition and run 28 the top, both built by make from the RTL and flow of commit 5be45b6 (the runs table and the records are in `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.289 ns; top -0.842 ns over 517 endpoints | runs 25 and 28, sign-off |
+| Hold, fast and typical corners, 50 ps | no violation | partition +0.020 ns; top +0.053 ns | runs 25 and 28, sign-off |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met at both levels (no port endpoint fails) | runs 25 and 28, sign-off |
+| Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | run 28 |
+| Die area | partition at most 1,534,000 um2, top at most 8,645,000 um2 | 1,518,152 um2 and 8,558,713 um2 (goals pass) | runs 25 and 28, sign-off |
+| Starting utilization in partitions | 52% | 51.92% (60.47% final) | run 25, `make utilization` |
+| Top utilization (spine, strip and channels) | not set | 37.83% at the start, 48.88% final | run 28, `make utilization` |
+| Channels between partitions | at most 30 um | 26.46 um | run 28 |
+| Partition layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1 | run 25 |
+| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 3.769 to 4.704 ns at slow, skew 0.935 ns (one late reset register; all others within 3.769 to 4.079 ns); 1.609 to 2.109 ns at fast | run 28, `make clock-tree` |
+| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.149 ns at slow, 0.035 ns at fast | run 28, `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | 126 ps | run 28, sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 8.70% (24.95 mW against 286.74 mW) | run 28, `make idle-power` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.204% | runs 25 and 28, sign-off `ir` |
+| Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,568 | bench `workload`, sign-off `bench` |
+| Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | run 25, sign-off `size` |
+| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,391 | run 28, sign-off `size` |
+| Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,198; shift simulation passes | runs 25 and 28, `make scan-shift` |
+| Mutants by each level's own bench | 85% of 30, 70% of 20 in control | 86.7% and 90.0% at both levels | runs 25 and 28, sign-off |
+| RTL outside the wrappers identical for both kits | identical | equal (`make port-rtl`) | run 27 |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,464 flops on both kits (synthesized netlists) | run 27, `make port-netlist` |
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not.
+The design is **not signed off**. The partition is signed off and the top is not.
 
-- `corr_partition` is signed off. Run 16 rebuilt it from synthesis to GDS on the post-freeze RTL and the designed clock tree, and `make signoff-corr_partition` on that layout ended **SIGNOFF PASS** with 29 checks passed ([runs/designed_tree.rst](runs/designed_tree.rst)). Its stages up to global route ran with the flow of commit 21988f5 and the later stages with that of commit dd7c157.
-- `corr_top` is not signed off. Its last routed layout (run 13) has the frozen RTL and the old clock tree, and its sign-off run ended SIGNOFF OPEN with 24 checks passed. Since then the RTL and the clock tree have changed, and run 17 took the top to global route on run 16's partition views with the flow of commit dd7c157. The top's detailed route, ECO and sign-off on the new RTL are the next work, and its four open items stand in `signoff/pending` with the figures of runs 13 and 17.
-- Commits after run 17 changed the flow in ways that its databases do not show: timing repair at global route and corner factors in the ECO (runs 18 to 20, on run 12's partition), and the clock tree's leaf splitting. The next run rebuilds both levels with them.
+- `corr_partition`: **SIGNOFF PASS** with 29 checks passed (run 25, `signoff run signoff/corr_partition.toml`, repeated on the same layout after its GDS was rewritten without time stamps).
+- `corr_top`: run 28 passes 26 sign-off checks (DRC, LVS, antenna, grid, IR drop, power, equivalence, gatesim, crossings, clocks and mutants among them) and leaves two open, listed in `signoff/pending`. Setup misses by 0.842 ns at 517 endpoints, 278 of them from the memory ports of `u_partition_2` (mostly `mem_est_rvalid`, the load enable of 257 estimator registers) and the rest inside the estimator, after the post-route ECO's routes were lengthened in the crowded spine, and three pins exceed the 2.507 ns slew limit by up to 0.1 ns.
+- Own checks on run 28: scan shift, idle power, utilization and the top's abstract check pass, and each fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (0.935 ns against 0.7 ns), all of it from one register of the core reset synchronizer at 4.704 ns.
+- The sky130 reference passes its bench (17 of 17) and both port results on the synthesized netlists (run 27). The comparison with the final IHP netlists runs in `make signoff` and was not yet recorded on run 28.
+- `make signoff` has not been run end to end from a clean checkout in one go, and no release has been made.
 
-The RTL was frozen at commit a8ba6d0. Since then it changed for reasons named in each commit: the partition's clock gating (0c1320e: two gates in series, a registered root enable, gates open in reset), the estimator's channel-state window (b073425: registered select, two-stage multiplexer, one AXI edge more per read), the top's root-gate enables (5914473) and its leaf gates in reset (00b581a). Both changes of the specification were reviewed from the requirements and the changed plan ([doc/design_review.rst](doc/design_review.rst)).
+The findings of the review of run 13 and the runs that show each one fixed:
 
-Figures below name their run. Runs 16 and 17 are described above; run 13 is the last routed top ([runs/top_route.rst](runs/top_route.rst)).
+| Finding | Fix | Run |
+|---|---|---|
+| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 28: insertion 3.769 to 4.704 ns at slow, `clk_axi` within 0.149 ns; skew open (one register) |
+| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead | 25 and 28: gating checks pass in sign-off `slack` |
+| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation | 25: partition signed off; 28: top setup open |
+| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes | 25: electrical passes; 28: three slew pins open |
+| Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 28: detailed route 73 minutes against 4 h 10 min |
+| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 28: no `state_rdata` path fails |
+| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 25: 86.7% and 90.0% |
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns | partition +0.194 ns; top -1.21 ns at global route over 648 endpoints, 631 of them in the estimator (-2.432 ns routed in run 13) | run 16 sign-off; run 17 (OpenSTA, global-route parasitics) |
-| Hold, fast corner, 50 ps | no violation | partition +0.061 ns; top -0.05 ns at global route (-0.404 ns fast and -0.473 ns typical routed in run 13) | run 16 sign-off; run 17 |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | partition met; top missed by 0.043 ns at `result_data[16]` in run 13 | run 16 sign-off; run 13 |
-| Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | run 17 |
-| Die area | partition at most 1,534,000 um2, top at most 8,645,000 um2 | partition 1,518,200 um2 (sign-off goal passes); top 8,558,760 um2 | run 16 sign-off; run 17 |
-| Starting utilization in partitions | 52% | 51.92% (63% final) | run 16 |
-| Top utilization (spine, strip and channels) | not set | 37.92% at the start, 52.52% final | run 13, `make utilization` |
-| Channels between partitions | at most 30 um | 26.46 um | runs 13 and 17 |
-| Partition layers | Metal1 to TopMetal1 | routed on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1 | run 16 |
-| Clock insertion to any `clk_core` flop / skew | 5.1 ns / 0.7 ns | 3.764 to 4.020 ns at slow, skew 0.256 ns; 1.704 to 1.997 ns and 0.293 ns at fast, at the tree stage. Not yet measured on a routed top (run 13, old tree: 5.30 to 6.65 ns, 1.350 ns) | run 17, `make clock-tree-stage` |
-| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.169 ns at slow and 0.120 ns at fast, with no delay cells, at the tree stage | run 17, `make clock-tree-stage` |
-| Clock slew | at most 150 ps (sign-off's clocks check) | partition passes; top 433.69 ps at one flop on a trunk net in run 13, not yet checked on the new tree | run 16 sign-off; run 13 |
-| Idle power | at most 15% of full-load standard-cell power | 9.90% on the frozen RTL; not measured since the gating changes | run 13, `make idle-power` |
-| Static IR drop | 1.5% partition, 1.0% top | partition passes (sign-off `ir`); top passed its 1.0% bar in run 13 | run 16 sign-off; run 13 |
-| Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,568 | bench `workload` on the current RTL |
-| Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | run 16 sign-off |
-| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000, limit 80,000 ([doc/plan.rst](doc/plan.rst)) | 43,391 | sign-off `size` on the current RTL |
-| Scan chains | at most 1,500 flops | partition 8 chains of at most 969 flops, shift simulation passes on run 16's final netlist; top 40 chains, longest 1,163 flops, in run 13 | run 16, `make scan-shift-corr_partition`; run 13 |
-| RTL outside the wrappers identical for both kits | identical | pass (`make port-rtl`) | current RTL |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces and 38,248 flops on both kits for the frozen RTL; not yet run on the current RTL, which needs the final top | run 13, `make port-netlist` |
-
-## What is closed and what is open
-
-Closed:
-- Full-size RTL of every unit, the bit-exact model in `model/` with its vectors in `tests/cases/`, the top-level testbench (12 runs and the `iterations` bench) and the partition's own bench (7 runs), which is now the partition's design bench. By each level's own bench, mutants pass at 26 of 30 (18 of 20 control) at both levels, and coverage passes (partition lines and branches 100%; top 99.5% and 98.0%).
-- The partition: SIGNOFF PASS in run 16 (routing, DRC, LVS, antenna, grid, IR drop, power, equivalence, crossings, gatesim, slack, clocks and electrical among its 29 checks).
-- The clock plan in [doc/physical.rst](doc/physical.rst): a budget for each segment at slow and fast, built by scripts that find the ports, partition pins and gates by query (`flow/clock_trunk.tcl`, `flow/clock_partition.tcl`, `flow/clock_tree.tcl`), and judged at the tree stage by `make clock-tree-stage`. `clk_axi` is built like `clk_core` and needs no delay cells.
-- Electrical fixes at their cause in the place stage: a tie cell for each tied pin, a buffer at every port, `test_mode` buffered, memory read registers fenced at the macro pins. Both levels reached global route with no slew, capacitance or fanout miss (run 15).
-- The top's clock pins stand 3 um from every other pin, so the clock roots keep their non-default rule, and the first 60 um of each channel from the spine has no rows, which removed the east channel mouth's overflow (run 15).
-- A post-route ECO stage at both levels repairs setup and hold on extracted parasitics at three corners and reroutes the changed nets; its margins come from an endpoint-by-endpoint comparison with sign-off ([runs/timing_correlation.rst](runs/timing_correlation.rst)).
-- The bench follows the epoch strobe's phase (`+strobe_jitter`), and a patch in `tests/cases/` that restores the old single marker delay makes it fail.
-- The project's own checks, each seen to fail on its case in `tests/cases/`: scan shift, the four-state Icarus run (passes on the current RTL, 16,477 cycles), utilization, idle power, the two port results, flat timing and clock insertion (final layouts and, for the clock tree, the tree stage as well). Sign-off's clocks check reads clock slew.
-
-Open:
-- The top on the current RTL and clock tree: detailed route, ECO, final, GDS, sign-off and the own checks that need the routed top (flat timing, clock tree, idle and full-load power, utilization, scan shift, port-netlist). At global route (run 17) setup misses by 1.21 ns in the estimator's multiplier pool, divider and sums, through weak cells on long wires; the new repair at global route and the ECO have not run on it.
-- The partition's share of the clock budget: 2.408 to 2.657 ns from its pin on the routed run 16 against a 2.60 ns share (`make clock-tree-partition`), 0.057 ns over. The trunk is shorter than its budget, so the whole tree stays within the 4.6 ns aim at the tree stage.
-- The top's four pending rows (slack, clocks, electrical, gatesim), with the figures of runs 13 and 17. A full top sign-off run on the current synthesized netlist would also fail equivalence and gatesim against run 13's final netlist, which predates the RTL change.
-- The top's DRC runs the kit's main rules only (`extra_rules = false` in `signoff/corr_top.toml`). The extra decks ran over an hour each on this die and one had not ended after 90 minutes; a release over 10,000 cells leaves them out too, and the partition's run keeps them.
-- Both levels sit exactly at the release bar of 26 mutants of 30 by their own bench. The remaining survivors and the reasons why no port shows them are listed in [doc/verification.rst](doc/verification.rst).
-- `make signoff` has not been run end to end from a clean checkout in one go.
+The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*). The commits after 5be45b6 change documents and comments only.
 
 ## Tools
 
 The project needs the installed EDA tools and kits of its machine: Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`), Python 3 with NumPy, the IHP SG13G2 and sky130 kits (`PDK_ROOT`, default `/opt/pdk`) and the OpenROAD flow platform files (`FLOW_HOME`, default `/opt/orfs/flow`, read in place).
-Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
+Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off.
 
-## Use
-
-The test command is
+## Test command
 
     make ci
 
-which runs the model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check (also on a damaged layout, which it must reject) and `signoff run --early` at every level.
+It runs the model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check (also on a damaged layout, which it must reject) and `signoff run --early` at every level.
 `.ci/run` calls it on a clean checkout.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty by corner, netlist, DEF and SPEF), `make signoff` (every level to GDS, the `signoff` runs and the own checks; one level's run alone is `make signoff-LEVEL`, with `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`), `make vectors` (regenerates `tests/cases/` from the model), `make density-map` (the routed partition's density picture, `runs/corr_partition_density.png`).
-Make runs one recipe at a time. Build results go to `build/`.
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make synth`, `make place`, `make route`, `make gds` | the flow stages of both levels, in `build/flow/` |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, DEF, SPEF by corner, SDC by mode and corner, and the sky130 netlist |
+| `make signoff` | every level to GDS, the `signoff` runs of each level and the project's own checks; `make signoff-LEVEL` runs one level, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make scan-shift`, `four-state`, `flat-timing`, `clock-tree`, `idle-power`, `utilization`, `port-rtl`, `port-netlist`, `lef-corr_top` | the own checks, each with a `-bad` twin that must fail |
+| `make vectors` | regenerates `tests/cases/` from the model |
+| `make density-map`, `make pin-map` | the partition's density picture and the top's pin map |
+
+Make runs one recipe at a time, and build results go to `build/`.
 
 ## Layout
 
@@ -95,5 +98,5 @@ Make runs one recipe at a time. Build results go to `build/`.
 | `flow/` | constraints by mode and the Yosys and OpenROAD stage scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, physical design, integration notes and design review |
 | `runs/` | runs table, run records and layout pictures |
