@@ -144,6 +144,11 @@ Sign-off of run 28
    SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: gatesim, clocks; open: slack, electrical
 
 The clocks and gatesim rows were removed, since both checks now pass, and the slack and electrical rows carry this run's figures.
+``signoff run signoff/corr_top.toml -j 6 --out build/signoff/corr_top_28b`` on the same layout then ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN corr_top (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +212,10 @@ The own checks on run 28 (commands from the Makefile, logs under ``build/``):
      - fail, setup -0.839 ns at slow over 496 endpoints (both levels flat on sign-off's parasitics); hold +0.020 ns at fast, +0.064 ns at typical, +0.104 ns at slow; ``shift`` meets setup by 5.65 ns
    * - ``make clock-tree``
      - fail, skew 0.935 ns at slow over 38,205 ``clk_core`` registers (3.769 to 4.704 ns) against 0.7 ns; 0.499 ns at fast (1.609 to 2.109 ns); ``clk_axi`` within 0.149 ns (slow) and 0.035 ns (fast) of the top's ``clk_core`` mean
-   * - ``-bad`` twins of scan shift, idle power, utilization and the LEF check
+   * - ``-bad`` twins of scan shift, idle power, utilization, flat timing, clock tree and the LEF check
      - each failed on its case, as it must
+
+``make flat-timing-bad`` first failed itself, because the late-capture case's path search printed STA's warning 1010 (no common period between ``clk_sample`` and the other clocks), which the script took as a fault in the case. The script now passes over that warning, and the case was then rejected for hold (-0.152 ns), as it must be.
 
 The clock-tree check fails on one late register, the first stage of the core reset request synchronizer (``u_reset_core.u_request.u_first``, 4.704 ns at slow).
 Every partition register lies between 3.774 and 4.079 ns, and the top's own registers start at 3.769 ns.

@@ -31,6 +31,11 @@ proc step {name script} {
     stop "$name: $result"
   }
   foreach line [split $text "\n"] {
+    # Warning 1010 names clocks without a common period (clk_sample against the others), which
+    # the SDC times as asynchronous. A path search that touches both prints it.
+    if {[regexp {^Warning 1010:} $line]} {
+      continue
+    }
     if {[regexp {^(Warning|Error)} $line]} {
       stop "$name: $line"
     }
