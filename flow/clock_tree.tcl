@@ -153,7 +153,7 @@ proc span {iterms} {
 
 # Split loads into parts in four until each part spans at most limit um or holds at most 32.
 # With detach set, a register of a small part that lies more than twice limit um from the part's median
-# is taken out, with any such registers within 60 um of it, as a part of its own: the copies of a
+# is taken out, with any such registers within 60 um of it, as a part of its own. The copies of a
 # reset synchronizer are spread over the top in pairs, and the tree builder hung one pair on a
 # leaf buffer 1.3 mm away (0.57 ns of clock slew) and five registers on one 1 mm away.
 proc split_loads {iterms limit {detach 0}} {
@@ -259,8 +259,8 @@ proc group_loads {net loads kind} {
 # group and part buffers (buf_16) are kept out of that list. Where it left a buffer with more than
 # 8 loads (it puts no buffers on branches shorter than its buffer distance, and a root could drive
 # 32 leaf buffers), the loads are split in four by place. So are the loads of a leaf buffer that
-# lie more than leaf_span um apart: in a sparse group the tree builder hung a register on a leaf
-# buffer 1.3 mm away, with a clock slew of 0.57 ns. The split adds a level below that leaf, which
+# lie more than leaf_span um apart, because in a sparse group the tree builder hung a register on
+# a leaf buffer 1.3 mm away, with a clock slew of 0.57 ns. The split adds a level below that leaf, which
 # at 200 and 400 um took the partition's skew from 0.18 to 0.43 and 0.42 ns, so it is kept for
 # the far cases. A leaf buffer that the tree builder left more than leaf_reach um from its
 # registers (one drove five registers 1 mm away) is moved to them, and its input wire repeated.

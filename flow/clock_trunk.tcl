@@ -17,8 +17,8 @@ proc below_pin {bterm depth} {
 
 # Root gates of a clock net are placed on the driver of their enable, the enable flop, and held
 # there, so that the flop drives the enable pin over a short wire. Their registers are then
-# grouped as in a partition: one group for each leaf gate and the root gate's own registers split
-# by place. Returns the root gates.
+# grouped as in a partition, with one group for each leaf gate and the registers of the root gate
+# split by place. Returns the root gates.
 proc group_root_gates {net} {
   set gates {}
   foreach iterm [net_loads $net] {
@@ -120,8 +120,8 @@ foreach gate $root_gates {
 # buffer starts one tree to the root gates and one to the ungated groups, because the top's
 # registers sit behind as many gates as the partitions' and a detour to the tap and back cost
 # them 0.8 ns. The ungated groups have a tree of their own, so that they share the buffers that
-# bring them to the gated ones. The trunk goes on to the tap,
-# and from there one buffer starts each pair of partition branches.
+# bring them to the gated ones. The trunk goes on to the tap, and from there one buffer starts
+# each pair of partition branches.
 lassign [below_pin $core_port 10.0] port_x port_y
 set top_entries {}
 foreach iterm [net_loads $core_net] {
@@ -158,8 +158,8 @@ tree_to_entries $junction_net $junction_x $junction_y ungated $ungated_entries
 puts [format "clk_core junction to the top's registers at %.1f %.1f um" $junction_x $junction_y]
 
 # CLK_AXI
-# clk_axi is built from the same cells on the same path as the clk_core branch to the top's own
-# registers: a trunk down the spine to the junction row, and a tree from there to its register
+# clk_axi is built from the same cells on the same path as the clk_core branch to the registers
+# of the top, with a trunk down the spine to the junction row and a tree from there to its register
 # groups. Both clocks then track at every corner.
 set axi_net [$axi_port getNet]
 lassign [below_pin $axi_port 10.0] axi_x axi_y

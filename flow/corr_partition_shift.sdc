@@ -13,7 +13,7 @@ set_timing_derate -late 1.05 -net_delay
 # MODE
 # Shift mode forces every clock gate open through its test enable.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input.
+# Every scan flop takes its scan input while shifting.
 set_case_analysis 1 [get_ports scan_en]
 # The top bypasses its reset synchronizer in test mode, so the partition reset stays inactive while shifting.
 set_case_analysis 1 [get_ports rst_core_n]

@@ -58,7 +58,7 @@ set_input_delay {*}$core -min 0.0 [get_ports result_ready]
 set_output_delay {*}$core -max 3.7 [get_ports {result_data* result_valid result_last}]
 set_output_delay {*}$core -min 0.0 [get_ports {result_data* result_valid result_last}]
 
-# test ports; chain 38 is the clk_axi chain and chain 39 the clk_sample chain
+# test ports, with chain 38 on clk_axi and chain 39 on clk_sample
 set_input_delay {*}$core -max 2.5 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 set core_scan_in {}

@@ -21,7 +21,7 @@ if {[llength $typical_only]} {
 # MODE
 # Shift mode forces every clock gate open and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input.
+# Every scan flop takes its scan input while shifting.
 set_case_analysis 1 [get_ports scan_en]
 # The reset ports are held inactive by the tester, so a shifted pattern never resets a domain.
 set_case_analysis 1 [get_ports {rst_core_n rst_axi_n rst_sample_n}]
@@ -59,7 +59,7 @@ set_input_delay {*}$core -min 0.0 [get_ports result_ready]
 set_output_delay {*}$core -max 3.7 [get_ports {result_data* result_valid result_last}]
 set_output_delay {*}$core -min 0.0 [get_ports {result_data* result_valid result_last}]
 
-# scan chains, with a quarter of the tester period outside; chain 38 is the clk_axi chain and chain 39 the clk_sample chain
+# scan chains, with a quarter of the tester period outside, chain 38 on clk_axi and chain 39 on clk_sample
 set_input_delay {*}$core -max 10.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 set core_scan_in {}

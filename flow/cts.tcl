@@ -7,13 +7,13 @@ read_sdc $::env(SDC_FUNC)
 # get hold repair. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
 # Both sign-off modes hold scan_en constant, so its own paths to the scan enables are never
-# timed there; at the top they led the tree stage's setup repair (down to -4.34 ns at the
+# timed there. At the top they led the setup repair of this stage (down to -4.34 ns at the
 # functional period). They are cut as in the later repair stages.
 set_false_path -from [get_ports scan_en]
 
 # CLOCK TREE
-# Each level builds its own tree by script: flow/clock_partition.tcl from the partition's pin,
-# flow/clock_trunk.tcl from the top's ports.
+# Each level builds its tree by script, flow/clock_partition.tcl from the partition pin and
+# flow/clock_trunk.tcl from the ports of the top.
 source $::env(CLOCK_TREE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -33,8 +33,8 @@ report_tns
 
 # SETUP AND HOLD REPAIR
 # Hold is repaired again at global route and on the extracted routes, each with a margin set
-# from its measured correlation with sign-off, so this stage takes 0.05 ns; 0.15 ns cost the
-# partition 2,297 hold buffers, most of which the later stages never needed.
+# from its measured correlation with sign-off, and this stage takes 0.05 ns. A margin of 0.15 ns
+# cost the partition 2,297 hold buffers, most of which the later stages never needed.
 repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement

@@ -6,12 +6,12 @@ link_design $level
 source $::env(FLOW_DIR)/parasitics.tcl
 read_sdc $::env(SDC_FUNC)
 
-# ABC puts buffers on every large fan-out; placement rebuffers those nets from real distances.
+# ABC puts buffers on every large fan-out, and placement rebuffers those nets from real distances.
 remove_buffers
 
 # OUTLINE
-# The core is sized for 52% starting utilization: cell area after the scan swap plus macro area,
-# over core area. It keeps the 1,360 : 1,105 shape of the first plan. The width is a whole number
+# The core is sized for 52% starting utilization, which is cell area after the scan swap plus
+# macro area, over core area. It keeps the 1,360 : 1,105 shape of the first plan. The width is a whole number
 # of sites and the height of rows, so edge pins land on track.
 set db [ord::get_db]
 set block [ord::get_db_block]

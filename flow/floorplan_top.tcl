@@ -13,7 +13,7 @@ remove_buffers
 # the 250 um of the first plan and widens until the top's own cells fit at TOP_UTILIZATION in
 # spine and strip. The height then follows from the 1.2 : 1 shape. At 52% the placer found a
 # minimum feasible density of 0.61 once scan, the tree and repair had grown the cells, and global
-# routing did not converge in the spine; the flow therefore starts the top lower.
+# routing did not converge in the spine. The flow therefore starts the top lower.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -55,8 +55,8 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
 source $::env(FLOW_DIR)/tracks.tcl
 
 # PARTITIONS
-# One layout in four orientations, so its spine-facing edge and its inner corner always meet the
-# die centre: SW as drawn, NW mirrored about x, SE about y, NE turned half round.
+# One layout in four orientations (SW as drawn, NW mirrored about x, SE about y, NE turned half
+# round), so that its spine-facing edge and its inner corner always meet the die centre.
 set east_x [expr {$partition_width + $spine}]
 set north_y [expr {$partition_height + $channel}]
 set quadrants [dict create \
@@ -101,8 +101,8 @@ $east_memory setOrient R0
 $east_memory setLocation [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $memory_y]
 $east_memory setPlacementStatus FIRM
 
-# Rows only in the spine, the strip and the two channels. The channels take repeaters alone: they
-# are blocked for global placement and opened to repair buffers after it.
+# Rows only in the spine, the strip and the two channels. The channels take repeaters alone,
+# because they are blocked for global placement and opened to repair buffers after it.
 cut_rows -halo_width_x 2.40 -halo_width_y 3.78
 foreach x [list 0 $east_x] {
   odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $partition_height] \
@@ -167,7 +167,7 @@ set_io_pin_constraint -region right:$channel_low-$channel_high \
   -pin_names [port_names {result_*}]
 set_io_pin_constraint -region bottom:$spine_low-$spine_high \
   -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
-# The TopMetal1 straps stack vias down to the Metal1 rail at the south edge; pins on the south and
+# The TopMetal1 straps stack vias down to the Metal1 rail at the south edge. Pins on the south and
 # north edges keep clear of them (flow/top_straps.tcl), and the grid stage checks the result.
 source $::env(FLOW_DIR)/top_straps.tcl
 set strap_exclusions [concat [strap_pin_exclusions bottom $die_width 1.0] [strap_pin_exclusions top $die_width 1.0]]

@@ -35,7 +35,7 @@ FORCE:
 # Each stage names the previous database ahead of its own sum file. In the other order, make 4.4
 # remade a database whose sum file had already been checked for a later stage.
 
-# Run one OpenROAD stage script; a constraint that matches nothing fails the stage.
+# One OpenROAD stage script, failed by a constraint that matches nothing
 define openroad_stage
 	@mkdir -p $(@D)
 	openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
@@ -85,7 +85,7 @@ $(TOP)/%: export SDC_FUNC := flow/corr_top_func.sdc
 $(TOP)/%: export PLACE_DENSITY := 0.55
 $(TOP)/%: export TOP_UTILIZATION := 0.40
 # With the partition's reserve (0.65 on Metal2, 0.5 on Metal3), the top's first global route left
-# a total overflow of 10,545; with 0.3 and 0.1 it left 1,160, most of it at the channel mouths.
+# a total overflow of 10,545, and with 0.3 and 0.1 it left 1,160, most of it at the channel mouths.
 # Metal3 then goes to 0.25, because the east channel carries the result nets and 0.3 left one
 # overflow at its mouth after 30 extra iterations.
 $(TOP)/%: export GROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.25 Metal4-TopMetal1 0.1
@@ -167,7 +167,7 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/place.odb $(FLOW_BUILD)/%/cts.sum
 	$(call openroad_stage,flow/cts.tcl,cts)
 
 # Repair margins of the global route and of the post-route ECO, set from their slack against
-# sign-off's on the same layout (runs/timing_correlation.rst).
+# sign-off's on the same layout (run record "Timing repair against sign-off").
 GROUTE_MARGINS := setup 0.1 hold 0.05
 ECO_MARGINS := setup 0.15 hold 0.06
 $(FLOW_BUILD)/%/groute.odb: export GROUTE_SETUP_MARGIN := $(word 2,$(GROUTE_MARGINS))

@@ -38,8 +38,8 @@ add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 pdngen
 
 # PORT PINS CLEAR OF THE GRID
-# The floorplan keeps the pins off the straps; a pin that still overlaps a supply shape on its
-# own layer stops the flow here, before placement.
+# The floorplan keeps the pins off the straps, and a pin that still overlaps a supply shape on
+# its own layer stops the flow here, before placement.
 set overlaps [pin_supply_overlaps [ord::get_db_block]]
 if {[llength $overlaps] > 0} {
   foreach overlap [lrange $overlaps 0 19] {

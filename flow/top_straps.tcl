@@ -1,7 +1,7 @@
-# TopMetal1 straps of the top's die grid, read by the floorplan (to keep port pins clear of them)
-# and by the grid stage (to draw them). The grid stage centres strap k of a net at
-# tm1_offset + k * tm1_pitch, the two nets half a pitch apart, and stacks vias from each strap
-# down to the Metal1 rail of the row at the die's south edge.
+# TOPMETAL1 STRAPS OF THE DIE GRID
+# The floorplan keeps port pins clear of these straps, and the grid stage draws them. Strap k of a
+# net is centred at tm1_offset + k * tm1_pitch, the two nets half a pitch apart, and each strap
+# stacks vias down to the Metal1 rail of the row at the south edge of the die.
 set tm1_width 5.0
 set tm1_pitch 75.6
 set tm1_offset 13.6

@@ -66,10 +66,11 @@ module estimator #(
   localparam int Total = 4 * CHANNELS;
 
   // ROOT CLOCK GATE
-  // The enable is a flop on the ungated clock next to the gate, so it passes edge k only for work that
-  // was known before edge k-1. Busy state qualifies because the edge that set it was passed. A window
-  // request is announced by wake one cycle ahead, and a dump is registered below before the gated logic
-  // sees it. The flop is set during reset, so that every gated flop sees a clock edge while the reset is low.
+  // The enable is a flop on the ungated clock next to the gate, and it passes edge k only for work that
+  // was known before edge k-1. Each cause of busy state also sets the flop, which passes the edge after
+  // the one that sets the busy state. A window request is announced by wake one cycle ahead, and a dump
+  // is registered below before the gated logic sees it. The flop is set during reset, so that the gated
+  // flops see a clock edge while the reset is low.
   logic clk;
   logic rst_n;
   logic control_busy;
@@ -558,9 +559,9 @@ module estimator #(
 
   // SOLVE LATENCY
   // From the edge that registers the normalized Gram entries to the edge that registers the amplitudes.
-  // The check is armed once the core reset has been seen low: before that, the registers hold their
-  // power-up values, and a netlist's reset synchronizer may still read released. The arming flag
-  // exists in simulation only: Yosys's SystemVerilog frontend defines SYNTHESIS.
+  // The check is armed once the core reset has been seen low. Before that the registers hold their
+  // power-up values, and the reset synchronizer of a netlist may still read released. The arming flag
+  // exists in simulation only, because the SystemVerilog frontend of Yosys defines SYNTHESIS.
 `ifndef SYNTHESIS
   bit solve_latency_armed = 1'b0;
   always @(posedge clk) begin

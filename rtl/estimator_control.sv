@@ -194,7 +194,8 @@ module estimator_control #(
   assign state_give_back = (state == Drop) && taken_restart;
 
   // RECORD FIELDS
-  // The delays, channel and iteration count of a record sit in the working registers, which hold still in Record.
+  // The delays, channel and iteration count of a record sit in the working registers, which hold
+  // still in Record.
   assign fit_channel = index;
   assign fit_iterations = iterations;
   assign fit_delay1 = delay1;

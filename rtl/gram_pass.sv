@@ -121,7 +121,7 @@ module gram_pass (
   end
 
   // ELEMENT TAGS
-  // Bit 0 valid, bit 1 secondary peak, bit 2 last tap, bit 3 first tap; stage n is n cycles after the read.
+  // Bit 0 valid, bit 1 secondary peak, bit 2 last tap, bit 3 first tap. Stage n is n cycles after the read.
   logic [3:0] tag [1:5];
 
   always_ff @(posedge clk or negedge rst_n) begin
