@@ -59,7 +59,7 @@ The findings of the review of run 13 and the runs that show each one fixed:
 | Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 28: no `state_rdata` path fails |
 | Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 25: 86.7% and 90.0% |
 
-The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*). The commits after 5be45b6 change documents and comments only.
+The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*). The commits after 5be45b6 change documents, comments and the warning handling of the flat-timing script only.
 
 ## Tools
 
