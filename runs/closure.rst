@@ -212,7 +212,9 @@ The own checks on run 28 (commands from the Makefile, logs under ``build/``):
      - fail, setup -0.839 ns at slow over 496 endpoints (both levels flat on sign-off's parasitics); hold +0.020 ns at fast, +0.064 ns at typical, +0.104 ns at slow; ``shift`` meets setup by 5.65 ns
    * - ``make clock-tree``
      - fail, skew 0.935 ns at slow over 38,205 ``clk_core`` registers (3.769 to 4.704 ns) against 0.7 ns; 0.499 ns at fast (1.609 to 2.109 ns); ``clk_axi`` within 0.149 ns (slow) and 0.035 ns (fast) of the top's ``clk_core`` mean
-   * - ``-bad`` twins of scan shift, idle power, utilization, flat timing, clock tree and the LEF check
+   * - ``make port-netlist``
+     - pass, five bench runs equal cycle for cycle on the sky130 netlist, the synthesized IHP netlists and the final IHP netlists of runs 25 and 28, and 38,464 flops on each (``PORT NETLIST PASS``, 61 minutes)
+   * - ``-bad`` twins of scan shift, idle power, utilization, flat timing, clock tree, port netlist and the LEF check
      - each failed on its case, as it must
 
 ``make flat-timing-bad`` first failed itself, because the late-capture case's path search printed STA's warning 1010 (no common period between ``clk_sample`` and the other clocks), which the script took as a fault in the case. The script now passes over that warning, and the case was then rejected for hold (-0.152 ns), as it must be.

@@ -35,7 +35,7 @@ Figures come from the runs named. Run 25 is the partition and run 28 the top, bo
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,198; shift simulation passes | runs 25 and 28, `make scan-shift` |
 | Mutants by each level's own bench | 85% of 30, 70% of 20 in control | 86.7% and 90.0% at both levels | runs 25 and 28, sign-off |
 | RTL outside the wrappers identical for both kits | identical | equal (`make port-rtl`) | run 27 |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,464 flops on both kits (synthesized netlists) | run 27, `make port-netlist` |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,464 flops on both kits, against the synthesized and the final IHP netlists | runs 27 and 28, `make port-netlist` |
 
 ## Status
 
@@ -44,7 +44,7 @@ The design is **not signed off**. The partition is signed off and the top is not
 - `corr_partition`: **SIGNOFF PASS** with 29 checks passed (run 25, `signoff run signoff/corr_partition.toml`, repeated on the same layout after its GDS was rewritten without time stamps).
 - `corr_top`: **SIGNOFF OPEN**. Run 28 passes 29 sign-off checks (DRC, LVS, antenna, grid, IR drop, power, equivalence, gatesim, crossings, clocks and mutants among them) and leaves two open, listed in `signoff/pending`. Setup misses by 0.842 ns at 517 endpoints, 278 of them from the memory ports of `u_partition_2` (mostly `mem_est_rvalid`, the load enable of 257 estimator registers) and the rest inside the estimator, after the post-route ECO's routes were lengthened in the crowded spine, and three pins exceed the 2.507 ns slew limit by up to 0.1 ns.
 - Own checks on run 28: scan shift, idle power, utilization and the top's abstract check pass, and every own check fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (0.935 ns against 0.7 ns), all of it from one register of the core reset synchronizer at 4.704 ns.
-- The sky130 reference passes its bench (17 of 17) and both port results on the synthesized netlists (run 27). The comparison with the final IHP netlists runs in `make signoff` and was not yet recorded on run 28.
+- The sky130 reference passes its bench (17 of 17) and both port results (run 27), and its traces equal those of the final IHP netlists of runs 25 and 28 cycle for cycle (`make port-netlist`).
 - `make signoff` has not been run end to end from a clean checkout in one go, and no release has been made.
 
 The findings of the review of run 13 and the runs that show each one fixed:
