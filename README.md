@@ -45,6 +45,7 @@ The design is **not signed off**. The partition is signed off and the top is not
 - `corr_top`: **SIGNOFF OPEN**. Run 28 passes 29 sign-off checks (DRC, LVS, antenna, grid, IR drop, power, equivalence, gatesim, crossings, clocks and mutants among them) and leaves two open, listed in `signoff/pending`. Setup misses by 0.842 ns at 517 endpoints, 278 of them from the memory ports of `u_partition_2` (mostly `mem_est_rvalid`, the load enable of 257 estimator registers) and the rest inside the estimator, after the post-route ECO's routes were lengthened in the crowded spine, and three pins exceed the 2.507 ns slew limit by up to 0.1 ns.
 - Own checks on run 28: scan shift, idle power, utilization and the top's abstract check pass, and every own check fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (0.935 ns against 0.7 ns), all of it from one register of the core reset synchronizer at 4.704 ns.
 - The sky130 reference passes its bench (17 of 17) and both port results (run 27), and its traces equal those of the final IHP netlists of runs 25 and 28 cycle for cycle (`make port-netlist`).
+- Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes in run 28. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
 - `make signoff` has not been run end to end from a clean checkout in one go, and no release has been made.
 
 The findings of the review of run 13 and the runs that show each one fixed:
