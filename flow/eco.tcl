@@ -27,7 +27,10 @@ foreach {layers fraction} $::env(GROUTE_ADJUSTMENTS) {
 # made again in this session. The extracted SPEF of the routed database, written in a session
 # of its own, then replaces the estimates of every other net.
 scale_estimates
-global_route -congestion_iterations 30
+# The resizer routes every net it changes again with the global router, which stopped run 29's ECO
+# at the top with GRT-0232 on overflow in the spine while buffers went in. Congestion is allowed,
+# because the detailed router routes the changed nets afresh and sign-off's DRC judges the result.
+global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 read_extracted $::env(LEVEL_DIR)/route.spef
 report_slack "eco, before repair"
@@ -153,7 +156,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations 30 -congestion_report_file $::env(LEVEL_DIR)/congestion_eco.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/congestion_eco.rpt
 set route_options [list -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
