@@ -320,6 +320,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - 1,028,810 um2 of cells, 48.88% final, die 8,558,713 um2; clock skew 0.935 ns (own check)
      - ``closure.rst``
+   * - 29
+     - Release 1.0, both levels from a clean checkout (``release.rst``)
+     - sign-off; partition SIGNOFF PASS under the release bars, top not signed off (slack, electrical open)
+     - partition +0.289, top -0.832
+     - top -232.9
+     - +0.020, +0.051
+     - 0
+     - 0
+     - partition 763,677 um2 of cells; top 1,030,207 um2 of cells, 48.93% final, die 8,558,713 um2
+     - ``release.rst``
 
 Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
 Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.
