@@ -152,10 +152,12 @@ proc span {iterms} {
 }
 
 # Split loads into parts in four until each part spans at most limit um or holds at most 32.
-# With detach set, a register of a small part that lies more than twice limit um from the part's median
-# is taken out, with any such registers within 60 um of it, as a part of its own. The copies of a
-# reset synchronizer are spread over the top in pairs, and the tree builder hung one pair on a
-# leaf buffer 1.3 mm away (0.57 ns of clock slew) and five registers on one 1 mm away.
+# With detach set, the registers of a small part are gathered into clusters, each register within
+# limit um of another of its cluster, and a cluster of fewer than 8 becomes a part of its own. The
+# copies of a reset synchronizer stand over the top in pairs, and the tree builder put such pairs on
+# leaf buffers shared with registers up to 1.3 mm away (0.57 ns of clock slew on one, 0.6 ns of
+# extra insertion through a repeated wire on another). A cluster of 8 or more gets leaf buffers of
+# its own, as in the partition's root clock, so it stays in the part.
 proc split_loads {iterms limit {detach 0}} {
   if {[span $iterms] <= $limit} {
     return [list $iterms]
@@ -164,28 +166,39 @@ proc split_loads {iterms limit {detach 0}} {
     if {!$detach} {
       return [list $iterms]
     }
-    set middle [expr {[llength $iterms] / 2}]
-    set median_x [lindex [lsort -real [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]] $middle]
-    set median_y [lindex [lsort -real [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]] $middle]
-    set kept {}
-    set apart {}
+    set clusters {}
     foreach iterm $iterms {
       lassign [iterm_location $iterm] x y
-      if {abs($x - $median_x) + abs($y - $median_y) <= 2 * $limit} {
-        lappend kept $iterm
-        continue
-      }
-      set placed 0
-      for {set k 0} {$k < [llength $apart] && !$placed} {incr k} {
-        lassign [iterm_location [lindex $apart $k 0]] x0 y0
-        if {abs($x - $x0) + abs($y - $y0) <= 60.0} {
-          lset apart $k [concat [lindex $apart $k] [list $iterm]]
-          set placed 1
+      set joined [list $iterm]
+      set others {}
+      foreach cluster $clusters {
+        set near 0
+        foreach member $cluster {
+          lassign [iterm_location $member] x0 y0
+          if {abs($x - $x0) + abs($y - $y0) <= $limit} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          set joined [concat $cluster $joined]
+        } else {
+          lappend others $cluster
         }
       }
-      if {!$placed} {
-        lappend apart [list $iterm]
+      set clusters [concat $others [list $joined]]
+    }
+    set kept {}
+    set apart {}
+    foreach cluster $clusters {
+      if {[llength $cluster] < 8} {
+        lappend apart $cluster
+      } else {
+        lappend kept {*}$cluster
       }
+    }
+    if {![llength $apart] || [llength $clusters] == 1} {
+      return [list $iterms]
     }
     if {[llength $kept]} {
       return [concat [list $kept] $apart]
