@@ -325,7 +325,7 @@ Partition tree
 - The registers and memories on the root clock, and the ungated registers, are split by place into groups of their own, each starting at a buffer that stands in place of a gate.
 - The root gate drives one buffer beside it. A trunk runs from there to a buffer at the centre of the leaf gates and group buffers, and levels of four then split them by place until a buffer drives at most eight. Wires longer than 400 um get a repeater. The ungated groups are reached the same way from a buffer beside the pin, so the pin carries two loads, both within 10 um.
 - The tree builder (``clock_tree_synthesis -clk_nets``) builds a tree on each group or part, with clusters of at most 8 sinks within 60 um. A buffer that it leaves with more than eight loads is split in four by place, a leaf buffer whose registers lie over 800 um apart likewise, and a leaf buffer left over 200 um from its registers is moved to them.
-- Registers of a small part (32 or fewer) that lie over 1,000 um from the part's median form parts of their own, so that no register waits on a leaf buffer across the die. At the top the copies of the reset synchronizer stand in pairs near the partitions.
+- The registers of a small part (32 or fewer) are gathered into clusters, each register within 500 um of another of its cluster, and every cluster of fewer than eight registers forms a part of its own, so that no register shares a leaf buffer with registers across the die. A cluster of eight or more gets leaf buffers of its own from the tree builder and stays in its part. At the top the small clusters are mostly copies of the reset synchronizer, which stand in pairs along the spine.
 - The script stops if any register or memory is on a net with more than eight loads or with a buffer or gate among its loads.
 - The trees are balanced at the slow corner with placement parasitics. Each tree is brought to the mean arrival of the latest one by ``sg13g2_buf_4`` buffers, which go in as high up the tree as the earliest tree below allows, so that trees which are early by the same amount share them.
 

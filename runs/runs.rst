@@ -320,6 +320,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - 1,028,810 um2 of cells, 48.88% final, die 8,558,713 um2; clock skew 0.935 ns (own check)
      - ``closure.rst``
+   * - 30
+     - ``corr_top`` on a clean-checkout build of commit 0954888, small clusters of a register group apart
+     - clock tree
+     - +0.02
+     - 0.00
+     - +0.05
+     - not run
+     - not run
+     - 547 hold buffers; insertion 3.775 to 4.024 ns at slow over both levels, skew 0.249 ns (0.319 ns before)
+     - ``top_clock_tree.rst``
 
 Run 13 holds the latest sign-off of the top, on its own layout, and until run 16 it held that of the partition, on the layout of run 12.
 Runs 11 and 12 were built with the flow of commit 6d3dce2, and the routing ECO, final and GDS stages of run 11 with the scripts of commit 89ff4cc. Their sign-off figures are from ``signoff run signoff/corr_partition.toml -j 3 --record`` and ``signoff run signoff/corr_top.toml -j 10 --record``.

@@ -181,3 +181,126 @@ The four partition pins are reached within 3 ps of each other, at 1.33 ns from t
 The worst setup paths are the estimator's (run record "Top outline and global route", section Sign-off (run 13)), which this run did not change.
 
 Not run: the routing of these trees, their extraction and sign-off, the clock slew at typical, and idle and full-load power. The placement estimate gives the trunks the same wire as every clock net, so the trunk on TopMetal1 will be faster once routed, and the balance must be judged again on the routed top.
+
+Late reset register (run 30)
+----------------------------
+
+Run 28's routed top failed the project's clock-tree check on skew alone, 0.935 ns at slow over 38,205 ``clk_core`` registers.
+One register was late, ``u_reset_core.u_request.u_first`` at 4.704 ns, and every other register of both levels lay between 3.769 and 4.079 ns.
+Its clock path on run 28's final database (``report_checks``, slow, ``final_slow.spef``):
+
+.. code-block:: text
+
+   clock_ungated26657/X (buf_16)            3.582
+   clkbuf_0_clock_ungated_net26649/X        3.717   fanout 2
+   clkbuf_1_1_0_clock_ungated_net26649/X    3.914   fanout 1
+   clkbuf_1_1_1_clock_ungated_net26649/X    4.244   fanout 5, 0.471 pF, slew 0.364
+   clock_repeater26757/X (buf_16)           4.748   0.158 pF
+   clock_branch26756/X (buf_16)             4.939
+   u_reset_core.u_request.u_first/CLK       4.939
+
+Cause
+^^^^^
+
+The register belongs to ``ungated_11``, one of the parts into which the top's ungated registers are split by place.
+The part holds eleven registers in a column along the east side of the spine, 1,523 um long: ``u_estimator.dump_seen_slot[6]`` and ``[7]`` at y = 550 um, three reset synchronizer pairs (``g_hold[1]``, ``g_hold[10]`` and ``u_request``) near the die centre at y = 1,060 to 1,130 um, and ``g_hold[8]`` and ``u_register_block.cfg_select[4]`` at y = 1,816 to 2,058 um.
+A part of 32 registers or fewer was not split further, and only registers over 1,000 um from its median stood apart. The farthest one here lay 994 um from it.
+The tree builder split the eleven by count into six and five, and the leaf buffer of the five (at y = 1,718 um) got the request pair 590 um below it with three registers above it.
+``build_leaf_trees`` found those loads 940 um apart and added a level below the leaf, so the pair came one repeater and one branch buffer after the rest of its part.
+The balancing brings every part up to the latest one and never speeds a part up, so the pair stayed late.
+At the tree stage such a pair stands only about 0.07 ns above the next register (4.096 against 4.027 ns in run 30 below). Routed, the leaf net carried 0.471 pF at 0.364 ns of slew, and ``u_request.u_first`` stood 0.63 ns above the next register.
+
+A clean-checkout build of commit 0954888 placed the top a little differently.
+There the same part and the same kind of leaf took the ``g_hold[1]`` pair instead, while ``u_request`` sat on the other leaf:
+
+.. code-block:: text
+
+   leaf trees: 255, tree builder buffers split for more than 8 loads: 8, for loads over 800.0 um apart: 1, moved to loads over 200.0 um away: 10
+   clock unit ungated_11: 11 sinks, arrival 3.966 to 4.301 ns, mean 4.094 ns
+
+Fix
+^^^
+
+``split_loads`` now gathers the registers of a small part into clusters, each register within 500 um (the group span) of another of its cluster, and every cluster of fewer than eight registers becomes a part of its own.
+The part above becomes three (2, 6 and 3 registers), and two more parts of the top each lose a small cluster (the pair ``overflow`` and ``u_epoch_path.underflow``, and on ``clk_sample`` three registers of ``u_reset_sample``).
+A cluster of eight or more stays in its part, because the tree builder gives it leaf buffers of its own.
+The partition has one such cluster, eight root-clock registers about 800 um from the other 24 of their part, and the fix leaves it alone.
+
+Run
+^^^
+
+Run 30 copied that build (both levels placed, the partition routed with its views, the top through its tree stage) and ran ``make clock-tree-stage THREADS=6`` on it.
+With the fix, ``make build/flow/corr_partition/cts.odb THREADS=6`` rebuilt the partition's tree stage, whose ``cts.odb`` equals the copied one byte for byte, and ``make clock-tree-stage-partition`` gave the same figures as before.
+``make build/flow/corr_top/cts.odb THREADS=6``, with the partition's route, final database and views held by ``-o`` because its tree had not changed, then rebuilt the top's tree stage, and ``make clock-tree-stage`` ran again:
+
+.. code-block:: text
+
+   leaf trees: 259, tree builder buffers split for more than 8 loads: 8, for loads over 800.0 um apart: 0, moved to loads over 200.0 um away: 10
+   CLOCK slow clk_core registers: 38205, insertion 3.775 to 4.024 ns, skew 0.249 ns
+   CLOCK slow clk_core latest register: u_partition_3/gen_channel[4].u_channel.enable$_DFFE_PN0P_/CLK
+   CLOCK slow clk_axi against the top clk_core mean of 3.865 ns: at most 0.073 ns apart
+
+Run 28's figures come from the check on its routed layout with sign-off's parasitics, and run 30's from the tree-stage check (placement parasitics) and the stage's own log, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28, routed
+     - Run 30, before
+     - Run 30, after
+   * - Every ``clk_core`` register, slow
+     - 3.769 to 4.704
+     - 3.778 to 4.096
+     - 3.775 to 4.024
+   * - Skew, slow
+     - 0.935
+     - 0.319
+     - 0.249
+   * - The top's own registers, slow
+     - 3.769 to 4.704
+     - 3.778 to 4.096
+     - 3.775 to 3.976
+   * - Latest register, slow
+     - ``u_reset_core.u_request.u_first``
+     - ``u_reset_core.g_hold[1].u_hold.u_second``
+     - ``u_partition_3/gen_channel[4].u_channel.enable``
+   * - ``u_request.u_first`` and ``g_hold[1].u_hold.u_second``, slow
+     - 4.704 and within 4.079
+     - 3.779 and 4.096
+     - 3.837 and 3.842
+   * - Every ``clk_core`` register, fast
+     - 1.609 to 2.109
+     - 1.684 to 1.999
+     - 1.694 to 1.996
+   * - Skew, fast
+     - 0.499
+     - 0.315
+     - 0.302
+   * - Latest register, fast
+     - 
+     - ``u_partition_3/gen_channel[4].u_channel.u_bank.ring[442]``
+     - the same
+   * - ``clk_axi`` from the top's ``clk_core`` mean, slow and fast
+     - 0.149, 0.035
+     - 0.050, 0.113
+     - 0.073, 0.110
+   * - Worst clock pin slew of the top's registers, slow
+     - 
+     - 0.147 (``overflow``)
+     - 0.130
+   * - Pad buffers, hold buffers
+     - 
+     - 497, 628
+     - 443, 547
+   * - Setup WNS before and after repair
+     - 
+     - -0.65, +0.11
+     - -0.67, +0.02
+
+The eleven registers of the old part lay between 3.778 and 4.096 ns at slow before the fix and lie between 3.808 and 3.902 ns after it. The latest register of both levels is now a partition register at both corners.
+The clock pin slews and the single registers come from an STA session on the check's own netlist and parasitics.
+
+Not run: the route of this tree, its extraction, sign-off and the routed check, which need a full top run.
+The partition's tree stage misses its own 2.60 ns share of the insertion at slow (2.710 ns, ``gen_channel[4].u_channel.enable``) and its 1.25 ns at fast (1.293 ns), before and after the fix alike.
+Any change to ``flow/clock_tree.tcl`` reruns the partition from its tree stage in a full build. Its databases should then come out as before, and the top's tree stage reads the same views.
