@@ -17,6 +17,8 @@ Its design, constraints and flow are those of commit f49f5d7, and run 29 built e
 Sign-off refuses `--release` and `--record` together, so that command ran every own check but no level run, and the level runs were made after it in the same checkout, once with `--record` and once with `--release`.
 The commits from f49f5d7 to the tag change only documents, run records, `runs/signoff.csv` and the reasons in `signoff/pending`.
 
+After the tag, the clock-tree script changes: registers of a small group that stand apart form parts of their own (run 30, judged at the tree stage on run 29's placement, skew 0.319 -> 0.249 ns at slow). It is not yet routed, and a build from it reruns both levels from their tree stage; the partition's tree comes out as before.
+
 ## Targets
 
 Every figure comes from run 29.
