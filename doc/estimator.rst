@@ -404,6 +404,7 @@ It keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoc
 If ``est_enable`` is low at that point the epoch is ignored.
 Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
 For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition, one request at a time in tap order, and then runs the fit.
+The word on ``mem_rdata`` of the channel's partition is registered at the edge that ends its ``mem_est_rvalid`` cycle, and the fit takes it from that register one cycle later.
 The record goes out on ``fit_valid`` with ``fit_slot`` set to that slot.
 
 Drop rule
@@ -465,7 +466,7 @@ Each access is therefore answered three cycles after ``state_req``, whatever the
 In a cycle without ``state_req`` the select takes the channel of the fit, and the fit reads ``DELAY_INIT`` and ``DELAY`` together from the first stage.
 Where an access meets a fit of the same channel, the outcome is:
 
-- the fit takes its start delays in the first cycle after its last dump word arrives in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
+- the fit takes its start delays in the first cycle after its last dump word is registered in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
 - the record is stored at the edge after ``fit_valid`` rises, so a read whose ``state_req`` comes in the first cycle of ``fit_valid`` or later returns the new record and an earlier one the previous record
 
 Shape table window
@@ -562,7 +563,7 @@ The cycles of one iteration, as counted in simulation, are:
      - about 182
      - 241
 
-A channel adds about 45 cycles to read its dump words, take its start delays and hand off its record.
+A channel adds about 46 cycles to read its dump words, take its start delays and hand off its record.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
 At 8 iterations, 20 channels take about 20 x (8 x 182 + 45) = 30,000 cycles, and at most 20 x (8 x 241 + 45) = 39,500, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
@@ -702,6 +703,12 @@ We measured the change on the synthesized top with OpenSTA at the slow corner, w
 The arrival includes the clock-to-output delay, against 6.91 ns available after uncertainty and flop setup (about 4.9 ns at a clock gate enable, whose setup at the slow corner is about 2.2 ns).
 The select is part of the estimator in the spine, so the wire from the register block in the north strip falls into the cycle with 1.59 ns of logic.
 These are figures of the synthesized netlist (``make build/flow/corr_top/synth.v``), and the routed figures of the changed window come from the next hardened run of the top.
+
+The dump words first went from ``mem_rdata`` through the partition select straight into the Gram pass, with ``mem_est_rvalid`` of the selected partition as the load enable of its 368 tap registers.
+Release run 29 missed setup there by 0.832 ns at the slow corner on 384 of its 461 failing endpoints (``u_partition_2/mem_est_rvalid`` to ``u_pass.data_i``), with 3.84 ns from the partition's clock pin to its port, about 1 ns of wire across the spine and 2 to 3 ns of select and enable logic.
+The top's share of that path is 1.75 ns (Physical design, section Partition port budgets), which the wire alone nearly takes.
+The selected word and its valid are now registered in the estimator's control before any other use, so the wire and the select form one cycle and the tap load the next.
+A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
 
 Clocking and reset
 ------------------

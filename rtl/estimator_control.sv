@@ -137,10 +137,21 @@ module estimator_control #(
   assign slot = work_slot[2*partition +: 2];
   assign mem_est_addr = {4{read_address}};
   assign grant = mem_est_grant[partition] && requesting;
-  assign rvalid = mem_est_rvalid[partition] && (state == Fetch);
-  assign read_word = mem_rdata[48*partition +: 48];
   assign word_load = rvalid;
   assign word = read_word;
+
+  // READ CAPTURE
+  // Read data crosses the die from the partition, so it is registered before any use. Each word
+  // is taken one cycle after its mem_est_rvalid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rvalid <= 1'b0;
+      read_word <= '0;
+    end else begin
+      rvalid <= mem_est_rvalid[partition] && (state == Fetch);
+      read_word <= mem_rdata[48*partition +: 48];
+    end
+  end
 
   // START DELAYS
   function automatic logic [15:0] clamp_start(input logic [15:0] value);
