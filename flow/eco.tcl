@@ -1,5 +1,7 @@
 set_thread_count $::env(THREADS)
-read_db $::env(LEVEL_DIR)/route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $::env(LEVEL_DIR)/$input.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/slack.tcl
@@ -32,8 +34,8 @@ scale_estimates
 # because the detailed router routes the changed nets afresh and sign-off's DRC judges the result.
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
-read_extracted $::env(LEVEL_DIR)/route.spef
-report_slack "eco, before repair"
+read_extracted $::env(LEVEL_DIR)/$input.spef
+report_slack "$output, before repair"
 
 # NETS BEFORE REPAIR
 # Each signal net is recorded by its pins, and each instance by its master and location, so
@@ -80,8 +82,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap 
 for {set pass 0} {$pass < 3 && [worst_slack min] < $hold_margin} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 }
-report_slack "eco, after repair"
-write_endpoints $::env(LEVEL_DIR)/eco_endpoints.txt 0.3
+report_slack "$output, after repair"
+write_endpoints $::env(LEVEL_DIR)/${output}_endpoints.txt 0.3
 
 # LEGALIZATION
 # Only new and resized cells may move. Every other cell is locked while the new ones are
@@ -98,7 +100,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus [dict get $status_before [$inst getName]]
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength $held]}] new or changed cells legalized"
+puts "$output: [expr {[llength [$block getInsts]] - [llength $held]}] new or changed cells legalized"
 
 # CHANGED NETS
 # A net is routed again when its pins changed, or when one of its cells was resized or moved.
@@ -123,9 +125,9 @@ foreach net [$block getNets] {
     }
   }
 }
-set report $::env(LEVEL_DIR)/route_drc.rpt
+set report $::env(LEVEL_DIR)/${input}_drc.rpt
 if {![file exists $report]} {
-  error "eco: $report is missing"
+  error "$output: $report is missing"
 }
 set handle [open $report]
 set violations 0
@@ -136,7 +138,7 @@ foreach line [split [read $handle] "\n"] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-          error "eco: net $name of $report is not in the database"
+          error "$output: net $name of $report is not in the database"
         }
         dict set changed $name $net
         incr violations
@@ -145,7 +147,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-puts "eco: [dict size $changed] nets to route again, $violations named in $report"
+puts "$output: [dict size $changed] nets to route again, $violations named in $report"
 
 # INCREMENTAL ROUTE
 # An incremental global route around the repair stopped the resizer with RSZ-0074 on nets whose
@@ -156,8 +158,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/congestion_eco.rpt
-set route_options [list -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/congestion_$output.rpt
+set route_options [list -output_drc $::env(LEVEL_DIR)/${output}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
 # Rerouted nets can break the antenna rule again, so the rounds of the route stage are repeated,
@@ -173,7 +175,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_options
 }
-check_antennas -report_file $::env(LEVEL_DIR)/eco_antennas.txt
+check_antennas -report_file $::env(LEVEL_DIR)/${output}_antennas.txt
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
@@ -184,4 +186,4 @@ global_connect
 check_placement -verbose
 
 # CHECKPOINT
-write_db $::env(LEVEL_DIR)/eco.odb
+write_db $::env(LEVEL_DIR)/$output.odb
