@@ -12,7 +12,7 @@ LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
 .PHONY: all synth floorplan place route gds views vectors ci signoff run-checks early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
-  check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
+  check-floorplan check-floorplan-bad release release-corr_partition release-corr_top $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
 all: place
@@ -128,7 +128,7 @@ STA_CHECKS := flat-timing flat-timing-bad clock-tree clock-tree-bad
 PORT_NETLIST_CHECKS := port-netlist port-netlist-bad
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed
-	@$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_partition signoff-corr_top $(STA_CHECKS)" \
+	@$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_partition signoff-corr_top $(RELEASE_CHECKS) $(STA_CHECKS)" \
 	  > $(SIGNOFF_LOGS)/levels.log 2>&1 & \
 	$(MAKE) --no-print-directory run-checks CHECKS="$(PORT_NETLIST_CHECKS)" > $(SIGNOFF_LOGS)/port.log 2>&1 & \
 	$(MAKE) --no-print-directory run-checks \
@@ -148,6 +148,17 @@ signoff-corr_partition: $(PARTITION)/final.gds $(PARTITION_VIEWS) $(PARTITION)/f
 signoff-corr_top: $(TOP)/final.gds $(PARTITION)/final.gds $(PARTITION_VIEWS) $(TOP)/final.v $(TOP)/final.def
 $(foreach level,$(PLACED_LEVELS),signoff-$(level)):
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(@:signoff-%=%)
+# RELEASE
+# Sign-off refuses --release beside --record, so the release records each level's run and then
+# judges it again under the release bars in a folder of its own.
+RELEASE_CHECKS :=
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record RELEASE_CHECKS="release-corr_partition release-corr_top"
+release-corr_partition: $(PARTITION)/final.gds $(PARTITION_VIEWS) $(PARTITION)/final.v $(PARTITION)/final.def
+release-corr_top: $(TOP)/final.gds $(PARTITION)/final.gds $(PARTITION_VIEWS) $(TOP)/final.v $(TOP)/final.def
+release-corr_partition release-corr_top:
+	signoff run signoff/$(@:release-%=%).toml -j $(SIGNOFF_THREADS) --release --out build/signoff/$(@:release-%=%)_release
+
 signoff-corr_top_sky130: $(SKY130)/synth.v
 	signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/corr_top_sky130
