@@ -186,3 +186,51 @@ The reviewer recomputed the clock budget from the stated lengths at both corners
      - Low
      - Conditions added to the verification plan. The bench makes the check on an idle bus with ``RREADY`` high.
      - ``axi``
+
+Review of the estimator read capture
+------------------------------------
+
+The capture register on the estimator's dump read data was reviewed in the same way, from the requirements and the changed estimator specification alone.
+The reviewer worked a twelve-word fetch with grants withheld at random and a newer epoch completing in the last word's valid cycle, a ``DELAY_INIT`` write around the cycle in which the fit takes its start delays, reset and a closed gate with a word in the register, two channels in different partitions back to back, and the epoch cycle budget.
+Reset, the change of partition between channels, the budget against the 136,000-cycle epoch and identity between the kits were found sound.
+The findings all concern the text, and the RTL already behaved as the fixed text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - A newer epoch completes in the valid cycle of the last word of a channel in partition 2. If the estimator moved on to a channel in another partition at once, the registered valid would have no owner, and if the new channel were in partition 2 an old-slot word could load its first tap.
+     - High
+     - The specification now states that the estimator stays on the channel, with its partition selected, until every granted word's registered valid has been counted, also for a read that is ignored. The RTL leaves the fetch only when the received count equals the granted count.
+     - ``backpressure`` (drops counted against records fitted)
+   * - RD-2
+     - "After its last dump word is registered" could mean the capture register or the tap ring, one cycle apart, so a ``DELAY_INIT`` write in the cycle before the last valid had two outcomes.
+     - Medium
+     - The rule is tied to the valid cycle. Start delays are taken from the second cycle after the last word's ``mem_est_rvalid``.
+     - None, the bench cannot place the race from the ports (verification plan, section Not covered)
+   * - RD-3
+     - If each request waited for the previous word, the capture would cost a cycle per word (240 per epoch), not per channel.
+     - Medium
+     - The text states that the request follows the grants and is held until twelve grants are counted, so the capture adds one cycle per channel.
+     - ``workload`` (``refit_cycles`` 28,568 before and 28,588 after, 20 channels)
+   * - RD-4
+     - No figure showed that the wire and the 4:1 select fit the new cycle, and the text said the wire nearly took the 1.75 ns budget share.
+     - Medium
+     - The arrival at the partition port and the required time at the capture register of run 29 are given (about 5 ns for the wire and the select). Registering before the select is named as the alternative.
+     - The next hardened run of the top
+   * - RD-5
+     - The budget formula kept 45 cycles per channel, and the unit testbench's measured range was not said to predate the capture.
+     - Low
+     - Formula at 46 cycles. The range is marked as measured before the change.
+     - None (text only)
+   * - RD-6
+     - The gate enable's causes did not name a dump read in flight, so a withheld grant past the last drop pulse seemed to let the gate close on the capture edge.
+     - Low
+     - A dump read in flight is named as work. The RTL holds the gate open in every state but idle, and the fetch leaves its state only after the last registered valid.
+     - ``backpressure``, ``workload``

@@ -403,8 +403,11 @@ The estimator registers ``dump_done``, ``dump_slot`` and ``dump_mask`` on its un
 It keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoch is complete once all four partitions have reported.
 If ``est_enable`` is low at that point the epoch is ignored.
 Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
-For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition, one request at a time in tap order, and then runs the fit.
-The word on ``mem_rdata`` of the channel's partition is registered at the edge that ends its ``mem_est_rvalid`` cycle, and the fit takes it from that register one cycle later.
+For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition in tap order, and then runs the fit.
+The request is held until twelve grants have been counted, with the next address after each grant, so the reads follow the grants and not the read data.
+The word on ``mem_rdata`` of the channel's partition and its ``mem_est_rvalid`` are registered at the edge that ends the valid cycle, and the registered valid loads the word into the tap ring in the next cycle.
+The estimator stays on the channel, with its partition selected, until the registered valid of every granted word has been counted, also when the read is to be ignored under the drop rule.
+A valid therefore never arrives for a channel other than the one selected.
 The record goes out on ``fit_valid`` with ``fit_slot`` set to that slot.
 
 Drop rule
@@ -466,7 +469,7 @@ Each access is therefore answered three cycles after ``state_req``, whatever the
 In a cycle without ``state_req`` the select takes the channel of the fit, and the fit reads ``DELAY_INIT`` and ``DELAY`` together from the first stage.
 Where an access meets a fit of the same channel, the outcome is:
 
-- the fit takes its start delays in the first cycle after its last dump word is registered in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
+- the fit takes its start delays in the first cycle, from the second cycle after the ``mem_est_rvalid`` of its last dump word, in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
 - the record is stored at the edge after ``fit_valid`` rises, so a read whose ``state_req`` comes in the first cycle of ``fit_valid`` or later returns the new record and an earlier one the previous record
 
 Shape table window
@@ -565,8 +568,9 @@ The cycles of one iteration, as counted in simulation, are:
 
 A channel adds about 46 cycles to read its dump words, take its start delays and hand off its record.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
-At 8 iterations, 20 channels take about 20 x (8 x 182 + 45) = 30,000 cycles, and at most 20 x (8 x 241 + 45) = 39,500, against the 136,000-cycle epoch.
+At 8 iterations, 20 channels take about 20 x (8 x 182 + 46) = 30,000 cycles, and at most 20 x (8 x 241 + 46) = 39,500, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
+That measurement was made before the read data was registered, which adds one cycle per channel, and it was not repeated.
 
 Size and timing
 ---------------
@@ -706,8 +710,11 @@ These are figures of the synthesized netlist (``make build/flow/corr_top/synth.v
 
 The dump words first went from ``mem_rdata`` through the partition select straight into the Gram pass, with ``mem_est_rvalid`` of the selected partition as the load enable of its 368 tap registers.
 Release run 29 missed setup there by 0.832 ns at the slow corner on 384 of its 461 failing endpoints (``u_partition_2/mem_est_rvalid`` to ``u_pass.data_i``), with 3.84 ns from the partition's clock pin to its port, about 1 ns of wire across the spine and 2 to 3 ns of select and enable logic.
-The top's share of that path is 1.75 ns (Physical design, section Partition port budgets), which the wire alone nearly takes.
-The selected word and its valid are now registered in the estimator's control before any other use, so the wire and the select form one cycle and the tap load the next.
+The top's budget share for that path is 1.75 ns (Physical design, section Partition port budgets), and the select and enable logic alone took more.
+The selected word and its valid are now registered in the estimator's control before any other use, so the wire and the 4:1 select form one cycle and the tap load the next.
+In run 29 the valid reached the partition port at 5.30 ns and the capture register must be reached by about 10.5 ns, which leaves about 5 ns for the wire and the select.
+The routed figure of the new path comes from the next hardened run of the top.
+Registering each partition's word and valid before the select (147 more flops) would take the select out of the wire's cycle as well, and it was not needed by this estimate.
 A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
 
 Clocking and reset
@@ -715,7 +722,7 @@ Clocking and reset
 
 All estimator flops, and the shape table, run on the output of one ``clock_gate`` with ``test_enable`` tied to ``test_mode``, except the gate's enable flop and the registered ``dump_done``, ``dump_slot`` and ``dump_mask``, which run on the ungated clock.
 Its enable is a flop on the ungated clock next to the gate, and the gate therefore passes an edge only for work that was known before the edge before it.
-The flop is set while any work, pending dump, dropped record or window access is outstanding, and in any cycle in which ``wake``, ``state_req``, ``shape_req``, ``dump_done`` or the registered ``dump_done`` is high.
+The flop is set while any work (a dump read in flight included), pending dump, dropped record or window access is outstanding, and in any cycle in which ``wake``, ``state_req``, ``shape_req``, ``dump_done`` or the registered ``dump_done`` is high.
 Each cause of busy state sets the flop as well, so the edge after the one that sets the busy state is passed too.
 A window request is announced by ``wake`` one cycle ahead, and a dump is registered on the ungated clock before the gated logic sees it.
 The flop is set during reset, so every gated flop sees clock edges while ``rst_core_n`` is low.
