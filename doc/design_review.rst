@@ -208,7 +208,7 @@ The findings all concern the text, and the RTL already behaved as the fixed text
      - A newer epoch completes in the valid cycle of the last word of a channel in partition 2. If the estimator moved on to a channel in another partition at once, the registered valid would have no owner, and if the new channel were in partition 2 an old-slot word could load its first tap.
      - High
      - The specification now states that the estimator stays on the channel, with its partition selected, until every granted word's registered valid has been counted, also for a read that is ignored. The RTL leaves the fetch only when the received count equals the granted count.
-     - ``backpressure`` (drops counted against records fitted)
+     - ``backpressure`` drops fetches in progress and counts every record, though no run places the newer epoch in the last valid cycle
    * - RD-2
      - "After its last dump word is registered" could mean the capture register or the tap ring, one cycle apart, so a ``DELAY_INIT`` write in the cycle before the last valid had two outcomes.
      - Medium
@@ -233,4 +233,4 @@ The findings all concern the text, and the RTL already behaved as the fixed text
      - The gate enable's causes did not name a dump read in flight, so a withheld grant past the last drop pulse seemed to let the gate close on the capture edge.
      - Low
      - A dump read in flight is named as work. The RTL holds the gate open in every state but idle, and the fetch leaves its state only after the last registered valid.
-     - ``backpressure``, ``workload``
+     - ``backpressure`` and ``workload`` run fetches with the gate under its own control, without a check of this case of their own
