@@ -29,20 +29,18 @@ foreach {layers fraction} $::env(GROUTE_ADJUSTMENTS) {
 # made again in this session. The extracted SPEF of the routed database, written in a session
 # of its own, then replaces the estimates of every other net.
 scale_estimates
-# The global router restores each net from the guides kept in the database. After an ECO round's
-# reroute and diodes those no longer reach every pin (EST-0026 on 101 nets, then RSZ-0074 in the
-# second round on run 29's top), so a second round clears them and routes every net afresh. The
-# first round keeps the route stage's guides, as in the runs that set the ECO margins.
-if {$input ne "route"} {
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-}
 # The resizer routes every net it changes again with the global router, which stopped run 29's ECO
 # at the top with GRT-0232 on overflow in the spine while buffers went in. Congestion is allowed,
 # because the detailed router routes the changed nets afresh and sign-off's DRC judges the result.
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
+# A second round estimates the nets it changes from placement instead. The global router restores
+# each net from the guides kept in the database, and after the first round those missed pins on
+# 101 nets of run 29's top (EST-0026), where the resizer stopped with RSZ-0074.
+if {$input eq "route"} {
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_extracted $::env(LEVEL_DIR)/$input.spef
 report_slack "$output, before repair"
 
