@@ -460,9 +460,9 @@ Flow
    * - Detailed route, antennas and fill
      - ``flow/droute.tcl``
      - ``route.odb``
-   * - Post-route ECO on extracted parasitics, a second round at the top
+   * - Post-route ECO on extracted parasitics
      - ``flow/extract.tcl``, ``flow/eco.tcl``
-     - ``eco.odb``, ``eco2.odb``
+     - ``eco.odb``
    * - Hand-off views and timing at three corners
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -702,13 +702,6 @@ Both levels go through the same ECO stage between the detailed route and the fin
 - Every cell whose master, location and orientation are unchanged is locked while the new and resized cells are legalized.
 - Every net whose pins changed, or one of whose cells was resized or moved, loses its wires, and so does every net that the detailed router's report still names. Global routing is run again for the guides, and the detailed router routes those nets while the other wires stay. The antenna rounds and the fill of the route stage are then repeated.
 - Both global routes of the ECO allow congestion (``-allow_congestion``). The resizer routes each net it changes again, and in the release build (run 29) that reroute stopped the top's ECO with GRT-0232 on overflow in the spine. The detailed router routes the changed nets afresh, and sign-off's DRC judges the result.
-
-The top runs the stage twice (``eco.odb``, then ``eco2.odb``, which the final stage reads).
-In run 29 the first round estimated -0.114 ns, and once its 1,136 changed nets were routed again the extraction read -0.832 ns, so the second round repairs again on the extraction of the first round's layout, and it changes far fewer nets.
-It differs from the first in one point.
-The global router rebuilds unchanged nets from the guides saved in the database, and after the first round these missed pins on 101 nets (EST-0026), where the resizer stopped with RSZ-0074.
-The second round therefore estimates the nets that it changes from placement, and the extracted SPEF still gives every other net.
-The partition keeps one round, which met sign-off's slack.
 
 The clock nets keep their non-default rule in the ECO, so the clock pins at the top must be spaced for it in the floorplan.
 

@@ -1,7 +1,5 @@
 set_thread_count $::env(THREADS)
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
-read_db $::env(LEVEL_DIR)/$input.odb
+read_db $::env(LEVEL_DIR)/route.odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/slack.tcl
@@ -32,17 +30,10 @@ scale_estimates
 # The resizer routes every net it changes again with the global router, which stopped run 29's ECO
 # at the top with GRT-0232 on overflow in the spine while buffers went in. Congestion is allowed,
 # because the detailed router routes the changed nets afresh and sign-off's DRC judges the result.
-# A second round estimates the nets it changes from placement instead. The global router restores
-# each net from the guides kept in the database, and after the first round those missed pins on
-# 101 nets of run 29's top (EST-0026), where the resizer stopped with RSZ-0074.
-if {$input eq "route"} {
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
-read_extracted $::env(LEVEL_DIR)/$input.spef
-report_slack "$output, before repair"
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+read_extracted $::env(LEVEL_DIR)/route.spef
+report_slack "eco, before repair"
 
 # NETS BEFORE REPAIR
 # Each signal net is recorded by its pins, and each instance by its master and location, so
@@ -89,8 +80,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap 
 for {set pass 0} {$pass < 3 && [worst_slack min] < $hold_margin} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 }
-report_slack "$output, after repair"
-write_endpoints $::env(LEVEL_DIR)/${output}_endpoints.txt 0.3
+report_slack "eco, after repair"
+write_endpoints $::env(LEVEL_DIR)/eco_endpoints.txt 0.3
 
 # LEGALIZATION
 # Only new and resized cells may move. Every other cell is locked while the new ones are
@@ -107,7 +98,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus [dict get $status_before [$inst getName]]
 }
-puts "$output: [expr {[llength [$block getInsts]] - [llength $held]}] new or changed cells legalized"
+puts "eco: [expr {[llength [$block getInsts]] - [llength $held]}] new or changed cells legalized"
 
 # CHANGED NETS
 # A net is routed again when its pins changed, or when one of its cells was resized or moved.
@@ -132,9 +123,9 @@ foreach net [$block getNets] {
     }
   }
 }
-set report $::env(LEVEL_DIR)/${input}_drc.rpt
+set report $::env(LEVEL_DIR)/route_drc.rpt
 if {![file exists $report]} {
-  error "$output: $report is missing"
+  error "eco: $report is missing"
 }
 set handle [open $report]
 set violations 0
@@ -145,7 +136,7 @@ foreach line [split [read $handle] "\n"] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-          error "$output: net $name of $report is not in the database"
+          error "eco: net $name of $report is not in the database"
         }
         dict set changed $name $net
         incr violations
@@ -154,7 +145,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-puts "$output: [dict size $changed] nets to route again, $violations named in $report"
+puts "eco: [dict size $changed] nets to route again, $violations named in $report"
 
 # INCREMENTAL ROUTE
 # An incremental global route around the repair stopped the resizer with RSZ-0074 on nets whose
@@ -165,8 +156,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/congestion_$output.rpt
-set route_options [list -output_drc $::env(LEVEL_DIR)/${output}_drc.rpt -droute_end_iter 64 -verbose 1]
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/congestion_eco.rpt
+set route_options [list -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
 # Rerouted nets can break the antenna rule again, so the rounds of the route stage are repeated,
@@ -182,7 +173,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_options
 }
-check_antennas -report_file $::env(LEVEL_DIR)/${output}_antennas.txt
+check_antennas -report_file $::env(LEVEL_DIR)/eco_antennas.txt
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
@@ -193,4 +184,4 @@ global_connect
 check_placement -verbose
 
 # CHECKPOINT
-write_db $::env(LEVEL_DIR)/$output.odb
+write_db $::env(LEVEL_DIR)/eco.odb

@@ -199,38 +199,15 @@ $(FLOW_BUILD)/%/eco.sum: $(FLOW_BUILD)/%/route.sum FORCE
 	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)"
 $(FLOW_BUILD)/%/eco.odb: export CORNERS := slow typ fast
 $(FLOW_BUILD)/%/eco.odb: export EXTRACT_INPUT := route
-$(FLOW_BUILD)/%/eco.odb: export ECO_INPUT := route
-$(FLOW_BUILD)/%/eco.odb: export ECO_OUTPUT := eco
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
 	$(call openroad_stage,flow/extract.tcl,eco_extract)
 	$(call openroad_stage,flow/eco.tcl,eco)
 
-# At the top the ECO's reroute of about 1,200 changed nets in the spine took run 29 from -0.114 ns
-# estimated to -0.832 ns extracted, so a second round repairs again on the rerouted layout's own
-# extraction. It changes far fewer nets. The partition's single round met sign-off's slack.
-$(FLOW_BUILD)/%/eco2.sum: $(FLOW_BUILD)/%/eco.sum FORCE
-	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl
-$(FLOW_BUILD)/%/eco2.odb: export CORNERS := slow typ fast
-$(FLOW_BUILD)/%/eco2.odb: export EXTRACT_INPUT := eco
-$(FLOW_BUILD)/%/eco2.odb: export ECO_INPUT := eco
-$(FLOW_BUILD)/%/eco2.odb: export ECO_OUTPUT := eco2
-$(FLOW_BUILD)/%/eco2.odb: export ECO_SETUP_MARGIN := $(word 2,$(ECO_MARGINS))
-$(FLOW_BUILD)/%/eco2.odb: export ECO_HOLD_MARGIN := $(word 4,$(ECO_MARGINS))
-$(FLOW_BUILD)/%/eco2.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/eco2.sum
-	$(call openroad_stage,flow/extract.tcl,eco2_extract)
-	$(call openroad_stage,flow/eco.tcl,eco2)
-
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports every corner.
-$(PARTITION)/final.sum: $(PARTITION)/eco.sum FORCE
-	@$(CHECKSUM) $@ $< flow/final.tcl flow/slack.tcl
-$(TOP)/final.sum: $(TOP)/eco2.sum FORCE
+$(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/eco.sum FORCE
 	@$(CHECKSUM) $@ $< flow/final.tcl flow/slack.tcl
 $(FLOW_BUILD)/%/final.odb: export CORNERS := slow typ fast
-$(PARTITION)/final.odb: export FINAL_INPUT := eco
-$(TOP)/final.odb: export FINAL_INPUT := eco2
-$(PARTITION)/final.odb: $(PARTITION)/eco.odb $(PARTITION)/final.sum
-	$(call openroad_stage,flow/final.tcl,final)
-$(TOP)/final.odb: $(TOP)/eco2.odb $(TOP)/final.sum
+$(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/eco.odb $(FLOW_BUILD)/%/final.sum
 	$(call openroad_stage,flow/final.tcl,final)
 # The final stage writes these beside its database. They have no rule of their own, because make
 # 4.4 remade a grouped target that was reached through one of its other files.
