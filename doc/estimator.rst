@@ -404,7 +404,10 @@ It keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoc
 If ``est_enable`` is low at that point the epoch is ignored.
 Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
 For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition in tap order, and then runs the fit.
-The request is held until twelve grants have been counted, with the next address after each grant, so the reads follow the grants and not the read data.
+The estimator requests in every other cycle.
+``mem_est_req`` of the partition is high for one cycle with the address of a word, and low in the next, in which the registered ``mem_est_grant`` of the request decides.
+After a grant the next tap is requested, and after a refusal the same word is requested again, so a refused request is withdrawn for one cycle.
+The requests end after the twelfth grant, so the reads follow the grants and not the read data.
 The word on ``mem_rdata`` of the channel's partition and its ``mem_est_rvalid`` are registered at the edge that ends the valid cycle, and the registered valid loads the word into the tap ring in the next cycle.
 The estimator stays on the channel, with its partition selected, until the registered valid of every granted word has been counted, also when the read is to be ignored under the drop rule.
 A valid therefore never arrives for a channel other than the one selected.
@@ -416,7 +419,7 @@ Drop rule
 When a newer epoch is complete while the estimator is still on an older one:
 
 - a record already on ``fit_valid`` is handed off first
-- a fit in progress stops at the end of its current pass or step (at most 106 cycles later), and a dump read already requested is completed and its data ignored
+- a fit in progress stops at the end of its current pass or step (at most 106 cycles later), a dump read already granted is completed and its data ignored, and no further word is requested
 - the units that the last step had already started run to their end (at most 106 cycles) and their results are not used
 - every channel of the older epoch without a handed-off record, the stopped one included, gives one ``drop_pulse``
 - the newest complete epoch is started

@@ -326,7 +326,7 @@ Partition ports
    * - ``mem_est_req``, ``mem_reg_req``
      - in
      - 1 each
-     - Read request from the estimator and from the register window; held until granted
+     - Read request from the estimator and from the register window. A register read is held until granted, and the estimator may withdraw a refused request, which then has no effect
    * - ``mem_est_addr``, ``mem_reg_addr``
      - in
      - 9 each

@@ -172,7 +172,8 @@ Memory reads
 ------------
 
 Both memories have one port, which is shared by the dump writer, the estimator (``mem_est_*``) and the register window (``mem_reg_*``).
-A requester holds its request and address until it is granted.
+The register window holds its request and address until it is granted.
+The estimator may instead withdraw a refused request in the next cycle and ask again later, and a withdrawn request has no effect (no read and no ``mem_est_rvalid``).
 The address is ``{bank, slot[1:0], channel[2:0], tap modulo 6}``.
 
 .. list-table::
