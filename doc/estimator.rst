@@ -569,11 +569,11 @@ The cycles of one iteration, as counted in simulation, are:
      - about 182
      - 241
 
-A channel adds about 46 cycles to read its dump words, take its start delays and hand off its record.
+A channel adds about 57 cycles to read its dump words, take its start delays and hand off its record.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
-At 8 iterations, 20 channels take about 20 x (8 x 182 + 46) = 30,000 cycles, and at most 20 x (8 x 241 + 46) = 39,500, against the 136,000-cycle epoch.
+At 8 iterations, 20 channels take about 20 x (8 x 182 + 57) = 30,300 cycles, and at most 20 x (8 x 241 + 57) = 39,700, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
-That measurement was made before the read data was registered, which adds one cycle per channel, and it was not repeated.
+That measurement was made before the read data was registered and before the requests were spaced to every other cycle, which together add 12 cycles per channel, and it was not repeated.
 
 Size and timing
 ---------------
@@ -719,6 +719,16 @@ In run 29 the valid reached the partition port at 5.30 ns and the capture regist
 The routed figure of the new path comes from the next hardened run of the top.
 Registering each partition's word and valid before the select (147 more flops) would take the select out of the wire's cycle as well, and it was not needed by this estimate.
 A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
+
+The grant of a dump read still crossed the die twice in one cycle.
+``mem_est_req`` leaves its register in the estimator's control for the selected partition, whose arbiter returns ``mem_est_grant`` in the same cycle, and the grant drove the granted count, the next address, ``requesting`` and ``mem_est_req`` itself.
+In the next hardened run of the top the grant left partition 2 at 7.18 ns, and the path then ran about 2 mm north to the control logic and 1 mm back to the request register.
+It missed setup by 0.25 to 0.57 ns at the slow corner, at ``mem_est_req``, ``mem_est_addr``, ``u_control.requesting`` and ``u_control.granted``.
+The partition is signed off, so its arbiter was kept as it is.
+The estimator now registers the grant of the selected partition and acts on it in the next cycle, in which the request is low, so the path from the partition ends at that register.
+The twelve requests of a channel now span 23 cycles instead of 12, which adds 11 cycles per channel.
+The ``workload`` run of the top bench gave ``refit_cycles`` of 28,588 before and 28,808 after, 220 cycles for 20 channels.
+The routed figure of the new path comes from the next hardened run of the top.
 
 Clocking and reset
 ------------------

@@ -130,24 +130,28 @@ module estimator_control #(
   logic [3:0]  granted;
   logic [3:0]  received;
   logic        requesting;
-  logic        grant;
+  logic        deciding;         // mem_est_req is low and the registered grant decides
+  logic        grant;            // mem_est_grant of the last cycle
   logic        rvalid;
   logic [47:0] read_word;
 
   assign slot = work_slot[2*partition +: 2];
   assign mem_est_addr = {4{read_address}};
-  assign grant = mem_est_grant[partition] && requesting;
   assign word_load = rvalid;
   assign word = read_word;
 
   // READ CAPTURE
-  // Read data crosses the die from the partition, so it is registered before any use. Each word
-  // is taken one cycle after its mem_est_rvalid.
+  // The grant, the read data and its valid cross the die from the partition, so each is registered
+  // before any use. The grant decides in the cycle after the request, in which the request is low,
+  // so a refused request is withdrawn for one cycle and then asked again. Each word is taken one
+  // cycle after its mem_est_rvalid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      grant <= 1'b0;
       rvalid <= 1'b0;
       read_word <= '0;
     end else begin
+      grant <= mem_est_grant[partition];
       rvalid <= mem_est_rvalid[partition] && (state == Fetch);
       read_word <= mem_rdata[48*partition +: 48];
     end
@@ -222,6 +226,7 @@ module estimator_control #(
       partition <= '0;
       local_channel <= '0;
       requesting <= 1'b0;
+      deciding <= 1'b0;
       granted <= '0;
       received <= '0;
       mem_est_req <= '0;
@@ -293,14 +298,22 @@ module estimator_control #(
         end
 
         Fetch: begin
-          if (grant) begin
-            granted <= granted + 4'd1;
-            if ((granted == 4'd11) || abort) begin
-              requesting <= 1'b0;
-              mem_est_req <= '0;
-            end else begin
-              read_address <= dump_address(granted + 4'd1, slot, local_channel);
+          if (deciding) begin
+            deciding <= 1'b0;
+            if (grant) begin
+              granted <= granted + 4'd1;
             end
+            if ((grant && (granted == 4'd11)) || abort) begin
+              requesting <= 1'b0;
+            end else begin
+              mem_est_req <= 4'(1) << partition;
+              if (grant) begin
+                read_address <= dump_address(granted + 4'd1, slot, local_channel);
+              end
+            end
+          end else if (requesting) begin
+            mem_est_req <= '0;
+            deciding <= 1'b1;
           end
           if (rvalid) begin
             received <= received + 4'd1;
