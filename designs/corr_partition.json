@@ -44,6 +44,7 @@
       "+test=dumps",
       "+test=dumps +seed=2",
       "+test=arbiter",
+      "+test=withdraw",
       "+test=reset",
       "+test=saturation"
     ]

@@ -227,12 +227,21 @@ Random channel settings include, one time in four, a carrier frequency word of 1
    * - ``+test=arbiter``
      - Dump masks 11111, 10101, 01010, 00001, 10000 and 00000 against both readers without gaps, against each reader alone and against both with gaps of up to two cycles, so reads meet the refused cycles, each other and the words being written. At least 100 cycles with both requests and 100 refused requests.
      - 0.01 s
+   * - ``+test=withdraw``
+     - The estimator port requests as the estimator does, high for one cycle and low in the next, against 16 markers with the dump masks 11111, 01101, 10010 and 00001 in turn, and the register port reads in every other epoch. A request refused in the cycle before a write is withdrawn for one cycle and then asked again with its address, so the checks in every cycle must see no grant and no ``mem_est_rvalid`` for it, and the right word once it is granted. With every channel off, one-cycle requests with gaps of 1 to 10 cycles follow for 2,000 cycles. At least 50 withdrawn requests and 50 requests after three quiet cycles, when the root gate is closed.
+     - 0.02 s
    * - ``+test=reset``
      - ``rst_core_n`` for 1 to 4 cycles at each offset from 0 to 40 cycles after a marker, so through the wait of the writer and the whole dump. Both readers hold their requests through the reset, register reads are posted for the first cycle after it, and on odd offsets ``cfg_req`` is high during the reset. Afterwards every register reads zero, the next marker reports a zero mask, and the words of earlier dumps read back unchanged.
      - 0.1 s
    * - ``+test=saturation``
      - One epoch of 149,700 samples with both NCOs stopped and the constant samples (I, Q) = (-8, -8), then (7, -8), then (-8, 7). Channel 1 sits in carrier sector 0, so every I sum clamps, then every Q sum clamps while I comes back into range, and Q comes back at the end, and both flags must hold to the dump. Channels 0, 2, 3 and 4 sit in sectors 3, 1, 7 and 4. A 50-sample epoch of noise follows, whose words have clear flags.
      - 4.2 s
+
+The ``withdraw`` run was added with the registered grant of the estimator, and its time is from the run of ``signoff run signoff/corr_partition.toml --only design,bench,mutants,coverage -j 3`` on that change.
+We ran the bench on two altered copies of the partition RTL, and the ``withdraw`` run alone failed on each:
+
+- an arbiter that grants a refused estimator request in the next cycle, without the request (``mem_est_grant 1 with request 0, refused 0`` at cycle 279)
+- a root gate request that takes ``mem_est_req`` one cycle late (``mem_est_rvalid 0, expected 1`` at cycle 1097)
 
 Mutants
 -------

@@ -345,6 +345,8 @@ module corr_partition_tb;
   bit     estimator_taken = 1'b0;
   bit     register_taken = 1'b0;
   int     reset_cycles = 0;
+  int     quiet_cycles = 0;                       // cycles without a request, read or access
+  int     cold_requests = 0;                      // estimator requests that find the root gate closed
 
   // MONITOR
   // Every port is judged at the falling edge, against the reference of all inputs seen so far.
@@ -484,6 +486,14 @@ module corr_partition_tb;
                                 memory_known[mem_reg_addr[8]][mem_reg_addr[7:0]]});
     end
 
+    // The root gate is closed after three quiet cycles with every channel off and no dump
+    if (mem_est_req && quiet_cycles >= 3 && active_bits() == '0 && jobs.size() == 0)
+      cold_requests++;
+    if (mem_est_req || mem_reg_req || mem_est_rvalid || mem_reg_rvalid || cfg_req || cfg_ack)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+
     // Read data
     while (reads_pending.size() != 0 && reads_pending[0].due == cycle) begin
       due_read = reads_pending.pop_front();
@@ -622,7 +632,9 @@ module corr_partition_tb;
 
   // DUMP MEMORY READERS
   // Each reader holds its request until granted, then waits a random gap. Reads follow the
-  // fresh dumps when asked to, and otherwise pick any address, written or not.
+  // fresh dumps when asked to, and otherwise pick any address, written or not. With one_cycle
+  // set, the estimator port asks as the estimator does: a refused request is dropped for one
+  // cycle and then asked again with the same address.
   logic [8:0] read_queue [2][$];
   bit         reader_on [2] = '{1'b0, 1'b0};
   int         gap_low [2] = '{0, 0};
@@ -630,6 +642,9 @@ module corr_partition_tb;
   int         gap_left [2] = '{0, 0};
   bit         requesting [2] = '{1'b0, 1'b0};
   logic [8:0] request_address [2];
+  bit         one_cycle = 1'b0;
+  bit         ask_again = 1'b0;
+  int         withdrawn = 0;
 
   function automatic logic [8:0] any_address();
     return {1'(random_next()), 2'(random_range(0, 2)), 3'(random_next()), 3'(random_range(0, 5))};
@@ -640,8 +655,19 @@ module corr_partition_tb;
       requesting[reader] = 1'b0;
       gap_left[reader] = random_range(gap_low[reader], gap_high[reader]);
     end
+    if (reader == 0 && one_cycle && requesting[0]) begin
+      requesting[0] = 1'b0;
+      ask_again = 1'b1;
+      withdrawn++;
+      return;
+    end
     if (requesting[reader])
       return;
+    if (reader == 0 && ask_again) begin
+      ask_again = 1'b0;
+      requesting[0] = 1'b1;
+      return;
+    end
     if (gap_left[reader] > 0) begin
       gap_left[reader]--;
       return;
@@ -670,7 +696,7 @@ module corr_partition_tb;
   task automatic readers_idle();
     reader_on = '{1'b0, 1'b0};
     while (read_queue[0].size() != 0 || read_queue[1].size() != 0 || fresh_words[0].size() != 0
-           || fresh_words[1].size() != 0 || requesting[0] || requesting[1])
+           || fresh_words[1].size() != 0 || requesting[0] || requesting[1] || ask_again)
       @(posedge clk_core);
     wait_cycles(4);
   endtask
@@ -922,6 +948,46 @@ module corr_partition_tb;
     check(both_requesting > 100 && refused_requests > 100, "bench: too few contended or refused requests");
   endtask
 
+  // TEST: WITHDRAWN REQUESTS
+  // The estimator port requests in one cycle and stays low in the next, against dumps of changing
+  // masks, so requests are refused in the cycle before a write and withdrawn. The monitor then
+  // expects no grant and no rvalid for them, and the word asked again must read correctly. With
+  // every channel off, one-cycle requests after quiet cycles must open the root gate themselves.
+  task automatic test_withdraw();
+    int masks [4] = '{5'b11111, 5'b01101, 5'b10010, 5'b00001};
+    streaming = 1'b1;
+    spacing_low = 4;
+    spacing_high = 4;
+    one_cycle = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      setup_random(channel, 1'b1);
+    cfg_drain();
+    send_marker();
+    wait_cycles(MARKER_GAP);
+    follow_dumps = 1'b1;
+    gap_low = '{1, 0};
+    for (int round = 0; round < 16; round++) begin
+      reader_on = '{1'b1, round % 2 == 1};
+      gap_high = '{random_range(1, 2), random_range(0, 3)};
+      for (int channel = 0; channel < CHANNELS; channel++)
+        cfg_post(1'b1, channel, CTRL, 32'(masks[round % 4][channel]));
+      cfg_drain();
+      wait_cycles(random_range(0, 3));
+      send_marker();
+      wait_cycles(MARKER_GAP + random_range(0, 12));
+    end
+    stop_all();
+
+    // Root gate closed between requests
+    follow_dumps = 1'b0;
+    reader_on = '{1'b1, 1'b0};
+    gap_high = '{10, 0};
+    wait_cycles(2000);
+    readers_idle();
+    $display("withdraw: %0d requests withdrawn, %0d requests with the root gate closed", withdrawn, cold_requests);
+    check(withdrawn > 50 && cold_requests > 50, "bench: too few withdrawn requests or requests with the root gate closed");
+  endtask
+
   // TEST: SATURATION
   // Constant full-scale samples with both NCOs stopped clamp every tap in 87,382 samples.
   // In carrier sector 0 the first pattern clamps I, the second clamps Q while I comes back
@@ -1040,6 +1106,7 @@ module corr_partition_tb;
       "workload": test_workload();
       "dumps": test_dumps(60);
       "arbiter": test_arbiter();
+      "withdraw": test_withdraw();
       "saturation": test_saturation();
       "reset": test_reset();
       default: fail($sformatf("unknown test %s", name));
