@@ -272,6 +272,7 @@ The figures below are from ``signoff run signoff/NAME.toml --only lock,design,be
      - 18
 
 Both levels are exactly at the bar of the main draw, so a change that moves the draw needs the survivors worked through again.
+``signoff run signoff/NAME.toml --only design,bench,mutants,coverage -j 3`` on commit a650319, which registers the estimator's grant and adds the partition's ``withdraw`` run, gave the same figures at both levels, with the survivors listed below.
 Two tests were added for the gating of the post-freeze RTL.
 In the partition bench, the dump that stops every channel is read back, which catches the dump writer's clock request inverted.
 In the top bench, the core reset and the all-resets runs restart on a single channel (the last one, and channel 3) in each partition, which catches a channel's clock request inverted.
@@ -340,6 +341,7 @@ Coverage is measured on the RTL over all runs of the benches of a configuration,
      - 98.2% (834 of 849)
 
 Both configurations meet the bars of 90% for lines and for branches.
+On commit a650319 the partition stays at 100% of lines and branches, and the top with both benches reaches 99.6% of lines (2,063 of 2,072) and 98.1% of branches (840 of 856), or 99.6% and 97.9% with ``corr_top_tb`` alone.
 All RTL files have procedures, and no toggle figure is taken.
 The run ``+test=iterations`` of ``corr_top_tb`` is a second bench of the top, because the top bench already has twelve runs.
 It plays the model case ``clean`` with ``ITER_MAX`` 12, which must act as 8 and give the model's records exactly, and again with ``ITER_MAX`` 0, where every record must report one iteration (2.5 s).
@@ -350,6 +352,7 @@ The other branches left in the top have not yet been worked through for a test o
 
 - the separation clamps of ``delay_update`` and the clamp of the secondary restart delay in ``estimator_control``
 - the ``abort`` path of ``estimator_control`` and its wait on the state words, and one arm of the restart flag in ``estimator_state``
+- the two refusal arms of the registered grant in ``estimator_control``, because no top run has the estimator read a partition in the cycle before a dump write. A unit run of the estimator outside the project flow, against partitions that refused half and four fifths of the requests at random, gave the same 40 records and the same order of granted addresses as with no refusal.
 - the limits of ``ITER_MAX`` in ``estimator_control``, which only ``+test=iterations`` reaches
 - the 16-bit clamps of the shape sum in ``gram_pass`` and of the secondary magnitude in ``tracker``, and the count of distorted epochs at 15
 - one ``axi_live`` arm in ``register_block`` and one arm of the offer state in ``result_stream``
