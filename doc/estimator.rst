@@ -420,12 +420,14 @@ When a newer epoch is complete while the estimator is still on an older one:
 
 - a record already on ``fit_valid`` is handed off first
 - a fit in progress stops at the end of its current pass or step (at most 106 cycles later), a dump read already granted is completed and its data ignored, and no further word is requested
+- a request already on the port is decided in its low cycle and counted like any other
 - the units that the last step had already started run to their end (at most 106 cycles) and their results are not used
 - every channel of the older epoch without a handed-off record, the stopped one included, gives one ``drop_pulse``
 - the newest complete epoch is started
 
 A complete epoch that is overtaken by a newer one before it was started is dropped whole, with one pulse for each channel in its masks.
-Records are dropped whole, and after the newer dump is complete no read of the older slot is requested.
+Records are dropped whole.
+A read of the older slot can still be requested up to two cycles after the ``dump_done`` that completes the newer epoch, because the estimator acts on its registered copy. That read is harmless, since the dump writer does not write the older slot.
 The drop pulses come one a cycle and start after the last record of the older epoch.
 
 Channel state window
@@ -569,11 +571,12 @@ The cycles of one iteration, as counted in simulation, are:
      - about 182
      - 241
 
-A channel adds about 57 cycles to read its dump words, take its start delays and hand off its record.
+A channel adds about 57 cycles to read its dump words, take its start delays and hand off its record, with every request granted.
+Each refused request adds two cycles.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
 At 8 iterations, 20 channels take about 20 x (8 x 182 + 57) = 30,300 cycles, and at most 20 x (8 x 241 + 57) = 39,700, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
-That measurement was made before the read data was registered and before the requests were spaced to every other cycle, which together add 12 cycles per channel, and it was not repeated.
+That measurement was made before the read data was registered and before the requests were spaced to every other cycle, and with grants withheld half of the time it is not comparable with the present design. It was not repeated.
 
 Size and timing
 ---------------
