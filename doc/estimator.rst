@@ -427,7 +427,8 @@ When a newer epoch is complete while the estimator is still on an older one:
 
 A complete epoch that is overtaken by a newer one before it was started is dropped whole, with one pulse for each channel in its masks.
 Records are dropped whole.
-A read of the older slot can still be requested up to two cycles after the ``dump_done`` that completes the newer epoch, because the estimator acts on its registered copy. That read is harmless, since the dump writer does not write the older slot.
+A read of the older slot can still be on the port in the third cycle after the ``dump_done`` that completes the newer epoch, because that ``dump_done`` is registered, then marks its partition pending, and the complete epoch is then registered as the next one, which stops the requests.
+That read is harmless, since the dump writer does not write the older slot.
 The drop pulses come one a cycle and start after the last record of the older epoch.
 
 Channel state window
