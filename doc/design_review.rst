@@ -234,3 +234,36 @@ The findings all concern the text, and the RTL already behaved as the fixed text
      - Low
      - A dump read in flight is named as work. The RTL holds the gate open in every state but idle, and the fetch leaves its state only after the last registered valid.
      - ``backpressure`` and ``workload`` run fetches with the gate under its own control, without a check of this case of their own
+
+Review of the registered grant
+------------------------------
+
+The registered grant of the estimator's dump reads, and the partition's rule that lets the estimator withdraw a refused request, were reviewed in the same way, from the requirements and the changed estimator and partition specifications and the partition port table alone.
+The reviewer worked a twelve-word fetch with refusals before each dump write (the last word included), a register-window read waiting during a fetch, the drop rule with a newer epoch seen in a request cycle, in a deciding cycle and after the last grant, a one-cycle request with the partition's root gate closed, reset during a fetch and the epoch cycle budget.
+No word is lost or read twice, a waiting register read is now served in the estimator's low cycles, and the gate and reset cases complete.
+The change replaces the held request that the fix of RD-3 describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RG-1
+     - A request for word 11 can be on the port after the ``dump_done`` that completes a newer epoch, while the text said that no further word is requested and that no read of the older slot follows the newer dump. Read literally, its grant would go uncounted and its valid would reach the next channel.
+     - Medium
+     - The drop rule now says that a request already on the port is decided in its low cycle and counted like any other. The last read of the older slot is bounded at the third cycle after that ``dump_done`` (three register stages to the abort in the RTL), and it is harmless, since that slot is not written.
+     - ``backpressure`` drops fetches in progress, though no run places the newer epoch at this cycle
+   * - RG-2
+     - The added cycles per channel hold only with every request granted, since a refusal now costs two cycles, and the unit testbench's old range with half the grants withheld cannot be corrected by a fixed offset.
+     - Low
+     - The cost of a refusal is stated, the channel figure is stated for granted requests, and the old range is marked as not comparable.
+     - ``workload`` (``refit_cycles`` 28,808, 220 more than before)
+   * - RG-3
+     - The new path from the partition's grant to the estimator's register has no estimate, and the text did not say whether the register follows the partition select.
+     - Low
+     - The register follows the 4:1 select. Its routed slack comes from the next hardened run of the top.
+     - The next hardened run of the top
