@@ -726,10 +726,10 @@ A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 2
 
 The grant of a dump read still crossed the die twice in one cycle.
 ``mem_est_req`` leaves its register in the estimator's control for the selected partition, whose arbiter returns ``mem_est_grant`` in the same cycle, and the grant drove the granted count, the next address, ``requesting`` and ``mem_est_req`` itself.
-In the next hardened run of the top the grant left partition 2 at 7.18 ns, and the path then ran about 2 mm north to the control logic and 1 mm back to the request register.
-It missed setup by 0.25 to 0.57 ns at the slow corner, at ``mem_est_req``, ``mem_est_addr``, ``u_control.requesting`` and ``u_control.granted``.
+In release run 29 the grant left partition 2 at 7.18 ns, and the path then ran about 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short at the slow corner.
+Once the read data was registered (run 31) these paths were the worst of the top, at ``mem_est_req``, ``mem_est_addr``, ``u_control.requesting`` and ``u_control.granted``, with -0.565 ns after the repair at global route and -1.128 ns in the first ECO round's estimate.
 The partition is signed off, so its arbiter was kept as it is.
-The estimator now registers the grant of the selected partition and acts on it in the next cycle, in which the request is low, so the path from the partition ends at that register.
+The estimator now registers the grant after the partition select and acts on it in the next cycle, in which the request is low, so the path from the partition ends at that register.
 The twelve requests of a channel now span 23 cycles instead of 12, which adds 11 cycles per channel.
 The ``workload`` run of the top bench gave ``refit_cycles`` of 28,588 before and 28,808 after, 220 cycles for 20 channels.
 The routed figure of the new path comes from the next hardened run of the top.
