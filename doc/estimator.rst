@@ -404,7 +404,10 @@ It keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoc
 If ``est_enable`` is low at that point the epoch is ignored.
 Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
 For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition in tap order, and then runs the fit.
-The request is held until twelve grants have been counted, with the next address after each grant, so the reads follow the grants and not the read data.
+The estimator requests in every other cycle.
+``mem_est_req`` of the partition is high for one cycle with the address of a word, and low in the next, in which the registered ``mem_est_grant`` of the request decides.
+After a grant the next tap is requested, and after a refusal the same word is requested again, so a refused request is withdrawn for one cycle.
+The requests end after the twelfth grant, so the reads follow the grants and not the read data.
 The word on ``mem_rdata`` of the channel's partition and its ``mem_est_rvalid`` are registered at the edge that ends the valid cycle, and the registered valid loads the word into the tap ring in the next cycle.
 The estimator stays on the channel, with its partition selected, until the registered valid of every granted word has been counted, also when the read is to be ignored under the drop rule.
 A valid therefore never arrives for a channel other than the one selected.
@@ -416,13 +419,16 @@ Drop rule
 When a newer epoch is complete while the estimator is still on an older one:
 
 - a record already on ``fit_valid`` is handed off first
-- a fit in progress stops at the end of its current pass or step (at most 106 cycles later), and a dump read already requested is completed and its data ignored
+- a fit in progress stops at the end of its current pass or step (at most 106 cycles later), a dump read already granted is completed and its data ignored, and no further word is requested
+- a request already on the port is decided in its low cycle and counted like any other
 - the units that the last step had already started run to their end (at most 106 cycles) and their results are not used
 - every channel of the older epoch without a handed-off record, the stopped one included, gives one ``drop_pulse``
 - the newest complete epoch is started
 
 A complete epoch that is overtaken by a newer one before it was started is dropped whole, with one pulse for each channel in its masks.
-Records are dropped whole, and after the newer dump is complete no read of the older slot is requested.
+Records are dropped whole.
+A read of the older slot can still be on the port in the third cycle after the ``dump_done`` that completes the newer epoch, because that ``dump_done`` is registered, then marks its partition pending, and the complete epoch is then registered as the next one, which stops the requests.
+That read is harmless, since the dump writer does not write the older slot.
 The drop pulses come one a cycle and start after the last record of the older epoch.
 
 Channel state window
@@ -566,11 +572,12 @@ The cycles of one iteration, as counted in simulation, are:
      - about 182
      - 241
 
-A channel adds about 46 cycles to read its dump words, take its start delays and hand off its record.
+A channel adds about 57 cycles to read its dump words, take its start delays and hand off its record, with every request granted.
+Each refused request adds two cycles.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
-At 8 iterations, 20 channels take about 20 x (8 x 182 + 46) = 30,000 cycles, and at most 20 x (8 x 241 + 46) = 39,500, against the 136,000-cycle epoch.
+At 8 iterations, 20 channels take about 20 x (8 x 182 + 57) = 30,300 cycles, and at most 20 x (8 x 241 + 57) = 39,700, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
-That measurement was made before the read data was registered, which adds one cycle per channel, and it was not repeated.
+That measurement was made before the read data was registered and before the requests were spaced to every other cycle, and with grants withheld half of the time it is not comparable with the present design. It was not repeated.
 
 Size and timing
 ---------------
@@ -716,6 +723,16 @@ In run 29 the valid reached the partition port at 5.30 ns and the capture regist
 The routed figure of the new path comes from the next hardened run of the top.
 Registering each partition's word and valid before the select (147 more flops) would take the select out of the wire's cycle as well, and it was not needed by this estimate.
 A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
+
+The grant of a dump read still crossed the die twice in one cycle.
+``mem_est_req`` leaves its register in the estimator's control for the selected partition, whose arbiter returns ``mem_est_grant`` in the same cycle, and the grant drove the granted count, the next address, ``requesting`` and ``mem_est_req`` itself.
+In release run 29 the grant left partition 2 at 7.18 ns, and the path then ran about 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short at the slow corner.
+Once the read data was registered (run 31) these paths were the worst of the top, at ``mem_est_req``, ``mem_est_addr``, ``u_control.requesting`` and ``u_control.granted``, with -0.565 ns after the repair at global route and -1.128 ns in the first ECO round's estimate.
+The partition is signed off, so its arbiter was kept as it is.
+The estimator now registers the grant after the partition select and acts on it in the next cycle, in which the request is low, so the path from the partition ends at that register.
+The twelve requests of a channel now span 23 cycles instead of 12, which adds 11 cycles per channel.
+The ``workload`` run of the top bench gave ``refit_cycles`` of 28,588 before and 28,808 after, 220 cycles for 20 channels.
+The routed figure of the new path comes from the next hardened run of the top.
 
 Clocking and reset
 ------------------
