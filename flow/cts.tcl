@@ -35,7 +35,12 @@ report_tns
 # Hold is repaired again at global route and on the extracted routes, each with a margin set
 # from its measured correlation with sign-off, and this stage takes 0.05 ns. A margin of 0.15 ns
 # cost the partition 2,297 hold buffers, most of which the later stages never needed.
-repair_timing -setup -repair_tns 100 -setup_margin 0.2
+# At the top, setup repair on placement estimates put 43 buffers in series on one divider net
+# (u_divide.divisor_1x to g_lane[1].shifted, run 33), which no later repair removes, so the top
+# leaves setup to the repair at global route.
+if {$::env(CTS_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0.2
+}
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -73,6 +73,7 @@ $(PARTITION)/%: export CHANNELS := $(CHANNELS)
 $(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15
 $(PARTITION)/%: export CLOCK_TREE := flow/clock_partition.tcl
 $(PARTITION)/%: export ECO_SLEW_MARGIN := 0
+$(PARTITION)/%: export CTS_SETUP_REPAIR := 1
 
 $(TOP)/%: export LEVEL := corr_top
 $(TOP)/%: export RTL_FILES := $(TOP_RTL)
@@ -95,6 +96,7 @@ $(TOP)/%: export CLOCK_TREE := flow/clock_trunk.tcl
 # The ECO buffers nets over 60% of the slew and capacitance limits at the top only, where the
 # spine's detours appear. The partition passes sign-off's electrical check without it.
 $(TOP)/%: export ECO_SLEW_MARGIN := 40
+$(TOP)/%: export CTS_SETUP_REPAIR := 0
 
 # The sky130 reference keeps each partition as a module: the partition and the top are synthesized
 # apart and their netlists joined, as on IHP.
@@ -165,7 +167,7 @@ $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/place.sum
 
 # Clock tree and routing repair hold at the fast corner beside setup at the slow one.
 $(FLOW_BUILD)/%/cts.sum: $(FLOW_BUILD)/%/place.sum FORCE
-	@$(CHECKSUM) $@ $< flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(CLOCK_TREE)
+	@$(CHECKSUM) $@ $< flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(CLOCK_TREE) -- "setup repair=$(CTS_SETUP_REPAIR)"
 $(FLOW_BUILD)/%/cts.odb: export CORNERS := slow fast
 $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/place.odb $(FLOW_BUILD)/%/cts.sum
 	$(call openroad_stage,flow/cts.tcl,cts)
@@ -269,5 +271,5 @@ LEVEL_VIEWS = $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(FLO
 LEVEL_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(mode)_$(corner).sdc))
 PARTITION_VIEWS := $(call LEVEL_VIEWS,corr_partition)
 $(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
-	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trunk.tcl $(PARTITION_VIEWS)
+	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trunk.tcl $(PARTITION_VIEWS) -- "setup repair=$(CTS_SETUP_REPAIR)"
 
