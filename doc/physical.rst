@@ -630,7 +630,7 @@ At the top the script:
 ``clk_sample`` gets a tree of the same kind but is not balanced, because its only paths to ``clk_core`` are the FIFO's, bounded without clock latency.
 The delay cells that once stood at the ``clk_axi`` root are gone.
 
-After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.05 ns margin) are repaired at both corners. Hold is repaired again at global route and in the post-route ECO with margins from their correlation with sign-off, so the tree stage no longer takes the 0.15 ns that cost the partition 2,297 hold buffers. The paths of ``scan_en`` are cut here as in the later repair stages.
+After the tree the SDC is read again, so that every port budget counts from the mean arrival at its registers, and setup (0.2 ns margin) and hold (0.05 ns margin) are repaired at both corners. The top repairs only hold here, because its setup repair on placement estimates put 43 buffers in series on one divider net in run 33, which no later stage removes. Hold is repaired again at global route and in the post-route ECO with margins from their correlation with sign-off, so the tree stage no longer takes the 0.15 ns that cost the partition 2,297 hold buffers. The paths of ``scan_en`` are cut here as in the later repair stages.
 
 ``make clock-tree-stage-partition`` judges the partition's tree on ``cts.odb`` with placement parasitics, at the slow and the fast corner, against the partition's share of the budget (``scripts/flat_timing.tcl`` with ``STA_LEVEL=corr_partition``).
 ``make clock-tree-stage`` runs the flat check of both levels on their ``cts.odb`` in the same way.
