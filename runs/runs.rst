@@ -100,6 +100,36 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 1,023 hold buffers
      - ``top_clock_tree.rst``
+   * - 31
+     - Both levels by ``make release`` from a clean checkout of commit 0788ee1 (read capture, second ECO round), in one go
+     - sign-off; partition SIGNOFF PASS (also under the release bars), top SIGNOFF FAIL (an open clock trunk net from the second ECO round), stopped before the top's release run
+     - partition +0.289; top -0.565 at global route, -1.181 after the first ECO round, -2.301 final
+     - top -150.4
+     - +0.020, +0.039
+     - 0
+     - top 2 (TopMetal1 width)
+     - top 7,297,176 um2 of cells and macros (85%)
+     - ``top_fourth_attempt.rst``
+   * - 32
+     - ``corr_top`` of run 29, a second ECO round by hand on its ``eco.odb``
+     - final stage
+     - -0.522 (-0.247 estimated)
+     - -60.2
+     - +0.059
+     - not run
+     - 0 from the router
+     - 219 cells changed, 400 nets routed again
+     - ``eco_second_round.rst``
+   * - 33
+     - ``corr_top`` of commit 9977fc0 (registered grant) on run 31's partition, without setup repair at the tree stage
+     - global route
+     - -0.577
+     - -7.30
+     - 0.000
+     - 0
+     - not run
+     - 1,157 hold buffers at the tree stage, 182 buffers and 503 resized cells at global route
+     - ``top_fourth_attempt.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged

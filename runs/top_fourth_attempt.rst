@@ -1,0 +1,115 @@
+Read capture, registered grant and a clean-checkout release build (runs 31 and 33)
+==================================================================================
+
+Release run 29 missed the top's setup by 0.832 ns at 461 endpoints, 384 of them the estimator's dump-word registers, which loaded the partitions' read data through the partition select in the cycle the words arrived.
+The fourth attempt on the top's timing is in the RTL.
+The estimator first registers the selected partition's word and valid before any use (commit dd7a2c9, review RD-1 to RD-6), and then also registers the grant of each dump read and asks for a word in every other cycle (commits a781b63 to 4932a83, review RG-1 to RG-3).
+Both are described in the estimator specification (section Size and timing) and reviewed in *Design review*.
+
+Run 31, clean-checkout build with the read capture
+--------------------------------------------------
+
+Run 31 was ``make THREADS=12 SIGNOFF_THREADS=5 release`` on a clean clone of commit 0788ee1, with an empty ``HOME`` and ``build/``, started at 01:05 UTC.
+That commit holds the read capture, the new ``make release`` target and a second post-route ECO round at the top (record *Second ECO round*).
+The make ran from synthesis to the sign-off runs in one go, with no stop and nothing done by hand: the partition's final stage at 01:29, the top's detailed route from 01:47 to 02:52, its first ECO round at 03:16, its second at 03:36, and the level runs and own checks after 03:45.
+It was stopped at 05:02, while the top's ``--release`` run and the four STA checks that follow it were still running, because the top's layout was already known to be broken by the second ECO round (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - WNS at slow (ns)
+     - TNS (ns)
+     - Note
+   * - Partition, final
+     - +0.289
+     - 0.00
+     - the same figures as run 29 at every stage
+   * - Top, global route after repair
+     - -0.565 (``mem_est_req[0]``)
+     - -7.24
+     - 0 overflow; 21 endpoints, none of them ``u_pass``
+   * - Top, first ECO round (estimate, then extracted)
+     - -1.128, then -1.181
+     - -18.4 estimated
+     - 1,426 nets routed again; 18 grant endpoints (``mem_est_req``, ``mem_est_addr``, ``u_control.requesting``, ``u_control.granted``) at -0.95 to -1.18 ns, everything else above -0.35 ns
+   * - Top, second ECO round, final
+     - -2.301
+     - -150.4
+     - 423 endpoints; a chain of 34 buffers in series on a divider net
+
+The read capture removed the whole ``u_pass`` class, and the grant round trip through the partition became the worst path.
+In run 29 the grant had left partition 2 at 7.18 ns and run 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short; with the new placement of run 31 the same paths missed by up to 1.18 ns.
+
+Sign-off of run 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/corr_partition.toml --record``
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/corr_partition.toml --release``
+     - SIGNOFF PASS, 30 passed (``record`` included)
+   * - ``signoff run signoff/corr_top.toml --record``
+     - SIGNOFF FAIL, 24 passed; failed: routing, drc, lvs, parasitics, electrical; open: slack
+   * - ``signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size``
+     - SIGNOFF PARTIAL, 4 passed (bench 17 of 17)
+
+The top's failures other than slack come from the second ECO round, which left the clock trunk net ``clock_junction_net26387`` in two pieces (``clock_trunk_repeater26398/A`` not reached) with two TopMetal1 pieces under the 1.64 um minimum width:
+
+.. code-block:: text
+
+   fail opens: 1 of 56732 signal nets open: clock_junction_net26387 (clock_trunk_repeater26398/A on Metal1 at 1623.650 1835.395 um does not reach clock_pad26565/A)
+   fail rule/TM1.a: 2 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (1624.82, 2021.88) in corr_top, (1624.82, 1859.34) in corr_top
+
+The electrical check failed only because the pending row for run 29's capacitance pin no longer had anything under it; the capacitance and slew limits were met.
+The own checks that ran (scan shift, four-state, idle power, utilization, both port checks, the top's abstract check and every bad case) passed or failed as they must, and the port netlist comparison passed on the new RTL.
+Flat timing and the clock-tree check did not run, so the routed skew of run 30's tree change is still not measured.
+The second round was removed (commit b0cda2c), and run 31's layout is not a hand-off candidate.
+
+Run 33, registered grant
+------------------------
+
+Run 33 built the top of commit 9977fc0 (read capture and registered grant, one ECO round) in its own clone on run 31's partition databases and views, at 6 threads. The partition's RTL and flow are unchanged, and its slow Liberty view came out the same in runs 29 and 31.
+The make was given ``-o`` for the partition's databases and views, so that it built only the top.
+
+At global route the grant class was gone, and one path class was new: the clock-tree stage's setup repair, on placement estimates, had put 43 buffers in series (``rebuffer27522`` to ``rebuffer27564``) between ``u_divide.divisor_1x[1]`` and ``g_lane[1].shifted[5]``, all within about 50 x 50 um.
+The repair at global route cannot remove buffers, and it left that path at -1.504 ns.
+Commit ab1210d drops the top's setup repair at the clock-tree stage and keeps its hold repair there; setup is then repaired first at global route, on the global router's estimates.
+The partition keeps its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at global route, after repair
+     - WNS at slow (ns)
+     - TNS (ns)
+     - Endpoints
+     - Hold (ns)
+     - Overflow
+   * - Run 31 (read capture)
+     - -0.565
+     - -7.24
+     - 21
+     - +0.050
+     - 0
+   * - Run 33, tree-stage setup repair
+     - -1.504
+     - -18.7
+     - 44
+     - +0.048
+     - 0
+   * - Run 33, no tree-stage setup repair
+     - -0.577
+     - -7.30
+     - 45
+     - +0.070 (slow), 0.000 (fast)
+     - 0
+
+The 45 endpoints left are 32 in the divider lanes (``u_divide.g_lane``, worst -0.577 ns) and 13 in the multiplier pool (-0.080 ns).
+The worst divider path runs from the lane logic at y = 500 to 800 um through 1.8 mm of buffered wire to a quotient register at y = 2,272 um, so the estimator's placement along the spine now sets the top's timing.
+Run 33's detailed route and ECO were started on this database and had not finished when this record was written, so no routed or sign-off figure of the registered grant exists yet.
+
+Not run: sign-off on run 33, flat timing and the clock-tree check on any routed layout with run 30's tree change.
