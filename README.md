@@ -17,7 +17,18 @@ Its design, constraints and flow are those of commit f49f5d7, and run 29 built e
 Sign-off refuses `--release` and `--record` together, so that command ran every own check but no level run, and the level runs were made after it in the same checkout, once with `--record` and once with `--release`.
 The commits from f49f5d7 to the tag change only documents, run records, `runs/signoff.csv` and the reasons in `signoff/pending`.
 
-After the tag, the clock-tree script changes: registers of a small group that stand apart form parts of their own (run 30, judged at the tree stage on run 29's placement, skew 0.319 -> 0.249 ns at slow). It is not yet routed, and a build from it reruns both levels from their tree stage; the partition's tree comes out as before.
+## Since release 1.0
+
+The commits after the tag change the design and flow, and no build of them has been signed off yet.
+
+| Change | Commits | Run | Result |
+|---|---|---|---|
+| Small register clusters get tree parts of their own | cef3cff | 30 (tree stage) | skew 0.319 -> 0.249 ns at slow on run 29's placement; routed in run 31, but not measured there |
+| The estimator registers the selected partition's read data and valid before use (reviewed, RD-1 to RD-6) | dd7a2c9 | 31 | the 384 `u_pass` endpoints of run 29 are gone; the dump-read grant round trip becomes the worst path (-1.181 ns after the ECO) |
+| `make release`: both levels recorded, then judged under the release bars in runs of their own | 75ef310 | 31 | ran from a clean checkout of 0788ee1 in one go to the level runs; partition SIGNOFF PASS under the release bars, top SIGNOFF FAIL (`runs/top_fourth_attempt.rst`) |
+| A second post-route ECO round at the top, tried and removed | e8eda3e to 0788ee1, b0cda2c | 31, 32 | -0.832 -> -0.522 ns on run 29's layout, but on run 31 a buffer chain (-2.301 ns) and an open clock trunk net (`runs/eco_second_round.rst`) |
+| The estimator registers the grant and requests a dump word in every other cycle; the partition allows a withdrawn request (reviewed, RG-1 to RG-3) | a781b63 to 4932a83 | 33 | grant paths gone at global route; `refit_cycles` 28,808; partition bench gains a `withdraw` run |
+| The top skips setup repair at the clock-tree stage | ab1210d | 33 | the 43-buffer chain on a divider net is gone; global route -0.577 ns after repair, 45 endpoints, all in the divider lanes and multiplier pool |
 
 ## Targets
 
@@ -52,11 +63,12 @@ Every figure comes from run 29.
 The design is **not signed off**.
 
 - `corr_partition`: **SIGNOFF PASS**, 29 checks passed under the release bars (`signoff run --release`, run 29).
-- `corr_top`: **SIGNOFF OPEN**, 27 checks passed with two open, listed in `signoff/pending`; under the release bars it fails on those two alone. Setup misses by 0.832 ns at 461 endpoints, 384 of them the estimator's dump-word registers, which load the partitions' read data through the partition select in the cycle the words arrive from up to 1 mm away. One buffer output is 23.5 fF over the 300 fF capacitance limit. Three attempts on the top's timing are recorded (repair at global route, the post-route ECO, the ECO with an electrical repair), and the next one is an RTL register on each partition's read data at the estimator.
+- `corr_top`: **SIGNOFF OPEN**, 27 checks passed with two open, listed in `signoff/pending`; under the release bars it fails on those two alone. Setup misses by 0.832 ns at 461 endpoints, 384 of them the estimator's dump-word registers, which load the partitions' read data through the partition select in the cycle the words arrive from up to 1 mm away. One buffer output is 23.5 fF over the 300 fF capacitance limit. Three attempts on the top's timing are recorded (repair at global route, the post-route ECO, the ECO with an electrical repair). The fourth, registers on the read data and on the grant at the estimator, is on the design after the tag (see Since release 1.0) and has been built only to global route.
 - Own checks on run 29: scan shift, four-state, idle power, utilization, both port checks and the top's abstract check pass, and every own check fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (1.160 ns against 0.7 ns at slow), set by its latest register, `u_reset_core.g_hold[1].u_hold.u_second` at 4.862 ns; every partition register lies between 3.703 and 3.994 ns.
 - The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle.
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
-- `make signoff` has not run from a clean checkout in one go (see Release 1.0).
+- Release 1.0 itself was not built in one go (see Release 1.0). `make release` ran from a clean checkout in one go in run 31, on the design of commit 0788ee1, whose top is not a hand-off candidate.
+- On the current design the top reaches -0.577 ns at global route (run 33), set by the estimator's divider lanes, whose logic and quotient registers lie 1.8 mm apart along the spine. Its detailed route, ECO and sign-off have not been run.
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
@@ -92,6 +104,7 @@ It runs the model's self-check, `signoff run --only lock,design,bench,mutants,co
 | `make synth`, `make place`, `make route`, `make gds` | the flow stages of both levels, in `build/flow/` |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, DEF, SPEF by corner, SDC by mode and corner, and the sky130 netlist |
 | `make signoff` | every level to GDS, the `signoff` runs of each level and the project's own checks; `make signoff-LEVEL` runs one level, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars (sign-off refuses the two together) |
+| `make release` | `make signoff` with `--record`, followed by `signoff run --release` at each level with its own `--out` (`build/signoff/LEVEL_release`) |
 | `make scan-shift`, `four-state`, `flat-timing`, `clock-tree`, `idle-power`, `utilization`, `port-rtl`, `port-netlist`, `lef-corr_top` | the own checks, each with a `-bad` twin that must fail |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make density-map`, `make pin-map` | the partition's density picture and the top's pin map |
