@@ -25,7 +25,7 @@ The commits after the tag change the design and flow, and no build of them has b
 |---|---|---|---|
 | Small register clusters get tree parts of their own | cef3cff | 30 (tree stage) | skew 0.319 -> 0.249 ns at slow on run 29's placement; routed in run 31, but not measured there |
 | The estimator registers the selected partition's read data and valid before use (reviewed, RD-1 to RD-6) | dd7a2c9 | 31 | the 384 `u_pass` endpoints of run 29 are gone; the dump-read grant round trip becomes the worst path (-1.181 ns after the ECO) |
-| `make release`: both levels recorded, then judged under the release bars in runs of their own | 75ef310 | 31 | ran from a clean checkout of 0788ee1 in one go to the level runs; partition SIGNOFF PASS under the release bars, top SIGNOFF FAIL (`runs/top_fourth_attempt.rst`) |
+| `make release`: both levels recorded, then judged under the release bars in runs of their own | 75ef310 | 31 | ran from a clean checkout of 0788ee1 without a stop to the level runs, ended during the top's release run; partition SIGNOFF PASS under the release bars, top SIGNOFF FAIL (`runs/top_fourth_attempt.rst`) |
 | A second post-route ECO round at the top, tried and removed | e8eda3e to 0788ee1, b0cda2c | 31, 32 | -0.832 -> -0.522 ns on run 29's layout, but on run 31 a buffer chain (-2.301 ns) and an open clock trunk net (`runs/eco_second_round.rst`) |
 | The estimator registers the grant and requests a dump word in every other cycle; the partition allows a withdrawn request (reviewed, RG-1 to RG-3) | a781b63 to 4932a83 | 33 | grant paths gone at global route; `refit_cycles` 28,808; partition bench gains a `withdraw` run |
 | The top skips setup repair at the clock-tree stage | ab1210d | 33 | the 43-buffer chain on a divider net is gone; global route -0.577 ns after repair, 45 endpoints, all in the divider lanes and multiplier pool |
@@ -60,14 +60,14 @@ Every figure comes from run 29.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. The first five items give release 1.0 (run 29).
 
 - `corr_partition`: **SIGNOFF PASS**, 29 checks passed under the release bars (`signoff run --release`, run 29).
 - `corr_top`: **SIGNOFF OPEN**, 27 checks passed with two open, listed in `signoff/pending`; under the release bars it fails on those two alone. Setup misses by 0.832 ns at 461 endpoints, 384 of them the estimator's dump-word registers, which load the partitions' read data through the partition select in the cycle the words arrive from up to 1 mm away. One buffer output is 23.5 fF over the 300 fF capacitance limit. Three attempts on the top's timing are recorded (repair at global route, the post-route ECO, the ECO with an electrical repair). The fourth, registers on the read data and on the grant at the estimator, is on the design after the tag (see Since release 1.0) and has been built only to global route.
 - Own checks on run 29: scan shift, four-state, idle power, utilization, both port checks and the top's abstract check pass, and every own check fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (1.160 ns against 0.7 ns at slow), set by its latest register, `u_reset_core.g_hold[1].u_hold.u_second` at 4.862 ns; every partition register lies between 3.703 and 3.994 ns.
 - The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle.
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
-- Release 1.0 itself was not built in one go (see Release 1.0). `make release` ran from a clean checkout in one go in run 31, on the design of commit 0788ee1, whose top is not a hand-off candidate.
+- Release 1.0 itself was not built in one go (see Release 1.0). `make release` ran from a clean checkout of commit 0788ee1 without a stop through every stage and the level runs in run 31, and it was ended during the top's release run and the STA checks after it, because the second ECO round had broken the top's layout.
 - On the current design the top reaches -0.577 ns at global route (run 33), set by the estimator's divider lanes, whose logic and quotient registers lie 1.8 mm apart along the spine. Its detailed route, ECO and sign-off have not been run.
 
 The findings of the review of run 13 and the runs that show each one fixed:
