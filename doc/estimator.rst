@@ -720,7 +720,7 @@ Release run 29 missed setup there by 0.832 ns at the slow corner on 384 of its 4
 The top's budget share for that path is 1.75 ns (Physical design, section Partition port budgets), and the select and enable logic alone took more.
 The selected word and its valid are now registered in the estimator's control before any other use, so the wire and the 4:1 select form one cycle and the tap load the next.
 In run 29 the valid reached the partition port at 5.30 ns and the capture register must be reached by about 10.5 ns, which leaves about 5 ns for the wire and the select.
-In run 31 the top's routed layout had no failing endpoint on the capture registers or the tap registers after the first ECO round.
+In run 31 no capture or tap register was among the failing endpoints at global route or in the first ECO round's estimate.
 Registering each partition's word and valid before the select (147 more flops) would take the select out of the wire's cycle as well, and it was not needed by this estimate.
 A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
 
