@@ -404,6 +404,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit e39aeed, with the read capture and the registered grant, it took 15 min 50 s beside run 33's detailed route and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On commit d13cff2 it took 15 min 3 s and passed, with no make error and every ``signoff`` run ending SIGNOFF PARTIAL, and later commits change only documents.
 On clean clones of commits 117c2c4 and e18d7b3 it took about 22 and 20 minutes and passed, each beside an 8-thread detailed route of the top.
 On commit 89ff4cc it had taken 16 min 25 s and passed, with every ``signoff`` run ending SIGNOFF PARTIAL and no make error, and the same run on commit b82a1c5 had taken 19 min 54 s.
