@@ -122,8 +122,8 @@ Hold is the worst hold slack over the corners that the run loaded.
      - ``eco_second_round.rst``
    * - 33
      - ``corr_top`` of commit 9977fc0 (registered grant) on run 31's partition, without setup repair at the tree stage
-     - global route
-     - -0.577
+     - detailed route (80 minutes at 8 threads); ECO not finished
+     - -0.577 at global route, -1.127 extracted after the detailed route (``u_register_block.answer_word``)
      - -7.30
      - 0.000
      - 0

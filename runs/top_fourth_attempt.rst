@@ -110,6 +110,14 @@ The partition keeps its repair.
 
 The 45 endpoints left are 32 in the divider lanes (``u_divide.g_lane``, worst -0.577 ns) and 13 in the multiplier pool (-0.080 ns).
 The worst divider path runs from the lane logic at y = 500 to 800 um through 1.8 mm of buffered wire to a quotient register at y = 2,272 um, so the estimator's placement along the spine now sets the top's timing.
-Run 33's detailed route and ECO were started on this database and had not finished when this record was written, so no routed or sign-off figure of the registered grant exists yet.
+The detailed route of this database took 80 minutes at 8 threads (04:10 to 05:31 UTC, beside other runs).
+The ECO's extraction of it, before repair, reads -1.127 ns at the slow corner at ``u_register_block.answer_word[25]``, the register window's read of a partition's dump memory (``mem_reg_rvalid`` to the answer word), with hold at -0.131 ns (fast) before its repair:
+
+.. code-block:: text
+
+   slack eco, before repair slow: setup -1.127 u_register_block.answer_word[25]$_DFFE_PN0P_/D hold -0.092 u_register_block.cfg_select[0]$_DFFE_PN0P_/SCD
+
+The register window's read path has the same shape as the estimator's old one, the partition's read valid and data going across the spine into logic in the same cycle, and it was 0.22 ns short in run 29.
+The ECO was still running when this record was written, so no figure after repair and no sign-off of the registered grant exists yet.
 
 Not run: sign-off on run 33, flat timing and the clock-tree check on any routed layout with run 30's tree change.
