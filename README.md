@@ -27,7 +27,7 @@ The commits after the tag change the design and flow, and no build of them has b
 | The estimator registers the selected partition's read data and valid before use (reviewed, RD-1 to RD-6) | dd7a2c9 | 31 | the 384 `u_pass` endpoints of run 29 are gone; the dump-read grant round trip becomes the worst path (-1.181 ns after the ECO) |
 | `make release`: both levels recorded, then judged under the release bars in runs of their own | 75ef310 | 31 | ran from a clean checkout of 0788ee1 without a stop to the level runs, ended during the top's release run; partition SIGNOFF PASS under the release bars, top SIGNOFF FAIL (`runs/top_fourth_attempt.rst`) |
 | A second post-route ECO round at the top, tried and removed | e8eda3e to 0788ee1, b0cda2c | 31, 32 | -0.832 -> -0.522 ns on run 29's layout, but on run 31 a buffer chain (-2.301 ns) and an open clock trunk net (`runs/eco_second_round.rst`) |
-| The estimator registers the grant and requests a dump word in every other cycle; the partition allows a withdrawn request (reviewed, RG-1 to RG-3) | a781b63 to 4932a83 | 33 | grant paths gone at global route and after the detailed route; `refit_cycles` 28,808; partition bench gains a `withdraw` run |
+| The estimator registers the grant and requests a dump word in every other cycle; the partition allows a withdrawn request (reviewed, RG-1 to RG-3) | a781b63 to 4932a83 | 33 | grant paths gone at global route; `refit_cycles` 28,808; partition bench gains a `withdraw` run |
 | The top skips setup repair at the clock-tree stage | ab1210d | 33 | the 43-buffer chain on a divider net is gone; global route -0.577 ns after repair, 45 endpoints, all in the divider lanes and multiplier pool |
 
 ## Targets
