@@ -122,10 +122,10 @@ Hold is the worst hold slack over the corners that the run loaded.
      - ``eco_second_round.rst``
    * - 33
      - ``corr_top`` of commit 9977fc0 (registered grant) on run 31's partition, without setup repair at the tree stage
-     - detailed route (80 minutes at 8 threads); ECO not finished
-     - -0.577 at global route, -1.127 extracted after the detailed route (``u_register_block.answer_word``)
-     - -7.30
-     - 0.000
+     - final stage (detailed route 80 minutes at 8 threads), no sign-off
+     - -0.577 at global route, -1.127 after the detailed route, -0.492 ECO estimate, -1.455 final (``u_register_block.answer_word``)
+     - -53.94 final, 218 endpoints
+     - +0.013
      - 0
      - not run
      - 1,157 hold buffers at the tree stage, 182 buffers and 503 resized cells at global route

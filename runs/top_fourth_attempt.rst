@@ -118,6 +118,36 @@ The ECO's extraction of it, before repair, reads -1.127 ns at the slow corner at
    slack eco, before repair slow: setup -1.127 u_register_block.answer_word[25]$_DFFE_PN0P_/D hold -0.092 u_register_block.cfg_select[0]$_DFFE_PN0P_/SCD
 
 The register window's read path has the same shape as the estimator's old one, the partition's read valid and data going across the spine into logic in the same cycle, and it was 0.22 ns short in run 29.
-The ECO was still running when this record was written, so no figure after repair and no sign-off of the registered grant exists yet.
+The ECO's repair then estimated -0.492 ns, with 82 endpoints and -13.07 ns in all, every one of them in the divider lanes (33, worst -0.492 ns) or the multiplier pool (49, worst -0.240 ns), and hold +0.060 ns at fast; it routed 1,668 nets again.
 
-Not run: sign-off on run 33, flat timing and the clock-tree check on any routed layout with run 30's tree change.
+.. code-block:: text
+
+   slack eco, after repair slow: setup -0.492 u_estimator.u_divide.g_lane[2].bits[0]$_DFFE_PN0P_/D hold 0.171 u_estimator.state_delay[6]$_DFF_PN0_/SCD
+   eco: 1668 nets to route again, 0 named in build/flow/corr_top/route_drc.rpt
+
+The final stage (05:59 UTC) then read -1.455 ns over 218 endpoints, -53.94 ns in all, with hold +0.013 ns at fast, so the reroute again cost about 1 ns against the ECO's estimate, as in runs 28 and 29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints after the ECO (final stage, slow)
+     - Count
+     - Worst (ns)
+   * - ``u_register_block.answer_word``
+     - 3
+     - -1.455
+   * - ``u_estimator.g_pool`` (multiplier pool)
+     - 137
+     - -0.649
+   * - ``u_estimator.u_divide.g_lane``
+     - 55
+     - -0.504
+   * - Gram sums and others
+     - 23
+     - -0.097
+
+Three pins exceed the 2.51 ns slew limit (``_65745_/C`` and ``_65738_/Y`` at 3.17 ns, ``place17720/A`` at 2.81 ns).
+Against release run 29 (-0.832 ns, 461 endpoints, -232.9 ns) the total is a quarter and the estimator's read and grant classes are gone, while the worst path is now the register window's read and the ECO's reroute still loses most of what its repair gains.
+Sign-off was not run on this layout, so these are the final stage's OpenSTA figures.
+
+Not run: sign-off on run 33, the views of its top, flat timing and the clock-tree check on any routed layout with run 30's tree change.

@@ -68,7 +68,7 @@ The design is **not signed off**. The first five items give release 1.0 (run 29)
 - The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle.
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
 - Release 1.0 itself was not built in one go (see Release 1.0). `make release` ran from a clean checkout of commit 0788ee1 without a stop through every stage and the level runs in run 31, and it was ended during the top's release run and the STA checks after it, because the second ECO round had broken the top's layout.
-- On the current design the top reaches -0.577 ns at global route (run 33), set by the estimator's divider lanes, whose logic and quotient registers lie 1.8 mm apart along the spine. After its detailed route the extraction reads -1.127 ns, set by the register window's read of the dump memories (`u_register_block.answer_word`). Its ECO and sign-off have not been run to the end.
+- On the current design the top reaches -0.577 ns at global route (run 33), set by the estimator's divider lanes, whose logic and quotient registers lie 1.8 mm apart along the spine. Routed with its ECO, the final stage reads -1.455 ns over 218 endpoints (-53.9 ns in all, against -232.9 ns in release 1.0), set by the register window's read of the dump memories (`u_register_block.answer_word`), then the multiplier pool (-0.649 ns) and the divider lanes (-0.504 ns), with three pins over the slew limit. Sign-off has not been run on it (`runs/top_fourth_attempt.rst`).
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
