@@ -161,9 +161,11 @@ A window access is sent to its target as a one-cycle request and waits for the a
 ``cfg_req`` is driven in the cycle after the take, because the order against a marker is decided in that cycle.
 ``state_req``, ``shape_req`` and ``history_req`` come from flops one cycle later, so that the long read multiplexers of the estimator and the tracker start at a flop.
 In the issue cycle the register block raises ``estimator_wake`` for a channel-state or shape-table access and ``tracker_wake`` for a history access or a ``STATUS`` [3] write, so that the registered gate enables of those units know of the request a cycle ahead.
+``mem_reg_req`` also comes from a flop, rising in the cycle after the issue cycle like ``state_req``, and is held until ``mem_reg_grant``.
 The answer of every window is registered, with its read data, in the cycle after the target gives it, and ``done`` and ``done_rdata`` follow one cycle later.
-A channel or dump-window access therefore takes one core cycle more than its target needs, and an estimator or tracker window access two.
-A control register access is not affected and still raises the response at the AXI edge given in the interface specification.
+A dump word leaves the read data register beside a partition's memories and crosses up to 1 mm of the top, so the register block registers the selected partition's ``mem_reg_rvalid`` with the selected half word before they reach the common answer multiplexer.
+With ``mem_reg_rvalid`` high in cycle X, that register is high in cycle X+1, the common answer register holds the word from edge X+2, and ``done`` rises at core edge X+3.
+A channel access therefore takes one core cycle more than its target needs, and a dump-window, estimator or tracker window access two.
 
 The register block never sends a second window request before the answer to the first, and each target must answer each request, including one that arrives while the clock gate of the target is closed.
 
@@ -172,7 +174,7 @@ That keeps each configuration write clearly before or after a marker at the part
 
 After ``rst_axi_n`` the register block no longer answers the access it holds.
 A request already sent to a target is allowed to finish and its answer is dropped, so a late answer is never taken for the next access.
-A new access is taken only when the old one has finished.
+An access has finished when its answer has passed the common answer register (for a dump-window read, at edge X+3), and a new access is taken only after that.
 
 Epoch path
 ----------

@@ -301,6 +301,8 @@ module register_block #(
   logic        answer;
   logic        answer_seen;
   logic [31:0] answer_data;
+  logic        dump_answer;         // a dump-window answer, one cycle after mem_reg_rvalid
+  logic [31:0] dump_capture;        // its read data, registered with it
 
   logic [31:0] cfg_word [4];
   logic [31:0] dump_word [4];
@@ -313,10 +315,10 @@ module register_block #(
   endfunction
 
   always_comb begin
-    answer = (region_state & state_ack) | (region_shape & shape_ack) | (region_history & history_ack);
+    answer = (region_state & state_ack) | (region_shape & shape_ack) | (region_history & history_ack) |
+             dump_answer;
     for (int index = 0; index < 4; index++) begin
       answer = answer | (region_channel & partition_select[index] & cfg_ack[index]);
-      answer = answer | (region_dump & partition_select[index] & mem_reg_rvalid[index]);
       cfg_word[index]  = pick(cfg_select[index], cfg_rdata[32*index +: 32]);
       dump_word[index] = pick(dump_low_select[index], mem_rdata[48*index +: 32]) |
                          {16'd0, {16{dump_high_select[index]}} & mem_rdata[48*index+32 +: 16]};
@@ -326,10 +328,23 @@ module register_block #(
     history_word = pick(history_low_select, history_rdata[31:0]) | pick(history_high_select, history_rdata[63:32]);
   end
 
-  // Written as a balanced tree, because an OR chain over 17 sources is too deep.
+  // DUMP READ CAPTURE
+  // The dump memories answer from the partitions' SRAM outputs, up to 1 mm away, so the selected
+  // word and its valid are registered here first and join the answer one cycle later. The selects
+  // are zero outside a dump-window read, so the capture register holds zero then.
+  always_ff @(posedge clk_core or negedge reset_n) begin
+    if (!reset_n) begin
+      dump_answer  <= 1'b0;
+      dump_capture <= '0;
+    end else begin
+      dump_answer  <= region_dump & |(partition_select & mem_reg_rvalid);
+      dump_capture <= (dump_word[0] | dump_word[1]) | (dump_word[2] | dump_word[3]);
+    end
+  end
+
+  // Written as a balanced tree, so that no source passes a long OR chain.
   assign answer_data = ((cfg_word[0] | cfg_word[1]) | (cfg_word[2] | cfg_word[3])) |
-                       ((dump_word[0] | dump_word[1]) | (dump_word[2] | dump_word[3])) |
-                       (state_word | (shape_word | history_word));
+                       (dump_capture | (state_word | (shape_word | history_word)));
 
   // CONTROL REGISTERS
   logic [15:0] control_write;
