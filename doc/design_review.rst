@@ -267,3 +267,61 @@ The change replaces the held request that the fix of RD-3 describes.
      - Low
      - The register follows the 4:1 select. Its routed slack comes from the next hardened run of the top.
      - The next hardened run of the top
+
+Review of the dump-window capture register
+------------------------------------------
+
+The register that the register block puts on the dump window's answer and read data was reviewed in the same way, from the requirements and the changed top, interface and partition specifications alone.
+The reviewer worked a dump read granted at once and one that waits behind the dump writer, counted in core and AXI edges, ``rst_axi_n`` at every cycle from the request to the answer with the next access after it, ``rst_core_n`` during a dump read, a read of a word that the current dump rewrites, the fixed response edges of the control and channel-state registers, and a closed clock gate.
+A read granted at once now answers at AXI edge ``f+5`` instead of ``f+4``, which the interface allows, since it gives no count for the dump window. The control and channel-state counts, the core reset and the gates were found sound.
+Two findings (RW-4, RW-5) concern text that was already there before the change. Every finding was fixed in the text, and the RTL already behaved as the fixed text says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RW-1
+     - A dump read abandoned by ``rst_axi_n`` delivers its word at X, the new register holds it at X+1 and the common answer register loads it at X+2. Had the block counted the access as finished when the target answered, a new access taken at X+1 would have been answered with the dropped word.
+     - High
+     - The text now says that an access has finished when its answer has passed the common answer register (edge X+3 for a dump read), and that the next access is taken only after that. The RTL leaves the wait state only on the registered answer.
+     - ``reset_axi`` resets a dump read in each of 8 cycles and checks that the next read returns its own data, though no check shows that those cycles reach X+2
+   * - RW-2
+     - The cycle of ``mem_reg_req`` and whether the new register comes before or in place of the common answer register were not stated, so a read granted at once could be read as answering at ``f+4`` or ``f+5``.
+     - Medium
+     - ``mem_reg_req`` rises in the cycle after the issue cycle, like ``state_req``. With ``mem_reg_rvalid`` in cycle X the new register is high at X+1, the common register holds the word from X+2 and ``done`` rises at X+3.
+     - ``axi`` and ``reset_axi`` read dump words through the window
+   * - RW-3
+     - The interface gave a run result (an ``EPOCH`` read delayed to ``f+9`` behind an abandoned dump read) instead of a rule, and the new stage can move it.
+     - Medium
+     - The sentence is replaced by the rule that the count of the first access after ``rst_axi_n`` starts when the abandoned access has finished.
+     - ``reset_axi``
+   * - RW-4
+     - A write forwarded while the core side still completes an abandoned access is dropped if a second ``rst_axi_n`` arrives before it is taken, although the write rule said that it is carried out.
+     - Medium
+     - The interface states this case as order free.
+     - None, no run resets twice while an access is held
+   * - RW-5
+     - A channel-window access that waits for an abandoned read across a strobe acts after the marker, against the rule for ``f < s``.
+     - Low
+     - The interface states the order as free for the first access after ``rst_axi_n``.
+     - None
+   * - RW-6
+     - The two halves of a dump word are separate reads and can be granted either side of the write that rewrites the word, so a rebuilt 48-bit word can mix two dumps.
+     - Low
+     - The request table says so.
+     - None, the bench reads only words that no dump rewrites during the read
+   * - RW-7
+     - The reason given for the register named the SRAM outputs, while the partition registers the read data beside its memories.
+     - Low
+     - The reason now names the read data register beside the memories and the distance across the top.
+     - Not a behaviour
+   * - RW-8
+     - A sentence repeated the control register's response edge and described the change rather than the design.
+     - Low
+     - Removed.
+     - Not a behaviour

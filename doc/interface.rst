@@ -184,7 +184,7 @@ When a read and a write are both waiting, the write is forwarded first.
 Readies are registered. A ready falls at the edge of its handshake and rises at the edge that completes the response of that access.
 For a control and status register, an access forwarded at AXI edge ``f`` raises ``s_axi_bvalid`` or ``s_axi_rvalid`` at edge ``f+2``, so its response handshake is at edge ``f+3`` at the earliest.
 A channel-state access (``DELAY_INIT`` to ``AMP_SEC``) that is not answered with ``SLVERR`` raises its response at edge ``f+4``, whatever the estimator is doing.
-The first access forwarded after ``rst_axi_n`` is released can answer later than this, because the core side first completes an access that the reset abandoned. In a directed case an abandoned dump-window read delayed the next ``EPOCH`` read to ``f+9``.
+The first access forwarded after ``rst_axi_n`` is released can answer later than this, because the core side first completes an access that the reset abandoned, and the count above then starts when that access has finished.
 Other window accesses take longer, depending on the estimator, the tracker or the dump-memory arbiter, and complete in either phase of ``clk_axi``.
 A response stays until its handshake.
 
@@ -200,6 +200,7 @@ A write to a read-only register inside the control block is ignored and answered
 A write answered ``SLVERR`` because of a core reset may or may not have reached an SRAM word, and every register it could have changed is cleared by that reset.
 A write forwarded at AXI edge ``f`` is carried out if ``rst_axi_n`` is sampled high at every edge up to ``f-1``.
 If ``rst_axi_n`` is first sampled low at edge ``f-1`` or earlier, the write is not carried out.
+A write forwarded while the core side still completes an access abandoned by an earlier ``rst_axi_n`` may be dropped by a further ``rst_axi_n`` that arrives before the write is taken (order free).
 
 Epoch strobe and markers
 ------------------------
@@ -687,11 +688,11 @@ Where the order is free, the testbench must accept either outcome.
    * - AXI read complete while a write still waits for its address or data
      - The read is forwarded first.
    * - Channel-window access and a strobe
-     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle).
+     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle). For the first access forwarded after ``rst_axi_n``, which may wait for an abandoned access, the order is free.
    * - Channel-window write and an ``enable`` change in the same epoch
      - The last write before the marker counts.
    * - Dump-window read and the dump writer on one partition
-     - The dump writer goes first and the estimator second, so the read waits. A read of a word that the current dump rewrites returns the old or the new word (order free). The slot of epoch ``EPOCH``−2 is never written while ``EPOCH`` is unchanged.
+     - The dump writer goes first and the estimator second, so the read waits. A read of a word that the current dump rewrites returns the old or the new word (order free), and the two halves of a word are separate reads, so they can come from different dumps. The slot of epoch ``EPOCH``−2 is never written while ``EPOCH`` is unchanged.
    * - Shape-table read or write and the estimator
      - The estimator orders them. A write takes effect for every read of the table that the estimator issues after it, and a fit running across the write may use the old or the new entry (order free). The table should be loaded with ``est_enable`` clear.
    * - ``DELAY_INIT`` write and the start of a channel's first fit
