@@ -150,4 +150,24 @@ Three pins exceed the 2.51 ns slew limit (``_65745_/C`` and ``_65738_/Y`` at 3.1
 Against release run 29 (-0.832 ns, 461 endpoints, -232.9 ns) the total is a quarter and the estimator's read and grant classes are gone, while the worst path is now the register window's read and the ECO's reroute still loses most of what its repair gains.
 Sign-off was not run on this layout, so these are the final stage's OpenSTA figures.
 
+The three ``answer_word`` endpoints are two kinds of path into the register window's common answer register, both ending in the answer OR tree, whose gates the reroute left on long wires (the slew pins above are in it):
+
+.. code-block:: text
+
+   u_register_block.cfg_select[2] -> answer_word[27]   -1.455 ns
+      2.51   10.94 v _65738_/Y (sg13g2_nand4_1)
+      0.87   11.81 ^ _65745_/Y (sg13g2_nor4_2)
+   u_partition_2/mem_rdata[29] -> answer_word[29]       -1.450 ns
+      5.28    6.68 v u_partition_2/mem_rdata[29] (corr_partition)
+      0.87   10.93 ^ place17720/X (sg13g2_buf_4)
+
+Commit f401466 registers the selected partition's dump word and ``mem_reg_rvalid`` in the register block before the OR tree (top specification, section Register bus, reviewed as RW-1 to RW-8), so the dump words no longer cross the top and the tree in one cycle, and the tree has seven sources instead of eleven. The channel-register path keeps its shape, with the smaller tree.
+A dump-window read takes one core cycle more; the top bench passed 17 of 17 with ``refit_cycles`` unchanged at 28,808.
+
+The divider lanes were read on run 33's global-route database with placement parasitics (a probe outside the flow).
+Each lane's remainder registers (``shifted``) lie at y = 500 to 1,100 um next to the divisor registers, and its quotient registers (``bits``, ``saturated``) mostly at y = 2,050 to 2,420 um beside ``u_step`` (lane 0's ``bits[0]`` stayed at y = 900 um), which takes the quotient; ``u_solve``, the other user, lies at y = 740 to 1,860 um.
+The remainder path alone is long: from ``divisor_1x[1]`` through the 33-bit subtraction's carry and the 30-bit select, which fans out over eight buffers, it takes 5.8 ns from clock to data on placement estimates, and it misses by up to 0.34 ns at global route.
+The quotient path adds the 1.8 mm to ``bits[0]`` on top of the same carry.
+Both need an RTL change (a registered digit, or the remainder select split from the carry), which was not made here; the multiplier pool's paths, which start at ``u_step.second`` and fan out over 0.6 mm, were not studied further.
+
 Not run: sign-off on run 33, the views of its top, flat timing and the clock-tree check on any routed layout with run 30's tree change.
