@@ -207,7 +207,7 @@ The findings all concern the text, and the RTL already behaved as the fixed text
    * - RD-1
      - A newer epoch completes in the valid cycle of the last word of a channel in partition 2. If the estimator moved on to a channel in another partition at once, the registered valid would have no owner, and if the new channel were in partition 2 an old-slot word could load its first tap.
      - High
-     - The specification now states that the estimator stays on the channel, with its partition selected, until every granted word's registered valid has been counted, also for a read that is ignored. The RTL leaves the fetch only when the received count equals the granted count.
+     - The specification states that the estimator stays on the channel, with its partition selected, until every granted word's registered valid has been counted, also for a read that is ignored. The RTL leaves the fetch only when the received count equals the granted count.
      - ``backpressure`` drops fetches in progress and counts every record, though no run places the newer epoch in the last valid cycle
    * - RD-2
      - "After its last dump word is registered" could mean the capture register or the tap ring, one cycle apart, so a ``DELAY_INIT`` write in the cycle before the last valid had two outcomes.
@@ -240,7 +240,7 @@ Review of the registered grant
 
 The registered grant of the estimator's dump reads, and the partition's rule that lets the estimator withdraw a refused request, were reviewed in the same way, from the requirements and the changed estimator and partition specifications and the partition port table alone.
 The reviewer worked a twelve-word fetch with refusals before each dump write (the last word included), a register-window read waiting during a fetch, the drop rule with a newer epoch seen in a request cycle, in a deciding cycle and after the last grant, a one-cycle request with the partition's root gate closed, reset during a fetch and the epoch cycle budget.
-No word is lost or read twice, a waiting register read is now served in the estimator's low cycles, and the gate and reset cases complete.
+No word is lost or read twice, a waiting register read is served in the estimator's low cycles, and the gate and reset cases complete.
 The change replaces the held request that the fix of RD-3 describes.
 
 .. list-table::
@@ -273,8 +273,11 @@ Review of the dump-window capture register
 
 The register that the register block puts on the dump window's answer and read data was reviewed in the same way, from the requirements and the changed top, interface and partition specifications alone.
 The reviewer worked a dump read granted at once and one that waits behind the dump writer, counted in core and AXI edges, ``rst_axi_n`` at every cycle from the request to the answer with the next access after it, ``rst_core_n`` during a dump read, a read of a word that the current dump rewrites, the fixed response edges of the control and channel-state registers, and a closed clock gate.
-A read granted at once now answers at AXI edge ``f+5`` instead of ``f+4``, which the interface allows, since it gives no count for the dump window. The control and channel-state counts, the core reset and the gates were found sound.
-Two findings (RW-4, RW-5) concern text that was already there before the change. Every finding was fixed in the text, and the RTL already behaved as the fixed text says.
+A read granted at once answers at AXI edge ``f+5`` instead of ``f+4``.
+The interface allows this, because it gives no count for the dump window.
+The control and channel-state counts, the core reset and the gates were found sound.
+Two findings (RW-4, RW-5) concern text that was there before the change.
+All findings were fixed in the text, and the RTL already behaved as the fixed text says.
 
 .. list-table::
    :header-rows: 1

@@ -406,8 +406,9 @@ Otherwise the estimator fits the channels of the epoch that are set in their par
 For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition in tap order, and then runs the fit.
 The estimator requests in every other cycle.
 ``mem_est_req`` of the partition is high for one cycle with the address of a word, and low in the next, in which the registered ``mem_est_grant`` of the request decides.
-After a grant the next tap is requested, and after a refusal the same word is requested again, so a refused request is withdrawn for one cycle.
-The requests end after the twelfth grant, so the reads follow the grants and not the read data.
+After a grant the next tap is requested.
+After a refusal the request is withdrawn for one cycle, and the same word is requested again.
+The requests follow the grants and not the read data, and they end after the twelfth grant.
 The word on ``mem_rdata`` of the channel's partition and its ``mem_est_rvalid`` are registered at the edge that ends the valid cycle, and the registered valid loads the word into the tap ring in the next cycle.
 The estimator stays on the channel, with its partition selected, until the registered valid of every granted word has been counted, also when the read is to be ignored under the drop rule.
 A valid therefore never arrives for a channel other than the one selected.
@@ -475,7 +476,7 @@ Each access is therefore answered three cycles after ``state_req``, whatever the
 In a cycle without ``state_req`` the select takes the channel of the fit, and the fit reads ``DELAY_INIT`` and ``DELAY`` together from the first stage.
 Where an access meets a fit of the same channel, the outcome is:
 
-- the fit takes its start delays in the first cycle, from the second cycle after the ``mem_est_rvalid`` of its last dump word, in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
+- counting from the second cycle after the ``mem_est_rvalid`` of its last dump word, the fit takes its start delays in the first cycle in which the first stage does not hold a window access, so a ``DELAY_INIT`` write whose ``state_req`` comes three or more cycles before that cycle is used by the fit and a later one is not
 - the record is stored at the edge after ``fit_valid`` rises, so a read whose ``state_req`` comes in the first cycle of ``fit_valid`` or later returns the new record and an earlier one the previous record
 
 Shape table window
@@ -577,7 +578,8 @@ Each refused request adds two cycles.
 The result stream sees a record at the second edge after ``fit_valid`` rises when its clock gate is closed, and at the first edge when it is open (top specification, section Result stream).
 At 8 iterations, 20 channels take about 20 x (8 x 182 + 57) = 30,300 cycles, and at most 20 x (8 x 241 + 57) = 39,700, against the 136,000-cycle epoch.
 Our unit testbench measured 31,050 to 32,559 cycles from the dumps to the last record over 40 seeds, with forced iterations, grants withheld at random half of the time and ``fit_ready`` low a quarter of the time.
-That measurement was made before the read data was registered and before the requests were spaced to every other cycle, and with grants withheld half of the time it is not comparable with the present design. It was not repeated.
+That measurement was made before the read data was registered and before the requests were spaced to every other cycle, and with grants withheld half of the time it is not comparable with the design described here.
+It was not repeated.
 
 Size and timing
 ---------------
@@ -715,23 +717,25 @@ The arrival includes the clock-to-output delay, against 6.91 ns available after 
 The select is part of the estimator in the spine, so the wire from the register block in the north strip falls into the cycle with 1.59 ns of logic.
 These are figures of the synthesized netlist (``make build/flow/corr_top/synth.v``), and the routed figures of the changed window come from the next hardened run of the top.
 
-The dump words first went from ``mem_rdata`` through the partition select straight into the Gram pass, with ``mem_est_rvalid`` of the selected partition as the load enable of its 368 tap registers.
-Release run 29 missed setup there by 0.832 ns at the slow corner on 384 of its 461 failing endpoints (``u_partition_2/mem_est_rvalid`` to ``u_pass.data_i``), with 3.84 ns from the partition's clock pin to its port, about 1 ns of wire across the spine and 2 to 3 ns of select and enable logic.
+The selected dump word and its valid are registered in the estimator's control before any other use.
+The wire and the 4:1 select form one cycle, and the tap load the next.
+This register adds one cycle to a channel's dump read, 20 cycles in an epoch of 20 channels.
+Without it, the words went from ``mem_rdata`` through the partition select straight into the Gram pass, with ``mem_est_rvalid`` of the selected partition as the load enable of its 368 tap registers.
+Release run 29, built that way, missed setup there by 0.832 ns at the slow corner on 384 of its 461 failing endpoints (``u_partition_2/mem_est_rvalid`` to ``u_pass.data_i``), with 3.84 ns from the partition's clock pin to its port, about 1 ns of wire across the spine and 2 to 3 ns of select and enable logic.
 The top's budget share for that path is 1.75 ns (Physical design, section Partition port budgets), and the select and enable logic alone took more.
-The selected word and its valid are now registered in the estimator's control before any other use, so the wire and the 4:1 select form one cycle and the tap load the next.
 In run 29 the valid reached the partition port at 5.30 ns and the capture register must be reached by about 10.5 ns, which leaves about 5 ns for the wire and the select.
 In run 31 no capture or tap register was among the failing endpoints at global route or in the first ECO round's estimate.
 Registering each partition's word and valid before the select (147 more flops) would take the select out of the wire's cycle as well, and it was not needed by this estimate.
-A channel's dump read therefore ends one cycle later, 20 cycles in an epoch of 20 channels.
 
-The grant of a dump read still crossed the die twice in one cycle.
-``mem_est_req`` leaves its register in the estimator's control for the selected partition, whose arbiter returns ``mem_est_grant`` in the same cycle, and the grant drove the granted count, the next address, ``requesting`` and ``mem_est_req`` itself.
+The estimator registers ``mem_est_grant`` after the partition select and acts on it in the next cycle, in which the request is low.
+The path from the partition therefore ends at that register.
+The twelve requests of a channel span 23 cycles instead of 12, which adds 11 cycles per channel.
+The ``workload`` run of the top bench gave ``refit_cycles`` of 28,588 before and 28,808 after, 220 cycles for 20 channels.
+``mem_est_req`` leaves its register in the estimator's control for the selected partition, whose arbiter returns ``mem_est_grant`` in the same cycle.
+Without the grant register, the grant drove the granted count, the next address, ``requesting`` and ``mem_est_req`` itself, and crossed the die twice in one cycle.
 In release run 29 the grant left partition 2 at 7.18 ns, and the path then ran about 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short at the slow corner.
 Once the read data was registered (run 31) these paths were the worst of the top, at ``mem_est_req``, ``mem_est_addr``, ``u_control.requesting`` and ``u_control.granted``, with -0.565 ns after the repair at global route and -1.128 ns in the first ECO round's estimate.
-The partition is signed off, so its arbiter was kept as it is.
-The estimator now registers the grant after the partition select and acts on it in the next cycle, in which the request is low, so the path from the partition ends at that register.
-The twelve requests of a channel now span 23 cycles instead of 12, which adds 11 cycles per channel.
-The ``workload`` run of the top bench gave ``refit_cycles`` of 28,588 before and 28,808 after, 220 cycles for 20 channels.
+The partition's arbiter was kept as it is, because the partition is signed off.
 The routed figure of the new path comes from the next hardened run of the top.
 
 Clocking and reset

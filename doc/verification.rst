@@ -352,7 +352,8 @@ The other branches left in the top have not yet been worked through for a test o
 
 - the separation clamps of ``delay_update`` and the clamp of the secondary restart delay in ``estimator_control``
 - the ``abort`` path of ``estimator_control`` and its wait on the state words, and one arm of the restart flag in ``estimator_state``
-- the two refusal arms of the registered grant in ``estimator_control``, because no top run has the estimator read a partition in the cycle before a dump write. A unit run of the estimator outside the project flow, against partitions that refused half and four fifths of the requests at random, gave the same 40 records and the same order of granted addresses as with no refusal.
+- the two refusal arms of the registered grant in ``estimator_control``, because no top run has the estimator read a partition in the cycle before a dump write.
+  A unit run of the estimator outside the project flow, against partitions that refused half and four fifths of the requests at random, gave the same 40 records and the same order of granted addresses as with no refusal.
 - the limits of ``ITER_MAX`` in ``estimator_control``, which only ``+test=iterations`` reaches
 - the 16-bit clamps of the shape sum in ``gram_pass`` and of the secondary magnitude in ``tracker``, and the count of distorted epochs at 15
 - one ``axi_live`` arm in ``register_block`` and one arm of the offer state in ``result_stream``

@@ -133,8 +133,8 @@ The two kits differ outside that cycle:
      - ``A_DOUT`` after the rising edge of the read, held until the next read
      - ``dout0`` after the falling edge that follows the read
    * - Clock to data, slow corner
-     - Datasheet (1.08 V, 125 C): 5.21 ns falling and 5.32 ns rising for the 256x48, 5.10 and 5.22 ns for the 256x64. Liberty over its slew and load tables: 5.04 to 5.57 ns.
-     - Liberty is typical only (1.8 V, 25 C): 0.34 to 0.48 ns after the falling edge of ``clk0``. The reference's SDC derates it by 10% each way.
+     - 5.21 ns falling and 5.32 ns rising for the 256x48, and 5.10 and 5.22 ns for the 256x64, in the datasheet (1.08 V, 125 C). The Liberty model gives 5.04 to 5.57 ns over its slew and load tables.
+     - 0.34 to 0.48 ns after the falling edge of ``clk0``, from a Liberty model that is typical only (1.8 V, 25 C). The reference's SDC derates it by 10% each way.
    * - Between reads
      - Output holds the last word read
      - The model drives X on ``dout0`` 1 ns after every rising edge, whether or not that edge starts an access
@@ -149,18 +149,21 @@ No logic is placed between ``rdata`` and that register, because the IHP read pat
 A short Verilator run of the 48-bit wrapper on each kit's model, with four writes and one read into a register loaded by the read flag, returned the written word on both kits, and the sky130 ``rdata`` no longer held it one cycle later.
 The bench on both kits' netlists covers the same rule at full size (``make port-netlist``, below).
 
-What else differs
+Other differences
 -----------------
 
-- The sky130 build is a synthesized reference only (``corr_top_sky130``). It has no floorplan, layout or sign-off of timing, and its standard cells are mapped against ``sky130_fd_sc_hd`` at ``ss_100C_1v60``.
+- The sky130 build is a synthesized reference only (``corr_top_sky130``).
+  It has no floorplan, layout or sign-off of timing, and its standard cells are mapped against ``sky130_fd_sc_hd`` at ``ss_100C_1v60``.
 - A sky130 memory wrapper holds two macros where IHP has one, so the reference has 20 SRAM instances against 10.
-- The IHP macros carry BIST ports, which the wrappers tie off. The sky130 macros carry a second, read-only port, which the wrappers hold deselected.
+- The IHP macros carry BIST ports, which the wrappers tie off.
+  The sky130 macros carry a second, read-only port, which the wrappers hold deselected.
 
 Identical RTL outside the wrappers
 ----------------------------------
 
 The rule is that every cell or macro of a kit is instantiated only inside a wrapper in ``rtl/ihp/`` or ``rtl/sky130/``, that both folders hold the same wrapper modules with the same ports and parameters, and that both kits read the same shared files in ``rtl/``.
-No kit define exists. Synthesis defines only ``SYNTHESIS``, for both kits alike.
+No kit define exists.
+Synthesis defines only ``SYNTHESIS``, for both kits alike.
 
 The build applies the rule when it makes its file lists.
 ``scripts/rtl_files.py`` collects the modules that a top reaches, looking for a file of the module's name first in ``rtl/`` and then in ``rtl/ihp/`` or ``rtl/sky130/``, and ``flow/flow.mk`` takes the four lists (both levels, both kits) from it.
@@ -168,14 +171,15 @@ A kit cell instantiated in shared RTL would stop the other kit's synthesis at el
 
 ``make port-rtl`` (``scripts/port_rtl.py``) checks the rule on the built syntheses:
 
-- both design configurations of the sign-off tool list the same shared files and wrappers, and each lists exactly the files of its kit's flow list
-- each of the four flow lists holds only shared files and wrappers of its own kit, and both kits have the same shared files and wrapper names at each level
-- each synthesis record (``synth.sum``) read exactly its flow list, with every file unchanged since, and both kits read the same content of every shared file
-- every wrapper has the same ports, widths and parameters in both folders
+- both design configurations of the sign-off tool list the same shared files and wrappers, and each lists the files of its kit's flow list and no others
+- each of the four flow lists holds only shared files and wrappers of its kit, and both kits have the same shared files and wrapper names at each level
+- each synthesis record (``synth.sum``) read its flow list and no other file, with each file unchanged since, and both kits read the same content of every shared file
+- each wrapper has the same ports, widths and parameters in both folders
 
 ``make port-rtl-bad`` runs the check on a copy of the checkout in which one sky130 wrapper port is widened (``tests/cases/port_rtl_bad.patch``), and it must fail on that port.
 ``make port-netlist`` checks the second port result: equal flop counts in the IHP and sky130 netlists, and equal result and register-read traces, cycle for cycle, from five bench runs on each.
-These checks run in ``make signoff`` and not in ``make ci``, because they need both kits synthesized. ``make port-netlist`` also runs the final IHP netlist when it is built.
+These checks run in ``make signoff`` and not in ``make ci``, because they need both kits synthesized.
+``make port-netlist`` also runs the final IHP netlist when it is built.
 
 One case is not caught.
 A file in ``rtl/`` that took the name of a wrapper module would be found first for both kits and replace both wrappers, and since it would be shared, the check would still see equal lists.
