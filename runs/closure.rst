@@ -3,7 +3,8 @@ Closure on the designed tree (runs 25 and 26)
 
 Run 25 rebuilt ``corr_partition`` from the clock tree to GDS after three flow changes, and signed it off.
 Run 26 took ``corr_top`` from its clock tree to GDS on run 25's views.
-Both ran through ``make THREADS=8`` with the flow stages of commit 35befb5. The partition's views were written by the views script of commit 5dfbdba and written again, with the same content, by that of commit cec17c2.
+Both ran through ``make THREADS=8`` with the flow stages of commit 35befb5.
+The partition's views were written by the views script of commit 5dfbdba and written again, with the same content, by that of commit cec17c2.
 
 The flow changes were these:
 
@@ -76,7 +77,7 @@ The ECO found setup +0.602 ns and hold -0.064 ns at fast on the extracted route 
      - 86.7%, 90.0%
 
 Hold at the fast corner is the thinnest figure, on ``u_bank_0.u_macro/A_DIN[29]``, and the flow's final stage read the same +0.020 ns.
-The own scan shift simulation passed on the final netlist (``make scan-shift-corr_partition``: 8 chains, longest 969, 1,225 shift cycles).
+Our scan shift simulation passed on the final netlist (``make scan-shift-corr_partition``: 8 chains, longest 969, 1,225 shift cycles).
 
 The routed partition tree is still over its 2.60 ns share at the slow corner, by 0.046 ns (``make clock-tree-partition STA_INPUTS=signoff``):
 
@@ -112,15 +113,18 @@ Two single-fanout nets in the spine had routed far beyond their global routes:
 
 Setup repair resized the first but never buffered either net, and it stopped at -1.064 ns.
 That run's ECO then failed at its end, because its script was edited while it ran.
-Run 28 repeated the ECO and later stages on run 26's route with an electrical repair first, at the top only: ``repair_design`` with 40% slew and capacitance margins buffered 97 nets (39 buffers, 22 resized cells), and setup repair then ended at -0.607 ns on one endpoint.
+Run 28 repeated the ECO and later stages on run 26's route with an electrical repair first, at the top only.
+``repair_design`` with 40% slew and capacitance margins buffered 97 nets (39 buffers, 22 resized cells), and setup repair then ended at -0.607 ns on one endpoint.
 The partition's ECO ran again with the new script and the electrical repair off, and gave the same database and views as run 25.
 
 The endpoint left is ``u_register_block.answer_word[11]``, whose data start at the memory read data of ``u_partition_0``.
 The partition's model gives that output 5.195 ns after the clock pin at slow, within the partition's 2.5 ns output budget.
-On run 26's route the top's part of the path, from the partition pin through six gates of the read multiplexer to the register, took 5.0 ns of the 3.98 ns left. The placer spread its six gates up and down the spine (x about 1,795 um) between y = 1,845 and 2,393 um, hops of 100 to 260 um each and about 1.3 mm of wire in all, driven mostly by ``_1`` cells.
+On run 26's route the top's part of the path, from the partition pin through six gates of the read multiplexer to the register, took 5.0 ns of the 3.98 ns left.
+The placer spread its six gates up and down the spine (x about 1,795 um) between y = 1,845 and 2,393 um, hops of 100 to 260 um each and about 1.3 mm of wire in all, driven mostly by ``_1`` cells.
 
 After the ECO had routed its 1,228 changed nets again, the final stage read setup -0.842 ns at slow over 516 endpoints, on the same read multiplexer and on the estimator's step and pass registers (``u_estimator.u_step.power``, ``u_estimator.u_pass.data_i``), which had met before the ECO.
-The ECO estimates each changed net from its global route, and in the crowded spine the detailed router took many of them round it, so the ECO's view of 7 endpoints short was too hopeful at the top, where at the partition it had matched sign-off.
+The ECO estimates each changed net from its global route, and in the crowded spine the detailed router took many of them round it.
+The ECO's view of 7 endpoints short was therefore too hopeful at the top, although at the partition it had matched sign-off.
 
 Sign-off of run 28
 ^^^^^^^^^^^^^^^^^^
@@ -193,7 +197,7 @@ The clocks and gatesim rows were removed, since both checks now pass, and the sl
      - DRC 2 markers
      - pass, 86.7% and 90.0% of mutants
 
-The own checks on run 28 (commands from the Makefile, logs under ``build/``):
+Our checks on run 28 (commands from the Makefile, logs under ``build/``):
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +213,31 @@ The own checks on run 28 (commands from the Makefile, logs under ``build/``):
    * - ``make lef-corr_top``
      - pass on the abstract of ``make views``
    * - ``make flat-timing``
-     - fail, setup -0.839 ns at slow over 496 endpoints (both levels flat on sign-off's parasitics); hold +0.020 ns at fast, +0.064 ns at typical, +0.104 ns at slow; ``shift`` meets setup by 5.65 ns
+     - fail, setup -0.839 ns at slow over 496 endpoints (both levels flat on sign-off's parasitics). Hold is +0.020 ns at fast, +0.064 ns at typical and +0.104 ns at slow, and ``shift`` meets setup by 5.65 ns.
    * - ``make clock-tree``
-     - fail, skew 0.935 ns at slow over 38,205 ``clk_core`` registers (3.769 to 4.704 ns) against 0.7 ns; 0.499 ns at fast (1.609 to 2.109 ns); ``clk_axi`` within 0.149 ns (slow) and 0.035 ns (fast) of the top's ``clk_core`` mean
+     - fail, skew 0.935 ns at slow over 38,205 ``clk_core`` registers (3.769 to 4.704 ns) against 0.7 ns, and 0.499 ns at fast (1.609 to 2.109 ns). ``clk_axi`` is within 0.149 ns (slow) and 0.035 ns (fast) of the top's ``clk_core`` mean.
    * - ``make port-netlist``
      - pass, five bench runs equal cycle for cycle on the sky130 netlist, the synthesized IHP netlists and the final IHP netlists of runs 25 and 28, and 38,464 flops on each (``PORT NETLIST PASS``, 61 minutes)
    * - ``-bad`` twins of scan shift, idle power, utilization, flat timing, clock tree, port netlist and the LEF check
      - each failed on its case, as it must
 
-``make flat-timing-bad`` first failed itself, because the late-capture case's path search printed STA's warning 1010 (no common period between ``clk_sample`` and the other clocks), which the script took as a fault in the case. The script now passes over that warning, and the case was then rejected for hold (-0.152 ns), as it must be.
+``make flat-timing-bad`` first failed itself, because the late-capture case's path search printed STA's warning 1010 (no common period between ``clk_sample`` and the other clocks), which the script took as a fault in the case.
+The script now passes over that warning, and the case was then rejected for hold (-0.152 ns), as it must be.
 
 The clock-tree check fails on one late register, the first stage of the core reset request synchronizer (``u_reset_core.u_request.u_first``, 4.704 ns at slow).
 Every partition register lies between 3.774 and 4.079 ns, and the top's own registers start at 3.769 ns.
-This register was not traced further in this run. It is one of the small groups that the tree script stands apart, and the tree stage of run 26 was not judged by ``make clock-tree-stage`` before routing.
+This register was not traced further in this run.
+It is one of the small groups that the tree script stands apart, and the tree stage of run 26 was not judged by ``make clock-tree-stage`` before routing.
 
-An OpenSTA session on the final database with the slow SPEF found the start points of the 517 failing endpoints: 278 at memory ports of ``u_partition_2`` (274 at ``mem_est_rvalid``, which enables the estimator's dump-word registers ``u_pass.data_i`` and ``data_q``, 2 at ``mem_est_grant`` and 2 at ``mem_rdata``), 111 at ``u_estimator.u_step.second``, 50 at ``u_estimator.u_step.state``, 38 at ``u_estimator.g12_sum``, 30 at ``u_estimator.b1q`` and 10 elsewhere.
+An OpenSTA session on the final database with the slow SPEF found the start points of the 517 failing endpoints:
+
+- 278 at memory ports of ``u_partition_2`` (274 at ``mem_est_rvalid``, which enables the estimator's dump-word registers ``u_pass.data_i`` and ``data_q``, 2 at ``mem_est_grant`` and 2 at ``mem_rdata``)
+- 111 at ``u_estimator.u_step.second``
+- 50 at ``u_estimator.u_step.state``
+- 38 at ``u_estimator.g12_sum``
+- 30 at ``u_estimator.b1q``
+- 10 elsewhere
+
 These outputs leave the partition within its 2.5 ns output budget (``mem_rdata`` 5.2 ns after the clock pin), and at the top one enable reaches 257 registers.
 
 Still open after run 28, at the top: setup on the read multiplexer and the estimator paths that the ECO's routes lengthened, slew on three pins, and the one late reset register.

@@ -94,6 +94,7 @@ The final extraction read -2.301 ns over 423 endpoints (-150.4 ns in all):
 
 On the worst path, setup repair had put 34 ``sg13g2_buf_2`` in series behind ``u_divide.divisor_1x[0]`` (``rebuffer29429`` to ``rebuffer29462``), all within about 50 x 110 um of each other, at 0.10 to 0.28 ns each.
 The repair had estimated that endpoint at -0.207 ns.
-So on placement estimates the resizer misjudged the nets that it split, and the extraction of its result was far worse than the estimate, while on the global router's estimates the round cannot run on a rerouted layout.
+On placement estimates the resizer misjudged the nets that it split, and the extraction of its result was far worse than the estimate.
+On the global router's estimates the round cannot run on a rerouted layout.
 The second round was removed (commit b0cda2c), and the top's final stage reads the first round's ``eco.odb`` again.
 A second repair on a rerouted layout would need global routes whose guides match the first round's wires, and we have not found a way to rebuild them in an ECO session.

@@ -3,7 +3,8 @@ sky130 reference on the current RTL (run 27)
 
 The sky130 reference ``corr_top_sky130`` is the whole design synthesized with ``sky130_fd_sc_hd`` and the sky130 bodies of the kit wrappers.
 The top and one partition are synthesized apart and joined, so each partition stays a module as on IHP.
-It carries two port results. The top-level testbench must give the same trace on the sky130 and IHP netlists cycle for cycle, and both netlists must hold the same number of flops.
+It carries two port results.
+The top-level testbench must give the same trace on the sky130 and IHP netlists cycle for cycle, and both netlists must hold the same number of flops.
 
 Run 27 checked both on commit 35befb5 of the main branch, which holds the release RTL.
 The commits after it up to b7125d1 change documents, comments and the stages of the hand-off views only, so the figures hold for them as well.
@@ -29,7 +30,7 @@ The 34 shared RTL files were read with the same content by both kits at both lev
 Testbench on the RTL
 --------------------
 
-``make signoff-corr_top_sky130 SIGNOFF_THREADS=1`` runs ``signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size`` with its own output folder ``build/signoff/corr_top_sky130``.
+``make signoff-corr_top_sky130 SIGNOFF_THREADS=1`` runs ``signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size`` with the output folder ``build/signoff/corr_top_sky130``.
 It took 1 min 54 s:
 
 .. code-block:: text
@@ -60,11 +61,12 @@ At every falling edge of ``clk_core``, from the first release of ``rst_core_n`` 
 
 The sky130 trace must equal the IHP trace line for line and end in the same cycle.
 The write response channel, the AXI readies, ``irq`` and ``scan_out`` are not traced.
-The bench judges them by its own rules in every run, but they are not compared between the kits.
+The bench judges them by its rules in every run, but they are not compared between the kits.
 
 Only the synthesized IHP netlists were compared (``build/flow/corr_top/synth.v`` and ``build/flow/corr_partition/synth.v``), because this clone has no final netlist and the script then prints ``note: the IHP final netlist is not built, so only the synthesized netlists are compared``.
-The last routed top (run 13) was built before the RTL changes after the freeze, and the top is being rebuilt on the current RTL.
-In run 27 the comparison with the final IHP netlist was therefore open. ``make port-netlist`` on the final netlists of runs 25 and 28 then passed with the same five runs equal cycle for cycle (record of the closure runs).
+The last routed top (run 13) was built before the RTL changes after the freeze, and the top was then being rebuilt on the current RTL.
+In run 27 the comparison with the final IHP netlist was therefore open.
+``make port-netlist`` on the final netlists of runs 25 and 28 then passed with the same five runs equal cycle for cycle (record of the closure runs).
 
 .. code-block:: text
 
@@ -206,6 +208,7 @@ Not run
 -------
 
 - The comparison with the final IHP netlist of the current RTL.
-- Seven bench runs (``idle``, ``axi``, ``fifo``, ``backpressure``, ``enables``, ``estimator`` and ``reset_all``) on either netlist. They ran on the RTL only.
+- Seven bench runs (``idle``, ``axi``, ``fifo``, ``backpressure``, ``enables``, ``estimator`` and ``reset_all``) on either netlist.
+  They ran on the RTL only.
 - Sign-off's ``gatesim`` check on the sky130 netlist (every run from three random starts and from all ones), which no make target runs for the reference.
 - ``make early-corr_top_sky130`` and any timing of the sky130 netlist.

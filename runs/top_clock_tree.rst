@@ -203,12 +203,15 @@ Cause
 ^^^^^
 
 The register belongs to ``ungated_11``, one of the parts into which the top's ungated registers are split by place.
-The part holds eleven registers in a column along the east side of the spine, 1,523 um long: ``u_estimator.dump_seen_slot[6]`` and ``[7]`` at y = 550 um, three reset synchronizer pairs (``g_hold[1]``, ``g_hold[10]`` and ``u_request``) near the die centre at y = 1,060 to 1,130 um, and ``g_hold[8]`` and ``u_register_block.cfg_select[4]`` at y = 1,816 to 2,058 um.
-A part of 32 registers or fewer was not split further, and only registers over 1,000 um from its median stood apart. The farthest one here lay 994 um from it.
+The part holds eleven registers in a column along the east side of the spine, 1,523 um long.
+They are ``u_estimator.dump_seen_slot[6]`` and ``[7]`` at y = 550 um, three reset synchronizer pairs (``g_hold[1]``, ``g_hold[10]`` and ``u_request``) near the die centre at y = 1,060 to 1,130 um, and ``g_hold[8]`` and ``u_register_block.cfg_select[4]`` at y = 1,816 to 2,058 um.
+A part of 32 registers or fewer was not split further, and only registers over 1,000 um from its median stood apart.
+The farthest one here lay 994 um from it.
 The tree builder split the eleven by count into six and five, and the leaf buffer of the five (at y = 1,718 um) got the request pair 590 um below it with three registers above it.
 ``build_leaf_trees`` found those loads 940 um apart and added a level below the leaf, so the pair came one repeater and one branch buffer after the rest of its part.
 The balancing brings every part up to the latest one and never speeds a part up, so the pair stayed late.
-At the tree stage such a pair stands only about 0.07 ns above the next register (4.096 against 4.027 ns in run 30 below). Routed, the leaf net carried 0.471 pF at 0.364 ns of slew, and ``u_request.u_first`` stood 0.63 ns above the next register.
+At the tree stage such a pair stands only about 0.07 ns above the next register (4.096 against 4.027 ns in run 30 below).
+Routed, the leaf net carried 0.471 pF at 0.364 ns of slew, and ``u_request.u_first`` stood 0.63 ns above the next register.
 
 A clean-checkout build of commit 0954888 placed the top a little differently.
 There the same part and the same kind of leaf took the ``g_hold[1]`` pair instead, while ``u_request`` sat on the other leaf:
@@ -240,7 +243,7 @@ With the fix, ``make build/flow/corr_partition/cts.odb THREADS=6`` rebuilt the p
    CLOCK slow clk_core latest register: u_partition_3/gen_channel[4].u_channel.enable$_DFFE_PN0P_/CLK
    CLOCK slow clk_axi against the top clk_core mean of 3.865 ns: at most 0.073 ns apart
 
-Run 28's figures come from the check on its routed layout with sign-off's parasitics, and run 30's from the tree-stage check (placement parasitics) and the stage's own log, in ns:
+Run 28's figures come from the check on its routed layout with sign-off's parasitics, and run 30's from the tree-stage check (placement parasitics) and the stage's log, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +301,11 @@ Run 28's figures come from the check on its routed layout with sign-off's parasi
      - -0.65, +0.11
      - -0.67, +0.02
 
-The eleven registers of the old part lay between 3.778 and 4.096 ns at slow before the fix and lie between 3.808 and 3.902 ns after it. The latest register of both levels is now a partition register at both corners.
-The clock pin slews and the single registers come from an STA session on the check's own netlist and parasitics.
+The eleven registers of the old part lay between 3.778 and 4.096 ns at slow before the fix and lie between 3.808 and 3.902 ns after it.
+The latest register of both levels is now a partition register at both corners.
+The clock pin slews and the single registers come from an STA session on the netlist and parasitics of the check.
 
 Not run: the route of this tree, its extraction, sign-off and the routed check, which need a full top run.
-The partition's tree stage misses its own 2.60 ns share of the insertion at slow (2.710 ns, ``gen_channel[4].u_channel.enable``) and its 1.25 ns at fast (1.293 ns), before and after the fix alike.
-Any change to ``flow/clock_tree.tcl`` reruns the partition from its tree stage in a full build. Its databases should then come out as before, and the top's tree stage reads the same views.
+The partition's tree stage misses its 2.60 ns share of the insertion at slow (2.710 ns, ``gen_channel[4].u_channel.enable``) and its 1.25 ns at fast (1.293 ns), before and after the fix alike.
+Any change to ``flow/clock_tree.tcl`` reruns the partition from its tree stage in a full build.
+Its databases should then come out as before, and the top's tree stage reads the same views.

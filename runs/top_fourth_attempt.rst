@@ -11,7 +11,8 @@ Run 31, clean-checkout build with the read capture
 
 Run 31 was ``make THREADS=12 SIGNOFF_THREADS=5 release`` on a clean clone of commit 0788ee1, with an empty ``HOME`` and ``build/``, started at 01:05 UTC.
 That commit holds the read capture, the new ``make release`` target and a second post-route ECO round at the top (record *Second ECO round*).
-The make ran from synthesis to the sign-off runs in one go, with no stop and nothing done by hand: the partition's final stage at 01:29, the top's detailed route from 01:47 to 02:52, its first ECO round at 03:16, its second at 03:36, and the level runs and own checks after 03:45.
+The make ran from synthesis to the sign-off runs in one go, with no stop and nothing done by hand.
+The times were 01:29 for the partition's final stage, 01:47 to 02:52 for the top's detailed route, 03:16 and 03:36 for its first and second ECO rounds, and after 03:45 for the level runs and project checks.
 It was stopped at 05:02, while the top's ``--release`` run and the four STA checks that follow it were still running, because the top's layout was already known to be broken by the second ECO round (below).
 
 .. list-table::
@@ -28,18 +29,19 @@ It was stopped at 05:02, while the top's ``--release`` run and the four STA chec
    * - Top, global route after repair
      - -0.565 (``mem_est_req[0]``)
      - -7.24
-     - 0 overflow; 21 endpoints, none of them ``u_pass``
+     - 0 overflow, and 21 endpoints, none of them ``u_pass``
    * - Top, first ECO round (estimate, then extracted)
      - -1.128, then -1.181
      - -18.4 estimated
-     - 1,426 nets routed again; 18 grant endpoints (``mem_est_req``, ``mem_est_addr``, ``u_control.requesting``, ``u_control.granted``) at -0.95 to -1.18 ns, everything else above -0.35 ns
+     - 1,426 nets routed again. 18 grant endpoints (``mem_est_req``, ``mem_est_addr``, ``u_control.requesting``, ``u_control.granted``) at -0.95 to -1.18 ns, and all others above -0.35 ns.
    * - Top, second ECO round, final
      - -2.301
      - -150.4
-     - 423 endpoints; a chain of 34 buffers in series on a divider net
+     - 423 endpoints, with a chain of 34 buffers in series on a divider net
 
 The read capture removed the whole ``u_pass`` class, and the grant round trip through the partition became the worst path.
-In run 29 the grant had left partition 2 at 7.18 ns and run 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short; with the new placement of run 31 the same paths missed by up to 1.18 ns.
+In run 29 the grant had left partition 2 at 7.18 ns and run 2 mm north to the control logic and 1 mm back to the request register, 0.246 ns short.
+With the new placement of run 31 the same paths missed by up to 1.18 ns.
 
 Sign-off of run 31:
 
@@ -53,7 +55,7 @@ Sign-off of run 31:
    * - ``signoff run signoff/corr_partition.toml --release``
      - SIGNOFF PASS, 30 passed (``record`` included)
    * - ``signoff run signoff/corr_top.toml --record``
-     - SIGNOFF FAIL, 24 passed; failed: routing, drc, lvs, parasitics, electrical; open: slack
+     - SIGNOFF FAIL, 24 passed, with routing, drc, lvs, parasitics and electrical failed and slack open
    * - ``signoff run signoff/corr_top_sky130.toml --only lock,design,bench,size``
      - SIGNOFF PARTIAL, 4 passed (bench 17 of 17)
 
@@ -64,20 +66,23 @@ The top's failures other than slack come from the second ECO round, which left t
    fail opens: 1 of 56732 signal nets open: clock_junction_net26387 (clock_trunk_repeater26398/A on Metal1 at 1623.650 1835.395 um does not reach clock_pad26565/A)
    fail rule/TM1.a: 2 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (1624.82, 2021.88) in corr_top, (1624.82, 1859.34) in corr_top
 
-The electrical check failed only because the pending row for run 29's capacitance pin no longer had anything under it; the capacitance and slew limits were met.
-The own checks that ran (scan shift, four-state, idle power, utilization, both port checks, the top's abstract check and every bad case) passed or failed as they must, and the port netlist comparison passed on the new RTL.
+The electrical check failed only because the pending row for run 29's capacitance pin no longer had anything under it.
+The capacitance and slew limits were met.
+The project checks that ran (scan shift, four-state, idle power, utilization, both port checks, the top's abstract check and every bad case) passed or failed as they must, and the port netlist comparison passed on the new RTL.
 Flat timing and the clock-tree check did not run, so the routed skew of run 30's tree change is still not measured.
 The second round was removed (commit b0cda2c), and run 31's layout is not a hand-off candidate.
 
 Run 33, registered grant
 ------------------------
 
-Run 33 built the top of commit 9977fc0 (read capture and registered grant, one ECO round) in its own clone on run 31's partition databases and views, at 6 threads. The partition's RTL and flow are unchanged, and its slow Liberty view came out the same in runs 29 and 31.
+Run 33 built the top of commit 9977fc0 (read capture and registered grant, one ECO round) in a separate clone on run 31's partition databases and views, at 6 threads.
+The partition's RTL and flow are unchanged, and its slow Liberty view came out the same in runs 29 and 31.
 The make was given ``-o`` for the partition's databases and views, so that it built only the top.
 
 At global route the grant class was gone, and one path class was new: the clock-tree stage's setup repair, on placement estimates, had put 43 buffers in series (``rebuffer27522`` to ``rebuffer27564``) between ``u_divide.divisor_1x[1]`` and ``g_lane[1].shifted[5]``, all within about 50 x 50 um.
 The repair at global route cannot remove buffers, and it left that path at -1.504 ns.
-Commit ab1210d drops the top's setup repair at the clock-tree stage and keeps its hold repair there; setup is then repaired first at global route, on the global router's estimates.
+Commit ab1210d drops the top's setup repair at the clock-tree stage and keeps its hold repair there.
+Setup is then repaired first at global route, on the global router's estimates.
 The partition keeps its repair.
 
 .. list-table::
@@ -118,7 +123,8 @@ The ECO's extraction of it, before repair, reads -1.127 ns at the slow corner at
    slack eco, before repair slow: setup -1.127 u_register_block.answer_word[25]$_DFFE_PN0P_/D hold -0.092 u_register_block.cfg_select[0]$_DFFE_PN0P_/SCD
 
 The register window's read path has the same shape as the estimator's old one, the partition's read valid and data going across the spine into logic in the same cycle, and it was 0.22 ns short in run 29.
-The ECO's repair then estimated -0.492 ns, with 82 endpoints and -13.07 ns in all, every one of them in the divider lanes (33, worst -0.492 ns) or the multiplier pool (49, worst -0.240 ns), and hold +0.060 ns at fast; it routed 1,668 nets again.
+The ECO's repair then estimated -0.492 ns, with 82 endpoints and -13.07 ns in all, every one of them in the divider lanes (33, worst -0.492 ns) or the multiplier pool (49, worst -0.240 ns), and hold +0.060 ns at fast.
+It routed 1,668 nets again.
 
 .. code-block:: text
 
@@ -147,7 +153,8 @@ The final stage (05:59 UTC) then read -1.455 ns over 218 endpoints, -53.94 ns in
      - -0.097
 
 Three pins exceed the 2.51 ns slew limit (``_65745_/C`` and ``_65738_/Y`` at 3.17 ns, ``place17720/A`` at 2.81 ns).
-Against release run 29 (-0.832 ns, 461 endpoints, -232.9 ns) the total is a quarter and the estimator's read and grant classes are gone, while the worst path is now the register window's read and the ECO's reroute still loses most of what its repair gains.
+Against release run 29 (-0.832 ns, 461 endpoints, -232.9 ns) the total is a quarter, and the estimator's read and grant classes are gone.
+The worst path is now the register window's read, and the ECO's reroute still loses most of what its repair gains.
 Sign-off was not run on this layout, so these are the final stage's OpenSTA figures.
 
 The three ``answer_word`` endpoints are two kinds of path into the register window's common answer register, both ending in the answer OR tree, whose gates the reroute left on long wires (the slew pins above are in it):
@@ -161,13 +168,17 @@ The three ``answer_word`` endpoints are two kinds of path into the register wind
       5.28    6.68 v u_partition_2/mem_rdata[29] (corr_partition)
       0.87   10.93 ^ place17720/X (sg13g2_buf_4)
 
-Commit f401466 registers the selected partition's dump word and ``mem_reg_rvalid`` in the register block before the OR tree (top specification, section Register bus, reviewed as RW-1 to RW-8), so the dump words no longer cross the top and the tree in one cycle, and the tree has seven sources instead of eleven. The channel-register path keeps its shape, with the smaller tree.
-A dump-window read takes one core cycle more; the top bench passed 17 of 17 with ``refit_cycles`` unchanged at 28,808.
+Commit f401466 registers the selected partition's dump word and ``mem_reg_rvalid`` in the register block before the OR tree (top specification, section Register bus, reviewed as RW-1 to RW-8), so the dump words no longer cross the top and the tree in one cycle, and the tree has seven sources instead of eleven.
+The channel-register path keeps its shape, with the smaller tree.
+A dump-window read takes one core cycle more.
+The top bench passed 17 of 17 with ``refit_cycles`` unchanged at 28,808.
 
 The divider lanes were read on run 33's global-route database with placement parasitics (a probe outside the flow).
-Each lane's remainder registers (``shifted``) lie at y = 500 to 1,100 um next to the divisor registers, and its quotient registers (``bits``, ``saturated``) mostly at y = 2,050 to 2,420 um beside ``u_step`` (lane 0's ``bits[0]`` stayed at y = 900 um), which takes the quotient; ``u_solve``, the other user, lies at y = 740 to 1,860 um.
+Each lane's remainder registers (``shifted``) lie at y = 500 to 1,100 um next to the divisor registers, and its quotient registers (``bits``, ``saturated``) mostly at y = 2,050 to 2,420 um beside ``u_step`` (lane 0's ``bits[0]`` stayed at y = 900 um), which takes the quotient.
+``u_solve``, the other user, lies at y = 740 to 1,860 um.
 The remainder path alone is long: from ``divisor_1x[1]`` through the 33-bit subtraction's carry and the 30-bit select, which fans out over eight buffers, it takes 5.8 ns from clock to data on placement estimates, and it misses by up to 0.34 ns at global route.
 The quotient path adds the 1.8 mm to ``bits[0]`` on top of the same carry.
-Both need an RTL change (a registered digit, or the remainder select split from the carry), which was not made here; the multiplier pool's paths, which start at ``u_step.second`` and fan out over 0.6 mm, were not studied further.
+Both need an RTL change (a registered digit, or the remainder select split from the carry), which was not made here.
+The multiplier pool's paths, which start at ``u_step.second`` and fan out over 0.6 mm, were not studied further.
 
 Not run: sign-off on run 33, the views of its top, flat timing and the clock-tree check on any routed layout with run 30's tree change.
