@@ -488,12 +488,12 @@ The place stage fails on an unconstrained endpoint, a constraint that matches no
 Placement settings
 ------------------
 
-Both levels are placed by ``flow/place.tcl`` with the same settings:
+Both levels are placed by ``flow/place.tcl`` with the same settings, except that the top's setup repair does not buffer:
 
 - Global placement is timing-driven as well as routability-driven. Its virtual repair sizes and buffers the critical nets while the cells are still spread, and the placer keeps that result.
 - ``sg13g2_buf_1`` is excluded from repair (``set_dont_use``), so new buffers start at ``sg13g2_buf_2``.
 - ``repair_design`` buffers every wire longer than 400 um.
-- ``repair_timing -setup`` works to a 0.3 ns setup margin, which is kept for the clock tree and routing.
+- ``repair_timing -setup`` works to a 0.3 ns setup margin, which is kept for the clock tree and routing. At the top it only sizes, swaps pins and clones (``-skip_buffering``). Its rebuffering strung 40 ``sg13g2_buf_2`` in series on ``u_divide.divisor_1x[1]`` to ``g_lane[2].shifted[4]`` in run 34 (-0.70 ns after the place stage, -0.887 ns after the repair at global route), and no later repair removes buffers. Without it the same placement ended at +0.04 ns, and the repair at global route buffers on the global router's estimates.
 - Each tied pin gets a tie cell of its own, 2 um from the pin (``repair_tie_fanout``). Synthesis maps every constant of a level to one tie cell, which drove 218 SRAM pins in the partition at 1.6 ns of slew.
 - Every input and output port gets a buffer (``buffer_ports``), and the net between the port and its buffer is marked don't-touch, because hold repair after the clock tree otherwise puts its delay cells in front of the buffer.
 - ``test_mode`` is released from case analysis for the port buffers and the electrical repair, and held at 0 again before timing repair. Held, its net is skipped by both, and it reached the clock gates' ``SCE`` pins at 17.5 ns of slew.

@@ -74,6 +74,7 @@ $(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMe
 $(PARTITION)/%: export CLOCK_TREE := flow/clock_partition.tcl
 $(PARTITION)/%: export ECO_SLEW_MARGIN := 0
 $(PARTITION)/%: export CTS_SETUP_REPAIR := 1
+$(PARTITION)/%: export PLACE_SETUP_BUFFERING := 1
 
 $(TOP)/%: export LEVEL := corr_top
 $(TOP)/%: export RTL_FILES := $(TOP_RTL)
@@ -97,6 +98,7 @@ $(TOP)/%: export CLOCK_TREE := flow/clock_trunk.tcl
 # spine's detours appear. The partition passes sign-off's electrical check without it.
 $(TOP)/%: export ECO_SLEW_MARGIN := 40
 $(TOP)/%: export CTS_SETUP_REPAIR := 0
+$(TOP)/%: export PLACE_SETUP_BUFFERING := 0
 
 # The sky130 reference keeps each partition as a module: the partition and the top are synthesized
 # apart and their netlists joined, as on IHP.
@@ -161,7 +163,8 @@ $(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/floorplan.odb $(FLOW_BUILD)/%/scan.sum
 	$(call openroad_stage,flow/scan_replace.tcl,scan)
 
 $(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/pdn.sum FORCE
-	@$(CHECKSUM) $@ $< flow/place.tcl flow/scan_stitch.tcl -- "density=$(PLACE_DENSITY)" "chains=$(SCAN_CHAINS)"
+	@$(CHECKSUM) $@ $< flow/place.tcl flow/scan_stitch.tcl -- "density=$(PLACE_DENSITY)" "chains=$(SCAN_CHAINS)" \
+	  "setup buffering=$(PLACE_SETUP_BUFFERING)"
 $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_BUILD)/%/place.sum
 	$(call openroad_stage,flow/place.tcl,place)
 

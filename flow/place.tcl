@@ -144,7 +144,14 @@ report_tns
 
 # SETUP REPAIR
 # Repair aims 0.3 ns past zero, to leave room for the clock tree and routing.
-repair_timing -setup -repair_tns 100 -setup_margin 0.3
+# At the top the repair only sizes, swaps and clones here. Its buffering on placement estimates
+# put 40 sg13g2_buf_2 in series on u_divide.divisor_1x[1] (-0.70 ns, run 34), which no later
+# repair removes, and the repair at global route buffers on better estimates.
+set buffering {}
+if {!$::env(PLACE_SETUP_BUFFERING)} {
+  set buffering -skip_buffering
+}
+repair_timing -setup -repair_tns 100 -setup_margin 0.3 {*}$buffering
 detailed_placement -max_displacement {3200 200}
 global_connect
 check_placement -verbose
