@@ -181,4 +181,39 @@ The quotient path adds the 1.8 mm to ``bits[0]`` on top of the same carry.
 Both need an RTL change (a registered digit, or the remainder select split from the carry), which was not made here.
 The multiplier pool's paths, which start at ``u_step.second`` and fan out over 0.6 mm, were not studied further.
 
+Run 34, a buffer chain at the place stage
+-----------------------------------------
+
+Run 34 was ``make THREADS=12 SIGNOFF_THREADS=5 release`` on a clean clone of commit d0b1fa6 (the dump-window capture register), with an empty ``HOME`` and ``build/``, from 06:31 UTC.
+The partition came out as in runs 29 and 31 (final +0.289 ns at slow, hold +0.020 ns at fast).
+At the top the place stage ended at -0.70 ns, against +0.10 ns in run 33, because its setup repair had strung 40 ``sg13g2_buf_2`` in series (``rebuffer27597`` to ``rebuffer27635``, 0.11 to 0.12 ns each) after ``u_divide.divisor_1x[1]``:
+
+.. code-block:: text
+
+   0.12    2.30 v rebuffer27635/X (sg13g2_buf_2)
+   ...
+   0.11    6.63 v rebuffer27597/X (sg13g2_buf_2)
+   0.00    7.45 v u_estimator.u_divide.g_lane[2].shifted[4]$_DFFE_PN0P_/D
+   -0.70   slack (VIOLATED)
+
+It is the fault that commit ab1210d removed from the top's clock-tree stage, now on placement estimates one stage earlier.
+The repair at global route, which does not remove buffers, ended at -0.887 ns on the same lanes, and the run was stopped there at 07:21 UTC.
+Commit 03c2e90 keeps the top's place-stage repair to sizing, pin swaps and cloning (``-skip_buffering``).
+A trial on run 34's grid database at 3 threads then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner
+     - Run 34
+     - Trial without buffering
+   * - Place stage after repair
+     - -0.70 ns
+     - +0.04 ns
+   * - Clock-tree stage, worst ``clk_core`` register path
+     - -0.86 ns
+     - -0.15 ns
+
+Both tree stages also show -0.93 ns on the port path from ``result_ready`` to the skid buffer's clock gate, which is judged against the mean clock arrival at sign-off.
+
 Not run: sign-off on run 33, the views of its top, flat timing and the clock-tree check on any routed layout with run 30's tree change.
