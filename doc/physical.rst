@@ -100,7 +100,7 @@ The partitions sit 2x2 with their instance names and orientations fixed:
      - south-east
      - ``MY``
 
-- The west channel (between NW and SW) and the east channel (between NE and SE) are 26.46 um tall, seven rows. They are blocked during global placement and opened afterwards, so they take only repeaters.
+- The west channel (between NW and SW) and the east channel (between NE and SE) are 26.46 um tall, seven rows. They are blocked during global placement, and the cells that global placement still leaves in them are legalized out into the spine before the blockages are opened for repeaters. In run 35 five ``result_data`` registers stayed in the east channel beside their ports, where the clock tree reached them only round partition 1 (4 ns of insertion at global route); with the legalization first (run 37) they moved into the spine and the global route's worst hold was +0.080 ns at slow.
 - The first 60 um of each channel from the spine (the mouth) has no rows. Nets that join a north and a south partition pin (``cfg_*``, ``sample_*``) got their repeater halfway between the two pins, which is the channel mouth, and the stubs of those repeaters took the tracks that the 67 result nets need there. Without rows in the mouth the repeaters stay in the spine.
 - The spine runs between the west and east partitions from the south edge to the strip.
 - The strip spans the full width above the north partitions. The two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros (784.48 x 118.78 um) stand against the north edge in ``R0`` with their pins facing south into the strip logic. They stand either side of the spine, so the register bus comes down between them from the north pins.

@@ -11,6 +11,13 @@ unset_case_analysis [get_ports scan_en]
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # Placement blockages keep logic out of the top's channels, and only repair buffers may use them.
+# Global placement still leaves some cells inside a channel, so they are legalized out of it
+# while the blockages hold. Legalized in the east channel beside their ports, five result_data
+# registers were cut off from the clock tree by a partition, and their clock wire went round it
+# (4 ns of insertion at global route, run 35).
+if {[llength [[ord::get_db_block] getBlockages]]} {
+  detailed_placement -max_displacement {3200 200}
+}
 foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
