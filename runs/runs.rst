@@ -130,6 +130,46 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 1,157 hold buffers at the tree stage, 182 buffers and 503 resized cells at global route
      - ``top_fourth_attempt.rst``
+   * - 34
+     - Both levels by ``make release`` from a clean checkout of commit d0b1fa6 (dump-window capture register)
+     - top global route, stopped
+     - partition +0.289 final; top -0.70 at placement (a 40-buffer chain from the place stage's repair), -0.887 after the repair at global route
+     - top -92.2 at placement
+     - partition +0.020
+     - 0
+     - not run
+     - 
+     - ``top_fourth_attempt.rst``
+   * - 35
+     - ``corr_top`` of commit 03c2e90 (no buffering in the place stage's repair) on run 34's grid database, 3 threads
+     - global route
+     - +0.04 at placement, -0.15 at the tree stage, -2.559 at global route after repair (``result_data[31]``)
+     - 
+     - -4.177 before repair (``result_data[31]``, clock round partition 1)
+     - 0
+     - not run
+     - 
+     - ``top_fourth_attempt.rst``
+   * - 36
+     - Both levels by ``make release`` from a clean checkout of commit 03c2e90
+     - stopped in the partition's detailed route, once run 35 showed the clock detour
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top_fourth_attempt.rst``
+   * - 37
+     - ``corr_top`` of commit 6cd5e8a (cells legalized out of the channels first) on run 34's grid database, 12 threads
+     - global route
+     - -0.24 at placement, -0.493 at global route after repair (``u_divide.g_lane[2].bits[0]``)
+     - -1.00 at global route after repair, 14 endpoints (divider lanes and multiplier pool)
+     - +0.080 slow, -0.005 fast
+     - 0
+     - not run
+     - 162 buffers and 367 resized cells at global route
+     - ``top_fourth_attempt.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged

@@ -216,4 +216,51 @@ A trial on run 34's grid database at 3 threads then gave:
 
 Both tree stages also show -0.93 ns on the port path from ``result_ready`` to the skid buffer's clock gate, which is judged against the mean clock arrival at sign-off.
 
+Runs 35 to 37, result registers in the east channel
+---------------------------------------------------
+
+Run 35 took the top of commit 03c2e90 from run 34's grid database to global route at 3 threads.
+Its place and tree stages were the ones in the table above, but global route read, before repair:
+
+.. code-block:: text
+
+   slack global route, before timing repair slow: setup -3.098 result_data[31] hold -4.177 result_data[31]$_DFF_PN0_/SCD
+
+and the repair left -2.559 ns at the port ``result_data[31]``.
+On placement estimates the same port path had +1.07 ns.
+Global placement had left five ``result_data`` registers (20, 23, 25, 26 and 31) inside the east channel, which is blocked for it, and the legalizer kept them there beside their ports once the blockages were made soft for the repeaters (runs 34 and 35 alike; in run 33 all 64 stood in the strip).
+The clock tree fed them from a part buffer in the strip at (3,196, 2,253) um to a repeater at (3,142, 1,130) um, a straight line over partition 1, which the top cannot route across.
+With global-route parasitics that net carried 1.00 pF and the repeater took 4.80 ns at fast and 5.49 ns at slow:
+
+.. code-block:: text
+
+     2    1.00    0.18    0.23    3.78 ^ clkbuf_0_clock_part_net27503/X (sg13g2_buf_8)
+     1    0.03    0.29    5.49    9.27 ^ clock_repeater27895/X (sg13g2_buf_16)
+
+Run 36, ``make release`` on a clean checkout of 03c2e90, was stopped during the partition's detailed route once this was known, so it measured nothing.
+Commit 6cd5e8a legalizes the cells that global placement leaves in a channel while the blockages still hold, so that they move into the spine, and opens the channels to repeaters only afterwards.
+The partition has no blockages and is unchanged by this.
+Run 37 took the same database to global route at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner
+     - Run 33
+     - Run 37
+   * - Place stage after repair
+     - +0.10 ns
+     - -0.24 ns
+   * - Global route before repair
+     - -0.945 ns
+     - -1.277 ns, hold -0.107 ns
+   * - Global route after repair
+     - -0.577 ns, 45 endpoints, -7.30 ns
+     - -0.493 ns, 14 endpoints, -1.00 ns
+   * - Hold after repair (slow, fast)
+     - +0.070, 0.000 ns
+     - +0.080, -0.005 ns
+
+The 14 endpoints are eight in the divider lanes (``bits`` and ``saturated``) and six in the multiplier pool, and no ``result_data`` or ``answer_word`` path is among them.
+
 Not run: sign-off on run 33, the views of its top, flat timing and the clock-tree check on any routed layout with run 30's tree change.
