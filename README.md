@@ -29,6 +29,9 @@ The commits after the tag change the design and flow, and no build of them has b
 | A second post-route ECO round at the top, tried and removed | e8eda3e to 0788ee1, b0cda2c | 31, 32 | -0.832 -> -0.522 ns on run 29's layout, but on run 31 a buffer chain (-2.301 ns) and an open clock trunk net (`runs/eco_second_round.rst`) |
 | The estimator registers the grant and requests a dump word in every other cycle; the partition allows a withdrawn request (reviewed, RG-1 to RG-3) | a781b63 to 4932a83 | 33 | grant paths gone at global route; `refit_cycles` 28,808; partition bench gains a `withdraw` run |
 | The top skips setup repair at the clock-tree stage | ab1210d | 33 | the 43-buffer chain on a divider net is gone; global route -0.577 ns after repair, 45 endpoints, all in the divider lanes and multiplier pool |
+| The register block registers the dump window's answer and read data before its answer multiplexer (reviewed, RW-1 to RW-8) | f401466, d0b1fa6 | 37 | a dump-window read takes one core cycle more; top bench 17 of 17; no `answer_word` path among the 14 endpoints left at global route |
+| The top's place-stage setup repair sizes, swaps and clones but does not buffer | 03c2e90 | 35 | the 40-buffer chain of run 34 is gone; place stage -0.70 -> +0.04 ns |
+| Cells that global placement leaves in a channel are legalized into the spine before the channels open to repeaters | 6cd5e8a | 37 | the clock detour round partition 1 to five `result_data` registers (hold -4.177 ns at global route in run 35) is gone; global route -0.493 ns after repair, 14 endpoints, -1.00 ns |
 
 ## Targets
 
