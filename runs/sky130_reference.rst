@@ -1,10 +1,37 @@
-sky130 reference on the current RTL (run 27)
-============================================
+sky130 reference (runs 27 and 38)
+=================================
 
 The sky130 reference ``corr_top_sky130`` is the whole design synthesized with ``sky130_fd_sc_hd`` and the sky130 bodies of the kit wrappers.
 The top and one partition are synthesized apart and joined, so each partition stays a module as on IHP.
 It carries two port results.
 The top-level testbench must give the same trace on the sky130 and IHP netlists cycle for cycle, and both netlists must hold the same number of flops.
+
+Release 1.1 (run 38)
+--------------------
+
+Run 38, the build of release 1.1 from a clean checkout of commit 6cd5e8a, made both checks on the RTL of that release, which adds the estimator's read capture and registered grant and the register window's dump capture to the RTL of run 27.
+
+.. code-block:: text
+
+   build/flow/corr_top_sky130/top/synth_stat.json: cells 40150, without buffers 39050, buffers 1100, flops 7554, ties 2, macros 4, blocks 4, area 1116498 um2
+   build/flow/corr_top_sky130/partition/synth_stat.json x 4: cells 25434, without buffers 24703, buffers 731, flops 7748, ties 2, macros 4, blocks 0, area 1042277 um2
+   total: cells 141886, without buffers 137862, buffers 4024, flops 38546, ties 10, macros 20, blocks 0, area 5285606 um2
+   PASS  bench        17 of 17 items passed, 54 s
+   PASS trace stalls.trace: 63327 cycles equal, 24 result words, 434 read responses
+   PASS trace workload.trace: 257525 cycles equal, 240 result words, 962 read responses
+   PASS trace reset_core.trace: 51909 cycles equal, 68 result words, 1228 read responses
+   PASS trace reset_axi.trace: 41233 cycles equal, 64 result words, 518 read responses
+   PASS trace reset_sample.trace: 33377 cycles equal, 64 result words, 486 read responses
+   PASS flops of total: ihp 38546, sky130 38546
+   PASS flops of total: ihp_final 38546, sky130 38546
+   PORT NETLIST PASS
+
+The sky130 bench ran 17 of 17 (``refit_cycles`` 28,808), ``make port-rtl`` passed, and the five traces were equal against both the synthesized and the final IHP netlists.
+The removed flop and the flipped result bit of ``port-netlist-bad`` failed, as they must.
+The sections below give run 27, on the RTL before these changes.
+
+Run 27
+------
 
 Run 27 checked both on commit 35befb5 of the main branch, which holds the release RTL.
 The commits after it up to b7125d1 change documents, comments and the stages of the hand-off views only, so the figures hold for them as well.
