@@ -50,7 +50,7 @@ Starting utilization is the standard-cell area of the scan-inserted netlist plus
 The floorplan script measures the cell area after removing the ABC buffers and adds the growth of every flop to its scan version (``sg13g2_dfrbpq_1`` 48.99 um2 to ``sg13g2_sdfrbpq_1`` 63.50 um2).
 The core keeps the 1,360 : 1,105 shape of the first plan, its width is rounded up to whole sites (0.48 um) and its height to whole rows (3.78 um), and the die adds 4.80 um at the sides and 3.78 um at the top and bottom.
 
-For the netlist of the release, run 29 (``CHANNELS`` = 5):
+For the netlist of the release, run 38 (``CHANNELS`` = 5):
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ For the netlist of the release, run 29 (``CHANNELS`` = 5):
      - 51.92%
 
 The first plan assumed 8,300 flops and 8,200 other cells, or 0.62 mm2, in 1,360 x 1,105 um.
-At five channels the netlist has 7% fewer flops and about 85% more other cells, and the scan-inserted cell area is 0.64 mm2, so the outline stays within 1% of the planned 1,360 x 1,105 um.
+At five channels the netlist has 7% fewer flops and about 90% more other cells, and the scan-inserted cell area is 0.64 mm2, so the outline stays within 1% of the planned 1,360 x 1,105 um.
 
 Top floorplan
 -------------
@@ -116,7 +116,7 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Item
      - Value
    * - Top cell area at the floorplan, with the scan flops' growth, without partitions
-     - 754,671 um2
+     - 759,493 um2
    * - Macro area in the strip
      - 186,361 um2
    * - Spine width
@@ -126,9 +126,9 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Die
      - 3,202.56 x 2,672.46 um (1.198 : 1)
    * - Starting utilization of spine, strip and channels
-     - 37.83%
+     - 38.02%
 
-These figures are from the release, run 29 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
+These figures are from the release, run 38 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
 The first plan had a spine of 250 um, a strip of 230 um and a die of 2,970 x 2,470 um.
 
 Top pins are placed on Metal2 to Metal5 by interface:
@@ -303,39 +303,39 @@ Insertion is the mean of the early and the late arrival, so the 5% derates do no
      - 4.05 +/- 0.15
      - 2.15 +/- 0.10
 
-The release (run 29) measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
+The release (run 38) measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Budget, slow
-     - Run 29, slow
+     - Run 38, slow
      - Budget, fast
-     - Run 29, fast
+     - Run 38, fast
    * - Partition registers from the port
      - 4.05
-     - 3.703 to 3.994
+     - 4.280 to 4.581
      - 2.15
-     - 1.613 to 1.731
+     - 1.868 to 1.986
    * - Top's own registers
      - 4.05 +/- 0.15
-     - 3.765 to 4.862, mean 3.920
+     - 4.128 to 4.658, mean 4.310
      - 2.15 +/- 0.10
-     - 1.600 to 2.176, mean 1.675
+     - 1.764 to 2.088, mean 1.855
    * - Every ``clk_core`` register, skew
      - 0.5 (aim)
-     - 1.160
+     - 0.531
      - 
-     - 0.576
+     - 0.324
    * - ``clk_axi`` from the top's ``clk_core`` mean
      - 0.7
-     - 0.055
+     - 0.175
      - 0.7
-     - 0.038
+     - 0.033
 
-The partition registers stay under their budget and within 0.29 ns of each other.
-The top's latest registers are one pair of the core reset synchronizer on a spread leaf of the tree builder, and the skew misses through them (release record, section Open items).
+The partition registers stay under their budget at fast and within 0.30 ns of each other, but at slow they arrive up to 0.53 ns after it.
+The top's latest register is one of the core reset synchronizer, and the skew of 0.531 ns at slow is within the specification's 0.7 ns but over the aim below.
 
 The aim is at most 4.6 ns of insertion and 0.5 ns of skew at the slow corner over every ``clk_core`` register of both levels, which leaves 0.5 ns and 0.2 ns under the specification's 5.1 ns and 0.7 ns.
 The 4.05 ns leaves 0.55 ns for routing and for the difference between the estimate and the extracted wire.
@@ -395,7 +395,7 @@ Top grid:
 - The TopMetal2 straps reach the west and east edges, and their ends there are the top's ``VDD`` and ``VSS`` pins. The sign-off configuration gives the same ends as ``power.sources``.
 
 Both levels are checked with ``check_power_grid`` on ``VDD`` and ``VSS`` after placement.
-The drop itself is measured by sign-off's ``ir`` check at each level. The release (run 29) gives 0.054% in the partition against its 1.5% share and 0.177% at the top against its 1.0%.
+The drop itself is measured by sign-off's ``ir`` check at each level. The release (run 38) gives 0.054% in the partition against its 1.5% share and 0.185% at the top against its 1.0%.
 
 Scan chains
 -----------
@@ -416,13 +416,13 @@ A chain never ends on a synchronizer's first stage (``u_first`` of a ``sync_cell
      - Flops a chain
    * - Partition
      - ``scan_in[7:0]`` to ``scan_out[7:0]``, all ``clk_core``
-     - 969 (965 on chain 7), 7,748 in all (run 29)
+     - 969 (965 on chain 7), 7,748 in all (run 38)
    * - Top
      - chains 0 to 31 through the partitions (partition p, chain c is bit 8p+c)
      - as in the partition
    * - Top
      - chains 32 to 37, ``clk_core`` flops of the top
-     - 1,198 (1,197 on chain 37), 7,187 in all, at most 1,500 (run 29)
+     - 1,212 (1,209 on chain 37), 7,269 in all, at most 1,500 (run 38)
    * - Top
      - chain 38 ``clk_axi``, chain 39 ``clk_sample``
      - 154 and 91
@@ -701,7 +701,7 @@ Both levels go through the same ECO stage between the detailed route and the fin
 - Setup is repaired first, then hold in up to three passes, because a pass can stop with a few endpoints left (RSZ-0064). Hold repair covers the removal checks. The resizer estimates each net that it changes from the global router.
 - Every cell whose master, location and orientation are unchanged is locked while the new and resized cells are legalized.
 - Every net whose pins changed, or one of whose cells was resized or moved, loses its wires, and so does every net that the detailed router's report still names. Global routing is run again for the guides, and the detailed router routes those nets while the other wires stay. The antenna rounds and the fill of the route stage are then repeated.
-- Both global routes of the ECO allow congestion (``-allow_congestion``). The resizer routes each net it changes again, and in the release build (run 29) that reroute stopped the top's ECO with GRT-0232 on overflow in the spine. The detailed router routes the changed nets afresh, and sign-off's DRC judges the result.
+- Both global routes of the ECO allow congestion (``-allow_congestion``). The resizer routes each net it changes again, and in the build of release 1.0 (run 29) that reroute stopped the top's ECO with GRT-0232 on overflow in the spine. The detailed router routes the changed nets afresh, and sign-off's DRC judges the result.
 
 The clock nets keep their non-default rule in the ECO, so the clock pins at the top must be spaced for it in the floorplan.
 
