@@ -170,6 +170,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - 162 buffers and 367 resized cells at global route
      - ``top_fourth_attempt.rst``
+   * - 38
+     - Both levels by ``make release`` from a clean checkout of commit 6cd5e8a, in one go (release 1.1)
+     - sign-off; partition SIGNOFF PASS, top SIGNOFF OPEN (slack, electrical); under the release bars partition PASS, top FAIL on slack and electrical alone
+     - partition +0.303; top -1.113 at global route, -1.450 at the ECO, -1.392 at sign-off (``result_ready`` to the skid buffer's clock gate)
+     - top -102.6, 393 of 15,581 endpoints
+     - +0.020, +0.051
+     - 0
+     - 0
+     - top 7,306,166 um2 of cells and macros (85%)
+     - ``release_1_1.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -444,6 +454,8 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
+On a clean clone of commit 42ec580 it took 15 min 6 s and passed.
 On a clean clone of commit e39aeed, with the read capture and the registered grant, it took 15 min 50 s beside run 33's detailed route and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On commit d13cff2 it took 15 min 3 s and passed, with no make error and every ``signoff`` run ending SIGNOFF PARTIAL, and later commits change only documents.
 On clean clones of commits 117c2c4 and e18d7b3 it took about 22 and 20 minutes and passed, each beside an 8-thread detailed route of the top.

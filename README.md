@@ -5,25 +5,27 @@ It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offse
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
 A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-<img src="runs/corr_top_final.png" alt="corr_top after routing, release 1.0 (run 29)" width="480">
+<img src="runs/corr_top_final.png" alt="corr_top after routing, release 1.1 (run 38)" width="480">
 
 The specification starts with the plan (*Highworth-CORR*), the ports and registers are in *Highworth-CORR interfaces*, the layout plan in *Physical design* and the hand-off in *Integration notes*, all under `doc/`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section, tagged `v1.0`.
-Its design, constraints and flow are those of commit f49f5d7, and run 29 built every result (`runs/release.rst`).
-`make THREADS=9 SIGNOFF_THREADS=5 SIGNOFF_FLAGS="--release --record" signoff` started on a clean checkout of commit 0954888 with an empty `HOME`. It stopped in the top's post-route ECO (GRT-0232), which commit f49f5d7 fixes, and the same command then continued from the saved databases, so it did not run in one go.
-Sign-off refuses `--release` and `--record` together, so that command ran every own check but no level run, and the level runs were made after it in the same checkout, once with `--record` and once with `--release`.
-The commits from f49f5d7 to the tag change only documents, run records, `runs/signoff.csv` and the reasons in `signoff/pending`.
+Release 1.1 is the commit that adds this section, tagged `v1.1`.
+Its design, constraints and flow are those of commit 6cd5e8a, and run 38 built every result from a clean checkout of that commit with an empty `HOME` and `build/`, in one go: `make THREADS=12 SIGNOFF_THREADS=5 release`, from synthesis through both levels' sign-off runs (with `--record`, then under the release bars) and every own check, which ended with exit status 2 only on the checks that fail below (`runs/release_1_1.rst`).
+The commits from 6cd5e8a to the tag change only documents, run records, `runs/signoff.csv` and the reasons in `signoff/pending`.
+The block is not signed off: the top misses setup and has two pins over the slew limit (see Status).
 
-## Since release 1.0
+Release 1.0 (tag `v1.0`, run 29, `runs/release.rst`) was built from commit f49f5d7 in two parts, because its first command stopped in the top's ECO, and its level runs were made by hand after it.
+Against it, release 1.1 has less than half of its total setup miss (-102.6 ns against -232.9 ns) and fewer failing endpoints (393 against 461), but a worse worst path (-1.392 ns against -0.832 ns).
 
-The commits after the tag change the design and flow, and no build of them has been signed off yet.
+## Changes from release 1.0
+
+The changes that release 1.1 adds, with the runs that judged them.
 
 | Change | Commits | Run | Result |
 |---|---|---|---|
-| Small register clusters get tree parts of their own | cef3cff | 30 (tree stage) | skew 0.319 -> 0.249 ns at slow on run 29's placement; routed in run 31, but not measured there |
+| Small register clusters get tree parts of their own | cef3cff | 30 (tree stage) | skew 0.319 -> 0.249 ns at slow on run 29's placement; routed in run 38: skew 0.531 ns at slow, against 1.160 ns in run 29 |
 | The estimator registers the selected partition's read data and valid before use (reviewed, RD-1 to RD-6) | dd7a2c9 | 31 | the 384 `u_pass` endpoints of run 29 are gone; the dump-read grant round trip becomes the worst path (-1.181 ns after the ECO) |
 | `make release`: both levels recorded, then judged under the release bars in runs of their own | 75ef310 | 31 | ran from a clean checkout of 0788ee1 without a stop to the level runs, ended during the top's release run; partition SIGNOFF PASS under the release bars, top SIGNOFF FAIL (`runs/top_fourth_attempt.rst`) |
 | A second post-route ECO round at the top, tried and removed | e8eda3e to 0788ee1, b0cda2c | 31, 32 | -0.832 -> -0.522 ns on run 29's layout, but on run 31 a buffer chain (-2.301 ns) and an open clock trunk net (`runs/eco_second_round.rst`) |
@@ -35,56 +37,59 @@ The commits after the tag change the design and flow, and no build of them has b
 
 ## Targets
 
-Every figure comes from run 29.
+Every figure comes from run 38, the build of release 1.1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.289 ns; top **-0.832 ns** over 461 endpoints (open) | sign-off `slack` |
+| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.303 ns; top **-1.392 ns** over 393 endpoints, -102.6 ns in all (open) | sign-off `slack` |
 | Hold, fast and typical corners, 50 ps | no violation | partition +0.020 ns; top +0.051 ns | sign-off `slack` |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met at both levels (port registers within 0.131 ns of their mean, no port endpoint fails) | sign-off `slack` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | partition met; top **missed** at one input, `result_ready` to the skid buffer's clock gate (-1.392 ns, open); port registers within 0.151 ns (partition) and 0.278 ns (top) of their mean | sign-off `slack` |
 | Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | floorplan |
 | Die area | partition at most 1,534,000 um2, top at most 8,645,000 um2 | 1,518,152 um2 and 8,558,713 um2 | sign-off `goals` |
 | Starting utilization in partitions | 52% | 51.92% (60.47% after routing) | `make utilization` |
-| Top utilization (spine, strip and channels) | not set | 37.83% at the start, 48.93% after routing | `make utilization` |
+| Top utilization (spine, strip and channels) | not set | 38.02% at the start, 49.62% after routing | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
-| Partition layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 3.703 to 4.862 ns at slow, skew **1.160 ns** (open; the latest register is one of the core reset synchronizer, `u_reset_core.g_hold[1]`, and every partition register lies within 3.703 to 3.994 ns); 1.600 to 2.176 ns at fast | `make clock-tree` |
-| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.055 ns at slow, 0.038 ns at fast | `make clock-tree` |
-| Clock slew at the registers | at most 150 ps | 95.5 ps at typical | sign-off `clocks` |
-| Idle power | at most 15% of full-load standard-cell power | 8.68% (24.86 mW against 286.36 mW) | `make idle-power` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.177% | sign-off `ir` |
-| Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,568 | bench `workload`, sign-off `bench` |
+| Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (570 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
+| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 4.128 to 4.658 ns at slow, skew 0.531 ns (partition registers 4.280 to 4.581 ns); 1.764 to 2.088 ns at fast | `make clock-tree` |
+| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.175 ns at slow, 0.033 ns at fast | `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | 105.2 ps at typical | sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 8.93% (25.66 mW against 287.28 mW) | `make idle-power` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.185% | sign-off `ir` |
+| Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,808 | bench `workload`, sign-off `bench` |
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
-| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,391 | sign-off `size` |
-| Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,198; shift simulation passes at both levels | `make scan-shift` |
+| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,092 | sign-off `size` |
+| Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,212; shift simulation passes at both levels | `make scan-shift` |
 | Mutants by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%; top 86.7% and 90.0% | sign-off `mutants`, release bars |
 | RTL outside the wrappers identical for both kits | identical | equal | `make port-rtl` |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,464 flops on both kits, against the synthesized and the final IHP netlists | `make port-netlist` |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,546 flops on both kits, against the synthesized and the final IHP netlists | `make port-netlist` |
 
 ## Status
 
-The design is **not signed off**. The first five items give release 1.0 (run 29).
+The design is **not signed off**. Release 1.1 (run 38, commit 6cd5e8a) gives:
 
-- `corr_partition`: **SIGNOFF PASS**, 29 checks passed under the release bars (`signoff run --release`, run 29).
-- `corr_top`: **SIGNOFF OPEN**, 27 checks passed with two open, listed in `signoff/pending`; under the release bars it fails on those two alone. Setup misses by 0.832 ns at 461 endpoints, 384 of them the estimator's dump-word registers, which load the partitions' read data through the partition select in the cycle the words arrive from up to 1 mm away. One buffer output is 23.5 fF over the 300 fF capacitance limit. Three attempts on the top's timing are recorded (repair at global route, the post-route ECO, the ECO with an electrical repair). The fourth, registers on the read data and on the grant at the estimator, is on the design after the tag (see Since release 1.0) and has been built only to global route.
-- Own checks on run 29: scan shift, four-state, idle power, utilization, both port checks and the top's abstract check pass, and every own check fails on its bad case. Flat timing fails on the same setup paths. The clock-tree check fails on skew (1.160 ns against 0.7 ns at slow), set by its latest register, `u_reset_core.g_hold[1].u_hold.u_second` at 4.862 ns; every partition register lies between 3.703 and 3.994 ns.
-- The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle.
+- `corr_partition`: **SIGNOFF PASS**, 29 checks passed with `--record`, and SIGNOFF PASS with 30 checks under the release bars.
+- `corr_top`: **SIGNOFF OPEN**, 28 checks passed with two open, listed in `signoff/pending`; **SIGNOFF FAIL** under the release bars, on those two alone (29 passed).
+  Setup misses by 1.392 ns at slow over 393 of 15,581 endpoints (-102.6 ns in all).
+  The worst is the input `result_ready` to the clock gating check of the result stream's skid buffer, whose clock arrives about 3 ns before the port registers' mean, from which the port budget counts, while the input crosses about 3.3 mm round partition 1 to the gate in the strip.
+  The others are in the estimator: the Gram sums and the multiplier pool, which the ECO's reroute of 1,243 nets lengthened after its repair had estimated 15 failing endpoints, and the divider lanes.
+  Two pins of one net from the partition select on `mem_rdata[60]` are at 2.641 ns against the 2.507 ns slew limit.
+  Six attempts on the top's timing are recorded: repair at global route, the post-route ECO, the ECO with an electrical repair, the estimator's read capture, its registered grant, and the register window's dump capture with two place-stage fixes (`runs/top_fourth_attempt.rst`).
+- Own checks on run 38: scan shift, four-state, idle power, utilization, both port checks, the top's abstract check and the clock-tree check pass, and each fails on its bad cases except one. Flat timing fails on the same setup paths. Its late-capture bad case (a partition register clocked 2 ns late) was not rejected, because that path now has more than 2 ns of hold slack, so `flat-timing-bad` failed in run 38 and the case needs a lateness taken from the path's hold slack.
+- The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle in five bench runs, with 38,546 flops on each kit.
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
-- Release 1.0 itself was not built in one go (see Release 1.0). `make release` ran from a clean checkout of commit 0788ee1 without a stop through every stage and the level runs in run 31, and it was ended during the top's release run and the STA checks after it, because the second ECO round had broken the top's layout.
-- On the current design the top reaches -0.577 ns at global route (run 33), set by the estimator's divider lanes, whose logic and quotient registers lie 1.8 mm apart along the spine. Routed with its ECO, the final stage reads -1.455 ns over 218 endpoints (-53.9 ns in all, against -232.9 ns in release 1.0), set by the register window's read of the dump memories (`u_register_block.answer_word`), then the multiplier pool (-0.649 ns) and the divider lanes (-0.504 ns), with three pins over the slew limit. Sign-off has not been run on it (`runs/top_fourth_attempt.rst`).
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
 | Finding | Fix | Run |
 |---|---|---|
-| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 29: insertion 3.703 to 4.862 ns at slow, `clk_axi` within 0.055 ns; skew open (one pair of reset-synchronizer registers) |
-| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead | 29: gating checks pass in sign-off `slack` |
-| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation | 29: partition signed off; top setup open at -0.832 ns |
-| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 29: partition passes; top one pin over its capacitance limit |
-| Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 29: detailed route 77 minutes at 9 threads, against 4 h 10 min in run 13 |
-| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 29: no `state_rdata` path fails |
-| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 29: 86.7% and 90.0% under the release bars |
-| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in run 29 |
+| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 38: insertion 4.128 to 4.658 ns at slow, skew 0.531 ns, `clk_axi` within 0.175 ns |
+| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead | 38: every root gate's check passes; the skid buffer's output gate, whose enable comes from the `result_ready` port, misses by 1.392 ns |
+| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation | 38: partition signed off; top setup open at -1.392 ns |
+| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 38: partition passes; top two pins over the slew limit, no capacitance miss |
+| Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 38: detailed route 47 minutes at 12 threads, against 4 h 10 min in run 13 |
+| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 38: no `state_rdata` path fails (worst +3.111 ns) |
+| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 38: 86.7% and 90.0% under the release bars |
+| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in run 38 |
 
 The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*).
 
