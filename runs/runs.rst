@@ -454,6 +454,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit 997e802, the release 1.1 commit, it took 15 min 46 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 42ec580 it took 15 min 6 s and passed.
 On a clean clone of commit e39aeed, with the read capture and the registered grant, it took 15 min 50 s beside run 33's detailed route and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
