@@ -93,6 +93,20 @@ The findings of the review of run 13 and the runs that show each one fixed:
 
 The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*).
 
+## Hand-off views
+
+`make views` builds every view below into `build/flow/LEVEL/`, and run 38 built and checked them from a clean checkout.
+
+| View | Files | Checked in run 38 by |
+|---|---|---|
+| GDS | `final.gds` of both levels | sign-off `drc` and `lvs` at each level |
+| LEF abstract | `corr_partition.lef`, `corr_top.lef` | sign-off `macros` at the top (partition), `make lef-corr_top` (top) |
+| Liberty, slow, typical and fast | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib`, each written in an OpenROAD run of its own | sign-off `macros` and `slack` at the top (partition views), `make flat-timing` |
+| SDC by mode and corner, with clock latencies and port budgets | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | sign-off `sdc` and `constrained` |
+| Netlist, DEF | `final.v`, `final.def` | sign-off `equiv`, `lvs`, `make port-netlist`, `make scan-shift` |
+| SPEF, slow, typical and fast | `final_slow.spef`, `final_typ.spef`, `final_fast.spef` | sign-off `parasitics` |
+| sky130 reference netlist | `build/flow/corr_top_sky130/synth.v` | `make port-netlist` |
+
 ## Tools
 
 The project needs the installed EDA tools and kits of its machine: Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`), Python 3 with NumPy, the IHP SG13G2 and sky130 kits (`PDK_ROOT`, default `/opt/pdk`) and the OpenROAD flow platform files (`FLOW_HOME`, default `/opt/orfs/flow`, read in place).
