@@ -101,10 +101,10 @@ The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review'
 |---|---|---|
 | GDS | `final.gds` of both levels | sign-off `drc` and `lvs` at each level |
 | LEF abstract | `corr_partition.lef`, `corr_top.lef` | sign-off `macros` at the top (partition), `make lef-corr_top` (top) |
-| Liberty, slow, typical and fast | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib`, each written in an OpenROAD run of its own | sign-off `macros` and `slack` at the top (partition views), `make flat-timing` |
-| SDC by mode and corner, with clock latencies and port budgets | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | sign-off `sdc` and `constrained` |
+| Liberty, slow, typical and fast | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib`, each written in an OpenROAD run of its own | partition views: sign-off `macros` and `slack` at the top, at each corner; the top's views were written but read by no check |
+| SDC by mode and corner, with clock latencies and port budgets | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | written by `flow/interface_sdc.tcl` from the routed level; sign-off judges the flow's own SDC files, not these |
 | Netlist, DEF | `final.v`, `final.def` | sign-off `equiv`, `lvs`, `make port-netlist`, `make scan-shift` |
-| SPEF, slow, typical and fast | `final_slow.spef`, `final_typ.spef`, `final_fast.spef` | sign-off `parasitics` |
+| SPEF, slow, typical and fast | `final_slow.spef`, `final_typ.spef`, `final_fast.spef` | written by the final stage; sign-off extracts its own parasitics (`parasitics`) |
 | sky130 reference netlist | `build/flow/corr_top_sky130/synth.v` | `make port-netlist` |
 
 ## Tools
