@@ -239,10 +239,13 @@ Word 3 waits for the tracker.
 
 The skid buffer has two entries.
 The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the word register is a separate flop as well.
-``result_ready`` reaches only the skid flags and the enable of a clock gate in front of the output entry, which keeps the 3.65 ns left after the 3.7 ns input budget for a short local path instead of a select on 66 flops.
-The gate is open when ``result_ready`` is high or the output entry is empty, and the entry then loads the skid entry if it is full and the word register otherwise.
+``result_ready`` reaches only the skid flags and the load select of the output entry's 67 flops (65 word bits and two valid flags).
+The entry loads in every cycle in which ``result_ready`` is high or the entry is empty, and it then takes the skid entry if that is full and the word register otherwise.
 That choice is made by four copies of the skid flag, one for each quarter of the word.
 The output entry may therefore load a stale word while ``result_valid`` is low.
+The output entry has no clock gate of its own.
+A gate's clock arrives about 3 ns ahead of the flops under it, and the input budget counts from the flops' clock, so an enable check at the gate would leave almost none of the 3.65 ns after the 3.7 ns budget for the wire from the east edge.
+The select of a flop is checked at the flop's own clock, and the 3.65 ns cover the wire and the buffers for those loads.
 The skid entry follows the word register while it is empty, so its enable does not depend on ``result_ready`` either.
 The skid buffer has a separate copy of the core reset, because it sits at the east end of the spine, away from the rest of the result stream.
 ``result_valid`` has a copy inside the buffer for the logic there, and the port flop drives only the port.
@@ -263,8 +266,6 @@ Clock gating
      - A record taken, a history access, a flag clear
    * - Result stream
      - ``fit_valid``, an offer recorded, a record held, a word in the word register or the skid buffer
-   * - Result port output entry (behind the result stream gate)
-     - ``result_ready``, or the output entry empty
 
 The sample crossing, the epoch path, the register block, the AXI slave and the reset control run on ungated clocks, because they work while every channel is off.
 Every gate is a ``clock_gate`` with its test enable tied to ``test_mode``.
@@ -280,7 +281,7 @@ A registered enable passes edge ``k`` only for work that was known before edge `
 The gates may stay open one edge longer than the work.
 On such an edge the logic under them is idle, and it changes no state that is read before it is written again.
 
-Every root enable flop is set during reset, and the gates below the root gates (the estimator's init and record gates and the output entry gate of the result port) are open during reset.
+Every root enable flop is set during reset, and the gates below the root gates (the estimator's init and record gates) are open during reset.
 A flop with an asynchronous reset clears without a clock in silicon, but in an RTL simulation whose reset is low from time zero it clears only at a clock edge during the reset, so a closed gate would leave it at its start value.
 The start-up of the estimator, for example, depends on ``restart_flag``, whose reset value is all ones.
 
@@ -303,5 +304,5 @@ Timing notes
 - Each AXI output is a flop, and each AXI input reaches a flop through a few gates at most, because 6.6 ns of the 14.70 ns period is outside on each side.
 - Paths between ``clk_axi`` and ``clk_core`` flops are single core cycles (7.35 ns) in both directions.
 - The units of the top are spread over the strip, the spine and the east channel. A signal that crosses between them leaves a flop and enters a flop with little logic on the way. Selects and load enables with a fan-out above about 30 are built from copied flops, and the reset of each unit comes from a separate hold stage.
-- ``result_ready`` reaches the clock gate of the output entry and the skid flags, and nothing else.
+- ``result_ready`` reaches the load select of the output entry and the skid flags, and nothing else.
 - The synchronized pointers and the overflow toggle are the only ``clk_sample`` crossings. The FIFO entries are a qualified crossing, selected by the read pointer after the write pointer has passed its synchronizer.

@@ -233,7 +233,6 @@ module result_stream (
   ) u_skid_buffer (
     .clk       (gclk),
     .reset_n   (port_reset_n),
-    .test_mode (test_mode),
     .in_valid  (word_valid),
     .in_ready  (buffer_ready),
     .in_data   (word_data),

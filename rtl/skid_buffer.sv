@@ -4,7 +4,6 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             test_mode,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -29,24 +28,15 @@ module skid_buffer #(
   assign busy     = held_valid | skid_valid;
 
   // OUTPUT ENTRY
-  // out_ready arrives late from the east edge, so it enables a clock gate for the output entry
-  // instead of a load multiplexer on every bit. The entry may load a stale word while it is empty.
-  // The gate is open during reset, so that the entry clears even when out_ready is low.
-  logic out_clock;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free | ~reset_n),
-    .test_enable (test_mode),
-    .gclk        (out_clock)
-  );
-
-  always_ff @(posedge out_clock or negedge reset_n) begin
+  // out_ready selects load or hold on every flop of the entry rather than enabling a clock gate.
+  // A gate's clock arrives about 3 ns ahead of the flops' clock, from which the port budget counts,
+  // so its enable check left no time for the wire from the east edge.
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_valid  <= 1'b0;
       held_valid <= 1'b0;
       out_data   <= '0;
-    end else begin
+    end else if (out_free) begin
       out_valid  <= skid_valid | in_fire;
       held_valid <= skid_valid | in_fire;
       for (int index = 0; index < WIDTH; index++) begin
