@@ -328,3 +328,68 @@ All findings were fixed in the text, and the RTL already behaved as the fixed te
      - Low
      - Removed.
      - Not a behaviour
+
+Review of the result port's output entry
+----------------------------------------
+
+The removal of the clock gate in front of the result port's output entry was reviewed from the requirements and the changed top and interface specifications alone.
+The reviewer built a cycle model of the word register, both entries, the skid flags and the root gate from the text, and worked ``result_ready`` high throughout, toggling every cycle, low for long stretches and changing in the cycle a word arrives, with the skid entry empty and full, plus 20,000 random patterns of three records each.
+No word was lost, duplicated or reordered.
+The load condition is the old gate's enable, so the port behaves as before in every cycle.
+Reset from time zero and in mid-record, the root gate closing and opening while a word is held, test mode and the idle power target were found sound.
+All findings were faults of the text, and all were fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - The text gave the gate's clock a lead of about 3 ns over its flops with no source, while the removed text called the path a short local one.
+     - Medium
+     - The lead is given as measured in release 1.1 (gate at 1.46 ns, port registers at 4.58 ns, the gate placed in the strip with the root gate).
+     - Release 1.1 record
+   * - RS-2
+     - The whole 3.65 ns was given to the wire and buffers, although the clock uncertainty, the setup time and the select logic come out of it.
+     - Low
+     - The budget is written out term by term, about 2.7 ns being left for the wire and the buffer tree.
+     - The next hardened run of the top
+   * - RS-3
+     - The interface specification gave no timing for the result port, so the reference point of the 3.7 ns budget, on which the reason for the change rests, could not be checked.
+     - Medium
+     - The interface specification gives the 3.7 ns budget on each side, counted from the mean clock arrival at the port registers.
+     - Sign-off's port budget check
+   * - RS-4
+     - Selects with a fan-out above about 30 are said to come from copied flops, which an input port cannot be.
+     - Low
+     - ``result_ready`` is named as the exception and buffered as a tree, and the source of the entry-empty term is given.
+     - Not a behaviour
+   * - RS-5
+     - The ready flop towards the word register was left out of the loads of ``result_ready``. If it ignored ``result_ready``, a word handed off into a full skid entry would be lost, or the record rate would halve.
+     - Low
+     - The ready flop is named among the loads.
+     - ``backpressure`` and the random stalls of ``reset_core`` and ``reset_all``, under the monitor's word-hold and record checks; the record rate is not checked
+   * - RS-6
+     - "either" referred to the output entry's select, which now depends on ``result_ready``.
+     - Low
+     - Reworded.
+     - Not a behaviour
+   * - RS-7
+     - "Both inputs of the output multiplexer" was stale, since each flop selects among itself, the skid entry and the word register.
+     - Low
+     - Every input of the multiplexer is now said to be a flop.
+     - Not a behaviour
+   * - RS-8
+     - The interface did not say that ``result_data`` and ``result_last`` are undefined while ``result_valid`` is low, although the output entry may load a stale word then (``result_last`` can stay high after the last word).
+     - Low
+     - The interface says so. The behaviour is unchanged.
+     - Not a behaviour
+   * - RS-9
+     - The skid buffer's position was given as the east end of the spine and as the east edge.
+     - Low
+     - The text says that the buffer is placed in the strip or the spine and gives release 1.1's distance from the pins.
+     - Not a behaviour

@@ -246,7 +246,9 @@ Result stream
 -------------
 
 ``result_data``, ``result_valid`` and ``result_last`` leave from flops.
-``result_ready`` goes only to a two-entry skid buffer at the east edge, so the engine may lower it at any edge.
+``result_ready`` goes only to a two-entry skid buffer, so the engine may lower it at any edge.
+``result_data`` and ``result_last`` are defined only while ``result_valid`` is high.
+Outside the block, 3.7 ns of the 7.35 ns core period is budgeted on each side of the result port, counted from the mean clock arrival at the port registers.
 A word is held until it is accepted, and words of different records never interleave.
 There is no limit on how long ``result_ready`` may stay low: the estimator stalls behind the skid buffer and, when a newer epoch is dumped, drops whole records of the older one (``DROP_COUNT``).
 A core reset clears the port registers at edge ``t+3`` (section Resets), so a record that is still being sent then ends without ``result_last``.

@@ -234,21 +234,27 @@ A record takes five cycles from one take to the next when ``result_ready`` is hi
 The record registers load on every cycle in which ``fit_ready`` is high, so ``fit_valid`` reaches only the take and not their enables, and the same holds for the tracker's capture registers.
 The header is built from the record and the copied table entry, and the four words are then pushed one per cycle into a word register, which passes them on to the skid buffer while it accepts them.
 The word multiplexer is selected by one-hot flops, with a copy of them for each half of the word.
-The word register makes both inputs of the skid buffer's output multiplexer flops, so the path from the spine to the east edge is a wire between flops.
+The word register makes every input of the output entry's multiplexer a flop, so the path to the buffer is a wire between flops.
 Word 3 waits for the tracker.
 
 The skid buffer has two entries.
+The channels hold only repeaters, so it is placed in the strip or the spine, and its port nets run through the east channel (about 3.3 mm from the pins to the buffer at the east end of the strip in release 1.1).
 The output entry drives ``result_data``, ``result_valid`` and ``result_last`` from flops with no logic after them, and its ready towards the word register is a separate flop as well.
-``result_ready`` reaches only the skid flags and the load select of the output entry's 67 flops (65 word bits and two valid flags).
+``result_ready`` reaches the skid flag and its copies, the ready flop towards the word register, and the load select of the output entry's 67 flops (65 word bits and two valid flags).
 The entry loads in every cycle in which ``result_ready`` is high or the entry is empty, and it then takes the skid entry if that is full and the word register otherwise.
 That choice is made by four copies of the skid flag, one for each quarter of the word.
 The output entry may therefore load a stale word while ``result_valid`` is low.
-The output entry has no clock gate of its own.
-A gate's clock arrives about 3 ns ahead of the flops under it, and the input budget counts from the flops' clock, so an enable check at the gate would leave almost none of the 3.65 ns after the 3.7 ns budget for the wire from the east edge.
-The select of a flop is checked at the flop's own clock, and the 3.65 ns cover the wire and the buffers for those loads.
-The skid entry follows the word register while it is empty, so its enable does not depend on ``result_ready`` either.
-The skid buffer has a separate copy of the core reset, because it sits at the east end of the spine, away from the rest of the result stream.
+The skid entry follows the word register while it is empty, so its enable does not depend on ``result_ready``, unlike the output entry's load select.
+The skid buffer has a separate copy of the core reset, because it is placed away from the rest of the result stream.
 ``result_valid`` has a copy inside the buffer for the logic there, and the port flop drives only the port.
+
+The output entry has no clock gate of its own.
+In the routed top of release 1.1 the output entry's gate was in the strip with the result stream's root gate, and its gated clock had far to go to the flops, so the gate's clock arrived at 1.46 ns against 4.58 ns at the port registers.
+The input budget counts from the port registers' mean clock arrival, so the gate's enable check on ``result_ready`` failed by 1.39 ns.
+The load select is checked at each flop's own clock instead.
+Of the 3.65 ns that the 3.7 ns budget leaves in the 7.35 ns period, the clock uncertainty (0.22 ns), the flop's setup (about 0.4 ns at slow) and the select logic (about 0.3 ns) take about 0.9 ns, and the rest is for the wire from the pin and the buffer tree of the select.
+``result_ready`` is an input and cannot be copied like the other selects with a large fan-out, so it is buffered as a tree within that budget, and the entry-empty term comes from the buffer's own copy of ``result_valid``.
+
 The result stream has a clock gate that is open in the cycle after any cycle in which ``fit_valid`` is high, an offer is recorded or a word is held.
 ``fit_valid`` is held until the take, so the one cycle of delay loses no offer.
 
@@ -304,5 +310,5 @@ Timing notes
 - Each AXI output is a flop, and each AXI input reaches a flop through a few gates at most, because 6.6 ns of the 14.70 ns period is outside on each side.
 - Paths between ``clk_axi`` and ``clk_core`` flops are single core cycles (7.35 ns) in both directions.
 - The units of the top are spread over the strip, the spine and the east channel. A signal that crosses between them leaves a flop and enters a flop with little logic on the way. Selects and load enables with a fan-out above about 30 are built from copied flops, and the reset of each unit comes from a separate hold stage.
-- ``result_ready`` reaches the load select of the output entry and the skid flags, and nothing else.
+- ``result_ready`` reaches the load select of the output entry, the skid flags and the ready flop towards the word register, and nothing else. It is buffered as a tree, as the only select with a large fan-out that is not built from copied flops.
 - The synchronized pointers and the overflow toggle are the only ``clk_sample`` crossings. The FIFO entries are a qualified crossing, selected by the read pointer after the write pointer has passed its synchronizer.
