@@ -705,6 +705,11 @@ Both levels go through the same ECO stage between the detailed route and the fin
 
 The clock nets keep their non-default rule in the ECO, so the clock pins at the top must be spaced for it in the floorplan.
 
+At the top the ECO runs twice.
+The second round works in a folder of its own (``eco_2``), where the first round's database and router report stand under the names of the routed stage, and it extracts, repairs and routes again in the same way.
+In run 38, with one round, the 1,243 nets that the ECO routed again came out a median 0.31 ns slower than its estimate on the endpoints under 0.3 ns, and ``g22_sum[28]`` went from +0.153 ns estimated to -0.770 ns routed (-0.451 ns before the ECO), because the resized driver's net was routed again at 0.243 pF instead of 0.095 pF.
+The second round repairs on the extracted wires of those nets.
+
 Repair margins
 ^^^^^^^^^^^^^^
 
@@ -723,7 +728,7 @@ We compare the two endpoint by endpoint (runs 18 to 20) and set the margins from
      - global-route estimate
      - 0.36, 0.20 ns
      - 0.09, -0.17 ns
-     - 0.1, 0.05 ns
+     - 0.1, 0.05 ns (setup 0.3 ns at the top)
    * - Post-route ECO
      - extracted, with estimates on the changed nets
      - 0.09, 0.01 ns
@@ -734,6 +739,8 @@ The ECO's setup margin covers its worst error.
 Its hold margin covers 99% of its endpoints. The worst one, 0.09 ns, was an endpoint that the ECO had lifted well above the margin, and hold after the ECO was 0.046 to 0.047 ns in each of the three runs.
 At global route the median endpoint reads setup 0.17 ns worse than sign-off, and a margin of 0.1 ns is enough.
 The hold tail at global route is not covered, because it comes from the gated clock branches.
+The top's estimator reads the other way.
+In run 38 its 322 endpoints under 0.3 ns at both stages lost a median 0.29 ns (tenth percentile 0.65 ns) from the global route to the extracted detailed route, mostly in the multiplier pool, the divider and the Gram sums, so the top's global route repairs setup to a 0.3 ns margin, and the partition keeps 0.1 ns.
 Each clock gate drives its branch through a non-default-rule wire, and the global-route estimate gives those nets 1.7 times their extracted capacitance (1.3 to 1.4 times on other nets), so a gated branch reads up to 0.3 ns late.
 That hides hold misses from a gated register into the ungated branch (``cfg_rdata``, ``dump_mask``).
 The ECO repairs them on extracted parasitics with about 370 cells.
