@@ -705,10 +705,8 @@ Both levels go through the same ECO stage between the detailed route and the fin
 
 The clock nets keep their non-default rule in the ECO, so the clock pins at the top must be spaced for it in the floorplan.
 
-At the top the ECO runs twice.
-The second round works in a folder of its own (``eco_2``), where the first round's database and router report stand under the names of the routed stage, and it extracts, repairs and routes again in the same way.
-In run 38, with one round, the 1,243 nets that the ECO routed again came out a median 0.31 ns slower than its estimate on the endpoints under 0.3 ns, and ``g22_sum[28]`` went from +0.153 ns estimated to -0.770 ns routed (-0.451 ns before the ECO), because the resized driver's net was routed again at 0.243 pF instead of 0.095 pF.
-The second round repairs on the extracted wires of those nets.
+In run 38 the 1,243 nets that the ECO routed again came out a median 0.31 ns slower than its estimate on the endpoints under 0.3 ns, and ``g22_sum[28]`` went from +0.153 ns estimated to -0.770 ns routed (-0.451 ns before the ECO), because the resized driver's net was routed again at 0.243 pF instead of 0.095 pF.
+A second round on the rerouted layout cannot use the global router's estimates, whose guides no longer reach every pin (RSZ-0074), and on placement estimates it strung 34 buffers in series in run 31 (run record "Second ECO round"), so the ECO keeps one round.
 
 Repair margins
 ^^^^^^^^^^^^^^

@@ -38,7 +38,7 @@ FORCE:
 # One OpenROAD stage script, failed by a constraint that matches nothing
 define openroad_stage
 	@mkdir -p $(@D)
-	$(3) openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
+	openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
 	  || { tail -n 30 $(@D)/$(2).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(@D)/$(2).log; then \
 	  echo "$(@D)/$(2).log: a constraint matches nothing"; exit 1; fi
@@ -73,7 +73,6 @@ $(PARTITION)/%: export CHANNELS := $(CHANNELS)
 $(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15
 $(PARTITION)/%: export CLOCK_TREE := flow/clock_partition.tcl
 $(PARTITION)/%: export ECO_SLEW_MARGIN := 0
-$(PARTITION)/%: ECO_SECOND_ROUND :=
 $(PARTITION)/%: export CTS_SETUP_REPAIR := 1
 $(PARTITION)/%: export PLACE_SETUP_BUFFERING := 1
 
@@ -98,7 +97,6 @@ $(TOP)/%: export CLOCK_TREE := flow/clock_trunk.tcl
 # The ECO buffers nets over 60% of the slew and capacitance limits at the top only, where the
 # spine's detours appear. The partition passes sign-off's electrical check without it.
 $(TOP)/%: export ECO_SLEW_MARGIN := 40
-$(TOP)/%: ECO_SECOND_ROUND := 1
 $(TOP)/%: export CTS_SETUP_REPAIR := 0
 $(TOP)/%: export PLACE_SETUP_BUFFERING := 0
 
@@ -206,28 +204,13 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
 # The routed database is extracted in a session of its own, and the ECO repairs setup and hold
 # on those parasitics at three corners, then routes the changed nets and the nets of any router
 # violation again.
-# At the top the ECO runs a second round on the result of the first, in a folder of its own that
-# holds the first round's database and router report under the names of the routed stage.
-# In run 38 the 1,243 nets that the first round routed again lost a median 0.31 ns against its
-# estimate, and the second round repairs on their extracted wires.
 $(FLOW_BUILD)/%/eco.sum: $(FLOW_BUILD)/%/route.sum FORCE
-	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)" $(if $(ECO_SECOND_ROUND),"second round")
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)"
 $(FLOW_BUILD)/%/eco.odb: export CORNERS := slow typ fast
 $(FLOW_BUILD)/%/eco.odb: export EXTRACT_INPUT := route
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
 	$(call openroad_stage,flow/extract.tcl,eco_extract)
 	$(call openroad_stage,flow/eco.tcl,eco)
-	$(if $(ECO_SECOND_ROUND),$(call second_eco_round))
-
-define second_eco_round
-	rm -rf $(@D)/eco_2
-	mkdir -p $(@D)/eco_2
-	ln $(@D)/eco.odb $(@D)/eco_2/route.odb
-	ln $(@D)/eco_drc.rpt $(@D)/eco_2/route_drc.rpt
-	$(call openroad_stage,flow/extract.tcl,eco_extract_2,LEVEL_DIR=$(@D)/eco_2)
-	$(call openroad_stage,flow/eco.tcl,eco_2,LEVEL_DIR=$(@D)/eco_2)
-	mv -f $(@D)/eco_2/eco.odb $(@D)/eco.odb
-endef
 
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports every corner.
 $(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/eco.sum FORCE
