@@ -822,9 +822,10 @@ module corr_top_tb;
     return value;
   endfunction
 
-  // Integrates sample edges [first_edge, stop_edge) into twelve dump words
+  // Integrates sample edges [first_edge, stop_edge) into twelve dump words, leaving out the edges
+  // [gap_first, gap_stop) that the stream never sent
   function automatic dump_t integrate(inout channel_state_t state, input longint first_edge, input longint stop_edge,
-                                      input logic [1:0] tag);
+                                      input logic [1:0] tag, input longint gap_first = 0, input longint gap_stop = 0);
     int sum_i [TAPS];
     int sum_q [TAPS];
     bit saturated_i [TAPS];
@@ -846,6 +847,8 @@ module corr_top_tb;
       int baseband_q = quadrature * cosine - in_phase * sine;
       logic prompt = chip_bit(state.g1, state.g2, state.setting.code_init[23:20], state.setting.code_init[27:24]);
       logic [32:0] fraction;
+      if (edge_number >= gap_first && edge_number < gap_stop)
+        continue;
       for (int tap = 0; tap < TAPS; tap++) begin
         logic chip = tap == 0 ? prompt : state.history[TAP_SPACING * tap - 1];
         sum_i[tap] = saturate(chip ? sum_i[tap] - baseband_i : sum_i[tap] + baseband_i, saturated_i[tap]);
@@ -2041,6 +2044,10 @@ module corr_top_tb;
   // TEST: SAMPLE RESET
   task automatic test_reset_sample();
     int start;
+    channel_state_t running [4];
+    longint sent_low;
+    longint sent_high;
+    longint stop_edge;
 
     read_identity();
     start_traffic(1500);
@@ -2048,6 +2055,13 @@ module corr_top_tb;
     align_reference();
     check_dumps(1, "before sample reset");
     core_wait(1500);
+
+    // Reference of the first channel of each partition in epoch 3, and the lag before the reset
+    check(markers_done == 3, $sformatf("bench: %0d markers placed before the sample reset, expected 3", markers_done));
+    for (int partition = 0; partition < 4; partition++)
+      running[partition] = reference_state[channels * partition];
+    sent_low = lag_low;
+    sent_high = lag_high;
 
     // Reset in mid-epoch 3, then a fresh set of channels for epoch 4
     pulse_reset(1'b0, 1'b0, 1'b1, 8);
@@ -2059,6 +2073,35 @@ module corr_top_tb;
     wait_marker(4);
     align_reference(3);
     check_dumps(4, "after sample reset");
+
+    // The write side stops at clk_sample edge t+2 and the core side sees that through a two-stage synchronizer,
+    // so the last sample sent before the restart leaves at core edge sample_core[t+2]+2 or earlier and the next
+    // one would have left later. Epoch 3 of the first channels holds every sample up to it and from the restart.
+    stop_edge = sample_core[sample_reset_t + 2] + 2;
+    for (int partition = 0; partition < 4; partition++) begin
+      int channel = channels * partition;
+      longint last = -1;
+      dump_t seen;
+      read_dump(channel, slot_of(dumped_epoch(3)), seen);
+      for (longint candidate = sample_reset_t - 12; candidate <= sample_reset_t + 3 && last < 0; candidate++) begin
+        channel_state_t state = running[partition];
+        if (integrate(state, marker_edge[2], marker_edge[3], 2'(dumped_epoch(3)), candidate + 1, sample_origin) == seen)
+          last = candidate;
+      end
+      if (last < 0) begin
+        fail($sformatf("sample reset: epoch 3 dump of channel %0d matches no last sample from edge t-12 to t+3",
+                       channel));
+        continue;
+      end
+      check(sample_core[last] + sent_low <= stop_edge,
+            $sformatf("sample reset: channel %0d integrated the sample of edge %0d (t = %0d), sent after core edge %0d",
+                      channel, last, sample_reset_t, stop_edge));
+      check(sample_core[last + 1] + sent_high > stop_edge,
+            $sformatf("sample reset: channel %0d integrated up to edge %0d (t = %0d), but the next was due by core edge %0d",
+                      channel, last, sample_reset_t, stop_edge));
+    end
+    $display("sample reset: epoch 3 dumps checked up to the stop of the stream");
+
     wait_epoch_records(4, 4, 20000, "after sample reset");
     stop_epochs();
     check_epoch_records(1, enabled_at(0), "sample reset", 4);
