@@ -277,6 +277,13 @@ Two tests were added for the gating of the post-freeze RTL.
 In the partition bench, the dump that stops every channel is read back, which catches the dump writer's clock request inverted.
 In the top bench, the core reset and the all-resets runs restart on a single channel (the last one, and channel 3) in each partition, which catches a channel's clock request inverted.
 
+The ``reset_sample`` run also reads back the epoch that the sample reset interrupts, on the first channel of each partition.
+Its dump must hold every sample up to the last one sent before the stream stops, and every sample from the restart on.
+The bench finds that last sample from the dump.
+It must be sent no later than the second core edge after ``clk_sample`` edge ``t+2``, because the write side stops at that edge and the core side sees it through a two-stage synchronizer, and the sample after it must be due later.
+Both bounds allow for the lag range measured before the reset.
+This catches the stop level of the sample-domain reset held high, which lets the stream send one sample more.
+
 These survive in the partition, and no port shows them:
 
 .. list-table::
