@@ -283,6 +283,10 @@ The bench finds that last sample from the dump.
 It must be sent no later than the second core edge after ``clk_sample`` edge ``t+2``, because the write side stops at that edge and the core side sees it through a two-stage synchronizer, and the sample after it must be due later.
 Both bounds allow for the lag range measured before the reset.
 This catches the stop level of the sample-domain reset held high, which lets the stream send one sample more.
+With it the top's control draw catches 19 of 20 (``signoff run signoff/corr_top.toml --only mutants -j 3`` on commit 0412eaf with this bench), and the main draw and the coverage are unchanged (26 of 30, 99.57% of lines and 98.14% of branches).
+
+Three of the partition's survivors below change only when a clock gate opens or a memory is read, which the idle power target covers.
+A bench check on the gate enable by hierarchical name would catch them, but sign-off's design check refuses a bench that reaches inside the design, so the idle-power check on the final netlist is the only one that judges that rule.
 
 These survive in the partition, and no port shows them:
 
@@ -319,8 +323,8 @@ These survive in the top:
      - Slots 1 and 2 are written at a marker before any record reads them, and slot 0 holds epoch 0, in which no channel integrates, until the third marker writes it.
    * - ``delay_update``, second delay without its reset, and ``tracker``, distortion judgement without its reset
      - Both registers are loaded with their valid flag and read only under it.
-   * - ``reset_control``, stop level of the sample-domain reset held high (control), and ``delay_update``, start held high (control)
-     - Not worked through yet.
+   * - ``delay_update``, start held high (control)
+     - The register of the first moved delay then loads in every cycle, but it is read only in the two cycles after a start, and its inputs (the first delay and its step) cannot change in those cycles.
 
 Coverage
 --------
