@@ -38,7 +38,7 @@ FORCE:
 # One OpenROAD stage script, failed by a constraint that matches nothing
 define openroad_stage
 	@mkdir -p $(@D)
-	openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
+	$(3) openroad -no_init -exit -threads $(THREADS) $(1) > $(@D)/$(2).log 2>&1 \
 	  || { tail -n 30 $(@D)/$(2).log; exit 1; }
 	@if grep -E 'STA-[0-9]+\].*(not found|no valid objects)' $(@D)/$(2).log; then \
 	  echo "$(@D)/$(2).log: a constraint matches nothing"; exit 1; fi
@@ -73,6 +73,7 @@ $(PARTITION)/%: export CHANNELS := $(CHANNELS)
 $(PARTITION)/%: export GROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15
 $(PARTITION)/%: export CLOCK_TREE := flow/clock_partition.tcl
 $(PARTITION)/%: export ECO_SLEW_MARGIN := 0
+$(PARTITION)/%: ECO_FIX :=
 $(PARTITION)/%: export CTS_SETUP_REPAIR := 1
 $(PARTITION)/%: export PLACE_SETUP_BUFFERING := 1
 
@@ -97,6 +98,7 @@ $(TOP)/%: export CLOCK_TREE := flow/clock_trunk.tcl
 # The ECO buffers nets over 60% of the slew and capacitance limits at the top only, where the
 # spine's detours appear. The partition passes sign-off's electrical check without it.
 $(TOP)/%: export ECO_SLEW_MARGIN := 40
+$(TOP)/%: ECO_FIX := 1
 $(TOP)/%: export CTS_SETUP_REPAIR := 0
 $(TOP)/%: export PLACE_SETUP_BUFFERING := 0
 
@@ -204,13 +206,22 @@ $(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/groute.odb $(FLOW_BUILD)/%/route.sum
 # The routed database is extracted in a session of its own, and the ECO repairs setup and hold
 # on those parasitics at three corners, then routes the changed nets and the nets of any router
 # violation again.
+# At the top the ECO's result is extracted again, and the endpoints still under the fix margin are
+# sized up by hand on those parasitics (flow/eco_fix.tcl), because the resizer's estimates cannot
+# be rebuilt on a rerouted layout. The fix writes the ECO's database again.
+FIX_MARGINS := setup 0.05 hold 0.03
 $(FLOW_BUILD)/%/eco.sum: $(FLOW_BUILD)/%/route.sum FORCE
-	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)"
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco.tcl flow/slack.tcl $(if $(ECO_FIX),flow/eco_fix.tcl) -- "adjustments=$(GROUTE_ADJUSTMENTS)" "margins=$(ECO_MARGINS)" "slew margin=$(ECO_SLEW_MARGIN)" $(if $(ECO_FIX),"fix margins=$(FIX_MARGINS)")
 $(FLOW_BUILD)/%/eco.odb: export CORNERS := slow typ fast
 $(FLOW_BUILD)/%/eco.odb: export EXTRACT_INPUT := route
+$(FLOW_BUILD)/%/eco.odb: export FIX_SETUP_MARGIN := $(word 2,$(FIX_MARGINS))
+$(FLOW_BUILD)/%/eco.odb: export FIX_HOLD_MARGIN := $(word 4,$(FIX_MARGINS))
+$(FLOW_BUILD)/%/eco.odb: export FIX_STEPS := 200
 $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
 	$(call openroad_stage,flow/extract.tcl,eco_extract)
 	$(call openroad_stage,flow/eco.tcl,eco)
+	$(if $(ECO_FIX),$(call openroad_stage,flow/extract.tcl,eco_fix_extract,EXTRACT_INPUT=eco))
+	$(if $(ECO_FIX),$(call openroad_stage,flow/eco_fix.tcl,eco_fix))
 
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports every corner.
 $(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/eco.sum FORCE
