@@ -150,7 +150,31 @@ foreach inst_name $resized {
     }
   }
 }
-puts "fix: [dict size $changed] nets to route again"
+
+# OPEN NETS
+# The ECO's detailed route can leave a net open without a report. In run 39 it broke two clock
+# trunk nets, which the extraction then left partly unannotated, so such nets are routed afresh.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial 0
+set opens 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+    set partial 1
+  } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+    set object [get_pins -quiet $driver]
+    if {$object eq ""} {
+      set object [get_ports $driver]
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $object]]]
+    dict set changed [$net getName] $net
+    puts "fix: [$net getName] is open, from $driver"
+    incr opens
+  }
+}
+
+puts "fix: [dict size $changed] nets to route again, $opens of them open"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
