@@ -460,8 +460,8 @@ Flow
    * - Detailed route, antennas and fill
      - ``flow/droute.tcl``
      - ``route.odb``
-   * - Post-route ECO on extracted parasitics
-     - ``flow/extract.tcl``, ``flow/eco.tcl``
+   * - Post-route ECO on extracted parasitics, and at the top the fix stage
+     - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/eco_fix.tcl``
      - ``eco.odb``
    * - Hand-off views and timing at three corners
      - ``flow/final.tcl``
@@ -707,6 +707,13 @@ The clock nets keep their non-default rule in the ECO, so the clock pins at the 
 
 In run 38 the 1,243 nets that the ECO routed again came out a median 0.31 ns slower than its estimate on the endpoints under 0.3 ns, and ``g22_sum[28]`` went from +0.153 ns estimated to -0.770 ns routed (-0.451 ns before the ECO), because the resized driver's net was routed again at 0.243 pF instead of 0.095 pF.
 A second round on the rerouted layout cannot use the global router's estimates, whose guides no longer reach every pin (RSZ-0074), and on placement estimates it strung 34 buffers in series in run 31 (run record "Second ECO round"), so the ECO keeps one round.
+
+At the top a fix stage follows the ECO in the same make rule (``flow/eco_fix.tcl``).
+It extracts the ECO's database in a session of its own and times it at three corners.
+At each step it takes the worst endpoint under a 0.05 ns setup margin and sizes up by one drive strength the cell with the longest stage on that path (its delay and the wire after it), and it keeps the change only if the endpoint gains and hold stays above 0.03 ns.
+A resized cell keeps its pin names, so the wires keep their extracted parasitics while it decides.
+Nets that the extraction leaves partly unannotated are open, and the ECO's detailed route left two clock trunk nets so in run 39, so they are routed afresh with the nets of the resized cells.
+The resized cells are legalized with every other cell locked, and the antenna rounds and the fill are repeated as in the ECO.
 
 Repair margins
 ^^^^^^^^^^^^^^

@@ -180,6 +180,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - top 7,306,166 um2 of cells and macros (85%)
      - ``release_1_1.rst``
+   * - 39
+     - ``corr_top`` of commit 6b1e626 (result port select, global-route setup margin 0.3 ns at the top) on run 38's partition, 10 threads; ``make signoff``
+     - sign-off; top SIGNOFF FAIL (open trunk nets after the ECO: routing, LVS, DRC; parasitics; slack)
+     - top -0.203 at global route, -0.799 at the ECO, -0.072 at sign-off (``rows_held[76]``), output ``result_data[16]`` -0.012
+     - top -0.072, 1 of 15,579 endpoints
+     - +0.059
+     - 0
+     - 2 TopMetal1 width markers on the two open clock trunk nets
+     - 312 nets routed again by the ECO (1,243 in run 38)
+     - ``result_port_and_fix_stage.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged

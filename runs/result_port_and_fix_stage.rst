@@ -1,0 +1,71 @@
+Result port select, top repair margin and the fix stage (runs 39 and 40)
+========================================================================
+
+Release 1.1 (run 38) missed the top's setup by 1.392 ns over 393 endpoints.
+Its worst path was the port input ``result_ready`` to the enable of the skid buffer's output clock gate, whose clock arrived about 3 ns before the port registers' mean, from which the port budget counts.
+The other misses were in the estimator (Gram sums, multiplier pool, divider), and most of them were made by the ECO's reroute.
+Three changes were made for run 39:
+
+- The skid buffer's output entry has no clock gate of its own. ``result_ready`` selects load or hold on each of its 67 flops, under the result stream's root gate, so the check is at the flops' own clock (commit 42e6d85, top specification section Result stream, review RS-1 to RS-9 in *Design review*). Top bench 17 of 17 (``refit_cycles`` 28,808 as before), sky130 bench 17 of 17, coverage 99.6% of lines and 97.9% of branches, mutants 26 of 30 and 18 of 20.
+- The top's global route repairs setup to a 0.3 ns margin instead of 0.1 ns (commit 901af7a). On run 38's layout the 322 endpoints under 0.3 ns at both stages lost a median 0.29 ns from the global route to the extracted detailed route (tenth percentile 0.65 ns), while the partition gains slack there.
+- A second ECO round at the top was added in the same commit and removed again before run 39 reached the ECO (commit 6b1e626), because the record *Second ECO round* had already shown that it cannot use the global router's estimates on a rerouted layout and that it strung 34 buffers in series on placement estimates.
+
+Run 39
+------
+
+Run 39 is ``make THREADS=10 SIGNOFF_THREADS=5 signoff`` in a clone of commit 901af7a, stopped after the top's detailed route, and continued on commit 6b1e626 from the ECO on.
+The two commits differ only in the ECO rule, so every stage before the ECO has the same inputs under both.
+The partition's stages were taken from run 38, whose sums were equal to the new ones at every stage, so the partition layout is run 38's.
+The top's detailed route took 64 minutes at 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Run 38
+     - Run 39
+   * - Place stage, setup
+     - -0.16 ns
+     - -0.04 ns
+   * - Clock-tree stage, setup
+     - -2.14 ns (the port path)
+     - -0.25 ns
+   * - Global route, before and after repair
+     - -1.113 ns after
+     - -1.169 ns before, -0.203 ns after (34 endpoints under zero, 183 under 0.3 ns; 319 buffers, 916 resized cells)
+   * - ECO, before repair (extracted)
+     - -1.450 ns, 594 endpoints under the 0.15 ns margin
+     - -0.799 ns, 103 endpoints under the margin
+   * - ECO, estimate after repair
+     - -1.450 ns (15 endpoints)
+     - -0.038 ns (1 endpoint), 25 buffers for slew and load, 20 buffers and 42 resized cells for setup
+   * - Nets routed again by the ECO
+     - 1,243
+     - 312
+   * - Final stage, setup at slow
+     - -1.448 ns, 393 endpoints
+     - -0.072 ns, 1 endpoint (``u_estimator.g_pool[1].u_multiply.rows_held[76]``)
+   * - Hold, worst corner
+     - +0.051 ns
+     - +0.059 ns
+
+Sign-off on run 39's top (``signoff run signoff/corr_top.toml -j 5``) agreed on the setup miss, -0.072 ns at one of 15,579 endpoints, and added one output port path under its budget (``result_data[16]``, -0.012 ns).
+Electrical passed, so the pending row for it is removed.
+The layout itself was broken, though.
+Routing, LVS and DRC failed on two clock trunk nets that the ECO had left open, each with a short TopMetal1 piece under the 1.64 um minimum width:
+
+.. code-block:: text
+
+   fail opens: 2 of 57401 signal nets open: clock_junction_net27145 (clock_trunk_repeater27156/A on Metal1
+     at 1622.690 1770.725 um does not reach clock_junction27153/X), clock_tap_net27147 (clock_north_repeater27159/A
+     on Metal1 at 1615.010 1415.405 um does not reach clock_tap27155/X)
+   fail rule/TM1.a: 2 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 um.' at (1622.54, 2030.28) in corr_top, (1615.70, 1375.50) in corr_top
+
+The routed stage's extraction annotates both nets fully, and the ECO's extraction leaves both drivers partly unannotated, so the ECO broke them.
+The ECO's detailed router gave no report of it, and no check of the flow looked for it before sign-off.
+
+The remaining setup misses are skewed.
+On run 38's final layout 157 of the 393 failing paths would pass with zero clock skew between launch and capture, and the mean effective skew (capture minus launch, with the reconvergence credit) was -0.227 ns.
+The estimator's launching registers (``b2q``, the pool inputs) have their clock at about 4.60 ns and the capturing sums at about 4.10 ns.
+On ``g22_sum[28]`` the two branches diverge below the estimator's root gate, at 2.17 ns, and about two thirds of the -0.34 ns is the 5% OCV derating of those long branches (the balancing pads sit below the divergence), the rest their nominal difference.
+Moving the shared pad delay above the divergence would shorten the derated part, which is left for a later change of the tree script.
