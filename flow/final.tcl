@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(LEVEL_DIR)/eco.odb
+read_db $::env(LEVEL_DIR)/$::env(FINAL_INPUT).odb
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/slack.tcl

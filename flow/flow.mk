@@ -223,6 +223,27 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
 	$(if $(ECO_FIX),$(call openroad_stage,flow/extract.tcl,eco_fix_extract,EXTRACT_INPUT=eco))
 	$(if $(ECO_FIX),$(call openroad_stage,flow/eco_fix.tcl,eco_fix))
 
+# SECOND FIX PASS
+# At the top the fix stage runs once more on its own result, at a 0.15 ns setup margin, in a folder of
+# its own that starts from a copy of the ECO's database. On run 40's layout the first pass's reroute
+# cost about 0.11 ns against its estimate and left one endpoint at -0.030 ns, and the second pass
+# ended with none under zero. The final stage reads the second pass's database (FINAL_INPUT).
+FIX_PASS_MARGINS := setup 0.15 hold 0.03
+$(TOP)/fix.sum: $(TOP)/eco.sum FORCE
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco_fix.tcl -- "margins=$(FIX_PASS_MARGINS)"
+$(TOP)/fix.odb: export CORNERS := slow typ fast
+$(TOP)/fix.odb: $(TOP)/eco.odb $(TOP)/fix.sum
+	rm -rf $(TOP)/fix_pass
+	mkdir -p $(TOP)/fix_pass
+	cp $(TOP)/eco.odb $(TOP)/fix_pass/eco.odb
+	$(call openroad_stage,flow/extract.tcl,fix_extract,LEVEL_DIR=$(TOP)/fix_pass EXTRACT_INPUT=eco)
+	$(call openroad_stage,flow/eco_fix.tcl,fix,LEVEL_DIR=$(TOP)/fix_pass FIX_SETUP_MARGIN=$(word 2,$(FIX_PASS_MARGINS)) \
+	  FIX_HOLD_MARGIN=$(word 4,$(FIX_PASS_MARGINS)) FIX_STEPS=200)
+	mv $(TOP)/fix_pass/eco.odb $@
+$(PARTITION)/%: export FINAL_INPUT := eco
+$(TOP)/%: export FINAL_INPUT := fix
+$(TOP)/final.odb: $(TOP)/fix.odb
+
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports every corner.
 $(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/eco.sum FORCE
 	@$(CHECKSUM) $@ $< flow/final.tcl flow/slack.tcl
