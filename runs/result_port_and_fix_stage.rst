@@ -69,3 +69,50 @@ On run 38's final layout 157 of the 393 failing paths would pass with zero clock
 The estimator's launching registers (``b2q``, the pool inputs) have their clock at about 4.60 ns and the capturing sums at about 4.10 ns.
 On ``g22_sum[28]`` the two branches diverge below the estimator's root gate, at 2.17 ns, and about two thirds of the -0.34 ns is the 5% OCV derating of those long branches (the balancing pads sit below the divergence), the rest their nominal difference.
 Moving the shared pad delay above the divergence would shorten the derated part, which is left for a later change of the tree script.
+
+Fix stage
+---------
+
+The resizer cannot run a second time on the ECO's result, so a fix stage follows the ECO at the top (commits 7d5047f and 88c6dbe, ``flow/eco_fix.tcl``, described in *Physical design*).
+It extracts the ECO's database in a session of its own, sizes up one cell at a time on the worst path under a 0.05 ns setup margin while the wires keep their extracted parasitics, and routes the nets of the resized cells again.
+Its first trial, on a copy of run 39's ECO database at 4 threads, stopped in the detailed route with DRT-0206 on the two open trunk nets.
+The stage now takes every driver that the extraction leaves partly unannotated as open and routes its net afresh with the others.
+
+Run 40
+------
+
+Run 40 is ``make THREADS=8 SIGNOFF_THREADS=4 signoff`` in a clone of commit 88c6dbe, with run 38's partition stages and run 39's top stages up to the detailed route, whose sums were equal to the new ones.
+The ECO ran again from the routed database, because its sum now includes the fix stage, and it gave run 39's figures exactly at 8 threads.
+The make was stopped when its sign-off began and started again as ``make THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff``, so that the level runs renew ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   slack fix, before slow: setup -0.072 u_estimator.g_pool[1].u_multiply.rows_held[76]$_DFF_PN0_/D
+   fix: _63520_ sg13g2_inv_1 -> sg13g2_inv_2, ...rows_held[76]$_DFF_PN0_/D -0.072 -> -0.008 ns
+   fix: _63887_ sg13g2_inv_1 -> sg13g2_inv_2, ...rows_held[76]$_DFF_PN0_/D -0.008 -> 0.038 ns
+   fix: place19824 sg13g2_buf_2 -> sg13g2_buf_4, result_data[16] 0.036 -> 0.612 ns
+   fix: _45585_ sg13g2_nor2b_1 -> sg13g2_nor2b_2, ...g_lane[2].bits[0]$_DFFE_PN0P_/D 0.036 -> 0.053 ns
+   fix: place16024 sg13g2_buf_2 -> sg13g2_buf_4, ...rows_held[76]$_DFF_PN0_/D 0.038 -> 0.042 ns
+   fix: place16419 sg13g2_buf_4 -> sg13g2_buf_8, ...rows_held[76]$_DFF_PN0_/D 0.042 -> 0.082 ns
+   fix: clock_junction_net27145 is open, from clock_junction27153/X
+   fix: clock_tap_net27147 is open, from clock_tap27155/X
+   fix: 15 nets to route again, 2 of them open
+   slack final slow: setup -0.030 u_estimator.g_pool[1].u_multiply.rows_held[76]$_DFF_PN0_/D hold 0.123 ...
+   slack final fast: setup 1.821 result_data[39] hold 0.059 u_result_stream.header[8]$_DFFE_PN0P_/SCD ...
+
+The fix stage took 12 minutes at 8 threads, and its detailed route ended with no violation and no antenna violation.
+The sized path to ``rows_held[76]`` reached +0.082 ns on the old wires, but after the reroute another path to the same flop (through ``_63887_`` and ``place16419``) ends at -0.030 ns, while the capture clock arrives 0.033 ns later than in run 39 (the trunk nets routed afresh).
+The reroute of the resized cells' nets cost about 0.11 ns against the estimate.
+
+A second pass of the same stage at a 0.15 ns setup margin was run by hand at 4 threads on a copy of the first pass's result, which had also ended at -0.030 ns.
+It resized 31 cells and routed 60 nets again, with no open net.
+OpenSTA on its extraction (slow corner, capacitance 12% up, the flow's constraints) found no setup miss, the worst endpoint at +0.107 ns (``g_pool[0].u_multiply.rows_held[76]``).
+Hold, sign-off and the own checks were not run on that layout.
+The flow now runs this second pass at the top (commit 4b75276), and the final stage reads its result.
+
+Run 41
+------
+
+Run 41 is ``make THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`` in a clone of commit 4b75276, with run 40's build folder copied in.
+The final stage now reads its input by name (``FINAL_INPUT``), so the partition's final stage and views ran again, and they came out byte for byte as before (the Liberty views and the netlist compared equal), so the top was not rebuilt on them.
+The top then ran the second fix pass, its final stage, the views and the sign-off runs.

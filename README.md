@@ -35,6 +35,20 @@ The changes that release 1.1 adds, with the runs that judged them.
 | The top's place-stage setup repair sizes, swaps and clones but does not buffer | 03c2e90 | 35 | the 40-buffer chain of run 34 is gone; place stage -0.70 -> +0.04 ns |
 | Cells that global placement leaves in a channel are legalized into the spine before the channels open to repeaters | 6cd5e8a | 37 | the clock detour round partition 1 to five `result_data` registers (hold -4.177 ns at global route in run 35) is gone; global route -0.493 ns after repair, 14 endpoints, -1.00 ns |
 
+## Since release 1.1
+
+These changes follow release 1.1, with the runs that judged them (`runs/result_port_and_fix_stage.rst`).
+
+| Change | Commits | Run | Result |
+|---|---|---|---|
+| `result_ready` selects load or hold on the skid buffer's output entry instead of enabling a clock gate (reviewed, RS-1 to RS-9) | 42e6d85, 0412eaf | 39 | the port path of release 1.1 (-1.392 ns) is gone; clock-tree stage -2.14 -> -0.25 ns; top bench 17 of 17 |
+| The top's global route repairs setup to 0.3 ns, from the measured loss to the detailed route | 901af7a | 39 | ECO input -1.450 ns over 594 endpoints -> -0.799 ns over 103; 312 nets routed again by the ECO instead of 1,243; -0.072 ns at one endpoint after the ECO |
+| A second ECO round, added and removed before it ran | 901af7a, 6b1e626 | none | it cannot use the global router's estimates on a rerouted layout (`runs/eco_second_round.rst`) |
+| A fix stage after the top's ECO sizes up the last misses on extracted parasitics and routes afresh any net that the ECO left open | 7d5047f, 88c6dbe | 40 | the two clock trunk nets that run 39's ECO left open are routed; -0.072 -> -0.030 ns at one endpoint |
+| A second pass of the fix stage at a 0.15 ns margin | 4b75276 | 41 | RUN41_FIX |
+| The flat-timing late-capture case takes its lateness from the path's hold slack and puts it on the clock wire | 0bdf538 | run 38's layout, 41 | rejected for hold on run 38's layout (-0.913 ns), where the old case passed |
+| The top bench checks the epoch that a sample reset interrupts | 51ad640 | 41 | the top's control mutants 18 -> 19 of 20 |
+
 ## Targets
 
 Every figure comes from run 38, the build of release 1.1.
