@@ -114,5 +114,84 @@ Run 41
 ------
 
 Run 41 is ``make THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`` in a clone of commit 4b75276, with run 40's build folder copied in.
-The final stage now reads its input by name (``FINAL_INPUT``), so the partition's final stage and views ran again, and they came out byte for byte as before (the Liberty views and the netlist compared equal), so the top was not rebuilt on them.
+The final stage now reads its input by name (``FINAL_INPUT``), so the partition's final stage and views ran again. They came out byte for byte as before (LEF, Liberty, SDC, netlist, DEF and GDS compared equal, the SPEF files apart from their date line), so the top was not rebuilt on them.
 The top then ran the second fix pass, its final stage, the views and the sign-off runs.
+
+.. code-block:: text
+
+   fix: 31 cells resized, 3 endpoints left under the margin
+   fix: 60 nets to route again, 0 of them open
+   slack final slow: setup 0.107 u_estimator.g_pool[0].u_multiply.rows_held[76]$_DFF_PN0_/D hold 0.123 ...
+   slack final fast: setup 1.821 result_data[39] hold 0.058 u_result_stream.header[8]$_DFFE_PN0P_/SCD ...
+
+The partition's run (``--record``) ended SIGNOFF PASS with 29 checks.
+The top's run in make found no setup and no electrical miss, and failed both checks only on their pending rows (``nothing fails under the pending row corr_top:slack: remove the row``).
+It was stopped, the rows were removed (commit 576437b), and ``signoff run signoff/corr_top.toml -j 5 --record --out build/signoff/corr_top_pass`` ended SIGNOFF PASS with 30 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38
+     - Run 41
+   * - Setup at slow
+     - -1.392 ns, 393 endpoints
+     - +0.107 ns (``rows_held[76]`` of ``g_pool[0]``)
+   * - Hold (fast)
+     - +0.051 ns
+     - +0.057 ns
+   * - Output ports at slow
+     - 
+     - +0.246 ns (``result_data[30]``)
+   * - Electrical
+     - 2 slew pins over
+     - pass (worst slew 0.526 ns against 0.595 ns, at a memory input)
+   * - Port registers against their mean (slow)
+     - within 0.278 ns
+     - within 0.177 ns
+   * - Clock slew at the registers (typical)
+     - 105.2 ps
+     - 108.4 ps
+   * - Static IR drop
+     - 0.185%
+     - 0.226% (2.71 mV)
+   * - Power on the workload
+     - 239.24 mW
+     - 238.99 mW
+   * - Wire length
+     - 5,158,907 um
+     - 5,109,960 um
+   * - Mutants, all and control
+     - 86.7%, 90.0%
+     - 86.7%, 95.0%
+
+The own checks of run 41 (make's streams, with the clock-tree checks and the flat-timing bad cases also run in folders of their own while the top's sign-off ran):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock-tree``, ``clock-tree-bad``
+     - pass: slow 3.691 to 4.389 ns, skew 0.698 ns (0.531 ns in run 38), ``clk_axi`` within 0.118 ns; fast 1.609 to 1.893 ns, skew 0.284 ns, ``clk_axi`` within 0.069 ns; the three bad cases rejected
+   * - ``flat-timing``
+     - **fail** in the functional mode at slow, -0.027 ns at one endpoint; the other five sessions pass
+   * - ``flat-timing-bad``
+     - both cases rejected (setup margin; late capture at -1.111 ns)
+   * - ``scan-shift``, ``four-state``, ``idle-power``, ``utilization``, ``port-rtl``, ``lef-corr_top`` and their bad cases
+     - pass (idle power 8.94%, top utilization 38.10% and 49.63%), and each bad case fails as it must
+   * - ``port-netlist``
+     - PORTNETLIST_ROW
+
+The flat-timing miss is a path from the top into a partition:
+
+.. code-block:: text
+
+   RESULT func slow setup worst -0.027 total -0.027 failing 1
+   BOUNDARY func slow setup -0.027 u_epoch_path.blackout_count[0]$_DFFE_PN0P_/Q -> u_partition_2/root_open$_DFF_PN1_/D
+   BOUNDARY func slow setup 0.042 u_epoch_path.blackout_count[0]$_DFFE_PN0P_/Q -> u_partition_3/root_open$_DFF_PN1_/D
+
+The signal leaves the top's epoch path, crosses the spine through eight buffers and reaches the partition pin at 7.86 ns, 3.6 ns after its launch.
+Inside the partition an ``sg13g2_nor3_1`` drives 61 fF at 1.2 ns of slew (1.00 ns of delay), and the pin to ``root_open`` takes 2.45 ns.
+Sign-off times the top against the partition's timing model, in which this pin passes, and the partition alone against its input budget, so neither run sees the sum.
+The skew grew from 0.531 ns to 0.698 ns at slow, inside the 0.7 ns target but above the clock plan's 0.5 ns aim, with the latest register now ``u_register_block.dump_pending``; its cause was not looked into.

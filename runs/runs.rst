@@ -190,6 +190,26 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 2 TopMetal1 width markers on the two open clock trunk nets
      - 312 nets routed again by the ECO (1,243 in run 38)
      - ``result_port_and_fix_stage.rst``
+   * - 40
+     - ``corr_top`` of commit 88c6dbe (fix stage after the ECO) on run 38's partition and run 39's top through the detailed route, 8 threads
+     - final stage; sign-off stopped in favour of run 41
+     - top -0.072 after the ECO, -0.030 after the fix stage (``rows_held[76]``, OpenSTA)
+     - top -0.030, 1 endpoint
+     - +0.059
+     - 0
+     - 0 from the router; the two open trunk nets routed again
+     - 6 resized cells, 15 nets routed again
+     - ``result_port_and_fix_stage.rst``
+   * - 41
+     - ``corr_top`` of commit 4b75276 (second fix pass at 0.15 ns) on run 40's build, 8 threads; ``make signoff`` with ``--record``, the top's run repeated after the pending rows were removed
+     - sign-off; partition SIGNOFF PASS; top SIGNOFF PASS (30 passed)
+     - top +0.107 after the second pass (OpenSTA); sign-off +0.107
+     - 0.00
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 31 resized cells, 60 nets routed again; 7,306,359 um2 of cells and macros (85%)
+     - ``result_port_and_fix_stage.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged

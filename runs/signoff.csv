@@ -14,16 +14,16 @@ corr_partition,timed_endpoints,39251
 corr_partition,wire_length_um,1.69344e+06
 corr_top,bench_idle_end_ns,298425
 corr_top,bench_refit_cycles,28808
-corr_top,cell_area_um2,1.0472e+06
+corr_top,cell_area_um2,1.04739e+06
 corr_top,core_area_um2,8.55871e+06
 corr_top,die_area_um2,8.55871e+06
-corr_top,excepted_endpoints,84
+corr_top,excepted_endpoints,82
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.05129
+corr_top,hold_slack_ns,0.056675
 corr_top,max_delays_ns,7.35
 corr_top,period_ns,7.35
-corr_top,power_mw,239.236
-corr_top,setup_slack_ns,-1.39167
-corr_top,synth_cells,43092
-corr_top,timed_endpoints,38957
-corr_top,wire_length_um,5.15891e+06
+corr_top,power_mw,238.993
+corr_top,setup_slack_ns,0.10675
+corr_top,synth_cells,43283
+corr_top,timed_endpoints,38954
+corr_top,wire_length_um,5.10996e+06

@@ -5,7 +5,7 @@ It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offse
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
 A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-<img src="runs/corr_top_final.png" alt="corr_top after routing, release 1.1 (run 38)" width="480">
+<img src="runs/corr_top_final.png" alt="corr_top after routing, run 41" width="480">
 
 The specification starts with the plan (*Highworth-CORR*), the ports and registers are in *Highworth-CORR interfaces*, the layout plan in *Physical design* and the hand-off in *Integration notes*, all under `doc/`.
 
@@ -14,7 +14,7 @@ The specification starts with the plan (*Highworth-CORR*), the ports and registe
 Release 1.1 is the commit that adds this section, tagged `v1.1`.
 Its design, constraints and flow are those of commit 6cd5e8a, and run 38 built every result from a clean checkout of that commit with an empty `HOME` and `build/`, in one go: `make THREADS=12 SIGNOFF_THREADS=5 release`, from synthesis through both levels' sign-off runs (with `--record`, then under the release bars) and every own check, which ended with exit status 2 only on the checks that fail below (`runs/release_1_1.rst`).
 The commits from 6cd5e8a to the tag change only documents, run records, `runs/signoff.csv` and the reasons in `signoff/pending`.
-The block is not signed off: the top misses setup and has two pins over the slew limit (see Status).
+Release 1.1 is not signed off: its top misses setup and has two pins over the slew limit (`runs/release_1_1.rst`). The work after it is under Since release 1.1 and Status.
 
 Release 1.0 (tag `v1.0`, run 29, `runs/release.rst`) was built from commit f49f5d7 in two parts, because its first command stopped in the top's ECO, and its level runs were made by hand after it.
 Against it, release 1.1 has less than half of its total setup miss (-102.6 ns against -232.9 ns) and fewer failing endpoints (393 against 461), but a worse worst path (-1.392 ns against -0.832 ns).
@@ -45,73 +45,75 @@ These changes follow release 1.1, with the runs that judged them (`runs/result_p
 | The top's global route repairs setup to 0.3 ns, from the measured loss to the detailed route | 901af7a | 39 | ECO input -1.450 ns over 594 endpoints -> -0.799 ns over 103; 312 nets routed again by the ECO instead of 1,243; -0.072 ns at one endpoint after the ECO |
 | A second ECO round, added and removed before it ran | 901af7a, 6b1e626 | none | it cannot use the global router's estimates on a rerouted layout (`runs/eco_second_round.rst`) |
 | A fix stage after the top's ECO sizes up the last misses on extracted parasitics and routes afresh any net that the ECO left open | 7d5047f, 88c6dbe | 40 | the two clock trunk nets that run 39's ECO left open are routed; -0.072 -> -0.030 ns at one endpoint |
-| A second pass of the fix stage at a 0.15 ns margin | 4b75276 | 41 | RUN41_FIX |
+| A second pass of the fix stage at a 0.15 ns margin | 4b75276 | 41 | +0.107 ns after the pass; sign-off of the top: setup +0.107 ns at slow, SIGNOFF PASS |
 | The flat-timing late-capture case takes its lateness from the path's hold slack and puts it on the clock wire | 0bdf538 | run 38's layout, 41 | rejected for hold on run 38's layout (-0.913 ns), where the old case passed |
 | The top bench checks the epoch that a sample reset interrupts | 51ad640 | 41 | the top's control mutants 18 -> 19 of 20 |
 
 ## Targets
 
-Every figure comes from run 38, the build of release 1.1.
+The top's figures come from run 41 (commit 4b75276, the top's sign-off run repeated on commit 576437b after the pending rows were removed), and the partition's from run 38, whose layout runs 39 to 41 reuse unchanged and whose sign-off run 41 repeated.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.303 ns; top **-1.392 ns** over 393 endpoints, -102.6 ns in all (open) | sign-off `slack` |
-| Hold, fast and typical corners, 50 ps | no violation | partition +0.020 ns; top +0.051 ns | sign-off `slack` |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | partition met; top **missed** at one input, `result_ready` to the skid buffer's clock gate (-1.392 ns, open); port registers within 0.151 ns (partition) and 0.278 ns (top) of their mean | sign-off `slack` |
+| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.303 ns; top +0.107 ns, no endpoint under zero in either mode at any corner | sign-off `slack` |
+| Hold, fast and typical corners, 50 ps | no violation | partition +0.020 ns; top +0.057 ns (fast) | sign-off `slack` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met at both levels; port registers within 0.151 ns (partition, run 38) and 0.177 ns (top) of their mean | sign-off `slack` and `clocks` |
 | Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | floorplan |
 | Die area | partition at most 1,534,000 um2, top at most 8,645,000 um2 | 1,518,152 um2 and 8,558,713 um2 | sign-off `goals` |
 | Starting utilization in partitions | 52% | 51.92% (60.47% after routing) | `make utilization` |
-| Top utilization (spine, strip and channels) | not set | 38.02% at the start, 49.62% after routing | `make utilization` |
+| Top utilization (spine, strip and channels) | not set | 38.10% at the start, 49.63% after routing | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
 | Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (570 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 4.128 to 4.658 ns at slow, skew 0.531 ns (partition registers 4.280 to 4.581 ns); 1.764 to 2.088 ns at fast | `make clock-tree` |
-| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.175 ns at slow, 0.033 ns at fast | `make clock-tree` |
-| Clock slew at the registers | at most 150 ps | 105.2 ps at typical | sign-off `clocks` |
-| Idle power | at most 15% of full-load standard-cell power | 8.93% (25.66 mW against 287.28 mW) | `make idle-power` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.185% | sign-off `ir` |
+| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 3.691 to 4.389 ns at slow, skew 0.698 ns (partition registers 3.691 to 3.987 ns); 1.609 to 1.893 ns at fast, skew 0.284 ns | `make clock-tree` |
+| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.118 ns at slow, 0.069 ns at fast | `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | 108.4 ps at typical | sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 8.94% (25.62 mW against 286.65 mW) | `make idle-power` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.226% | sign-off `ir` |
 | Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,808 | bench `workload`, sign-off `bench` |
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
-| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,092 | sign-off `size` |
+| Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,283 | sign-off `size` |
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,212; shift simulation passes at both levels | `make scan-shift` |
-| Mutants by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%; top 86.7% and 90.0% | sign-off `mutants`, release bars |
+| Mutants by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%; top 86.7% and 95.0% | sign-off `mutants` |
 | RTL outside the wrappers identical for both kits | identical | equal | `make port-rtl` |
-| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,546 flops on both kits, against the synthesized and the final IHP netlists | `make port-netlist` |
+| sky130 netlist cycle for cycle, equal flops | equal | RUN41_PORTNETLIST | `make port-netlist` |
 
 ## Status
 
-The design is **not signed off**. Release 1.1 (run 38, commit 6cd5e8a) gives:
+Both IHP levels reach **SIGNOFF PASS** in run 41.
+The closure target is not met in full, because the own flat-timing check still fails by 0.027 ns on one path across the top-partition boundary, and this state was not built by `make release` from a clean checkout in one go.
+Run 41 (commit 4b75276, the top's sign-off repeated on commit 576437b) gives:
 
-- `corr_partition`: **SIGNOFF PASS**, 29 checks passed with `--record`, and SIGNOFF PASS with 30 checks under the release bars.
-- `corr_top`: **SIGNOFF OPEN**, 28 checks passed with two open, listed in `signoff/pending`; **SIGNOFF FAIL** under the release bars, on those two alone (29 passed).
-  Setup misses by 1.392 ns at slow over 393 of 15,581 endpoints (-102.6 ns in all).
-  The worst is the input `result_ready` to the clock gating check of the result stream's skid buffer, whose clock arrives about 3 ns before the port registers' mean, from which the port budget counts, while the input crosses about 3.3 mm round partition 1 to the gate in the strip.
-  The others are in the estimator: the Gram sums and the multiplier pool, which the ECO's reroute of 1,243 nets lengthened after its repair had estimated 15 failing endpoints, and the divider lanes.
-  Two pins of one net from the partition select on `mem_rdata[60]` are at 2.641 ns against the 2.507 ns slew limit.
-  Six attempts on the top's timing are recorded: repair at global route, the post-route ECO, the ECO with an electrical repair, the estimator's read capture, its registered grant, and the register window's dump capture with two place-stage fixes (`runs/top_fourth_attempt.rst`).
-- Own checks on run 38: scan shift, four-state, idle power, utilization, both port checks, the top's abstract check and the clock-tree check pass, and each fails on its bad cases except one. Flat timing fails on the same setup paths. Its late-capture bad case (a partition register clocked 2 ns late) was not rejected, because that path now has more than 2 ns of hold slack, so `flat-timing-bad` failed in run 38 and the case needs a lateness taken from the path's hold slack.
-- The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle in five bench runs, with 38,546 flops on each kit.
+- `corr_partition`: **SIGNOFF PASS**, 29 checks passed with `--record` (the layout of run 38).
+- `corr_top`: **SIGNOFF PASS**, 30 checks passed with `--record` (`signoff run signoff/corr_top.toml -j 5 --record --out build/signoff/corr_top_pass`).
+  Setup passes at every corner in both modes, worst +0.107 ns at slow in the functional mode (`u_estimator.g_pool[0].u_multiply.rows_held[76]`), hold +0.057 ns at fast, and electrical passes, so the two pending rows of release 1.1 are removed.
+  The first run of make's sign-off failed only on those two rows ("nothing fails under the pending row").
+- Own checks on run 41: scan shift, four-state, idle power, utilization, port-rtl, the top's abstract check and the clock-tree check pass, and each fails on its bad cases; flat timing's bad cases are rejected as they must be, including the late-capture case that run 38 did not reject.
+- Flat timing **fails** in one session (functional, slow): the path from `u_epoch_path.blackout_count[0]` in the top to `u_partition_2/root_open`, the partition's root enable flop, misses by 0.027 ns, and the same path to partition 3 has 0.042 ns. Sign-off times this path at the partition pin against the partition's timing model, where it passes, and the flat netlist shows that the partition's own part, an `sg13g2_nor3_1` driving 61 fF at 1.2 ns of slew, takes 2.45 ns behind the pin.
+- RUN41_PORT
+- The sky130 reference passes its bench (17 of 17).
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
+- Run 41 reused the partition layout of run 38 and the top's stages of run 39 up to the detailed route, whose inputs were unchanged (`runs/result_port_and_fix_stage.rst`). `make release` from a clean checkout has not been run on this state.
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
 | Finding | Fix | Run |
 |---|---|---|
-| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 38: insertion 4.128 to 4.658 ns at slow, skew 0.531 ns, `clk_axi` within 0.175 ns |
-| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead | 38: every root gate's check passes; the skid buffer's output gate, whose enable comes from the `result_ready` port, misses by 1.392 ns |
-| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation | 38: partition signed off; top setup open at -1.392 ns |
-| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 38: partition passes; top two pins over the slew limit, no capacitance miss |
-| Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 38: detailed route 47 minutes at 12 threads, against 4 h 10 min in run 13 |
-| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 38: no `state_rdata` path fails (worst +3.111 ns) |
-| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 38: 86.7% and 90.0% under the release bars |
-| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in run 38 |
+| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 41: insertion 3.691 to 4.389 ns at slow, skew 0.698 ns (0.531 ns in run 38), `clk_axi` within 0.118 ns |
+| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead; the result port's output entry has no gate of its own | 41: every gating check passes |
+| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation, and at the top two fix passes on the ECO's extraction | 41: both levels pass setup and hold at sign-off (top +0.107 ns and +0.057 ns) |
+| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 41: electrical passes at both levels |
+| Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 39: detailed route 64 minutes at 10 threads, against 4 h 10 min in run 13 |
+| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 41: no `state_rdata` path fails |
+| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 38: 86.7% and 90.0% under the release bars; 41: the same figures |
+| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in run 41 |
 
-The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings, each change reviewed from the requirements (*Design review*).
+The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings and the result port's output entry, each change reviewed from the requirements (*Design review*).
 
 ## Hand-off views
 
-`make views` builds every view below into `build/flow/LEVEL/`, and run 38 built and checked them from a clean checkout.
+`make views` builds every view below into `build/flow/LEVEL/`. Run 38 built and checked them from a clean checkout, and run 41 built them again on its layout (the partition's came out byte for byte as before, apart from the date line of its SPEF files) and checked them.
 
-| View | Files | Checked in run 38 by |
+| View | Files | Checked in run 41 by |
 |---|---|---|
 | GDS | `final.gds` of both levels | sign-off `drc` and `lvs` at each level |
 | LEF abstract | `corr_partition.lef`, `corr_top.lef` | sign-off `macros` at the top (partition), `make lef-corr_top` (top) |
