@@ -357,7 +357,7 @@ All findings were faults of the text, and all were fixed in it.
      - The whole 3.65 ns was given to the wire and buffers, although the clock uncertainty, the setup time and the select logic come out of it.
      - Low
      - The budget is written out term by term, about 2.7 ns being left for the wire and the buffer tree.
-     - The next hardened run of the top
+     - Run 41, where every setup path passes at sign-off; ``result_ready`` to the output entry is the worst path at the typical corner (+1.353 ns)
    * - RS-3
      - The interface specification gave no timing for the result port, so the reference point of the 3.7 ns budget, on which the reason for the change rests, could not be checked.
      - Medium
