@@ -181,7 +181,7 @@ The own checks of run 41 (make's streams, with the clock-tree checks and the fla
    * - ``scan-shift``, ``four-state``, ``idle-power``, ``utilization``, ``port-rtl``, ``lef-corr_top`` and their bad cases
      - pass (idle power 8.94%, top utilization 38.10% and 49.63%), and each bad case fails as it must
    * - ``port-netlist``
-     - PORTNETLIST_ROW
+     - pass: five bench runs equal cycle for cycle against the synthesized and the final IHP netlists, 38,546 flops on each kit; the removed flop and the flipped bit fail
 
 The flat-timing miss is a path from the top into a partition:
 
@@ -195,3 +195,5 @@ The signal leaves the top's epoch path, crosses the spine through eight buffers 
 Inside the partition an ``sg13g2_nor3_1`` drives 61 fF at 1.2 ns of slew (1.00 ns of delay), and the pin to ``root_open`` takes 2.45 ns.
 Sign-off times the top against the partition's timing model, in which this pin passes, and the partition alone against its input budget, so neither run sees the sum.
 The skew grew from 0.531 ns to 0.698 ns at slow, inside the 0.7 ns target but above the clock plan's 0.5 ns aim, with the latest register now ``u_register_block.dump_pending``; its cause was not looked into.
+
+Make's own run ended with exit status 2 and listed ``signoff-corr_top`` (the first top run, stopped as above) and ``flat-timing`` as failed.

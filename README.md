@@ -75,7 +75,7 @@ The top's figures come from run 41 (commit 4b75276, the top's sign-off run repea
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969; top 40 chains, longest 1,212; shift simulation passes at both levels | `make scan-shift` |
 | Mutants by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%; top 86.7% and 95.0% | sign-off `mutants` |
 | RTL outside the wrappers identical for both kits | identical | equal | `make port-rtl` |
-| sky130 netlist cycle for cycle, equal flops | equal | RUN41_PORTNETLIST | `make port-netlist` |
+| sky130 netlist cycle for cycle, equal flops | equal | equal traces in five bench runs and 38,546 flops on both kits, against the synthesized and the final IHP netlists | `make port-netlist` |
 
 ## Status
 
@@ -89,7 +89,7 @@ Run 41 (commit 4b75276, the top's sign-off repeated on commit 576437b) gives:
   The first run of make's sign-off failed only on those two rows ("nothing fails under the pending row").
 - Own checks on run 41: scan shift, four-state, idle power, utilization, port-rtl, the top's abstract check and the clock-tree check pass, and each fails on its bad cases; flat timing's bad cases are rejected as they must be, including the late-capture case that run 38 did not reject.
 - Flat timing **fails** in one session (functional, slow): the path from `u_epoch_path.blackout_count[0]` in the top to `u_partition_2/root_open`, the partition's root enable flop, misses by 0.027 ns, and the same path to partition 3 has 0.042 ns. Sign-off times this path at the partition pin against the partition's timing model, where it passes, and the flat netlist shows that the partition's own part, an `sg13g2_nor3_1` driving 61 fF at 1.2 ns of slew, takes 2.45 ns behind the pin.
-- RUN41_PORT
+- The sky130 reference equals both IHP netlists cycle for cycle in five bench runs, with 38,546 flops on each kit (`make port-netlist`), and the check fails on its bad cases.
 - The sky130 reference passes its bench (17 of 17).
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
 - Run 41 reused the partition layout of run 38 and the top's stages of run 39 up to the detailed route, whose inputs were unchanged (`runs/result_port_and_fix_stage.rst`). `make release` from a clean checkout has not been run on this state.
