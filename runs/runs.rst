@@ -484,6 +484,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit b31cff7, which holds runs 39 to 41, it took about 19 minutes beside run 41's own checks and passed, and on commits 551ab2a and 69d40ac it passed as well; the commits after b31cff7 change only documents.
 On a clean clone of commit 997e802, the release 1.1 commit, it took 15 min 46 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 42ec580 it took 15 min 6 s and passed.
