@@ -84,6 +84,7 @@ Run 40
 Run 40 is ``make THREADS=8 SIGNOFF_THREADS=4 signoff`` in a clone of commit 88c6dbe, with run 38's partition stages and run 39's top stages up to the detailed route, whose sums were equal to the new ones.
 The ECO ran again from the routed database, because its sum now includes the fix stage, and it gave run 39's figures exactly at 8 threads.
 The make was stopped when its sign-off began and started again as ``make THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff``, so that the level runs renew ``runs/signoff.csv``.
+That sign-off was stopped after the partition's run (SIGNOFF PASS, 29 checks), once run 41 had started, so the top of run 40 was not judged by sign-off.
 
 .. code-block:: text
 
