@@ -185,6 +185,11 @@ We use these estimates at the slow corner:
      - register block in the north strip, up to 1.4 mm
      - 0.45 + 0.85 + 0.7 = 2.0 ns
      - 2.5, 0 ns
+   * - ``cfg_req``
+     - in
+     - decoded in the top from the epoch path's blackout count, to the farthest partition
+     - 4.0 ns measured (flat timing of run 41)
+     - 4.5, 0 ns
    * - ``cfg_*``
      - out
      - to the register block
@@ -210,6 +215,12 @@ We use these estimates at the slow corner:
      - top reset synchronizer
      - bounded as an asynchronous input
      - ``set_max_delay`` 5.0 ns inside
+
+The estimate for ``cfg_*`` did not hold for ``cfg_req``.
+The top decodes it from the epoch path's blackout count in the cycle after the take and drives it to all four partitions, and in run 41 it reached partition 2's pin about 4.0 ns after the mean clock arrival at the partition's registers, where the budget allowed 2.5 ns.
+Inside the partition it enables the root gate's enable flop (``root_open``) through the request logic, which under the 2.5 ns budget had 1.42 ns to spare and was left slow: an ``sg13g2_nor3_1`` drove 61 fF at 1.2 ns of slew, 2.45 ns from the pin to the flop.
+The top's timing against the partition's model passed, but the flat timing check failed on that path by 0.027 ns at slow.
+``cfg_req`` therefore has a budget of its own, the measured 4.0 ns and 0.5 ns for the top's layout to move, so that the partition's repair shortens its side of the path.
 
 In shift mode the scan ports get 10 ns of the 40 ns tester period, and the functional ports 2.5 ns.
 These budgets are not locked and must be given as ``[[timing.port]]`` entries of the partition's sign-off configuration.
@@ -806,6 +817,12 @@ The partition keeps the rest, less the 0.22 ns setup uncertainty, for the path b
      - 2.5 ns
      - request, write and channel registers of the register port, the channels' copies of the register select and write data, and the root gate's enable flop (``root_open``, from ``cfg_req``)
      - 4.63 ns
+   * - ``cfg_req``
+     - in
+     - 4.0 ns
+     - 4.5 ns
+     - ``root_open`` through the request logic, and the request register of the register port
+     - 2.63 ns
    * - ``cfg_*``
      - out
      - 1.7 ns

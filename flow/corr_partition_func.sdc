@@ -34,6 +34,11 @@ set_input_delay {*}$core -max 2.5 $cfg_in
 set_input_delay {*}$core -min 0.0 $cfg_in
 set_output_delay {*}$core -max 2.5 $cfg_out
 set_output_delay {*}$core -min 0.0 $cfg_out
+# The request is decoded in the top from the epoch path's blackout count and reaches the farthest
+# partition about 4.0 ns after the mean clock arrival (flat timing of run 41), and inside the
+# partition it feeds the root gate's enable flop through the request logic. Its budget is that
+# arrival with 0.5 ns for the top's layout to move; the later value overrides the one above.
+set_input_delay {*}$core -max 4.5 [get_ports cfg_req]
 
 # dump memory reads from the estimator and the register window
 set mem_in [get_ports -filter "direction == input" mem_*]

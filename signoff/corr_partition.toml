@@ -45,6 +45,13 @@ name = "dump_*"
 modes = ["func"]
 output_ns = [0.0, 2.2]
 
+# cfg_req reaches the farthest partition about 4.0 ns after the mean clock arrival (physical
+# design notes, Partition port budgets).
+[[timing.port]]
+name = "cfg_req"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
 [[timing.port]]
 name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
