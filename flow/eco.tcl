@@ -73,7 +73,13 @@ if {$::env(ECO_SLEW_MARGIN) > 0} {
 }
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+# Setup is repaired by sizing alone. In run 42 a buffering move stopped the stage with RSZ-0074
+# (no global route to one pin of a net): after an undone move the router restores the net from
+# its guides, which no longer reached a pin of a resized cell (GRT-0304), and a later buffering
+# move on that net found it incomplete. The repair had reached -0.080 ns in 66 moves and made no
+# more progress in the 280 after them.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
 
 # A hold pass can stop with endpoints left under the margin (RSZ-0064) that a further pass
 # repairs, so up to three passes are run.
