@@ -73,13 +73,24 @@ if {$::env(ECO_SLEW_MARGIN) > 0} {
 }
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-# Setup is repaired by sizing alone. In run 42 a buffering move stopped the stage with RSZ-0074
-# (no global route to one pin of a net): after an undone move the router restores the net from
-# its guides, which no longer reached a pin of a resized cell (GRT-0304), and a later buffering
-# move on that net found it incomplete. The repair had reached -0.080 ns in 66 moves and made no
-# more progress in the 280 after them.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
-  -skip_buffering -skip_gate_cloning -verbose
+# In run 42 a buffering move stopped the setup repair with RSZ-0074 (no global route to one pin
+# of a net): after an undone move the router restores the net from its guides, which no longer
+# reached a pin of a resized cell (GRT-0304), and a later buffering move on that net found it
+# incomplete. The repair had reached -0.080 ns in 66 moves and made no progress in the 280 after
+# them. Sizing alone from the start left the result port's paths at -0.269 ns, because the
+# port's load-or-hold select needs buffers, so the repair runs with buffering first and, if it
+# stops so, goes on by sizing alone from where it stopped. The error is raised while the move is
+# being planned from the routes, and a begun journal is ended by the next one.
+set setup_options [list -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap \
+  -skip_buffer_removal -verbose]
+if {[catch {repair_timing {*}$setup_options} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped with RSZ-0074, and goes on by sizing alone"
+  report_slack "eco, where the repair stopped"
+  repair_timing {*}$setup_options -skip_buffering -skip_gate_cloning
+}
 
 # A hold pass can stop with endpoints left under the margin (RSZ-0064) that a further pass
 # repairs, so up to three passes are run.
