@@ -210,6 +210,36 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - 31 resized cells, 60 nets routed again; 7,306,359 um2 of cells and macros (85%)
      - ``result_port_and_fix_stage.rst``
+   * - 42
+     - Both levels by ``make signoff`` from a clean checkout of commit 03a2459 (``cfg_req`` budget 4.5 ns), 12 threads
+     - top ECO, stopped by RSZ-0074 in its setup repair
+     - partition +0.345 (final stage); top +0.078 at global route after repair, -0.759 at the ECO's input
+     - top 365 endpoints under the 0.15 ns margin at the ECO's input
+     - partition +0.051 (fast)
+     - 0
+     - 0 after the top's detailed route (26 minutes at 12 threads)
+     - 
+     - ``clean_signoff.rst``
+   * - 43
+     - Both levels by ``make signoff`` from a clean checkout of commit 4b31155 (ECO setup repair by sizing alone), 12 threads
+     - ended in the top's global route together with another run's process group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clean_signoff.rst``
+   * - 44
+     - Run 42's build carried on from the ECO on commit 10dd44b (buffering repair, sizing alone after an RSZ-0074 stop), 12 threads; ``make signoff`` with ``--record``
+     - sign-off; partition SIGNOFF PASS; top SIGNOFF FAIL on ``slack`` alone
+     - top -0.114 after the ECO's repair (estimate), -0.733 after its reroute, -0.239 after two fix passes and at sign-off (``g_pool[0].u_multiply.rows_held[78]``)
+     - top -2.344, 27 of 15,579 endpoints
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 504 cells changed and 973 nets routed again by the ECO; 180 cells resized by the fix passes
+     - ``clean_signoff.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -484,6 +514,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
 On a clean clone of commit b31cff7, which holds runs 39 to 41, it took about 19 minutes beside run 41's own checks and passed, and on commits 551ab2a and 69d40ac it passed as well; the commits after b31cff7 change only documents.
 On a clean clone of commit 997e802, the release 1.1 commit, it took 15 min 46 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.

@@ -1,29 +1,29 @@
 name,figure,value
-corr_partition,cell_area_um2,763694
+corr_partition,cell_area_um2,762903
 corr_partition,core_area_um2,1.49723e+06
 corr_partition,die_area_um2,1.51815e+06
-corr_partition,excepted_endpoints,15568
+corr_partition,excepted_endpoints,15570
 corr_partition,exceptions,7
-corr_partition,hold_slack_ns,0.020359
+corr_partition,hold_slack_ns,0.051366
 corr_partition,max_delays_ns,5
 corr_partition,period_ns,7.35
-corr_partition,power_mw,52.5262
-corr_partition,setup_slack_ns,0.30315
+corr_partition,power_mw,52.467
+corr_partition,setup_slack_ns,0.413345
 corr_partition,synth_cells,24352
-corr_partition,timed_endpoints,39251
-corr_partition,wire_length_um,1.69344e+06
+corr_partition,timed_endpoints,39252
+corr_partition,wire_length_um,1.68794e+06
 corr_top,bench_idle_end_ns,298425
 corr_top,bench_refit_cycles,28808
-corr_top,cell_area_um2,1.04739e+06
+corr_top,cell_area_um2,1.04702e+06
 corr_top,core_area_um2,8.55871e+06
 corr_top,die_area_um2,8.55871e+06
 corr_top,excepted_endpoints,82
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.056675
+corr_top,hold_slack_ns,0.047948
 corr_top,max_delays_ns,7.35
 corr_top,period_ns,7.35
-corr_top,power_mw,238.993
-corr_top,setup_slack_ns,0.10675
+corr_top,power_mw,239.02
+corr_top,setup_slack_ns,-0.238822
 corr_top,synth_cells,43283
 corr_top,timed_endpoints,38954
-corr_top,wire_length_um,5.10996e+06
+corr_top,wire_length_um,5.11891e+06

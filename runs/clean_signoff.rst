@@ -1,0 +1,165 @@
+Request budget and clean builds (runs 42 and 43)
+================================================
+
+Run 41 passed sign-off at both levels, but its flat timing check failed by 0.027 ns in one session, and its layouts came from several runs of the flow rather than from one build of a clean checkout.
+Runs 42 and 43 are ``make THREADS=12 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`` in fresh clones with an empty ``HOME`` and an empty ``build/``.
+
+The flat timing miss
+--------------------
+
+The failing path runs from ``u_epoch_path.blackout_count[0]`` in the top to ``u_partition_2/root_open``, the flop that drives the partition's root gate enable.
+OpenSTA on run 41's sign-off netlists and parasitics (``scripts/flat_timing.tcl`` with a path report added, slow corner, functional mode):
+
+.. code-block:: text
+
+   4.215 ^ u_epoch_path.blackout_count[0]$_DFFE_PN0P_/CLK
+   ...    the top's request decode and 2.5 ns of repeated wire to partition 2
+   7.856 v u_partition_2/input14251/A (sg13g2_buf_2)
+   8.083 v u_partition_2/_16610_/C (sg13g2_nor3_1)
+   9.084 ^ u_partition_2/_16610_/Y (sg13g2_nor3_1)      61 fF, 1.208 ns slew
+   9.616 v u_partition_2/_16611_/Y (sg13g2_nand3_1)
+  10.308 ^ u_partition_2/_16647_/Y (sg13g2_nor4_1)
+  10.310 ^ u_partition_2/root_open$_DFF_PN1_/D          library setup 0.501 ns
+          slack -0.027 ns (VIOLATED)
+
+``cfg_req`` reached the partition pin 6.62 ns after the clock at the partition's clock pin, and 4.0 ns after the mean clock arrival at the partition's registers (the partition alone gives that mean as 2.621 ns from its pin).
+The partition's budget for ``cfg_*`` inputs was 2.5 ns, and under it the path from ``cfg_req`` to ``root_open`` had 1.424 ns to spare in the partition's own timing, so no stage repaired it.
+Sign-off passes the path at the top against the partition's timing model.
+
+Commit 03a2459 gives ``cfg_req`` an input budget of its own, 4.5 ns (the measured 4.0 ns and 0.5 ns for the top's layout to move), in the partition's SDC and in its sign-off configuration (*Physical design*, section Partition port budgets).
+On run 41's partition the new budget gives -0.576 ns at slow, which the partition's repair must recover.
+
+Run 42
+------
+
+Run 42 is the clean build of commit 03a2459.
+It stopped in the top's ECO at 19:11 UTC, 77 minutes after it started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Partition, global route after repair
+     - setup +0.106 ns at slow (``gen_channel[0].u_channel.u_carrier.phase[31]``), ``root_open`` +0.161 ns
+   * - Partition, final stage
+     - setup +0.345 ns at slow (``root_open``), hold +0.051 ns at fast
+   * - Partition's slow timing view, ``cfg_req`` setup
+     - rise -1.150 ns, fall -0.522 ns (run 41: -1.116 ns and +0.341 ns)
+   * - Top, clock-tree stage
+     - setup -0.43 ns (top repairs only hold there)
+   * - Top, global route
+     - -1.027 ns before repair, +0.078 ns after (run 39: -0.203 ns after)
+   * - Top, detailed route
+     - 26 minutes at 12 threads, no violation, no antenna violation
+   * - Top, ECO input (extracted)
+     - -0.759 ns (``u_register_block.dump_pending``), 365 endpoints under the 0.15 ns margin
+
+The ECO's setup repair reached -0.080 ns in 66 moves, made no progress in the 280 moves after them, and then stopped the stage:
+
+.. code-block:: text
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net net18190. The following pins are not covered: _41962_/B1 .
+   [WARNING EST-0026] Missing route to pin _41962_/B1 in net net18190.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18190/X' and net 'net18190' at grid (3135600, 2494800): found route to 6 pins, expected 7
+   Error: eco.tcl, 76 RSZ-0074
+
+After a move is undone, the global router restores the net from its guides, and these no longer reached a pin of a resized cell; a later buffering move on that net found the route incomplete.
+Commit 4b31155 repaired setup in the ECO by sizing alone (no buffering, no cloning), as the fix stage after it does.
+The partition's ECO makes no setup move (+0.351 ns before repair), so only the top's ECO changes.
+Run 42's build was continued on that commit at 3 threads: the partition's ECO, final stage and views came out equal to run 42's, so the top went straight to its ECO, which ended at -0.269 ns with 104 endpoints under the margin, all of them on the result port (``result_data[57]`` and 63 more ``result_data`` registers, ``skid_select``, ``buffer_ready``, ``result_valid``, ``result_last``).
+Those paths start at ``result_ready``, whose load-or-hold select fans out to the skid buffer's 67 output flops and needs buffers, which sizing cannot give.
+That continuation was stopped in the ECO's detailed route.
+
+Commit 10dd44b runs the repair with buffering as before and, if RSZ-0074 stops it, goes on by sizing alone from where it stopped; any other error still stops the stage.
+
+Run 43
+------
+
+Run 43 was the clean build of commit 4b31155, started at 19:13 UTC.
+It was ended in the top's global route at 19:56 UTC together with the continuation above, which had been started in the same process group, and it was not started again, because a clean build takes about 3 h 40 min and commit 4b31155 was already known to leave the result port's paths failing.
+
+Run 44
+------
+
+Run 44 continues run 42's build on commit 10dd44b from 19:57 UTC, with ``make THREADS=12 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff``.
+The stages up to the top's detailed route do not read ``flow/eco.tcl`` and keep run 42's results; the partition's ECO and the stages after it run again.
+
+.. code-block:: text
+
+   slack eco, before repair slow: setup -0.759 u_register_block.dump_pending$_DFF_PN0_/D hold 0.020 ...
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18190/X' and net 'net18190' ...
+   eco: setup repair stopped with RSZ-0074, and goes on by sizing alone
+   slack eco, where the repair stopped slow: setup -0.111 u_estimator.g_pool[0].u_multiply.rows_held[86]$_DFF_PN0_/D ...
+   slack eco, after repair slow: setup -0.114 u_estimator.g_pool[0].u_multiply.rows_held[46]$_DFF_PN0_/D hold 0.168 ...
+   eco: 504 new or changed cells legalized
+   eco: 973 nets to route again, 0 named in build/flow/corr_top/route_drc.rpt
+   slack fix, before slow: setup -0.733 u_estimator.u_solve.det[25]$_DFFE_PN0P_/D ...
+   fix: 88 cells resized, 32 endpoints left under the margin
+   slack fix, before slow: setup -0.258 u_estimator.g_pool[0].u_multiply.rows_held[78]$_DFF_PN0_/D ...
+   fix: 92 cells resized, 55 endpoints left under the margin
+   slack final slow: setup -0.239 u_estimator.g_pool[0].u_multiply.rows_held[78]$_DFF_PN0_/D hold 0.168 ...
+   slack final fast: setup 1.794 result_data[54]$_DFFE_PN0P_/D hold 0.048 u_estimator.u_shape_table.u_memory.u_macro/A_ADDR[3] ...
+
+The fallback worked as written: the buffering repair stopped at the same net as in run 42, with the worst path at -0.111 ns, and sizing alone went on from there.
+The ECO changed 504 cells (128 of them hold buffers) and routed 973 nets again, three times as many as run 39's ECO (312), and after the reroute ``u_solve.det[25]`` was at -0.733 ns, at least 0.62 ns below the ECO's estimate (-0.114 ns at worst).
+The two fix passes took that back to -0.239 ns, but the worst paths now stay where no single cell can be sized up.
+On ``g_pool[0].u_multiply.rows_held[78]`` (final layout, slow corner) the stage that costs most is an ``sg13g2_o21ai_1`` (``_51408_``, the library's only size of that cell) driving 97 fF at 1.473 ns of slew, 1.229 ns of delay, and launch and capture hang on different pad chains below the estimator's root gate, with the launch clock at 4.226 ns and the capture clock at 3.728 ns (0.191 ns of reconvergence credit).
+The fix stage only sizes cells, so it cannot buffer that net.
+
+The make ended at 21:52 UTC (1 h 55 min) with ``signoff: failed: signoff-corr_top flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 41
+     - Run 44
+   * - ``corr_partition`` sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; setup +0.413 ns at slow (``cfg_req`` to ``root_open``, under the 4.5 ns budget), hold +0.051 ns at fast, IR 0.070%
+   * - ``corr_top`` sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL on ``slack`` alone (29 passed): setup -0.239 ns at slow, 27 of 15,579 endpoints, -2.344 ns in all; output ports +0.323 ns; hold +0.048 ns at fast; electrical, LVS, DRC, routing, antenna, IR (0.192%) and mutants (86.7%, 95.0%) pass; power 239 mW
+   * - Port registers (sign-off ``clocks``)
+     - within 0.177 ns of their mean
+     - within 0.146 ns (``clk_core``), 0.083 ns (``clk_axi``), 0.084 ns (``clk_sample``) at slow
+   * - Clock slew at the registers
+     - 108.4 ps at typical
+     - 87.1 ps at typical
+   * - Flat timing, boundary paths at slow
+     - -0.027 ns (``cfg_req`` to partition 2's ``root_open``)
+     - worst boundary path +0.194 ns; every path into a ``root_open`` flop has at least +0.449 ns (the worst from ``dump_pending`` into partition 3)
+   * - Flat timing, whole design
+     - FAIL, one session, -0.027 ns
+     - FAIL, one session (functional, slow), -0.239 ns over 27 endpoints, the top's own paths as in sign-off; the other five sessions pass, hold +0.048 ns at fast
+   * - Clock tree at slow
+     - 3.691 to 4.389 ns, skew 0.698 ns
+     - 3.646 to 4.142 ns, skew 0.496 ns; ``clk_axi`` within 0.057 ns
+   * - Clock tree at fast
+     - skew 0.284 ns
+     - 1.558 to 1.863 ns, skew 0.305 ns; ``clk_axi`` within 0.052 ns
+   * - Idle power
+     - 8.94%
+     - 8.90% (25.54 mW against 287.08 mW of standard cells at full load)
+   * - Utilization, partition and top, start and end
+     - 51.92/60.47%, 38.10/49.63%
+     - 51.92/60.42%, 38.10/49.61%
+   * - Scan shift, four-state, port-rtl, port-netlist, top abstract
+     - pass
+     - pass (port-netlist: five traces equal against the synthesized and the final IHP netlists, 38,546 flops on both kits)
+   * - Bad cases of every own check
+     - fail as they must
+     - fail as they must
+   * - sky130 reference
+     - bench 17 of 17
+     - bench 17 of 17, lock, design and size pass
+
+The top's late outlier of run 41 (``u_register_block.dump_pending``, 4.389 ns, on a register group of 12 that spanned 850 um) does not appear in this placement, and the clock tree meets the plan's 0.5 ns aim at slow.
+The flat timing check fails only on the paths inside the top that sign-off fails too.
+
+What is left
+------------
+
+- The top's setup: the ECO's fallback leaves many resized cells and routes three times as many nets again, and the fix stage cannot buffer. A buffer at the output of an unsizable driver in the fix stage, and an ECO whose setup repair ends once it stops gaining, are the next changes; neither has been run.
+- ``make signoff`` from a clean checkout in one go: run 42 went in one go to the ECO, and run 44 carried its build on; no single clean build of commit 10dd44b has been made.

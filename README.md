@@ -5,7 +5,7 @@ It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offse
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
 A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-<img src="runs/corr_top_final.png" alt="corr_top after routing, run 41" width="480">
+<img src="runs/corr_top_final.png" alt="corr_top after routing, run 44" width="480">
 
 The specification starts with the plan (*Highworth-CORR*), the ports and registers are in *Highworth-CORR interfaces*, the layout plan in *Physical design* and the hand-off in *Integration notes*, all under `doc/`.
 
@@ -37,7 +37,7 @@ The changes that release 1.1 adds, with the runs that judged them.
 
 ## Since release 1.1
 
-These changes follow release 1.1, with the runs that judged them (`runs/result_port_and_fix_stage.rst`).
+These changes follow release 1.1, with the runs that judged them (`runs/result_port_and_fix_stage.rst`, `runs/clean_signoff.rst`).
 
 | Change | Commits | Run | Result |
 |---|---|---|---|
@@ -48,27 +48,30 @@ These changes follow release 1.1, with the runs that judged them (`runs/result_p
 | A second pass of the fix stage at a 0.15 ns margin | 4b75276 | 41 | +0.107 ns after the pass; sign-off of the top: setup +0.107 ns at slow, SIGNOFF PASS |
 | The flat-timing late-capture case takes its lateness from the path's hold slack and puts it on the clock wire | 0bdf538 | run 38's layout, 41 | rejected for hold on run 38's layout (-0.913 ns), where the old case passed |
 | The top bench checks the epoch that a sample reset interrupts | 51ad640 | 41 | the top's control mutants 18 -> 19 of 20 |
+| `cfg_req` gets a partition input budget of its own, 4.5 ns, from its measured arrival of 4.0 ns after the mean clock | 03a2459 | 42, 44 | flat timing's boundary miss (-0.027 ns into `root_open`) is gone: every path into a `root_open` flop has at least +0.449 ns; partition sign-off +0.413 ns on that path |
+| The ECO's setup repair goes on by sizing alone when a buffering move stops it with RSZ-0074 (sizing alone from the start, tried first, left the result port at -0.269 ns) | 4b31155, 10dd44b | 42, 44 | run 42's ECO stopped with RSZ-0074; run 44's went on, but changed 504 cells and routed 973 nets again, and the top ended at -0.239 ns (`runs/clean_signoff.rst`) |
 
 ## Targets
 
-The top's figures come from run 41 (commit 4b75276, the top's sign-off run repeated on commit 576437b after the pending rows were removed), and the partition's from run 38, whose layout runs 39 to 41 reuse unchanged and whose sign-off run 41 repeated.
+The figures come from run 44: run 42's clean build of commit 03a2459 up to the top's detailed route, carried on from the ECO on commit 10dd44b (`runs/clean_signoff.rst`).
+Run 41 (commit 4b75276, on the partition of run 38) was the last in which the top passed sign-off; its figures are in `runs/result_port_and_fix_stage.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.303 ns; top +0.107 ns, no endpoint under zero in either mode at any corner | sign-off `slack` |
-| Hold, fast and typical corners, 50 ps | no violation | partition +0.020 ns; top +0.057 ns (fast) | sign-off `slack` |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met at both levels; port registers within 0.151 ns (partition, run 38) and 0.177 ns (top) of their mean | sign-off `slack` and `clocks` |
+| Core clock, setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.413 ns; **top -0.239 ns, 27 of 15,579 endpoints** (all in the estimator: 21 in the multiplier pool, five sum registers and one pass register, by the flow's final report); run 41: top +0.107 ns | sign-off `slack` |
+| Hold, fast and typical corners, 50 ps | no violation | partition +0.051 ns; top +0.048 ns (fast) | sign-off `slack` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met at both levels, outputs of the top +0.323 ns; port registers within 0.110 ns (partition) and 0.146 ns (top) of their mean | sign-off `slack` and `clocks` |
 | Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | floorplan |
 | Die area | partition at most 1,534,000 um2, top at most 8,645,000 um2 | 1,518,152 um2 and 8,558,713 um2 | sign-off `goals` |
-| Starting utilization in partitions | 52% | 51.92% (60.47% after routing) | `make utilization` |
-| Top utilization (spine, strip and channels) | not set | 38.10% at the start, 49.63% after routing | `make utilization` |
+| Starting utilization in partitions | 52% | 51.92% (60.42% after routing) | `make utilization` |
+| Top utilization (spine, strip and channels) | not set | 38.10% at the start, 49.61% after routing | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
-| Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (570 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 3.691 to 4.389 ns at slow, skew 0.698 ns (partition registers 3.691 to 3.987 ns); 1.609 to 1.893 ns at fast, skew 0.284 ns | `make clock-tree` |
-| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.118 ns at slow, 0.069 ns at fast | `make clock-tree` |
-| Clock slew at the registers | at most 150 ps | 108.4 ps at typical | sign-off `clocks` |
-| Idle power | at most 15% of full-load standard-cell power | 8.94% (25.62 mW against 286.65 mW) | `make idle-power` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.054% and 0.226% | sign-off `ir` |
+| Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (143 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
+| Clock insertion to any `clk_core` flop, skew | 5.1 ns, 0.7 ns | 3.646 to 4.142 ns at slow, skew 0.496 ns (partition registers 3.680 to 3.952 ns); 1.558 to 1.863 ns at fast, skew 0.305 ns | `make clock-tree` |
+| `clk_axi` at the top's `clk_core` insertion | within 0.7 ns | 0.057 ns at slow, 0.052 ns at fast | `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | 78.2 ps (partition) and 87.1 ps (top) at typical | sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 8.90% (25.54 mW against 287.08 mW) | `make idle-power` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.070% and 0.192% | sign-off `ir` |
 | Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,808 | bench `workload`, sign-off `bench` |
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
 | Top cells of its own after synthesis | specification estimate 13,000; corrected plan about 38,000; limit 80,000 | 43,283 | sign-off `size` |
@@ -79,41 +82,39 @@ The top's figures come from run 41 (commit 4b75276, the top's sign-off run repea
 
 ## Status
 
-Both IHP levels reach **SIGNOFF PASS** in run 41.
-The closure target is not met in full, because the own flat-timing check still fails by 0.027 ns on one path across the top-partition boundary, and this state was not built by `make release` from a clean checkout in one go.
-Run 41 (commit 4b75276, the top's sign-off repeated on commit 576437b) gives:
+The design is **not signed off**: in run 44 `corr_partition` reaches SIGNOFF PASS, and `corr_top` fails sign-off on setup alone.
+No single `make signoff` from a clean checkout has been made of the current commit.
+Run 44 (`make THREADS=12 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`, commit 10dd44b on run 42's build) gives:
 
-- `corr_partition`: **SIGNOFF PASS**, 29 checks passed with `--record` (the layout of run 38).
-- `corr_top`: **SIGNOFF PASS**, 30 checks passed with `--record` (`signoff run signoff/corr_top.toml -j 5 --record --out build/signoff/corr_top_pass`).
-  Setup passes at every corner in both modes, worst +0.107 ns at slow in the functional mode (`u_estimator.g_pool[0].u_multiply.rows_held[76]`), hold +0.057 ns at fast, and electrical passes, so the two pending rows of release 1.1 are removed.
-  The first run of make's sign-off failed only on those two rows ("nothing fails under the pending row").
-- Own checks on run 41: scan shift, four-state, idle power, utilization, port-rtl, the top's abstract check and the clock-tree check pass, and each fails on its bad cases; flat timing's bad cases are rejected as they must be, including the late-capture case that run 38 did not reject.
-- Flat timing **fails** in one session (functional, slow): the path from `u_epoch_path.blackout_count[0]` in the top to `u_partition_2/root_open`, the partition's root enable flop, misses by 0.027 ns, and the same path to partition 3 has 0.042 ns. Sign-off times this path at the partition pin against the partition's timing model, where it passes, and the flat netlist shows that the partition's own part, an `sg13g2_nor3_1` driving 61 fF at 1.2 ns of slew, takes 2.45 ns behind the pin.
-- The sky130 reference equals both IHP netlists cycle for cycle in five bench runs, with 38,546 flops on each kit (`make port-netlist`), and the check fails on its bad cases.
-- The sky130 reference passes its bench (17 of 17).
+- `corr_partition`: **SIGNOFF PASS**, 29 checks passed with `--record`, on the new `cfg_req` budget.
+- `corr_top`: **SIGNOFF FAIL** on `slack` alone, 29 checks passed: setup -0.239 ns at slow in the functional mode (`u_estimator.u_step.second` to `u_estimator.g_pool[0].u_multiply.rows_held[78]`), 27 endpoints, -2.344 ns in all. Hold, outputs, electrical, LVS, DRC, routing, antenna, IR, power, clocks and mutants pass.
+  The ECO's setup repair stopped with RSZ-0074 and went on by sizing alone, changed 504 cells and routed 973 nets again, and the reroute cost at least 0.62 ns; the two fix passes size cells only and cannot buffer the worst net, an `sg13g2_o21ai_1` driving 97 fF.
+- Own checks on run 44: scan shift, four-state, idle power, utilization, port-rtl, port-netlist, the top's abstract check and the clock-tree check pass (skew 0.496 ns at slow), and each fails on its bad cases; flat timing's bad cases are rejected as they must be.
+- Flat timing **fails** in one session (functional, slow) on the same 27 top paths as sign-off (-0.239 ns); the other five sessions pass. The boundary miss of run 41 is gone: the worst path across the top-partition boundary has +0.194 ns, and every path into a partition's `root_open` flop at least +0.449 ns.
+- The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle in five bench runs (`make port-netlist`).
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
-- Run 41 reused the partition layout of run 38 and the top's stages of run 39 up to the detailed route, whose inputs were unchanged (`runs/result_port_and_fix_stage.rst`). `make release` from a clean checkout has not been run on this state.
+- Run 41 had passed sign-off at both levels on the old `cfg_req` budget, with flat timing failing by 0.027 ns on the boundary path (`runs/result_port_and_fix_stage.rst`).
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
 | Finding | Fix | Run |
 |---|---|---|
-| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 41: insertion 3.691 to 4.389 ns at slow, skew 0.698 ns (0.531 ns in run 38), `clk_axi` within 0.118 ns |
-| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead; the result port's output entry has no gate of its own | 41: every gating check passes |
-| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation, and at the top two fix passes on the ECO's extraction | 41: both levels pass setup and hold at sign-off (top +0.107 ns and +0.057 ns) |
-| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 41: electrical passes at both levels |
+| Clock tree not designed | clock plan and budgets in *Physical design*, trunk and trees by script, two gates in series | 44: insertion 3.646 to 4.142 ns at slow, skew 0.496 ns (0.698 ns in run 41), `clk_axi` within 0.057 ns |
+| Root-gate enables from far registers | enables registered next to each gate, a cycle ahead; the result port's output entry has no gate of its own | 44: every gating check passes |
+| Repair only after the tree | repair at global route and a post-route ECO on extracted parasitics, margins from correlation, and at the top two fix passes on the ECO's extraction | 41: both levels pass setup and hold at sign-off (top +0.107 ns and +0.057 ns); 44: the top misses setup by 0.239 ns after the ECO's fallback to sizing, hold +0.048 ns |
+| Unbuffered static nets, tie cells, ports, memory read data | place-stage fixes, and an electrical repair in the top's ECO | 41 and 44: electrical passes at both levels |
 | Clock pins too close to other pins | pins spaced 3 um, rows cleared at the channel mouths | 39: detailed route 64 minutes at 10 threads, against 4 h 10 min in run 13 |
-| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 41: no `state_rdata` path fails |
-| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 38: 86.7% and 90.0% under the release bars; 41: the same figures |
-| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in run 41 |
+| Window multiplexer in one cycle | registered window select, one AXI edge more per channel-state read | 41 and 44: no `state_rdata` path fails |
+| Partition short of the mutant bar by the top bench | the partition's own bench is its design bench | 38: 86.7% and 90.0% under the release bars; 41 and 44: the same figures |
+| Marker delay measured once in the top bench | every marker placed from the strobe's phase, and strobes at moving phases in the `axi` run | bench `axi`, sign-off `bench` in runs 41 and 44 |
 
 The RTL was frozen at commit a8ba6d0 and changed afterwards only for the review's findings and the result port's output entry, each change reviewed from the requirements (*Design review*).
 
 ## Hand-off views
 
-`make views` builds every view below into `build/flow/LEVEL/`. Run 38 built and checked them from a clean checkout, and run 41 built them again on its layout (the partition's came out byte for byte as before, apart from the date line of its SPEF files) and checked them.
+`make views` builds every view below into `build/flow/LEVEL/`. Run 38 built and checked them from a clean checkout, run 42 built the partition's from a clean checkout on the new `cfg_req` budget, and run 44 built the top's on its layout and checked both levels' views.
 
-| View | Files | Checked in run 41 by |
+| View | Files | Checked in run 44 by |
 |---|---|---|
 | GDS | `final.gds` of both levels | sign-off `drc` and `lvs` at each level |
 | LEF abstract | `corr_partition.lef`, `corr_top.lef` | sign-off `macros` at the top (partition), `make lef-corr_top` (top) |
