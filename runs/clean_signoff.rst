@@ -158,8 +158,29 @@ The make ended at 21:52 UTC (1 h 55 min) with ``signoff: failed: signoff-corr_to
 The top's late outlier of run 41 (``u_register_block.dump_pending``, 4.389 ns, on a register group of 12 that spanned 850 um) does not appear in this placement, and the clock tree meets the plan's 0.5 ns aim at slow.
 The flat timing check fails only on the paths inside the top that sign-off fails too.
 
+Run 45
+------
+
+Run 45 tried one more change on run 44's build: the ECO's setup repair visiting only the worst 30% of the endpoints under the margin (``-repair_tns 30``, commit f1d3b0c on a side branch), on the reading that the counter of the repair's table counted endpoints.
+It counts repair attempts instead: the buffering repair made the same 343 attempts and stopped with RSZ-0074 on the same net as in runs 42 and 44 (109 of 365 endpoints were to be repaired), and only the sizing pass after it changed (67 of 224 endpoints, 69 resized cells instead of 128).
+
+.. code-block:: text
+
+   eco: 425 new or changed cells legalized
+   eco: 818 nets to route again, 0 named in build/flow/corr_top/route_drc.rpt
+   slack fix, before slow: setup -0.565 u_estimator.u_solve.det[25]$_DFFE_PN0P_/D ...
+   fix: 96 cells resized, 28 endpoints left under the margin
+   slack fix, before slow: setup -0.295 u_estimator.g_pool[0].u_multiply.rows_held[46]$_DFF_PN0_/D ...
+   slack fix, after sizing slow: setup -0.338 u_estimator.g_pool[0].u_multiply.rows_held[77]$_DFF_PN0_/D ...
+   fix: 111 cells resized, 60 endpoints left under the margin
+   slack final slow: setup -0.299 u_estimator.g_pool[0].u_multiply.rows_held[77]$_DFF_PN0_/D hold 0.168 ...
+
+The final stage ended at -0.299 ns, worse than run 44, and in the second fix pass one path's upsizing made another worse on the estimate (-0.295 ns before, -0.338 ns after).
+The run was stopped in the views stage, sign-off and the own checks were not run on it, and the change was not taken into the flow.
+Run 45 overwrote run 44's top databases from the ECO on in the build folder; run 44's figures above come from its logs and reports, which were read before.
+
 What is left
 ------------
 
-- The top's setup: the ECO's fallback leaves many resized cells and routes three times as many nets again, and the fix stage cannot buffer. A buffer at the output of an unsizable driver in the fix stage, and an ECO whose setup repair ends once it stops gaining, are the next changes; neither has been run.
+- The top's setup: the ECO's fallback leaves many resized cells and routes three times as many nets again, and the fix stage cannot buffer. In the repair's table the worst slack stops gaining after about 66 attempts (-0.080 ns) while the changed cells keep growing; a cap on the attempts (``-max_iterations``), and a buffer at the output of an unsizable driver in the fix stage, are the next changes. Neither has been run.
 - ``make signoff`` from a clean checkout in one go: run 42 went in one go to the ECO, and run 44 carried its build on; no single clean build of commit 10dd44b has been made.

@@ -240,6 +240,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - 504 cells changed and 973 nets routed again by the ECO; 180 cells resized by the fix passes
      - ``clean_signoff.rst``
+   * - 45
+     - Run 44's build carried on from the ECO on commit f1d3b0c (a side branch: the ECO repairs the worst 30% of the endpoints under the margin), 12 threads
+     - final stage; stopped in the views, sign-off not run; change not kept
+     - top -0.565 after the ECO's reroute, -0.299 at the final stage (``g_pool[0].u_multiply.rows_held[77]``)
+     - 
+     - +0.048 (fast, flow)
+     - 0
+     - 
+     - 425 cells changed and 818 nets routed again by the ECO
+     - ``clean_signoff.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -515,6 +525,7 @@ Test command
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
+On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit b31cff7, which holds runs 39 to 41, it took about 19 minutes beside run 41's own checks and passed, and on commits 551ab2a and 69d40ac it passed as well; the commits after b31cff7 change only documents.
 On a clean clone of commit 997e802, the release 1.1 commit, it took 15 min 46 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.

@@ -94,6 +94,7 @@ Run 44 (`make THREADS=12 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`, comm
 - The sky130 reference passes its bench (17 of 17) and equals both IHP netlists cycle for cycle in five bench runs (`make port-netlist`).
 - Sign-off judges a hardened block's LEF only from the level above it (`macros`), where `corr_partition`'s abstract passes. No level lies above `corr_top`, so its abstract is checked by the own `make lef-corr_top`, which passes.
 - Run 41 had passed sign-off at both levels on the old `cfg_req` budget, with flat timing failing by 0.027 ns on the boundary path (`runs/result_port_and_fix_stage.rst`).
+- Run 45 tried an ECO that repairs only the worst 30% of the endpoints under the margin; its final stage ended at -0.299 ns, worse than run 44, and the change was not taken into the flow.
 
 The findings of the review of run 13 and the runs that show each one fixed:
 
