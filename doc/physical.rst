@@ -710,6 +710,7 @@ Both levels go through the same ECO stage between the detailed route and the fin
 - ``flow/extract.tcl`` extracts ``route.odb`` in a session of its own, because extraction drops the router's patches from the database in memory.
 - ``flow/eco.tcl`` reads that SPEF at three corners. The slow corner takes the extracted capacitance 12% up and the fast corner 12% down, as sign-off's maximum and minimum RC corners do, so the ECO's slack before repair equals sign-off's on the same layout.
 - Setup is repaired first, then hold in up to three passes, because a pass can stop with a few endpoints left (RSZ-0064). Hold repair covers the removal checks. The resizer estimates each net that it changes from the global router.
+- The same RSZ-0074 can stop the first setup repair too: in run 42 a buffering move found a net whose route the router had restored, after an undone move, from guides that no longer reached a resized cell's pin (GRT-0304). When that error stops it, the repair goes on by sizing alone from where it stopped (run 44), and any other error stops the stage. Sizing alone from the start left the result port's load-or-hold select unbuffered and its paths at -0.269 ns (run record *Request budget and clean builds*).
 - Every cell whose master, location and orientation are unchanged is locked while the new and resized cells are legalized.
 - Every net whose pins changed, or one of whose cells was resized or moved, loses its wires, and so does every net that the detailed router's report still names. Global routing is run again for the guides, and the detailed router routes those nets while the other wires stay. The antenna rounds and the fill of the route stage are then repeated.
 - Both global routes of the ECO allow congestion (``-allow_congestion``). The resizer routes each net it changes again, and in the build of release 1.0 (run 29) that reroute stopped the top's ECO with GRT-0232 on overflow in the spine. The detailed router routes the changed nets afresh, and sign-off's DRC judges the result.

@@ -1,5 +1,5 @@
-Request budget and clean builds (runs 42 and 43)
-================================================
+Request budget and clean builds (runs 42 to 45)
+===============================================
 
 Run 41 passed sign-off at both levels, but its flat timing check failed by 0.027 ns in one session, and its layouts came from several runs of the flow rather than from one build of a clean checkout.
 Runs 42 and 43 are ``make THREADS=12 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--record signoff`` in fresh clones with an empty ``HOME`` and an empty ``build/``.
@@ -8,12 +8,12 @@ The flat timing miss
 --------------------
 
 The failing path runs from ``u_epoch_path.blackout_count[0]`` in the top to ``u_partition_2/root_open``, the flop that drives the partition's root gate enable.
-OpenSTA on run 41's sign-off netlists and parasitics (``scripts/flat_timing.tcl`` with a path report added, slow corner, functional mode):
+OpenSTA on run 41's sign-off netlists and parasitics (``scripts/flat_timing.tcl`` with a path report added, slow corner, functional mode), shortened:
 
 .. code-block:: text
 
    4.215 ^ u_epoch_path.blackout_count[0]$_DFFE_PN0P_/CLK
-   ...    the top's request decode and 2.5 ns of repeated wire to partition 2
+   ...    the top's request decode and its repeated wire to partition 2
    7.856 v u_partition_2/input14251/A (sg13g2_buf_2)
    8.083 v u_partition_2/_16610_/C (sg13g2_nor3_1)
    9.084 ^ u_partition_2/_16610_/Y (sg13g2_nor3_1)      61 fF, 1.208 ns slew
@@ -55,7 +55,7 @@ It stopped in the top's ECO at 19:11 UTC, 77 minutes after it started.
    * - Top, ECO input (extracted)
      - -0.759 ns (``u_register_block.dump_pending``), 365 endpoints under the 0.15 ns margin
 
-The ECO's setup repair reached -0.080 ns in 66 moves, made no progress in the 280 moves after them, and then stopped the stage:
+The ECO's setup repair reached -0.080 ns in 66 attempts, made no progress in the 277 attempts after them, and then stopped the stage:
 
 .. code-block:: text
 
