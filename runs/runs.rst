@@ -526,6 +526,7 @@ Test command
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
+On a clean clone of commit 4d0150c, which adds run 45's record and the physical notes, it took 15 min 2 s and passed; the commits after it change only this table.
 On a clean clone of commit b31cff7, which holds runs 39 to 41, it took about 19 minutes beside run 41's own checks and passed, and on commits 551ab2a and 69d40ac it passed as well; the commits after b31cff7 change only documents.
 On a clean clone of commit 997e802, the release 1.1 commit, it took 15 min 46 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
 On a clean clone of commit 6cd5e8a, with the dump-window capture register and both place-stage fixes, it took 16 min 37 s and passed, every ``signoff`` run ending SIGNOFF PARTIAL.
