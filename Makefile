@@ -118,23 +118,26 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-corr_partition scan-shift-corr_top scan-shift-bad four-state four-state-bad \
   flat-timing flat-timing-bad clock-tree clock-tree-bad idle-power idle-power-bad utilization utilization-bad \
-  port-rtl port-rtl-bad port-netlist port-netlist-bad lef-corr_top lef-corr_top-bad
-# Three streams run side by side: the partition's run, the top's run (which reads the partition's)
-# and the checks that read the top's parasitics; the port netlist comparison, the longest own check;
-# and the sky130 reference with the other own checks. The third stream prints as it goes, and the
-# others' output follows from their logs.
+  port-rtl port-rtl-bad port-netlist port-netlist-bad lef-corr_top lef-corr_top-bad view-timing view-timing-bad
+# Three streams run side by side: the partition's run and the top's run (which reads the
+# partition's), then the checks that read the top's parasitics beside a release's runs under the
+# release bars; the port netlist comparison, the longest own check; and the sky130 reference with
+# the other own checks. The third stream prints as it goes, and the others' output follows from
+# their logs.
 SIGNOFF_LOGS := build/signoff/logs
 STA_CHECKS := flat-timing flat-timing-bad clock-tree clock-tree-bad
 PORT_NETLIST_CHECKS := port-netlist port-netlist-bad
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed
-	@$(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_partition signoff-corr_top $(RELEASE_CHECKS) $(STA_CHECKS)" \
-	  > $(SIGNOFF_LOGS)/levels.log 2>&1 & \
+	@{ $(MAKE) --no-print-directory run-checks CHECKS="signoff-corr_partition signoff-corr_top"; \
+	  $(MAKE) --no-print-directory run-checks CHECKS="$(RELEASE_CHECKS)" > $(SIGNOFF_LOGS)/release.log 2>&1 & \
+	  $(MAKE) --no-print-directory run-checks CHECKS="$(STA_CHECKS)"; \
+	  wait; } > $(SIGNOFF_LOGS)/levels.log 2>&1 & \
 	$(MAKE) --no-print-directory run-checks CHECKS="$(PORT_NETLIST_CHECKS)" > $(SIGNOFF_LOGS)/port.log 2>&1 & \
 	$(MAKE) --no-print-directory run-checks \
 	  CHECKS="signoff-corr_top_sky130 $(filter-out $(STA_CHECKS) $(PORT_NETLIST_CHECKS),$(OWN_CHECKS))"; \
 	wait
-	@cat $(SIGNOFF_LOGS)/levels.log $(SIGNOFF_LOGS)/port.log
+	@cat $(SIGNOFF_LOGS)/levels.log $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/port.log
 	@if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
 	@echo "signoff: every level and own check passed"
 

@@ -786,6 +786,9 @@ The top is built with the partition's ``corr_partition.lef`` (``write_abstract_l
 Each model is written from the routed level with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF's capacitance is scaled by corner (1.12 slow, 1.0 typical, 0.88 fast) as in the ECO and final stages, and the final stage leaves ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` beside the database.
 The session defines its one corner by name, because the scaled SPEF is read for a named corner.
 Every clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
+The data inputs keep the level's ``sg13g2_buf_4`` driver, so each input arc contains that driver's delay into the port's net.
+At the top, the partition's inputs are driven by the top's own cells as well, so sign-off counts a driver twice there, which is pessimistic for setup and optimistic for hold.
+The flat timing check times those paths on the netlists without the models.
 The top's floorplan reruns only when the content of the abstract changes, and its clock tree stage when a model changes.
 
 Constraints for the level above
@@ -881,4 +884,32 @@ Sign-off checks the partition's abstract at the top (``macros:lef/corr_partition
 
 A missing file or section, or one that is cut short, fails the check.
 ``make lef-corr_top-bad`` runs it on a copy damaged by ``tests/cases/lef_damage_top.awk`` (outline one site narrower, ``result_valid`` one site west, no Metal4 obstruction), which must fail once for each damage, and on a copy without obstructions, which must fail as an incomplete input.
+Both targets run in ``make signoff``.
+
+Top view check
+--------------
+
+The partition's views are judged by sign-off at the top, but no level of this project reads the top's Liberty views and interface SDC.
+``make view-timing`` compares them with the routed top at each corner (``scripts/view_timing.tcl`` and ``scripts/view_compare.py``).
+Two OpenSTA sessions read the corner's interface SDC (``corr_top_func_CORNER.sdc``) with 20 fF on every output, propagated clocks and an ideal edge at each clock port, as the views were written:
+
+- the block session times the routed netlist with the partition's model of the same corner and the corner's SPEF (``final_CORNER.spef``), with an ``sg13g2_buf_4`` driving every input
+- the view session times a wrapper that holds one ``corr_top`` from ``corr_top_CORNER.lib``, with no driving cell, because the view's input arcs already contain the delay of that driver into the port's net
+
+For every port, capturing clock and check (setup or hold), each session takes the worst slack over all paths through the port.
+The constraints are equal on both sides, so a difference in slack is exactly the difference in the port's setup or hold requirement, or in the output's clock-to-output delay.
+The check fails when a port is timed on one side only, or when a slack differs by more than 5 ps.
+
+The tolerance follows from how the model is built.
+An input's setup and hold arcs are scalars, taken at the same driver, slew and clock edge that the block session uses, so they differ only by the rounding of the Liberty numbers (10 fs).
+An output's delay is a table over seven loads, and 20 fF lies between its first two points (1 fF and 46.8 fF), where linear interpolation of a gently curved delay is at most a few picoseconds off.
+Run 49's build gave at most 0.1 ps at the inputs and 1.6 ps at the outputs, at every corner, over 522 checks (115 inputs and 146 outputs, setup and hold).
+A limit of 5 ps is three times the largest interpolation error seen and still well below any fault that matters, such as a lost arc or a driver counted twice.
+
+Two limits of the view came out of the check and are stated in the integration notes.
+The arcs carry no OCV derate, although the level's SDC sets 5% when the view is written, so timing the block side with the derates makes the view up to 0.33 ns optimistic at the outputs.
+Because the input arcs contain the driver's delay, a driving cell on the view's inputs counts it twice, which at the west sample pins (0.45 pF of wire) makes setup 0.48 ns pessimistic and hold 0.41 ns optimistic at the slow corner.
+The shift SDCs are not compared, because the view is written in ``func`` only.
+
+``make view-timing-bad`` runs the slow corner on two copies damaged by ``tests/cases/view_damage.py``: one without the setup arc of ``result_ready``, which must fail as a missing check, and one with the clock-to-output delay of ``result_data[51]`` 10 ps later, which must fail as a difference.
 Both targets run in ``make signoff``.

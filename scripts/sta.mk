@@ -150,3 +150,61 @@ clock-tree-bad: $(STA_INPUT_FILES)
 clock-tree-partition-bad: export STA_LEVEL := corr_partition
 clock-tree-partition-bad: $(STA_PARTITION_FILES)
 	$(call sta_bad_cases,clock_tree,$(PARTITION_TREE_CASES))
+
+# TOP VIEW AGAINST THE ROUTED TOP
+# At each corner the routed top and a wrapper of its Liberty view are timed under the top's
+# interface SDC, and every port's setup and hold slack must agree within VIEW_TOLERANCE
+# (derived in the physical notes). The view's input arcs already hold the delay of the
+# architecture's port driver, so only the block side is given the driving cell.
+VIEW_CHECK_BUILD := $(STA_BUILD)/views
+VIEW_TOLERANCE := 0.005
+VIEW_RUN = timeout $(STA_TIMEOUT) sta -no_init -no_splash -threads 2 -exit scripts/view_timing.tcl
+
+# Arguments: side, corner, Liberty view, output name. Sets status to 0 for a pass.
+define view_session
+	VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(VIEW_CHECK_BUILD)/$(4).txt VIEW_LIB=$(3) \
+	  VIEW_NETLIST=$(TOP)/final.v VIEW_SPEF=$(TOP)/final_$(2).spef \
+	  VIEW_PARTITION_LIB=$(PARTITION)/corr_partition_$(2).lib VIEW_SDC=$(TOP)/corr_top_func_$(2).sdc \
+	  VIEW_WRAPPER=$(VIEW_CHECK_BUILD)/wrapper.v FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(VIEW_RUN) > $(VIEW_CHECK_BUILD)/$(4).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && ! tail -n 1 $(VIEW_CHECK_BUILD)/$(4).log | grep -q '^PASS'; then status=1; fi; \
+	[ $$status -eq 0 ] || { grep '^FAIL' $(VIEW_CHECK_BUILD)/$(4).log || tail -n 5 $(VIEW_CHECK_BUILD)/$(4).log; \
+	  echo "$(1) session at $(2): exit $$status, $(VIEW_CHECK_BUILD)/$(4).log"; }
+endef
+
+.PHONY: view-timing view-timing-bad
+view-timing:
+	@rm -rf $(VIEW_CHECK_BUILD); mkdir -p $(VIEW_CHECK_BUILD); failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call view_session,block,$$corner,none,block_$$corner); \
+	  [ $$status -eq 0 ] || { failed=1; continue; }; \
+	  $(call view_session,view,$$corner,$(TOP)/corr_top_$$corner.lib,view_$$corner); \
+	  [ $$status -eq 0 ] || { failed=1; continue; }; \
+	  python3 scripts/view_compare.py $(VIEW_CHECK_BUILD)/block_$$corner.txt $(VIEW_CHECK_BUILD)/view_$$corner.txt \
+	    --corner $$corner --tolerance $(VIEW_TOLERANCE) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || echo "view-timing: FAIL"; \
+	exit $$failed
+
+# Each damaged copy of the slow view must be rejected for its reason.
+VIEW_CASES := drop_setup:missing late_output:differs
+view-timing-bad:
+	@mkdir -p $(VIEW_CHECK_BUILD)/bad; failed=0; \
+	$(call view_session,block,slow,none,bad/block_slow); \
+	[ $$status -eq 0 ] || exit 1; \
+	for entry in $(VIEW_CASES); do \
+	  damage=$${entry%%:*}; expected=$${entry#*:}; \
+	  python3 tests/cases/view_damage.py $(TOP)/corr_top_slow.lib $(VIEW_CHECK_BUILD)/bad/$$damage.lib $$damage || exit 1; \
+	  $(call view_session,view,slow,$(VIEW_CHECK_BUILD)/bad/$$damage.lib,bad/view_$$damage); \
+	  [ $$status -eq 0 ] || { failed=1; continue; }; \
+	  python3 scripts/view_compare.py $(VIEW_CHECK_BUILD)/bad/block_slow.txt $(VIEW_CHECK_BUILD)/bad/view_$$damage.txt \
+	    --corner slow --tolerance $(VIEW_TOLERANCE) > $(VIEW_CHECK_BUILD)/bad/compare_$$damage.log; \
+	  status=$$?; grep '^FAIL' $(VIEW_CHECK_BUILD)/bad/compare_$$damage.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$expected:" $(VIEW_CHECK_BUILD)/bad/compare_$$damage.log; then \
+	    echo "$$damage: not rejected for $$expected"; failed=1; \
+	  else \
+	    echo "$$damage: rejected for $$expected, as it must be"; \
+	  fi; \
+	done; \
+	exit $$failed
