@@ -5,6 +5,7 @@ The block is built in two levels on IHP SG13G2.
 One hardened ``corr_partition`` layout is placed four times around a vertical estimator spine in ``corr_top``, and a north strip across the full width holds the register bus, the tracker and the two 256x64 macros.
 The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script for each stage with a database saved after each, driven by ``make``.
 All sizes below follow from the current netlists, and the floorplan scripts derive them again whenever the netlist changes.
+As-built figures are those of release 1.2 (run 50) unless another run is named.
 
 Partition floorplan
 -------------------
@@ -50,7 +51,7 @@ Starting utilization is the standard-cell area of the scan-inserted netlist plus
 The floorplan script measures the cell area after removing the ABC buffers and adds the growth of every flop to its scan version (``sg13g2_dfrbpq_1`` 48.99 um2 to ``sg13g2_sdfrbpq_1`` 63.50 um2).
 The core keeps the 1,360 : 1,105 shape of the first plan, its width is rounded up to whole sites (0.48 um) and its height to whole rows (3.78 um), and the die adds 4.80 um at the sides and 3.78 um at the top and bottom.
 
-For the netlist of the release, run 38 (``CHANNELS`` = 5):
+For the netlist of release 1.2, run 50 (``CHANNELS`` = 5):
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,7 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Item
      - Value
    * - Top cell area at the floorplan, with the scan flops' growth, without partitions
-     - 759,493 um2
+     - 761,315 um2
    * - Macro area in the strip
      - 186,361 um2
    * - Spine width
@@ -126,9 +127,9 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Die
      - 3,202.56 x 2,672.46 um (1.198 : 1)
    * - Starting utilization of spine, strip and channels
-     - 38.02%
+     - 38.10%
 
-These figures are from the release, run 38 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
+These figures are those of release 1.2, run 50 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
 The first plan had a spine of 250 um, a strip of 230 um and a die of 2,970 x 2,470 um.
 
 Top pins are placed on Metal2 to Metal5 by interface:
@@ -314,39 +315,40 @@ Insertion is the mean of the early and the late arrival, so the 5% derates do no
      - 4.05 +/- 0.15
      - 2.15 +/- 0.10
 
-The release (run 38) measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
+Release 1.2 (run 50) measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Budget, slow
-     - Run 38, slow
+     - Run 50, slow
      - Budget, fast
-     - Run 38, fast
+     - Run 50, fast
    * - Partition registers from the port
      - 4.05
-     - 4.280 to 4.581
+     - 3.685 to 3.956
      - 2.15
-     - 1.868 to 1.986
+     - 1.617 to 1.724
    * - Top's own registers
      - 4.05 +/- 0.15
-     - 4.128 to 4.658, mean 4.310
+     - 3.645 to 4.142, mean 3.835
      - 2.15 +/- 0.10
-     - 1.764 to 2.088, mean 1.855
+     - 1.557 to 1.858, mean 1.647
    * - Every ``clk_core`` register, skew
      - 0.5 (aim)
-     - 0.531
+     - 0.497
      - 
-     - 0.324
+     - 0.300
    * - ``clk_axi`` from the top's ``clk_core`` mean
      - 0.7
-     - 0.175
+     - 0.057
      - 0.7
-     - 0.033
+     - 0.052
 
-The partition registers stay under their budget at fast and within 0.30 ns of each other, but at slow they arrive up to 0.53 ns after it.
-The top's latest register is one of the core reset synchronizer, and the skew of 0.531 ns at slow is within the specification's 0.7 ns but over the aim below.
+Every partition register arrives before its budget at both corners, and the registers of the four partitions lie within 0.27 ns of each other at slow.
+The top's own registers spread wider, and the earliest of them arrive 0.255 ns ahead of the budget's band at slow.
+The latest register of both levels is one of the top's (``u_register_block.dump_capture[26]``), and the skew of 0.497 ns at slow is within the 0.5 ns aim below.
 
 The aim is at most 4.6 ns of insertion and 0.5 ns of skew at the slow corner over every ``clk_core`` register of both levels, which leaves 0.5 ns and 0.2 ns under the specification's 5.1 ns and 0.7 ns.
 The 4.05 ns leaves 0.55 ns for routing and for the difference between the estimate and the extracted wire.
@@ -406,7 +408,7 @@ Top grid:
 - The TopMetal2 straps reach the west and east edges, and their ends there are the top's ``VDD`` and ``VSS`` pins. The sign-off configuration gives the same ends as ``power.sources``.
 
 Both levels are checked with ``check_power_grid`` on ``VDD`` and ``VSS`` after placement.
-The drop itself is measured by sign-off's ``ir`` check at each level. The release (run 38) gives 0.054% in the partition against its 1.5% share and 0.185% at the top against its 1.0%.
+The drop itself is measured by sign-off's ``ir`` check at each level. Release 1.2 (run 50) gives 0.070% in the partition against its 1.5% share and 0.195% at the top against its 1.0%.
 
 Scan chains
 -----------
@@ -427,16 +429,18 @@ A chain never ends on a synchronizer's first stage (``u_first`` of a ``sync_cell
      - Flops a chain
    * - Partition
      - ``scan_in[7:0]`` to ``scan_out[7:0]``, all ``clk_core``
-     - 969 (965 on chain 7), 7,748 in all (run 38)
+     - 969 (965 on chain 7), 7,748 in all
    * - Top
      - chains 0 to 31 through the partitions (partition p, chain c is bit 8p+c)
      - as in the partition
    * - Top
      - chains 32 to 37, ``clk_core`` flops of the top
-     - 1,212 (1,209 on chain 37), 7,269 in all, at most 1,500 (run 38)
+     - 1,212 (1,209 on chain 37), 7,269 in all, at most 1,500
    * - Top
      - chain 38 ``clk_axi``, chain 39 ``clk_sample``
      - 154 and 91
+
+The lengths are those of release 1.2 (run 50).
 
 Flow
 ----
@@ -903,12 +907,13 @@ The check fails when a port is timed on one side only, or when a slack differs b
 The tolerance follows from how the model is built.
 An input's setup and hold arcs are scalars, taken at the same driver, slew and clock edge that the block session uses, so they differ only by the rounding of the Liberty numbers (10 fs).
 An output's delay is a table over seven loads, and 20 fF lies between its first two points (1 fF and 46.8 fF), where linear interpolation of a gently curved delay is at most a few picoseconds off.
-Run 49's build gave at most 0.1 ps at the inputs and 1.6 ps at the outputs, at every corner, over 522 checks (115 inputs and 146 outputs, setup and hold).
+Run 50 gave at most 0.1 ps at the inputs and 1.6 ps at the outputs, at every corner, over 522 checks (setup and hold at 115 inputs and 146 outputs), as run 49's build had.
 A limit of 5 ps is three times the largest interpolation error seen and still well below any fault that matters, such as a lost arc or a driver counted twice.
 
 Two limits of the view came out of the check and are stated in the integration notes.
-The arcs carry no OCV derate, although the level's SDC sets 5% when the view is written, so timing the block side with the derates makes the view up to 0.33 ns optimistic at the outputs.
-Because the input arcs contain the driver's delay, a driving cell on the view's inputs counts it twice, which at the west sample pins (0.45 pF of wire) makes setup 0.48 ns pessimistic and hold 0.41 ns optimistic at the slow corner.
+The arcs carry no OCV derate, although the level's SDC sets 5% when the view is written, so timing the block side with the derates makes the view up to 0.36 ns optimistic at the outputs and 0.31 ns at the inputs, for setup and hold alike.
+Because the input arcs contain the driver's delay, a driving cell on the view's inputs counts it twice, which at the west sample pins (0.45 pF of wire and buffer input) makes setup 0.48 ns pessimistic and hold 0.41 ns optimistic.
+Both figures are from run 50 at the slow corner, with ``VIEW_PROBE=derate`` and ``VIEW_PROBE=driver``, which make never sets.
 The shift SDCs are not compared, because the view is written in ``func`` only.
 
 ``make view-timing-bad`` runs the slow corner on two copies damaged by ``tests/cases/view_damage.py``: one without the setup arc of ``result_ready``, which must fail as a missing check, and one with the clock-to-output delay of ``result_data[51]`` 10 ps later, which must fail as a difference.

@@ -396,4 +396,4 @@ What it does not settle:
 - The first fix pass has no such choice: its result is kept even if its reroute makes it worse.
 - ``-max_iterations 100`` did not bound the number of attempts in the repair's table (453 rows in run 49, 196 in run 47); what it bounds in this OpenROAD version was not found out.
 - Runs 42, 47 and 49 build the partition with the same scripts, apart from the ECO's setup repair, which makes no move there; runs 42 and 49 are equal, and run 47 differs by a few picoseconds. The cause was not found.
-- Run 49 ran ``make signoff``; the release bars were applied afterwards by two ``signoff run --release`` commands on its build, which passed, and no release was tagged.
+- Run 49 ran ``make signoff``; the release bars were applied afterwards by two ``signoff run --release`` commands on its build, which passed, and no release was tagged. Release 1.2 (run 50, ``release_1_2.rst``) then repeated run 49 in one ``make release``.

@@ -290,6 +290,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - ECO: 373 cells changed, 743 nets routed again; fix passes: 23 resized cells and 26 buffers; top utilization 49.55% after routing
      - ``clean_signoff.rst``
+   * - 50
+     - Release 1.2: both levels by ``make release`` from a clean checkout of commit b27313b (the flow of 193ef20), 12 threads, in one go
+     - sign-off of both levels with ``--record`` and under the release bars, every own check; partition SIGNOFF PASS (29, then 30); top SIGNOFF PASS (30, then 31); ``signoff: every level and own check passed``
+     - partition +0.413, top +0.012 (sign-off, slow; ``result_ready`` to ``result_data[51]``); top +0.070 at the final stage
+     - 0 failing endpoints
+     - partition +0.051, top +0.048 (fast)
+     - 0
+     - 0; the kit's extra rules on the top's GDS in a run of their own: 0 markers
+     - equal to run 49 in every figure; top utilization 49.55% after routing
+     - ``release_1_2.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged

@@ -116,13 +116,20 @@ if {$side eq "block"} {
 }
 
 # CONSTRAINTS
-# Both sides read the same interface SDC, with the architecture's port drivers and loads and
-# ideal clock edges at the clock ports, as the Liberty view was written. The view's arcs were
-# timed with the level's OCV derates, so the block side is timed with them too.
+# Both sides read the same interface SDC, with 20 fF on every output, propagated clocks and an
+# ideal edge at each clock port, as the Liberty view was written. Only the block side gets the
+# port driver, because the view's input arcs already contain its delay, and neither side is
+# derated, because the view's arcs carry no OCV derate. VIEW_PROBE measures what the other
+# choice would cost: derate times the block side with the level's 5% derates, and driver puts
+# the driver on the view side too. Make never sets it.
+set probe [expr {[info exists ::env(VIEW_PROBE)] ? $::env(VIEW_PROBE) : "none"}]
+if {$probe ni {none derate driver}} {
+  stop "input: VIEW_PROBE is $probe, not derate or driver"
+}
 set sdc [require_file [setting VIEW_SDC]]
 step sdc {
   read_sdc $sdc
-  if {$side eq "block"} {
+  if {$side eq "block" || $probe eq "driver"} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
   }
   set_load 0.020 [all_outputs]
@@ -135,7 +142,7 @@ step sdc {
   }
   set_input_transition 0 [get_ports $clock_names]
 }
-if {$side eq "block" && [info exists ::env(VIEW_DERATE)]} {
+if {$side eq "block" && $probe eq "derate"} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
