@@ -6,6 +6,13 @@ create_clock -name clk_axi -period 14.70 -waveform {0 7.35} [get_ports clk_axi]
 create_clock -name clk_sample -period 29.41 [get_ports clk_sample]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The chip may deliver clk_axi up to 0.10 ns early or late against clk_core at the pins. An
+# inter-clock uncertainty replaces the clocks' own for that pair, so it is the common figure plus
+# the pin skew, in both directions.
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -setup 0.32
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -setup 0.32
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -hold 0.15
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -hold 0.15
 
 # OCV DERATES
 set_timing_derate -early 0.95 -cell_delay

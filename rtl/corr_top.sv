@@ -112,6 +112,7 @@ module corr_top (
   logic [3:0] read_i;
   logic [3:0] read_q;
   logic       read_restart;
+  logic       read_running;
   logic       overflow;
   logic       underflow;
 
@@ -130,6 +131,7 @@ module corr_top (
     .read_i         (read_i),
     .read_q         (read_q),
     .read_restart   (read_restart),
+    .read_running   (read_running),
     .overflow       (overflow),
     .underflow      (underflow)
   );
@@ -161,6 +163,7 @@ module corr_top (
     .read_i         (read_i),
     .read_q         (read_q),
     .read_restart   (read_restart),
+    .read_running   (read_running),
     .overflow       (overflow),
     .underflow      (underflow),
     .sample_valid   (part_sample_valid),

@@ -12,6 +12,7 @@ module epoch_path (
   input  logic [3:0]  read_i,
   input  logic [3:0]  read_q,
   input  logic        read_restart,
+  input  logic        read_running,
   input  logic        overflow,
   input  logic        underflow,
   output logic        sample_valid,
@@ -125,8 +126,11 @@ module epoch_path (
   end
 
   // A strobe blocks channel accesses even while the core is stopped, which keeps the stop level
-  // out of the path to the partitions' cfg_req pins.
-  assign marker_block = strobe_new | marker_pending | (blackout_count != 5'd0);
+  // out of the path to the partitions' cfg_req pins. A pending marker blocks them only while the
+  // FIFO reads, since no sample can carry it otherwise. An access let through then is ahead of the
+  // marker, which leaves with a restart one cycle after the access at the earliest and reaches the
+  // channels two cycles after the access's write.
+  assign marker_block = strobe_new | (marker_pending & read_running) | (blackout_count != 5'd0);
 
   // SAMPLE REGISTERS TO THE PARTITIONS
   always_ff @(posedge clk_core or negedge core_reset_n) begin

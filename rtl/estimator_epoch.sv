@@ -63,7 +63,9 @@ module estimator_epoch #(
   logic accept;
   logic replace;
 
-  assign accept = complete && est_enable;
+  // Every complete epoch is accepted, with no channels while est_enable is clear, so that it ends
+  // the older epoch before its slot is written again.
+  assign accept = complete;
   assign replace = accept && next_valid && !take;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,7 +76,7 @@ module estimator_epoch #(
     end else if (accept) begin
       next_valid <= 1'b1;
       next_slot <= pending_slot;
-      next_mask <= pending_mask;
+      next_mask <= est_enable ? pending_mask : '0;
     end else if (take) begin
       next_valid <= 1'b0;
     end

@@ -14,6 +14,7 @@ module sample_fifo (
   output logic [3:0] read_i,
   output logic [3:0] read_q,
   output logic       read_restart,     // read side held clear by the write side
+  output logic       read_running,     // reading on the four-cycle cadence
   output logic       overflow,
   output logic       underflow
 );
@@ -174,6 +175,7 @@ module sample_fifo (
   assign take_entry        = core_stop_n & ~overflow_event & (running ? (read_due & (occupancy != 4'd0)) : (occupancy == 4'd4));
   assign discard_entry     = core_stop_n & ~overflow_event & ~running & (occupancy > 4'd4);
   assign advance           = take_entry | discard_entry;
+  assign read_running      = running;
 
   always_ff @(posedge clk_core or negedge read_reset_n) begin
     if (!read_reset_n) begin
