@@ -114,7 +114,7 @@ The times are processor seconds of the RTL runs with Verilator in the mutants an
      - DR-5, DR-6
      - 1.8 s
    * - ``+test=reset_sample``
-     - ``rst_sample_n`` for 2 samples in mid-epoch, with an AXI read during the restart. That epoch is invalid, ``STATUS`` stays clear, and channels started after the restart dump what the reference gives. The next header counts its start from the sample captured at edge ``u+4``.
+     - ``rst_sample_n`` for 2 samples in mid-epoch, with an AXI read during the restart. That epoch is invalid, ``STATUS`` stays clear, and channels started after the restart dump what the reference gives. The next header counts its start from the sample captured at edge ``u+4``. Then ``rst_sample_n`` is held, a channel write, a strobe and reads of a channel ``CTRL`` and ``STATUS`` follow, and both reads must be answered within 150 AXI edges with ``EPOCH`` unchanged. After the release the marker goes out (``EPOCH`` steps once), the written value reads back, and the stopped epoch (invalid) and the next one (valid, starting at sample count 0) give their records.
      - DR-5
      - 1.6 s
    * - ``+test=reset_all +seed=3``
@@ -126,11 +126,11 @@ The times are processor seconds of the RTL runs with Verilator in the mutants an
      - DR-2, DR-6
      - 1.6 s
    * - ``+test=fifo``
-     - Overflow (sample clock at 3.5 core periods for 64 samples) and underflow (clock stopped for 8 samples): sticky bits, ``irq`` and its mask, write-one-to-clear, the invalid bit of both epochs and clean start counts after them. Two strobes while the stream is stopped give one marker.
+     - Overflow (sample clock at 3.5 core periods for 64 samples) and underflow (clock stopped for 8 samples): sticky bits, ``irq`` and its mask, write-one-to-clear, the invalid bit of both epochs and clean start counts after them. Two strobes while the stream is stopped give one marker. The held-reset case of the ``reset_sample`` run is repeated with ``clk_sample`` stopped outside a reset, where ``STATUS`` shows the underflow.
      - DR-5
      - 1.5 s
    * - ``+test=backpressure``
-     - Nine channels in partitions 0 to 2, with every channel of partition 3 off, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``.
+     - Nine channels in partitions 0 to 2, with every channel of partition 3 off, epochs of 1,300 samples, ``result_ready`` low for 1.5 and later for 3.5 epochs. Received records plus ``DROP_COUNT`` equal the records fitted, records stay whole and in order, the epochs after the stall arrive complete with their start counts, the dumps match the reference, and the state window matches the last records. Clearing ``STATUS`` [2] clears ``DROP_COUNT``. Then 20 channels on two satellites are fitted for epoch 1 and ``est_enable`` is cleared before the later epochs complete, once with ``result_ready`` low from marker 2 until 4,000 cycles after marker 7 (epochs of 4,000 cycles) and once with it high and epochs of 400 cycles. Every record is whole and carries epoch 1 with its start count, the first case sends at most three records, and records plus the rise of ``DROP_COUNT`` equal 20.
      - DR-3
      - 2.5 s
    * - ``+test=enables``

@@ -69,6 +69,7 @@ module corr_top_tb;
   // CLOCKS
   real sample_period_ns;
   int  sample_pause = 0;                      // sample clock periods to skip, for underflow
+  bit  sample_hold = 1'b0;                    // sample clock stopped low while set
   longint core_cycle = 0;
   longint axi_cycle = 0;
   longint sample_edges = 0;
@@ -95,8 +96,9 @@ module corr_top_tb;
       #(sample_period_ns / 2.0);
       clk_sample = 1'b0;
       #(sample_period_ns / 2.0);
-      while (sample_pause > 0) begin
-        sample_pause--;
+      while (sample_pause > 0 || sample_hold) begin
+        if (sample_pause > 0)
+          sample_pause--;
         #(sample_period_ns);
       end
     end
@@ -1102,8 +1104,8 @@ module corr_top_tb;
 
   localparam logic [31:0] NOMINAL_CODE_FREQ = 32'd129_227_987;   // 1.023 Mchip/s at 34 MS/s
 
-  task automatic setup_channel(int receiver_channel, bit enable);
-    int prn = receiver_channel % 12;
+  task automatic setup_channel(int receiver_channel, bit enable, int satellite = -1);
+    int prn = satellite >= 0 ? satellite : receiver_channel % 12;
     channel_write(receiver_channel, CH_CARR_FREQ, 32'h0080_0000 * (receiver_channel + 1));
     channel_write(receiver_channel, CH_CODE_FREQ, NOMINAL_CODE_FREQ + 32'(receiver_channel * 997));
     channel_write(receiver_channel, CH_CARR_INIT, 32'h1357_9BDF * receiver_channel);
@@ -2119,6 +2121,85 @@ module corr_top_tb;
           $sformatf("epoch 4 starts at sample count %0d, expected %0d counted from the restart", start,
                     (marker_edge[3] - sample_origin) & 16'hFFFF));
     axi_expect(STATUS, 32'h0, '1, "after sample reset");
+
+    stopped_stream_accesses(1'b1, "sample reset held");
+  endtask
+
+  // TEST: ACCESSES WITH THE STREAM STOPPED
+  // A held sample reset or a stopped sample clock may last any time, and the register bus must keep answering.
+  // The reads below follow a strobe whose marker cannot go out until the stream restarts.
+  localparam int STOPPED_READ_EDGES = 150;        // 300 core cycles for both reads
+
+  task automatic stopped_stream_accesses(bit hold_reset, string what);
+    logic [MAX_CHANNELS-1:0] enabled = '0;
+    logic [31:0] epoch_before;
+    logic [31:0] frequency = 32'h0135_7000;
+    int control_id;
+    int status_id;
+    int start;
+    longint posted;
+    bit answered;
+    response_t done;
+
+    for (int channel = 0; channel < total_channels; channel++)
+      enabled[channel] = channel_written[channel].enable;
+    records.delete();
+    last_record_epoch = -1;
+    axi_read(EPOCH, epoch_before);
+
+    // Stream stopped, a channel write, then a strobe
+    if (hold_reset)
+      rst_sample_n = 1'b0;
+    else
+      sample_hold = 1'b1;
+    core_wait(40);
+    channel_write(1, CH_CARR_FREQ, frequency);
+    epoch_pulse();
+    axi_wait(10);
+
+    // Both reads in bounded time, so that a stuck access fails here and not at the watchdog
+    control_id = axi_read_post(channel_address(0, 1, CH_CTRL));
+    status_id = axi_read_post(STATUS);
+    posted = axi_cycle;
+    while (!(read_done.exists(control_id) && read_done.exists(status_id)) && axi_cycle < posted + STOPPED_READ_EDGES)
+      axi_sample_point();
+    answered = read_done.exists(control_id) && read_done.exists(status_id);
+    check(answered, $sformatf("%s: channel CTRL read %s and STATUS read %s after %0d AXI edges with a marker pending",
+                              what, read_done.exists(control_id) ? "answered" : "not answered",
+                              read_done.exists(status_id) ? "answered" : "not answered", STOPPED_READ_EDGES));
+    if (answered) begin
+      axi_read_wait(control_id, done);
+      $display("%s: channel CTRL read answered %0d AXI edges after it was posted", what, done.response_cycle - posted);
+      check(done.response == OKAY && done.data[0] == channel_written[1].enable,
+            $sformatf("%s: channel CTRL reads 0x%08h resp %0d, expected enable %b", what, done.data, done.response,
+                      channel_written[1].enable));
+      axi_read_wait(status_id, done);
+      check(done.response == OKAY && (done.data & 32'h103) == (hold_reset ? 32'h0 : 32'h2),
+            $sformatf("%s: STATUS reads 0x%08h resp %0d", what, done.data, done.response));
+      axi_expect(EPOCH, epoch_before, '1, $sformatf("%s, with the marker held back", what));
+    end
+
+    // Restart, and the held marker goes out
+    if (hold_reset)
+      release_sample_reset();
+    else
+      sample_hold = 1'b0;
+    core_wait(200);
+    axi_expect(EPOCH, epoch_before + 1, '1, $sformatf("%s, after the restart", what));
+    axi_expect(channel_address(0, 1, CH_CARR_FREQ), frequency, '1, $sformatf("%s, channel write", what));
+
+    // Records of the stopped epoch, then of the one after the restart
+    wait_epoch_records(epoch_before, $countones(enabled), 20000, what);
+    epoch_pulse();
+    wait_epoch_records(epoch_before + 1, $countones(enabled), 20000, what);
+    check_epoch_records(epoch_before, enabled, what);
+    check_epoch_records(epoch_before + 1, enabled, what);
+    void'(epoch_start_count(epoch_before, 1'b1, $sformatf("%s, stopped epoch", what)));
+    start = epoch_start_count(epoch_before + 1, 1'b0, $sformatf("%s, epoch after the restart", what));
+
+    // After a sample reset the count starts again, and the held marker goes out on sample 0
+    if (hold_reset)
+      check(start == 0, $sformatf("%s: epoch after the restart starts at sample count %0d, expected 0", what, start));
   endtask
 
   // TEST: ALL RESETS
@@ -2414,6 +2495,9 @@ module corr_top_tb;
     core_wait(400);
     axi_expect(EPOCH, epoch_before + 1, '1, "after two strobes merged into one marker");
     axi_expect(STATUS, 32'h2, 32'h3, "after the long stop");
+
+    axi_write(STATUS, 32'h2);
+    stopped_stream_accesses(1'b0, "sample clock stopped");
   endtask
 
   // TEST: BACK-PRESSURE
@@ -2475,6 +2559,107 @@ module corr_top_tb;
     axi_expect(STATUS, 32'h0, 32'h7, "after clearing the drop bit");
     axi_wait(2);
     check(!irq, "irq high after clearing the drop bit");
+
+    test_held_epoch();
+  endtask
+
+  // TEST: EPOCH HELD PAST LATER MARKERS
+  // Epoch 1 is fitted on every channel, and est_enable is cleared before the later epochs complete, so those
+  // epochs are taken empty and only the drop rule can end epoch 1. First the result port is held off through five
+  // more markers, then the port stays open with epochs so short that no fit ends before the drop.
+  task automatic test_held_epoch();
+    reset_all_domains();
+    reference_reset();
+    axi_write(ITER_MAX, 32'd8);
+    axi_write(DET_FLOOR, 32'h0);
+    axi_write(AMP_FLOOR, 32'h0);
+    axi_write(MIN_SEP, 32'h0400);
+    axi_write(MAX_STEP, 32'h0300);
+    axi_write(CONV_STEP, 32'd6);
+    axi_write(SEARCH_OFFSET, 32'h0800);
+    axi_write(CTRL, CTRL_EST_ENABLE | CTRL_FORCE_ITER);
+    for (int channel = 0; channel < total_channels; channel++)
+      setup_channel(channel, 1'b1, channel % 2);
+
+    // Port held off from marker 2 until 4,000 cycles after marker 7
+    held_epoch_records(1000, 7, 3000, 1'b1, "port held off");
+
+    // Epochs of 400 core cycles with the port open, est_enable set only for the epoch under test
+    held_epoch_records(100, 8, 200, 1'b0, "short epochs");
+  endtask
+
+  // Opens an epoch at the first of `strobes` strobes, `epoch_samples` apart, and clears est_enable `clear_delay`
+  // cycles after the marker that dumps it
+  task automatic held_epoch_records(int epoch_samples, int strobes, int clear_delay, bit hold_ready, string what);
+    int first = strobe_count;
+    int epoch_number;
+    int expected_start;
+    int received;
+    longint early;
+    longint late;
+    longint words_before = words_taken;
+    logic [31:0] data;
+    logic [15:0] drops_before;
+
+    axi_read(EPOCH, data);
+    epoch_number = int'(data[15:0]) + 1;
+    axi_read(DROP_COUNT, data);
+    drops_before = data[15:0];
+    records.delete();
+    last_record_epoch = -1;
+
+    // Strobes scheduled on sample edges, so every one has the phase of the strobe that aligned the reference
+    for (int strobe = 0; strobe < strobes; strobe++)
+      strobe_schedule.push_back(sample_edges + 8 + strobe * epoch_samples);
+    wait (strobe_count > first);
+    if (hold_ready) begin
+      ready_low_from = strobe_cycles[first] + 4 * epoch_samples - 8;
+      ready_low_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    end else begin
+      // The epoch before this one ends at the first marker and must not be fitted
+      core_wait(150);
+      axi_write(CTRL, CTRL_EST_ENABLE | CTRL_FORCE_ITER);
+    end
+
+    wait (strobe_count > first + 1);
+    core_wait(clear_delay);
+    axi_write(CTRL, CTRL_FORCE_ITER);
+
+    // The reference is aligned on the first epoch after the reset, and the stream runs on unbroken after it
+    if (lag_high < lag_low)
+      align_reference();
+
+    wait (strobe_count == first + strobes);
+    if (hold_ready) begin
+      ready_low_until = strobe_cycles[first + strobes - 1] + 4 * epoch_samples;
+      wait (core_cycle >= ready_low_until);
+    end
+    core_wait(2000);
+
+    // Start count of the epoch from the marker placement
+    early = marker_sample(first, lag_high);
+    late = marker_sample(first, lag_low);
+    check(early == late && early >= 0, $sformatf("bench: %s, marker of strobe %0d not placed (%0d or %0d)", what, first,
+                                                 early, late));
+    expected_start = int'((early - sample_origin) & 16'hFFFF);
+
+    // Whole records of this epoch only, and every other channel counted as dropped
+    received = records.size();
+    axi_read(DROP_COUNT, data);
+    $display("%s: epoch %0d gave %0d records and %0d drops", what, epoch_number, received, data[15:0] - drops_before);
+    check(word_index == 0 && words_taken - words_before == 4 * received,
+          $sformatf("%s: %0d words taken for %0d records", what, words_taken - words_before, received));
+    foreach (records[i])
+      check(record_epoch(records[i]) == epoch_number && record_start_count(records[i]) == expected_start
+            && !record_invalid(records[i]),
+            $sformatf("%s: record of channel %0d carries epoch %0d, start count %0d, invalid %b, expected epoch %0d from %0d",
+                      what, record_channel(records[i]), record_epoch(records[i]), record_start_count(records[i]),
+                      record_invalid(records[i]), epoch_number, expected_start));
+    if (hold_ready)
+      check(received <= 3, $sformatf("%s: %0d records sent after the newer dump, at most 3 expected", what, received));
+    check(received + int'(16'(data[15:0] - drops_before)) == total_channels,
+          $sformatf("%s: %0d records and %0d drops for %0d channels", what, received, 16'(data[15:0] - drops_before),
+                    total_channels));
   endtask
 
   // TEST: CHANNEL ENABLES
