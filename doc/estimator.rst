@@ -401,7 +401,7 @@ Epochs and channel order
 Every partition pulses ``dump_done`` once for every epoch marker.
 The estimator registers ``dump_done``, ``dump_slot`` and ``dump_mask`` on its ungated clock and acts on them one cycle later.
 It keeps the last ``dump_slot`` and ``dump_mask`` of each partition, and an epoch is complete once all four partitions have reported.
-If ``est_enable`` is low at that point the epoch is ignored.
+If ``est_enable`` is low at that point the epoch is taken with an empty mask, so no channel of it is fitted but it still ends an older epoch under the drop rule.
 Otherwise the estimator fits the channels of the epoch that are set in their partition's mask, in receiver channel order (0 to ``4*CHANNELS-1``).
 For each of them it reads the twelve dump words of slot ``dump_slot`` of its partition in tap order, and then runs the fit.
 The estimator requests in every other cycle.
@@ -417,7 +417,7 @@ The record goes out on ``fit_valid`` with ``fit_slot`` set to that slot.
 Drop rule
 ^^^^^^^^^
 
-When a newer epoch is complete while the estimator is still on an older one:
+When a newer epoch is complete while the estimator is still on an older one, whatever ``est_enable`` is:
 
 - a record already on ``fit_valid`` is handed off first
 - a fit in progress stops at the end of its current pass or step (at most 106 cycles later), a dump read already granted is completed and its data ignored, and no further word is requested

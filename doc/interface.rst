@@ -114,7 +114,7 @@ Top ports
      - Scan chains 0 to 31 are partition chains (partition p, chain c is bit 8p+c), 32 to 37 the top's ``clk_core`` chains, 38 the ``clk_axi`` chain and 39 the ``clk_sample`` chain. ``scan_out`` is tied low in the RTL and driven after scan insertion.
 
 Every output of the register bus, ``irq`` and the result stream comes straight from a flop.
-The integrator must balance ``clk_axi`` and ``clk_core`` at the block pins, because the paths between the two domains are timed as ordinary single-cycle paths.
+The integrator must balance ``clk_axi`` and ``clk_core`` at the block pins to within 0.10 ns either way (integration notes, section Clocking), because the paths between the two domains are timed as ordinary single-cycle paths.
 
 Resets
 ------
@@ -158,6 +158,7 @@ When both sides are running again the stream restarts at half full, as after any
 The write side of the sample FIFO sees it through a two-stage synchronizer on ``clk_sample`` and is cleared as well.
 While the core domain is stopped the AXI slave holds ``s_axi_awready`` and ``s_axi_arready`` low, and ``s_axi_wready`` low unless a write address is already accepted.
 An access accepted before that, or whose write data is still to come, is answered with ``SLVERR``.
+A write whose data was taken before the core domain stopped and whose address comes after the domain works again is carried out and answered ``OKAY``.
 ``result_valid`` is low from the edge at which the registers clear.
 SRAM contents are not cleared: the shape table, the tracker history and the dump memories keep their words.
 
@@ -185,7 +186,38 @@ Readies are registered. A ready falls at the edge of its handshake and rises at 
 For a control and status register, an access forwarded at AXI edge ``f`` raises ``s_axi_bvalid`` or ``s_axi_rvalid`` at edge ``f+2``, so its response handshake is at edge ``f+3`` at the earliest.
 A channel-state access (``DELAY_INIT`` to ``AMP_SEC``) that is not answered with ``SLVERR`` raises its response at edge ``f+4``, whatever the estimator is doing.
 The first access forwarded after ``rst_axi_n`` is released can answer later than this, because the core side first completes an access that the reset abandoned, and the count above then starts when that access has finished.
-Other window accesses take longer, depending on the estimator, the tracker or the dump-memory arbiter, and complete in either phase of ``clk_axi``.
+Other window accesses wait for the estimator, the tracker, the dump-memory arbiter or an epoch marker, and respond between these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access, not answered with ``SLVERR``
+     - Earliest
+     - Latest
+     - Latest when
+   * - Shape-table low-word write (staging)
+     - ``f+2``
+     - ``f+2``
+     -
+   * - Shape-table read or high-word write
+     - ``f+4``
+     - ``f+5``
+     - the fit reads the table in the two cycles after the request
+   * - Tracker-history read
+     - ``f+5``
+     - ``f+7``
+     - a record is taken in the cycle after the request
+   * - Dump-window read
+     - ``f+5``
+     - ``f+5+3*CHANNELS``
+     - the dump writer starts its 6*``CHANNELS`` write cycles with the request
+   * - Channel-register access
+     - ``f+3``
+     - ``f+13``
+     - the access is held for a marker of a strobe sampled at ``s = f``
+
+The latest edges hold for epochs of at least ``EPOCH_MIN`` and whether or not samples flow.
+An access answered with ``SLVERR`` while the core domain works responds at ``f+2``.
 A response stays until its handshake.
 
 ``SLVERR`` is returned for:
@@ -193,6 +225,7 @@ A response stays until its handshake.
 - an unused address or a region that does not exist at this ``CHANNELS``
 - a write to a read-only region
 - a channel-window access to a channel of ``CHANNELS`` or more
+- a channel-state access to a channel of 4*``CHANNELS`` or more
 - any access while the core domain is stopped, with read data ``0x0000_0100``
 
 Other ``SLVERR`` reads return zero.
@@ -219,6 +252,7 @@ So after a core reset ``EPOCH`` reads 0, the first marker carries slot 0 and tag
 
 An epoch is invalid when, at any time between its starting marker and the next one, the sample FIFO was re-centred or restarted, or a reset of any domain was in progress.
 Epoch 0 after a core reset is always invalid.
+A restart makes invalid the epoch in which the stream stopped, not the epoch that starts on the first sample after it.
 An event in the core cycle in which a marker is sent counts for both epochs.
 
 Epochs shorter than ``EPOCH_MIN`` (given in the top specification) are outside this specification.
@@ -229,7 +263,7 @@ Sample stream
 The core side starts reading the sample FIFO when it holds four samples, and then reads one sample every four core cycles.
 All four partitions receive each sample in the same core cycle, with ``sample_valid`` high for that cycle.
 
-- Underflow: the FIFO is empty when a read is due. ``STATUS`` [1] is set, the stream stops, and reading restarts when the FIFO again holds four samples.
+- Underflow: the FIFO is empty when a read is due. ``STATUS`` [1] is set, the stream stops, and reading restarts when the FIFO again holds four samples. ``clk_sample`` may stop outside a reset, which gives an underflow.
 - Overflow: a sample arrives while the FIFO is full as seen from the write side. The sample is dropped, ``STATUS`` [0] is set, and the core side discards samples until the FIFO holds four, then reads on.
 - Restart: after a reset of either domain the FIFO starts empty. Let ``u`` be the first ``clk_sample`` edge at which ``rst_sample_n`` is sampled high after it was low, and ``v`` the first ``clk_sample`` edge at which ``rst_core_n`` is sampled high after it was low (a reset that did not take part is left out). The first sample sent is the one on ``sample_i`` and ``sample_q`` at ``clk_sample`` edge ``u+4`` or ``v+2``, whichever is later.
 
@@ -360,10 +394,11 @@ Partition ports
      - With ``dump_done``, the channels dumped (zero when no channel was enabled)
 
 The top drives the sample ports of all four partitions from one set of flops, so every partition sees a sample and its marker in the same cycle.
-The top sends ``cfg_req`` to one partition at a time and never while a marker is pending, nor earlier than 16 cycles after the marker cycle at the partition ports.
+The top sends ``cfg_req`` to one partition at a time and never while a marker is pending with the sample stream running, nor earlier than 16 cycles after the marker cycle at the partition ports.
+While the stream is stopped it sends ``cfg_req`` with a marker pending, and the marker then reaches the partition ports two cycles after ``cfg_req`` at the earliest.
 A partition must therefore:
 
-- act on a ``cfg_*`` access that was acknowledged before the marker cycle as before the marker, so a write is used from that marker
+- act on a ``cfg_*`` access whose ``cfg_req`` comes two or more cycles before the marker cycle as before the marker, so a write is used from that marker
 - act on an access whose ``cfg_req`` comes 16 or more cycles after the marker cycle as after the marker, so a write is used from the next marker and ``active`` reads the state of the new epoch
 
 Channel registers
@@ -671,7 +706,8 @@ The result stream carries one record of four words for each fitted channel and e
      - reserved
 
 Records are dropped whole.
-When a newer epoch is dumped while records of an older one are still due, the record already offered to the result stream is sent complete, and every other channel of the older epoch is counted in ``DROP_COUNT`` and never sent.
+When a newer epoch is dumped while records of an older one are still due, the records already taken by the result stream and the one offered to it (at most three) are sent whole, and every other channel of the older epoch is counted in ``DROP_COUNT`` and never sent.
+This holds whatever ``est_enable`` is, because an epoch whose dumps complete while it is clear ends the older epoch in the same way and gives no records of its own.
 The header of a record that waited through later markers still carries its own epoch.
 
 Requests that meet
@@ -690,7 +726,7 @@ Where the order is free, the testbench must accept either outcome.
    * - AXI read complete while a write still waits for its address or data
      - The read is forwarded first.
    * - Channel-window access and a strobe
-     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle). For the first access forwarded after ``rst_axi_n``, which may wait for an abandoned access, the order is free.
+     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle). For strobes merged into one marker, ``s`` is the first of them. A pending marker holds accesses back only while the sample stream runs. While it is stopped (section Sample stream) an access acts at once and before the marker, which is sent with the first sample after the restart, and an access that the marker holds back when the stream stops then goes ahead of it. For the first access forwarded after ``rst_axi_n``, which may wait for an abandoned access, the order is free.
    * - Channel-window write and an ``enable`` change in the same epoch
      - The last write before the marker counts.
    * - Dump-window read and the dump writer on one partition
@@ -702,7 +738,7 @@ Where the order is free, the testbench must accept either outcome.
    * - Channel-state read and the update of that channel's fit
      - Order free. The read returns the values of the last or of the current fit.
    * - ``est_enable`` write and an epoch in progress
-     - ``est_enable`` is read when the four dumps of an epoch are complete. A write takes effect from the next complete epoch, and the fits of an epoch already taken all run.
+     - ``est_enable`` is read when the four dumps of an epoch are complete. A write takes effect from the next complete epoch. An epoch that completes with ``est_enable`` clear is fitted for no channel, and it ends the older epoch as any newer dump does (section Result record).
    * - Other estimator register write (``CTRL`` [1], ``ITER_MAX``, floors and steps) and a fit in progress
      - Order free for that fit. Every channel fit that starts after the write response uses the new value.
    * - Tracker-history read and a tracker write
@@ -724,6 +760,6 @@ Where the order is free, the testbench must accept either outcome.
    * - A strobe and the dump of the previous marker
      - They never meet in epochs of at least ``EPOCH_MIN``, and shorter epochs are outside this specification.
    * - A newer dump and a record held back by ``result_ready``
-     - As in section Result record. The record on the port is sent whole, and the other channels of the older epoch are dropped and counted in ``DROP_COUNT``.
+     - As in section Result record. The records already taken by the result stream and the one offered to it (at most three) are sent whole, and the other channels of the older epoch are dropped and counted in ``DROP_COUNT``.
    * - ``rst_core_n`` and a record on the result port
      - The record ends without ``result_last`` (section Result stream).

@@ -108,7 +108,8 @@ The read side converts the synchronized write pointer to binary and takes the di
    * - any
      - A change of the synchronized overflow toggle sets overflow and goes to ``WAIT``.
 
-In steady state the reader sees four entries just before each read, which leaves three samples of margin against underflow and four against overflow.
+In steady state the reader sees four entries just before each read, which leaves about three samples of margin against underflow.
+The write side judges full against the read pointer seen through its synchronizer, which lags by about two samples, so an overflow comes after about two samples of drift.
 Discarding one entry a cycle moves the read pointer by one Gray step at a time, so the write side always synchronizes a valid pointer.
 
 Each side is reset by the reset of its domain or by that of the other domain, brought in through a ``sync_cell`` on its clock:
@@ -171,6 +172,9 @@ The register block never sends a second window request before the answer to the 
 
 While a marker is pending, and for 16 core cycles after the marker cycle, the register block holds back channel-register requests.
 That keeps each configuration write clearly before or after a marker at the partition ports, and the partitions need no comparison with their fan-out depth.
+A pending marker counts only while the FIFO's read side is running, because no sample can carry it otherwise and a request held for it would wait without limit.
+With the read side stopped the request goes out at once, ahead of the marker.
+The read side needs one cycle to send a sample after it starts, and the marker then passes the sample register and two fan-out stages, so it reaches the channels two cycles after the write.
 
 After ``rst_axi_n`` the register block no longer answers the access it holds.
 A request already sent to a target is allowed to finish and its answer is dropped, so a late answer is never taken for the next access.
@@ -203,7 +207,7 @@ A record is *offered* while ``fit_valid`` is high and *taken* when ``fit_valid``
 When the newer dump completes, the estimator hands off a record already offered and drops the rest of the older epoch.
 An offered record can therefore wait on ``fit_valid`` for as long as ``result_ready`` stays low, past the marker that reuses its slot.
 The result stream copies the epoch table entry of ``fit_slot`` one edge after it registers the slot and builds the header from that copy, so the header stays right however long the record waits.
-The estimator offers records of epoch ``n`` only until the dump of marker ``n+2`` completes, so the copy is always taken before marker ``n+3``.
+The estimator offers records of epoch ``n`` only until the dump of marker ``n+2`` completes, whatever ``est_enable`` is, so the copy is always taken before marker ``n+3``.
 
 Tracker
 -------
