@@ -300,6 +300,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0; the kit's extra rules on the top's GDS in a run of their own: 0 markers
      - equal to run 49 in every figure; top utilization 49.55% after routing
      - ``release_1_2.rst``
+   * - 51
+     - Both levels by ``make THREADS=12 views`` from a clean clone of commit ae521d2 (the stopped-stream and ``est_enable`` fixes, the ``clk_core`` to ``clk_axi`` skew in the SDC), 12 threads; sign-off and own checks as make targets in streams beside the top's ECO
+     - sign-off of both levels and every own check; partition SIGNOFF PASS (29, then 30); top SIGNOFF FAIL (27 passed; setup, slew at one macro pin, clock slew at two register pins), with --record and under the release bars; own checks pass apart from flat timing
+     - partition +0.410, top -0.072 (sign-off, slow; ``u_divide.g_lane[2].bits[0]``); top -0.181 at global route, -0.677 after the ECO's reroute, -0.072 after the first fix pass
+     - top -0.12 over 2 endpoints
+     - partition +0.032, top +0.058 (fast)
+     - 0
+     - 0
+     - ECO: 233 cells changed, 497 nets routed again; fix pass: 5 resized cells and 4 buffers; top slew over at one macro pin and clock slew over at two register pins
+     - ``top_fixes_layout.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -548,7 +558,7 @@ The top of run 13 was built by make with the flow of commit da68b19, which is un
 Before run 13 the record was run 7 for the partition and run 9 for the top.
 Both were built from the flow of the commit that adds this table. The partition figures are from ``signoff run signoff/corr_partition.toml -j 4 --record`` on that layout, whose figures are also in ``signoff.csv``.
 
-The routed pictures of the partition and the top are of run 49 (``make build/flow/LEVEL/final.png`` on its build); the placement pictures and the density map were made on earlier runs.
+The routed pictures of the partition and the top are of run 51 (``make build/flow/LEVEL/final.png`` on its build); the placement pictures and the density map were made on earlier runs.
 
 .. image:: corr_partition_final.png
 

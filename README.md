@@ -5,59 +5,66 @@ It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offse
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
 A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-<img src="runs/corr_top_final.png" alt="corr_top after routing, run 50" width="480">
+<img src="runs/corr_top_final.png" alt="corr_top after routing, run 51" width="480">
 
 The specification is under `doc/`: the plan (*Highworth-CORR*), *Highworth-CORR interfaces*, *Physical design* and *Integration notes*.
 
 ## Targets
 
-Every measured figure comes from run 50, the release build of release 1.2.
+Every measured figure comes from run 51, the layout of the current design (commit ae521d2 and later), unless the row says otherwise.
 
-| Target | Specification | Measured in run 50 | Check |
+| Target | Specification | Measured in run 51 | Check |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 220 ps uncertainty | 7.35 ns, no violation | partition +0.413 ns, top +0.012 ns (`result_ready` to `result_data[51]`) | sign-off `slack` |
-| Hold at fast and typical, 50 ps | no violation | partition +0.051 ns, top +0.048 ns (fast) | sign-off `slack` |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met, top outputs +0.322 ns, port registers within 0.110 ns (partition) and 0.146 ns (top) of their mean | sign-off `slack`, `clocks` |
+| Setup at slow, 5% OCV, 220 ps uncertainty (320 ps between `clk_core` and `clk_axi`) | 7.35 ns, no violation | partition +0.410 ns; top **-0.072 ns** at 2 of 15,580 endpoints (`u_estimator.u_divide.g_lane[2].bits[0]`, `fit_delay2[0]`) | sign-off `slack` |
+| Hold at fast and typical, 50 ps (150 ps between `clk_core` and `clk_axi`) | no violation | partition +0.032 ns, top +0.058 ns (fast) | sign-off `slack` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met; port registers within 0.108 ns (partition) and 0.239 ns (top) of their mean | sign-off `slack`, `clocks` |
 | Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | floorplan |
 | Die area | partition 1,534,000 um2, top 8,645,000 um2 at most | 1,518,152 um2 and 8,558,713 um2 | sign-off `goals` |
 | Partition utilization at the start | 52% | 51.92% (60.42% routed) | `make utilization` |
-| Top utilization (spine, strip, channels) | not set | 38.10% at the start, 49.55% routed | `make utilization` |
+| Top utilization (spine, strip, channels) | not set | 38.06% at the start, 49.32% routed | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
 | Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (143 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | slow 3.645 to 4.142 ns, skew 0.497 ns (partition registers 3.685 to 3.956 ns), fast 1.557 to 1.858 ns, skew 0.300 ns | `make clock-tree` |
-| `clk_axi` against the top's `clk_core` | within 0.7 ns | 0.057 ns at slow, 0.052 ns at fast | `make clock-tree` |
-| Clock slew at the registers | at most 150 ps | 78.2 ps (partition), 87.1 ps (top) at typical | sign-off `clocks` |
-| Idle power | at most 15% of full-load standard-cell power | 8.90% (25.54 mW against 287.03 mW) | `make idle-power` |
-| Static IR drop | 1.5% partition, 1.0% top | 0.070% and 0.195% | sign-off `ir` |
+| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | slow 3.619 to 4.209 ns, skew 0.590 ns (partition registers 3.619 to 3.959 ns), fast 1.586 to 1.837 ns, skew 0.251 ns | `make clock-tree` |
+| `clk_axi` against the top's `clk_core` | within 0.7 ns | 0.166 ns at slow, 0.044 ns at fast | `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | partition 78.2 ps; top **191.1 ps** at 2 of 7,554 pins (typical) | sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 9.06% (26.05 mW against 287.37 mW) | `make idle-power` |
+| Static IR drop | 1.5% partition, 1.0% top | 0.070% and 0.198% | sign-off `ir` |
 | Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,808 | sign-off `bench` (`workload`) |
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
-| Top's own cells after synthesis | at most 80,000 (specification estimate 13,000, corrected plan about 38,000) | 43,283 | sign-off `size` |
+| Top's own cells after synthesis | at most 80,000 (specification estimate 13,000, corrected plan about 38,000) | 43,078 | sign-off `size` |
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969, top 40 chains, longest 1,212, shift simulation passes | `make scan-shift` |
 | Mutants caught by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%, top 86.7% and 95.0% | sign-off `mutants` |
 | RTL outside the wrappers, both kits | identical | identical | `make port-rtl` |
-| sky130 netlist against the synthesized and final IHP netlists | equal cycle for cycle, equal flops | five bench runs equal, 38,546 flops on each | `make port-netlist` |
+| sky130 netlist against the synthesized and final IHP netlists | equal cycle for cycle, equal flops | flops equal (38,546 on each, synthesized and final netlists); the five bench traces on the synthesized IHP netlist pass, and their comparison with sky130 had not ended when this was written | `make port-netlist` |
 
 ## Status
 
-The design is **signed off** at both IHP levels in release 1.2, the commit tagged `v1.2`. Its design, constraints, flow and checks are those of commit b27313b, and run 50 (`make THREADS=12 SIGNOFF_THREADS=5 release`) built and judged it in one go from a clean clone of that commit with an empty `HOME` and `build/` (`runs/release_1_2.rst`). The commits after b27313b change documents, run records and, in `scripts/view_timing.tcl`, a comment and a probe setting that make never sets.
+The current design is **not signed off**.
+Commit ae521d2 mends two faults of the top (a register access after a strobe waited without limit while the sample stream was stopped, and records were sent under a later epoch's header after `est_enable` was cleared) and times 0.10 ns of pin skew between `clk_core` and `clk_axi`, so the top was laid out again in run 51 (`runs/top_fixes_layout.rst`).
 
 | Level | With `--record` | Under the release bars |
 |---|---|---|
 | `corr_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `corr_top` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| `corr_top` | SIGNOFF FAIL, 27 passed; failed: clocks, electrical; open: slack | SIGNOFF FAIL, 27 passed; failed: slack, clocks, electrical, record |
 
-In run 50 every own check passes and rejects its bad cases, among them flat timing (worst +0.052 ns at slow) and the check of the top's Liberty views.
+The top misses three bars, each listed in `signoff/pending` with its figure: setup at slow (-0.072 ns at two estimator endpoints), slew at one input pin of the tracker history macro (0.646 ns against 0.595 ns), and clock slew at two register clock pins (191.1 ps against 150 ps at typical).
+The own flat-timing check sees the same setup miss.
+Every other own check passes and rejects its bad cases, among them the clock tree (skew 0.590 ns at slow), idle power (9.06%) and the check of the top's Liberty views (522 port checks a corner within 1.3 ps).
+The sky130 comparison of `make port-netlist` had not ended when this was written (its flop counts are equal).
 The sky130 reference passes its bench, 17 of 17.
-The kit's extra DRC rules, which the top's sign-off leaves out as sign-off does at a release over 10,000 cells, ran once on the release GDS in a run of their own and found no marker.
+
+Release 1.2 (tag `v1.2`, commit f507201, run 50) is the last signed-off state, with both faults above still in it.
 Earlier releases, the changes in each release and the review findings are in `runs/release_notes.rst`.
 
 What stays open:
 
-- The top's setup margin is +0.012 ns, and the ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 49 and 44), so another layout may end below zero after the fix passes, as runs 44 and 47 did.
-- The first fix pass keeps its result even when its reroute makes it worse (the second keeps it only if not worse).
-- Two clean builds of the same partition flow (runs 47 and 49) differed by a few picoseconds, cause not found.
+- The three misses of run 51 above. Both setup endpoints have their capture clock 0.56 and 0.40 ns earlier than their launch clock, with hold and downstream margin for a later one, so a scripted ECO that delays those two clocks is the next step.
+- The ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 44, 49 and 51), and the first fix pass keeps its result even when its reroute makes it worse.
+- Two clean builds of the same partition flow differ by a few picoseconds (runs 47 and 49, and runs 50 and 51), cause not found.
 - Surviving mutants (top 4 of 30 and 1 of 20, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
-- The top's Liberty view carries no OCV derate, and its input arcs contain the delay of the `sg13g2_buf_4` port driver, so a driving cell on its inputs counts it twice (0.48 ns at the west sample pins at slow). *Integration notes*, section Using the Liberty views, gives the rules.
+- The twelve bench runs take 43 to 50 s together on this machine, over the 40 s that sign-off asks for (a note, not a failure).
+- The top's Liberty view carries no OCV derate, and its input arcs contain the delay of the `sg13g2_buf_4` port driver, so a driving cell on its inputs counts it twice. *Integration notes*, section Using the Liberty views, gives the rules.
+- The partition bench does not place a `cfg_req` two cycles before a marker, which the top now sends while the sample stream is stopped (*Highworth-CORR interfaces*, section Partition ports).
 
 ## Hand-off views
 
