@@ -590,6 +590,7 @@ On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit 98fb2b5, which holds every record of run 49, with only ``PATH`` and an empty ``HOME`` in the environment, it took 17 min 35 s and passed; the commit after it adds only this line.
 On a clean clone of commit 35bc9cc, which holds run 49's record, it took 21 min 55 s beside the release-bar runs on run 49's build and passed; the commits after it change only run records and the README.
+On a clean clone of commit 2f25c16, which holds the top fixes, their tests and run 51's pending rows, with only ``PATH`` and an empty ``HOME``, it took 25 min 54 s beside run 51's own checks and passed; the commits after it change the README, run records, pictures and ``signoff.csv``.
 On a clean clone of commit f507201 (release 1.2, tag ``v1.2``), with only ``PATH`` and an empty ``HOME`` in the environment, it took 15 min 37 s and passed; the commit after it adds only this line.
 On a clean clone of commit 193ef20, which holds run 47's record, it took 18 min 32 s beside run 49 and passed; the commits after it change only documents, run records, ``runs/signoff.csv`` and the pictures.
 On a clean clone of commit 76e722a, which keeps the second fix pass's result only if it is not worse, it took 15 min 33 s beside run 48 and passed.
