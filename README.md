@@ -49,7 +49,7 @@ Commit ae521d2 mends two faults of the top (a register access after a strobe wai
 
 The top misses three bars, each listed in `signoff/pending` with its figure: setup at slow (-0.072 ns at two estimator endpoints), slew at one input pin of the tracker history macro (0.646 ns against 0.595 ns), and clock slew at two register clock pins (191.1 ps against 150 ps at typical).
 The own flat-timing check sees the same setup miss.
-Every other own check passes and rejects its bad cases, among them the clock tree (skew 0.590 ns at slow), idle power (9.06%) and the check of the top's Liberty views (522 port checks a corner within 1.3 ps).
+Every other own check that had ended passes and rejects its bad cases, among them the clock tree (skew 0.590 ns at slow), idle power (9.06%) and the check of the top's Liberty views (522 port checks a corner within 1.3 ps).
 The sky130 comparison of `make port-netlist` had not ended when this was written (its flop counts are equal).
 The sky130 reference passes its bench, 17 of 17.
 
