@@ -478,6 +478,9 @@ Flow
    * - Post-route ECO on extracted parasitics, and at the top the fix stage
      - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/eco_fix.tcl``
      - ``eco.odb``
+   * - Trim at the top: useful skew, slew and clock slew
+     - ``flow/extract.tcl``, ``flow/eco_trim.tcl``
+     - ``trim.odb``
    * - Hand-off views and timing at three corners
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -738,10 +741,22 @@ Nets that the extraction leaves partly unannotated are open, and the ECO's detai
 They are found before any change, because a net that a buffer was put on and taken off again has lost its extracted network too.
 The resized cells and the new buffers are legalized with every other cell locked, and the antenna rounds and the fill are repeated as in the ECO.
 
-The second pass's input and its result are each timed on their own extraction at three corners (``flow/measure.tcl``), and the result is kept only if its worst setup slack is at least the input's and its worst hold slack is not below the smaller of the input's and the 0.03 ns margin (``flow/keep_better.py``); otherwise the final stage reads the input.
+The second pass's input and its result are each timed on their own extraction at three corners (``flow/measure.tcl``), and the result is kept only if its worst setup slack is at least the input's and its worst hold slack is not below the smaller of the input's and the 0.03 ns margin (``flow/keep_better.py``); otherwise the trim stage reads the input.
 In run 47 the second pass estimated +0.141 ns, but the net from ``place17579`` (an ``sg13g2_buf_1``) to the resized ``_64033_``, routed again with the cell's other nets, came out at 0.149 pF instead of 0.061 pF, and its result was at -0.387 ns, against +0.037 ns for its input.
 The first pass has no such choice yet: in runs 44, 45, 47 and 49 its result measured better than its input.
 In run 49, the clean build that passed sign-off, the first pass took the ECO's -0.376 ns to +0.064 ns and the second pass's result, +0.070 ns, was kept; sign-off measured +0.012 ns on that layout.
+
+Trim stage
+^^^^^^^^^^
+
+At the top a last stage mends what the fix passes leave (``flow/eco_trim.tcl``), on the fix stage's database and its own extraction:
+
+- A capture flop still under a 0.03 ns setup margin gets a clock buffer of its own on its leaf net. Of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` it takes the one that leaves the most setup slack into and out of the flop, as long as hold over the design stays at 0.03 ns or more. In run 51 both remaining misses captured on clock branches 0.56 and 0.40 ns earlier than their launch flops, on paths that no sizing or buffering shortened, while paths from those flops had +2.79 and +0.67 ns.
+- A pin over its slew limit gets a larger driver, one size at a time, until it is under 85% of its limit, as long as hold stays at 0.03 ns or more.
+- A register clock pin over 0.13 ns of slew at typical (sign-off's limit is 150 ps) has its leaf split. The sinks more than 300 um from the leaf driver move to a new buffer of the same cell at their centre, driven from the net above the leaf driver's own driver.
+
+The buffers of the first kind are timed in the stage with hand-set parasitics as in the fix stage (the leaf driver keeps its extracted model, the flop's Elmore delay moves to the buffer input, and the buffer's output net gets 1 fF). The other two changes are judged by the final stage's extraction.
+The changed cells are legalized with every other cell locked, their nets are routed again, and the antenna rounds and the fill are repeated as in the fix stage.
 
 Repair margins
 ^^^^^^^^^^^^^^

@@ -227,7 +227,7 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/route.odb $(FLOW_BUILD)/%/eco.sum
 # At the top the fix stage runs once more on its own result, at a 0.15 ns setup margin, in a folder of
 # its own that starts from a copy of the ECO's database. On run 40's layout the first pass's reroute
 # cost about 0.11 ns against its estimate and left one endpoint at -0.030 ns, and the second pass
-# ended with none under zero. The final stage reads the second pass's database (FINAL_INPUT).
+# ended with none under zero. The trim stage below reads the second pass's database.
 # The pass's input and its result are both timed on their own extraction, and the result is kept
 # only if it is not worse (flow/keep_better.py). In run 47 the second pass estimated +0.141 ns,
 # but one net that it routed again came out at 0.149 pF instead of 0.061 pF, and its result was at
@@ -250,9 +250,30 @@ $(TOP)/fix.odb: $(TOP)/eco.odb $(TOP)/fix.sum
 	choice=$$(python3 flow/keep_better.py $(TOP)/fix_pass/eco.slack $(TOP)/fix_pass/result.slack \
 	  $(word 4,$(FIX_PASS_MARGINS))) \
 	  && if [ "$$choice" = result ]; then mv $(TOP)/fix_pass/result.odb $@; else cp $(TOP)/eco.odb $@; fi
+
+# TRIM
+# The last few misses at the top are mended on the fix stage's database by flow/eco_trim.tcl: a
+# clock buffer of its own for a capture flop still under the setup margin, a larger driver for a
+# pin over its slew limit, and a split leaf net where a register clock pin is over the clock slew
+# target at typical. The stage starts from the fix stage's extraction, made in a session of its
+# own, and the final stage reads its database.
+TRIM_SETTINGS := setup 0.03 hold 0.03 slew 0.85 clock 0.13 split 300
+$(TOP)/trim.sum: $(TOP)/fix.sum FORCE
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco_trim.tcl -- "settings=$(TRIM_SETTINGS)"
+$(TOP)/trim.odb: export CORNERS := slow typ fast
+$(TOP)/trim.odb: export TRIM_INPUT := fix
+$(TOP)/trim.odb: export TRIM_SETUP_MARGIN := $(word 2,$(TRIM_SETTINGS))
+$(TOP)/trim.odb: export TRIM_HOLD_MARGIN := $(word 4,$(TRIM_SETTINGS))
+$(TOP)/trim.odb: export TRIM_SLEW_FRACTION := $(word 6,$(TRIM_SETTINGS))
+$(TOP)/trim.odb: export TRIM_CLOCK_SLEW := $(word 8,$(TRIM_SETTINGS))
+$(TOP)/trim.odb: export TRIM_SPLIT_DISTANCE := $(word 10,$(TRIM_SETTINGS))
+$(TOP)/trim.odb: $(TOP)/fix.odb $(TOP)/trim.sum
+	$(call openroad_stage,flow/extract.tcl,trim_extract,EXTRACT_INPUT=fix)
+	$(call openroad_stage,flow/eco_trim.tcl,trim)
+
 $(PARTITION)/%: export FINAL_INPUT := eco
-$(TOP)/%: export FINAL_INPUT := fix
-$(TOP)/final.odb: $(TOP)/fix.odb
+$(TOP)/%: export FINAL_INPUT := trim
+$(TOP)/final.odb: $(TOP)/trim.odb
 
 # The final stage writes the hand-off database, DEF, netlist and SPEF, and reports every corner.
 $(FLOW_BUILD)/%/final.sum: $(FLOW_BUILD)/%/eco.sum FORCE
