@@ -256,10 +256,13 @@ $(TOP)/fix.odb: $(TOP)/eco.odb $(TOP)/fix.sum
 # clock buffer of its own for a capture flop still under the setup margin, a larger driver for a
 # pin over its slew limit, and a split leaf net where a register clock pin is over the clock slew
 # target at typical. The stage starts from the fix stage's extraction, made in a session of its
-# own, and the final stage reads its database.
+# own, and the final stage reads its database. Its route can leave a net open without a report
+# (run 52: a clock pad net at the clk_core port), so its result is extracted, every net that the
+# extraction leaves partly unannotated is routed again (flow/reroute_open.tcl), and the stage
+# fails if a net is still open after that.
 TRIM_SETTINGS := setup 0.03 hold 0.03 slew 0.85 clock 0.13 split 300
 $(TOP)/trim.sum: $(TOP)/fix.sum FORCE
-	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco_trim.tcl -- "settings=$(TRIM_SETTINGS)"
+	@$(CHECKSUM) $@ $< flow/extract.tcl flow/eco_trim.tcl flow/reroute_open.tcl -- "settings=$(TRIM_SETTINGS)"
 $(TOP)/trim.odb: export CORNERS := slow typ fast
 $(TOP)/trim.odb: export TRIM_INPUT := fix
 $(TOP)/trim.odb: export TRIM_SETUP_MARGIN := $(word 2,$(TRIM_SETTINGS))
@@ -270,6 +273,10 @@ $(TOP)/trim.odb: export TRIM_SPLIT_DISTANCE := $(word 10,$(TRIM_SETTINGS))
 $(TOP)/trim.odb: $(TOP)/fix.odb $(TOP)/trim.sum
 	$(call openroad_stage,flow/extract.tcl,trim_extract,EXTRACT_INPUT=fix)
 	$(call openroad_stage,flow/eco_trim.tcl,trim)
+	$(call openroad_stage,flow/extract.tcl,trim_open_extract,EXTRACT_INPUT=trim)
+	$(call openroad_stage,flow/reroute_open.tcl,trim_open,OPEN_INPUT=trim OPEN_MODE=repair)
+	$(call openroad_stage,flow/extract.tcl,trim_check_extract,EXTRACT_INPUT=trim)
+	$(call openroad_stage,flow/reroute_open.tcl,trim_check,OPEN_INPUT=trim OPEN_MODE=check)
 
 $(PARTITION)/%: export FINAL_INPUT := eco
 $(TOP)/%: export FINAL_INPUT := trim
