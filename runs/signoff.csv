@@ -14,16 +14,16 @@ corr_partition,timed_endpoints,39252
 corr_partition,wire_length_um,1.68807e+06
 corr_top,bench_idle_end_ns,298425
 corr_top,bench_refit_cycles,28808
-corr_top,cell_area_um2,1.03976e+06
+corr_top,cell_area_um2,1.03981e+06
 corr_top,core_area_um2,8.55871e+06
 corr_top,die_area_um2,8.55871e+06
 corr_top,excepted_endpoints,84
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.057919
+corr_top,hold_slack_ns,0.057931
 corr_top,max_delays_ns,7.35
 corr_top,period_ns,7.35
-corr_top,power_mw,239.435
-corr_top,setup_slack_ns,-0.072291
+corr_top,power_mw,239.445
+corr_top,setup_slack_ns,0.03388
 corr_top,synth_cells,43078
 corr_top,timed_endpoints,38955
-corr_top,wire_length_um,5.1339e+06
+corr_top,wire_length_um,5.13407e+06
