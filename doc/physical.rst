@@ -5,7 +5,7 @@ The block is built in two levels on IHP SG13G2.
 One hardened ``corr_partition`` layout is placed four times around a vertical estimator spine in ``corr_top``, and a north strip across the full width holds the register bus, the tracker and the two 256x64 macros.
 The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script for each stage with a database saved after each, driven by ``make``.
 All sizes below follow from the current netlists, and the floorplan scripts derive them again whenever the netlist changes.
-As-built figures are those of release 1.2 (run 50) unless another run is named.
+As-built figures are those of the current layout, run 52, unless another run is named. Run 52 added the top's trim stage to run 51's build, so the partition and every top stage before the trim are run 51's.
 
 Partition floorplan
 -------------------
@@ -51,7 +51,7 @@ Starting utilization is the standard-cell area of the scan-inserted netlist plus
 The floorplan script measures the cell area after removing the ABC buffers and adds the growth of every flop to its scan version (``sg13g2_dfrbpq_1`` 48.99 um2 to ``sg13g2_sdfrbpq_1`` 63.50 um2).
 The core keeps the 1,360 : 1,105 shape of the first plan, its width is rounded up to whole sites (0.48 um) and its height to whole rows (3.78 um), and the die adds 4.80 um at the sides and 3.78 um at the top and bottom.
 
-For the netlist of release 1.2, run 50 (``CHANNELS`` = 5):
+For the netlist of run 51 (``CHANNELS`` = 5):
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Item
      - Value
    * - Top cell area at the floorplan, with the scan flops' growth, without partitions
-     - 761,315 um2
+     - 760,451 um2
    * - Macro area in the strip
      - 186,361 um2
    * - Spine width
@@ -127,9 +127,9 @@ The first outline used 52%, as in the partitions. Scan, the clock tree and repai
    * - Die
      - 3,202.56 x 2,672.46 um (1.198 : 1)
    * - Starting utilization of spine, strip and channels
-     - 38.10%
+     - 38.06%
 
-These figures are those of release 1.2, run 50 (``floorplan.log`` and ``starting_utilization.txt`` of the top).
+These figures are those of run 51, whose floorplan run 52 keeps (``floorplan.log`` and ``starting_utilization.txt`` of the top).
 The first plan had a spine of 250 um, a strip of 230 um and a die of 2,970 x 2,470 um.
 
 Top pins are placed on Metal2 to Metal5 by interface:
@@ -315,40 +315,40 @@ Insertion is the mean of the early and the late arrival, so the 5% derates do no
      - 4.05 +/- 0.15
      - 2.15 +/- 0.10
 
-Release 1.2 (run 50) measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
+Run 52 measured the routed trees with ``make clock-tree``, over both levels with extracted parasitics, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Budget, slow
-     - Run 50, slow
+     - Run 52, slow
      - Budget, fast
-     - Run 50, fast
+     - Run 52, fast
    * - Partition registers from the port
      - 4.05
-     - 3.685 to 3.956
+     - 3.619 to 3.958
      - 2.15
-     - 1.617 to 1.724
+     - 1.586 to 1.726
    * - Top's own registers
      - 4.05 +/- 0.15
-     - 3.645 to 4.142, mean 3.835
+     - 3.705 to 4.211, mean 3.872
      - 2.15 +/- 0.10
-     - 1.557 to 1.858, mean 1.647
+     - 1.589 to 1.839, mean 1.659
    * - Every ``clk_core`` register, skew
      - 0.5 (aim)
-     - 0.497
+     - 0.592
      - 
-     - 0.300
+     - 0.252
    * - ``clk_axi`` from the top's ``clk_core`` mean
      - 0.7
-     - 0.057
+     - 0.171
      - 0.7
-     - 0.052
+     - 0.046
 
-Every partition register arrives before its budget at both corners, and the registers of the four partitions lie within 0.27 ns of each other at slow.
-The top's own registers spread wider, and the earliest of them arrive 0.255 ns ahead of the budget's band at slow.
-The latest register of both levels is one of the top's (``u_register_block.dump_capture[26]``), and the skew of 0.497 ns at slow is within the 0.5 ns aim below.
+Every partition register arrives before its budget at both corners, and the registers of the four partitions lie within 0.34 ns of each other at slow.
+The top's own registers spread wider. At slow the earliest of them arrive 0.195 ns ahead of the budget's band and the latest 0.011 ns after it.
+The latest register of both levels is one of the top's (``part_sample_epoch``), and the skew of 0.592 ns at slow is over the 0.5 ns aim below but within the specification's 0.7 ns.
 
 The aim is at most 4.6 ns of insertion and 0.5 ns of skew at the slow corner over every ``clk_core`` register of both levels, which leaves 0.5 ns and 0.2 ns under the specification's 5.1 ns and 0.7 ns.
 The 4.05 ns leaves 0.55 ns for routing and for the difference between the estimate and the extracted wire.
@@ -408,7 +408,7 @@ Top grid:
 - The TopMetal2 straps reach the west and east edges, and their ends there are the top's ``VDD`` and ``VSS`` pins. The sign-off configuration gives the same ends as ``power.sources``.
 
 Both levels are checked with ``check_power_grid`` on ``VDD`` and ``VSS`` after placement.
-The drop itself is measured by sign-off's ``ir`` check at each level. Release 1.2 (run 50) gives 0.070% in the partition against its 1.5% share and 0.195% at the top against its 1.0%.
+The drop itself is measured by sign-off's ``ir`` check at each level. Run 51 gives 0.070% in the partition against its 1.5% share, and run 52 gives 0.198% at the top against its 1.0%.
 
 Scan chains
 -----------
@@ -440,7 +440,7 @@ A chain never ends on a synchronizer's first stage (``u_first`` of a ``sync_cell
      - chain 38 ``clk_axi``, chain 39 ``clk_sample``
      - 154 and 91
 
-The lengths are those of release 1.2 (run 50).
+The lengths are those of the partition of run 51 and the top of run 52.
 
 Flow
 ----
@@ -757,6 +757,7 @@ At the top a last stage mends what the fix passes leave (``flow/eco_trim.tcl``),
 
 The buffers of the first kind are timed in the stage with hand-set parasitics as in the fix stage (the leaf driver keeps its extracted model, the flop's Elmore delay moves to the buffer input, and the buffer's output net gets 1 fF). The other two changes are judged by the final stage's extraction.
 The changed cells are legalized with every other cell locked, their nets are routed again, and the antenna rounds and the fill are repeated as in the fix stage.
+The detailed router can leave a net in two pieces and report no violation, as it did in run 52 with a clock pad net at the ``clk_core`` port. After the stage's extraction every driver whose net is only partly annotated is therefore routed again (``flow/reroute_open.tcl``), and a second extraction must find no such driver, or the stage fails.
 
 Repair margins
 ^^^^^^^^^^^^^^
@@ -922,7 +923,7 @@ The check fails when a port is timed on one side only, or when a slack differs b
 The tolerance follows from how the model is built.
 An input's setup and hold arcs are scalars, taken at the same driver, slew and clock edge that the block session uses, so they differ only by the rounding of the Liberty numbers (10 fs).
 An output's delay is a table over seven loads, and 20 fF lies between its first two points (1 fF and 46.8 fF), where linear interpolation of a gently curved delay is at most a few picoseconds off.
-Run 50 gave at most 0.1 ps at the inputs and 1.6 ps at the outputs, at every corner, over 522 checks (setup and hold at 115 inputs and 146 outputs), as run 49's build had.
+Run 52 gave at most 0.1 ps at the inputs and 1.3 ps at the outputs, at every corner, over 522 checks (setup and hold at 115 inputs and 146 outputs). Runs 49 and 50 gave up to 1.6 ps at the outputs.
 A limit of 5 ps is three times the largest interpolation error seen and still well below any fault that matters, such as a lost arc or a driver counted twice.
 
 Two limits of the view came out of the check and are stated in the integration notes.

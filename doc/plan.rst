@@ -247,13 +247,13 @@ The ratio is measured on the final netlist with extracted parasitics, at the cor
 Full-load power is the standard-cell power of the workload run (total power less macro power).
 Idle power is that of the ``idle`` bench run up to its ``idle_end_ns`` figure, computed the same way.
 The ratio must be at most 0.15.
-``make idle-power`` computes it. It gave 9.90% on the frozen RTL in run 13, 8.93% after the clock gating changes in run 38, and 8.90% on release 1.2 (run 50).
+``make idle-power`` computes it. It gave 9.90% on the frozen RTL in run 13, 8.93% after the clock gating changes in run 38, 8.90% on release 1.2 (run 50) and 9.07% on the current layout (run 52).
 
 As built
 --------
 
-Release 1.2 is built by ``make release`` from a clean clone of commit b27313b in run 50.
-Its figures stand beside the plan's below, and the physical design notes give the derivations.
+The current layout is that of run 52. Run 51 built both levels from a fresh clone of commit ae521d2, and run 52 added the top's trim stage on that build. The partition's figures are therefore run 51's.
+These figures stand beside the plan's below, and the physical design notes give the derivations.
 The sizes follow the plan's rules on the measured netlists, so the die grew with the cell counts.
 
 .. list-table::
@@ -262,7 +262,7 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
 
    * - Item
      - Plan
-     - Run 50
+     - Run 52
    * - Partition cells after synthesis
      - about 16,500 at six channels, 8,300 flops
      - 24,352 at five channels, 7,748 flops
@@ -271,7 +271,7 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
      - 1,356.48 x 1,103.76 um, 51.92% at the start and 60.42% after routing
    * - Top cells of its own
      - 13,000 in the specification, 38,000 in the corrected plan
-     - 43,283
+     - 43,078
    * - Die
      - 2,970 x 2,470 um (7.34 mm2)
      - 3,202.56 x 2,672.46 um (8.56 mm2)
@@ -280,22 +280,22 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
      - 470.40 um, 423.36 um and 26.46 um
    * - Top utilization in spine, strip and channels
      - 40% at the start
-     - 38.10% at the start, 49.55% after routing
+     - 38.06% at the start, 49.32% after routing
    * - ``clk_core`` insertion at slow
      - 4.05 ns by the budget, aim at most 4.6 ns
-     - 3.645 to 4.142 ns, the partitions' registers 3.685 to 3.956 ns
+     - 3.619 to 4.211 ns, the partitions' registers 3.619 to 3.958 ns
    * - ``clk_core`` skew at slow
      - aim 0.5 ns, limit 0.7 ns
-     - 0.497 ns
+     - 0.592 ns
    * - ``clk_axi`` against the top's ``clk_core`` registers
      - within 0.7 ns
-     - 0.057 ns at slow, 0.052 ns at fast
+     - 0.171 ns at slow, 0.046 ns at fast
    * - Static IR drop
      - 1.5% in a partition, 1.0% at the top
-     - 0.070% and 0.195%
+     - 0.070% and 0.198%
    * - Idle power
      - at most 15%
-     - 8.90%
+     - 9.07%
    * - ``refit_cycles``
      - 19,200 to 57,600 estimated, at most 136,000
      - 28,808
@@ -304,12 +304,13 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
      - 969 in the partition, 1,212 at the top
    * - Setup at slow
      - no violation
-     - partition +0.413 ns, top +0.012 ns
+     - partition +0.410 ns, top +0.034 ns
    * - Hold
      - no violation
-     - partition +0.051 ns, top +0.048 ns
+     - partition +0.032 ns, top +0.058 ns
 
-Release 1.2 passes sign-off at both levels.
+Both levels of the current layout pass sign-off, with ``--record`` and under the release bars (``make release`` on run 52's build).
+Release 1.2 (run 50) is the last release.
 Release 1.1 (run 38) was not signed off, because its top missed setup at slow and the slew limit on one net (runs table, run 38).
 
 Documents

@@ -310,6 +310,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - ECO: 233 cells changed, 497 nets routed again; fix pass: 5 resized cells and 4 buffers; top slew over at one macro pin and clock slew over at two register pins
      - ``top_fixes_layout.rst``
+   * - 52
+     - ``corr_top``, the trim stage (commits 30300f8 and fccbd01) added by make on run 51's build, 8 threads; five trials; sign-off and own checks by ``make release`` on the same build
+     - sign-off of both levels and every own check; partition SIGNOFF PASS (29, then 30); top SIGNOFF PASS (30, then 31); ``signoff: every level and own check passed``
+     - partition +0.410 (run 51's layout), top +0.034 (sign-off, slow; ``held_restart`` to ``fit_delay2[12]``); +0.034 at the final stage
+     - 0 failing endpoints
+     - partition +0.032, top +0.058 (fast)
+     - 0
+     - 0
+     - trim: 2 clock delay buffers, 1 driver upsized, 1 clock leaf split, 9 nets routed again, 1 open net routed again; top cell area 1,039,810 um2
+     - ``top_trim.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -590,6 +600,7 @@ On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit 98fb2b5, which holds every record of run 49, with only ``PATH`` and an empty ``HOME`` in the environment, it took 17 min 35 s and passed; the commit after it adds only this line.
 On a clean clone of commit 35bc9cc, which holds run 49's record, it took 21 min 55 s beside the release-bar runs on run 49's build and passed; the commits after it change only run records and the README.
+On a clean clone of commit fccbd01, which adds the trim stage, with only ``PATH`` and an empty ``HOME``, it took 25 min 59 s beside run 52's own checks and passed; the commits after it change only ``signoff/pending``, run records, the README, documents and the picture.
 On a clean clone of commit 2f25c16, which holds the top fixes, their tests and run 51's pending rows, with only ``PATH`` and an empty ``HOME``, it took 25 min 54 s beside run 51's own checks and passed; the commits after it change the README, run records, pictures and ``signoff.csv``.
 On a clean clone of commit f507201 (release 1.2, tag ``v1.2``), with only ``PATH`` and an empty ``HOME`` in the environment, it took 15 min 37 s and passed; the commit after it adds only this line.
 On a clean clone of commit 193ef20, which holds run 47's record, it took 18 min 32 s beside run 49 and passed; the commits after it change only documents, run records, ``runs/signoff.csv`` and the pictures.

@@ -5,29 +5,29 @@ It tracks 20 GPS L1 C/A channels, ten satellites each with a second window offse
 The top holds the sample crossing from the 34 MHz ADC clock, the AXI4-Lite register bus, the estimator that fits two replica peaks to each channel every 1 ms epoch, the tracker that flags distortion, and the 64-bit result stream.
 A sky130 build (`corr_top_sky130`) is kept as a synthesized reference that runs the same testbench cycle for cycle.
 
-<img src="runs/corr_top_final.png" alt="corr_top after routing, run 51" width="480">
+<img src="runs/corr_top_final.png" alt="corr_top after routing, run 52" width="480">
 
 The specification is under `doc/`: the plan (*Highworth-CORR*), *Highworth-CORR interfaces*, *Physical design* and *Integration notes*.
 
 ## Targets
 
-Every measured figure comes from run 51, the layout of the current design (commit ae521d2 and later), unless the row says otherwise.
+Every measured figure comes from run 52, the layout of the current design: the partition and the top up to its fix passes are run 51's clean build of commit ae521d2, and the top's trim stage (commit fccbd01) was added on that build. Partition figures are run 51's, since run 52 changed nothing in the partition.
 
-| Target | Specification | Measured in run 51 | Check |
+| Target | Specification | Measured in run 52 | Check |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 220 ps uncertainty (320 ps between `clk_core` and `clk_axi`) | 7.35 ns, no violation | partition +0.410 ns; top **-0.072 ns** at 2 of 15,580 endpoints (`u_estimator.u_divide.g_lane[2].bits[0]`, `fit_delay2[0]`) | sign-off `slack` |
+| Setup at slow, 5% OCV, 220 ps uncertainty (320 ps between `clk_core` and `clk_axi`) | 7.35 ns, no violation | partition +0.410 ns, top +0.034 ns (`u_estimator.u_control.held_restart` to `fit_delay2[12]`) | sign-off `slack` |
 | Hold at fast and typical, 50 ps (150 ps between `clk_core` and `clk_axi`) | no violation | partition +0.032 ns, top +0.058 ns (fast) | sign-off `slack` |
-| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met; port registers within 0.108 ns (partition) and 0.239 ns (top) of their mean | sign-off `slack`, `clocks` |
+| Port budgets (samples 10.3 ns, AXI 6.6 ns, results 3.7 ns) | met at mean clock arrival | met; port registers within 0.108 ns (partition) and 0.238 ns (top) of their mean | sign-off `slack`, `clocks` |
 | Outline | 1.2 : 1 | 3,202.56 x 2,672.46 um (1.198) | floorplan |
 | Die area | partition 1,534,000 um2, top 8,645,000 um2 at most | 1,518,152 um2 and 8,558,713 um2 | sign-off `goals` |
 | Partition utilization at the start | 52% | 51.92% (60.42% routed) | `make utilization` |
 | Top utilization (spine, strip, channels) | not set | 38.06% at the start, 49.32% routed | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
 | Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (143 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | slow 3.619 to 4.209 ns, skew 0.590 ns (partition registers 3.619 to 3.959 ns), fast 1.586 to 1.837 ns, skew 0.251 ns | `make clock-tree` |
-| `clk_axi` against the top's `clk_core` | within 0.7 ns | 0.166 ns at slow, 0.044 ns at fast | `make clock-tree` |
-| Clock slew at the registers | at most 150 ps | partition 78.2 ps; top **191.1 ps** at 2 of 7,554 pins (typical) | sign-off `clocks` |
-| Idle power | at most 15% of full-load standard-cell power | 9.06% (26.05 mW against 287.37 mW) | `make idle-power` |
+| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | slow 3.619 to 4.211 ns, skew 0.592 ns (partition registers 3.619 to 3.958 ns), fast 1.586 to 1.839 ns, skew 0.252 ns | `make clock-tree` |
+| `clk_axi` against the top's `clk_core` | within 0.7 ns | 0.171 ns at slow, 0.046 ns at fast | `make clock-tree` |
+| Clock slew at the registers | at most 150 ps | partition 78.2 ps, top 117.8 ps (typical) | sign-off `clocks` |
+| Idle power | at most 15% of full-load standard-cell power | 9.07% (26.05 mW against 287.38 mW) | `make idle-power` |
 | Static IR drop | 1.5% partition, 1.0% top | 0.070% and 0.198% | sign-off `ir` |
 | Refit cycles (20 channels, eight iterations) | at most 136,000 | 28,808 | sign-off `bench` (`workload`) |
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
@@ -35,36 +35,38 @@ Every measured figure comes from run 51, the layout of the current design (commi
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969, top 40 chains, longest 1,212, shift simulation passes | `make scan-shift` |
 | Mutants caught by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%, top 86.7% and 95.0% | sign-off `mutants` |
 | RTL outside the wrappers, both kits | identical | identical | `make port-rtl` |
-| sky130 netlist against the synthesized and final IHP netlists | equal cycle for cycle, equal flops | flops equal (38,546 on each, synthesized and final netlists); the five bench traces on the synthesized IHP netlist pass, and their comparison with sky130 had not ended when this was written | `make port-netlist` |
+| sky130 netlist against the synthesized and final IHP netlists | equal cycle for cycle, equal flops | equal flops (38,546), and the five bench traces of the synthesized and final IHP netlists equal sky130's cycle for cycle | `make port-netlist` |
 
 ## Status
 
-The current design is **not signed off**.
+The current design is **signed off** on run 52's layout: `make release` on run 52's build (commit fce3846, 15:35 to 18:17 UTC, 2 h 42 min, no flow stage rebuilt) ended with `signoff: every level and own check passed`.
 Commit ae521d2 mends two faults of the top (a register access after a strobe waited without limit while the sample stream was stopped, and records were sent under a later epoch's header after `est_enable` was cleared) and times 0.10 ns of pin skew between `clk_core` and `clk_axi`, so the top was laid out again in run 51 (`runs/top_fixes_layout.rst`).
+That layout missed setup at two estimator endpoints, slew at one macro pin and clock slew at two register pins, so a trim stage after the top's fix passes (commits 30300f8 and fccbd01) mends them on the routed database in run 52 (`runs/top_trim.rst`).
 
 | Level | With `--record` | Under the release bars |
 |---|---|---|
 | `corr_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `corr_top` | SIGNOFF FAIL, 27 passed; failed: clocks, electrical; open: slack | SIGNOFF FAIL, 27 passed; failed: slack, clocks, electrical, record |
+| `corr_top` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 
-The top misses three bars, each listed in `signoff/pending` with its figure: setup at slow (-0.072 ns at two estimator endpoints), slew at one input pin of the tracker history macro (0.646 ns against 0.595 ns), and clock slew at two register clock pins (191.1 ps against 150 ps at typical).
-The own flat-timing check sees the same setup miss.
-Every other own check that had ended passes and rejects its bad cases, among them the clock tree (skew 0.590 ns at slow), idle power (9.06%) and the check of the top's Liberty views (522 port checks a corner within 1.3 ps).
-The sky130 comparison of `make port-netlist` had not ended when this was written (its flop counts are equal).
+Every own check passed in that run and each of its bad cases failed: flat timing (six sessions, worst +0.034 ns setup and +0.048 ns hold), the clock tree, scan shift at both levels, four-state, idle power, utilization, port-rtl, port-netlist (five traces of the final IHP netlist equal sky130's), the top's LEF and the top's Liberty views (522 port checks a corner within 1.3 ps).
 The sky130 reference passes its bench, 17 of 17.
+`signoff/pending` is empty.
 
-Release 1.2 (tag `v1.2`, commit f507201, run 50) is the last signed-off state, with both faults above still in it.
+Release 1.2 (tag `v1.2`, commit f507201, run 50) is the last release, with both faults above still in it.
 Earlier releases, the changes in each release and the review findings are in `runs/release_notes.rst`.
 
 What stays open:
 
-- The three misses of run 51 above. Both setup endpoints have their capture clock 0.56 and 0.40 ns earlier than their launch clock, with hold and downstream margin for a later one, so a scripted ECO that delays those two clocks is the next step.
+- The top's setup margin is +0.034 ns and its hold margin +0.058 ns. Run 52's build is run 51's clean build of ae521d2 carried forward by make to the trim stage, so `make release` in one go from a clean clone has not been made for this state, and the trim stage has run on no other database.
+- The trim stage repeats some procedures of the fix stage (`flow/eco_trim.tcl` beside `flow/eco_fix.tcl`) instead of sharing them, so that the earlier ECO stages keep their checksums.
+- The detailed router can leave a net open without reporting it (run 52, trial 4). The trim stage finds and routes such nets again; the earlier stages have no such check, and sign-off's `routing` and `lvs` catch one.
 - The ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 44, 49 and 51), and the first fix pass keeps its result even when its reroute makes it worse.
 - Two clean builds of the same partition flow differ by a few picoseconds (runs 47 and 49, and runs 50 and 51), cause not found.
 - Surviving mutants (top 4 of 30 and 1 of 20, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
 - The twelve bench runs take 43 to 50 s together on this machine, over the 40 s that sign-off asks for (a note, not a failure).
 - The top's Liberty view carries no OCV derate, and its input arcs contain the delay of the `sg13g2_buf_4` port driver, so a driving cell on its inputs counts it twice. *Integration notes*, section Using the Liberty views, gives the rules.
-- The partition bench does not place a `cfg_req` two cycles before a marker, which the top now sends while the sample stream is stopped (*Highworth-CORR interfaces*, section Partition ports).
+- The partition bench does not place a `cfg_req` two cycles before a marker, which the top now sends while the sample stream is stopped (*Highworth-CORR interfaces*, section Partition ports). The top bench's stopped-stream case does not check the enable semantics of a write at a restart.
+- A fresh checkout writes both GDS files again, because their rule follows the date of `flow/gds.py` and not its content.
 
 ## Hand-off views
 
