@@ -264,7 +264,7 @@ The core side starts reading the sample FIFO when it holds four samples, and the
 All four partitions receive each sample in the same core cycle, with ``sample_valid`` high for that cycle.
 
 - Underflow: the FIFO is empty when a read is due. ``STATUS`` [1] is set, the stream stops, and reading restarts when the FIFO again holds four samples. ``clk_sample`` may stop outside a reset, which gives an underflow.
-- Overflow: a sample arrives while the FIFO is full as seen from the write side. The sample is dropped, ``STATUS`` [0] is set, and the core side discards samples until the FIFO holds four, then reads on.
+- Overflow: a sample arrives while the FIFO is full as seen from the write side. The sample is dropped, ``STATUS`` [0] is set, and the stream stops while the core side discards samples until the FIFO holds four, then reads on.
 - Restart: after a reset of either domain the FIFO starts empty. Let ``u`` be the first ``clk_sample`` edge at which ``rst_sample_n`` is sampled high after it was low, and ``v`` the first ``clk_sample`` edge at which ``rst_core_n`` is sampled high after it was low (a reset that did not take part is left out). The first sample sent is the one on ``sample_i`` and ``sample_q`` at ``clk_sample`` edge ``u+4`` or ``v+2``, whichever is later.
 
 Each of these marks the epoch in progress invalid.
@@ -726,7 +726,7 @@ Where the order is free, the testbench must accept either outcome.
    * - AXI read complete while a write still waits for its address or data
      - The read is forwarded first.
    * - Channel-window access and a strobe
-     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle). For strobes merged into one marker, ``s`` is the first of them. A pending marker holds accesses back only while the sample stream runs. While it is stopped (section Sample stream) an access acts at once and before the marker, which is sent with the first sample after the restart, and an access that the marker holds back when the stream stops then goes ahead of it. For the first access forwarded after ``rst_axi_n``, which may wait for an abandoned access, the order is free.
+     - An access forwarded at AXI edge ``f`` acts before the marker of a strobe sampled at edge ``s`` if ``f < s``, and after that marker if ``f >= s`` (it waits until 16 cycles after the marker cycle). For strobes merged into one marker, ``s`` is the first of them. A pending marker holds accesses back only while the sample stream runs. While it is stopped (section Sample stream) an access acts at once and before the marker, which is sent with the first sample read when the stream runs again, and an access that the marker holds back when the stream stops then goes ahead of it. For the first access forwarded after ``rst_axi_n``, which may wait for an abandoned access, the order is free.
    * - Channel-window write and an ``enable`` change in the same epoch
      - The last write before the marker counts.
    * - Dump-window read and the dump writer on one partition
