@@ -600,6 +600,7 @@ On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit 98fb2b5, which holds every record of run 49, with only ``PATH`` and an empty ``HOME`` in the environment, it took 17 min 35 s and passed; the commit after it adds only this line.
 On a clean clone of commit 35bc9cc, which holds run 49's record, it took 21 min 55 s beside the release-bar runs on run 49's build and passed; the commits after it change only run records and the README.
+On a clean clone of commit 8027e76, which changes only the interface specification after run 52, with only ``PATH`` and an empty ``HOME``, it took 26 min 30 s and passed; the commit after it adds only this line.
 On a clean clone of commit f6ffbc3, which holds run 52's release record, with only ``PATH`` and an empty ``HOME``, it took 26 min 20 s and passed; the commit after it adds only this line.
 On a clean clone of commit fccbd01, which adds the trim stage, with only ``PATH`` and an empty ``HOME``, it took 25 min 59 s beside run 52's own checks and passed; the commits after it change only ``signoff/pending``, run records, the README, documents and the picture.
 On a clean clone of commit 2f25c16, which holds the top fixes, their tests and run 51's pending rows, with only ``PATH`` and an empty ``HOME``, it took 25 min 54 s beside run 51's own checks and passed; the commits after it change the README, run records, pictures and ``signoff.csv``.
