@@ -166,12 +166,17 @@ module estimator_control #(
   logic [31:0]        held_delay;
   logic               held_unresolved;
   logic               held_restart;
+  logic [15:0]        resume1;
   logic [15:0]        start1;
   logic [15:0]        start2;
   logic signed [17:0] restart2;
 
-  assign start1 = clamp_start(held_restart ? held_init[15:0] : held_delay[15:0]);
-  assign restart2 = 18'($signed({1'b0, start1})) + 18'($signed(search_offset));
+  // The secondary restart sum is used only when the record is not a restart, so it adds the offset
+  // to the resumed main delay, and held_restart only selects at the end of the paths into delay1
+  // and delay2.
+  assign resume1 = clamp_start(held_delay[15:0]);
+  assign start1 = held_restart ? clamp_start(held_init[15:0]) : resume1;
+  assign restart2 = 18'($signed({1'b0, resume1})) + 18'($signed(search_offset));
 
   always_comb begin
     if (held_restart) begin
