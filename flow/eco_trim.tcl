@@ -115,6 +115,75 @@ proc resize {inst_name cell} {
   }
 }
 
+# A buffer of its own for one load pin, placed on that pin. The driver keeps its extracted model,
+# with the load's Elmore delay moved to the buffer input, and the buffer output's short net gets
+# 1 fF. Returns the buffer's name.
+proc buffer_load {load_name cell buffer_prefix net_prefix} {
+  set load [get_pins $load_name]
+  set load_iterm [sta::sta_to_db_pin $load]
+  set net [$load_iterm getNet]
+  set driver_iterm [net_driver $net]
+  if {$driver_iterm eq "NULL"} {
+    error "trim: $load_name has no driver"
+  }
+  set driver_name [pin_name $driver_iterm]
+  set driver [get_pins $driver_name]
+  if {[dict exists $::manual $driver_name]} {
+    set models [dict get $::manual $driver_name]
+  } else {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver_iterm} {
+        lappend loads [get_pins [pin_name $iterm]]
+      }
+    }
+    set models [driver_parasitics $driver $loads]
+  }
+  lassign [$load_iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $load] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer_prefix -net_name $net_prefix
+  set short [$load_iterm getNet]
+  set buffer [[net_driver $short] getInst]
+  set buffer_name [$buffer getName]
+  set moved_models {}
+  foreach model $models {
+    lassign $model scene c2 rpi c1 elmores
+    set moved {}
+    foreach {name elmore} $elmores {
+      lappend moved [expr {$name eq $load_name ? "$buffer_name/A" : $name}] $elmore
+    }
+    lappend moved_models [list $scene $c2 $rpi $c1 $moved]
+  }
+  set short_models [lmap model $models {list [lindex $model 0] 0.001 0 0 [list $load_name 0]}]
+  dict set ::manual $driver_name $moved_models
+  dict set ::manual $buffer_name/X $short_models
+  dict set ::buffered $buffer_name [list $load_name $driver_name $models [$net getName]]
+  set_driver_parasitics $driver $moved_models
+  set_driver_parasitics [get_pins $buffer_name/X] $short_models
+  return $buffer_name
+}
+
+# Takes a buffer of buffer_load out again: the load goes back on its net with the driver's own
+# model.
+proc unbuffer_load {buffer_name} {
+  lassign [dict get $::buffered $buffer_name] load_name driver_name models net_name
+  set buffer [$::block findInst $buffer_name]
+  set output [$buffer findITerm X]
+  set short [$output getNet]
+  set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
+  $load_iterm disconnect
+  [$buffer findITerm A] disconnect
+  $output disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $short
+  $load_iterm connect [$::block findNet $net_name]
+  dict unset ::manual $buffer_name/X
+  dict unset ::buffered $buffer_name
+  dict set ::manual $driver_name $models
+  set_driver_parasitics [get_pins $driver_name] $models
+}
+set buffered [dict create]
+
 # USEFUL SKEW
 # An endpoint still under the margin after the fix passes captures on a clock branch that is
 # often several hundred picoseconds earlier than its launch flop's (run 51: 0.56 ns at
@@ -122,12 +191,14 @@ proc resize {inst_name cell} {
 # on the leaf net, the cell that leaves the most setup slack into and out of the flop, as long as
 # hold over the design stays above its margin. The buffer output's short net gets 1 fF, and the
 # leaf driver keeps its extracted model, with the flop's Elmore delay moved to the buffer input.
-set skew_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+# The delay cells reach further than the buffers, for a miss of more than about 0.2 ns, and every
+# endpoint under the margin is tried.
+set skew_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # The endpoints are taken by name first, because a path found before a netlist change is not
 # valid after it.
 set skewed {}
 set skew_endpoints {}
-foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
     -sort_by_slack -slack_max $setup_margin] {
   lappend skew_endpoints [get_full_name [get_property $end endpoint]]
 }
@@ -270,7 +341,18 @@ proc slew_violators {} {
 # In run 51 an sg13g2_buf_1 that the ECO placed drove 76 fF of wire to the tracker history macro's
 # A_DIN[3], at 0.646 ns against the macro's 0.595 ns. The driver of such a pin goes up one size at
 # a time until the pin is under the fraction of its limit, as long as hold stays above its margin.
+# Where that does not reach the fraction (a driver with no larger size, or a wire whose own
+# resistance makes the slew), the driver keeps its cell and the pin gets a buffer of its own, placed
+# on it: the smallest that brings the pin under the fraction, with hold above its margin and setup
+# through the pin above its margin or no worse than before.
 set slew_fraction $::env(TRIM_SLEW_FRACTION)
+set slew_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set slew_buffered 0
+# Worst setup slack of the paths through a pin, or 1e30 where none ends there or passes.
+proc through_slack {pin} {
+  set ends [find_timing_paths -path_delay max -scenes slow -through $pin]
+  return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e30}]
+}
 dict for {pin_name limit} [slew_violators] {
   set pin [get_pins $pin_name]
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -296,12 +378,49 @@ dict for {pin_name limit} [slew_violators] {
     }
   }
   set after [get_property $pin slew_max]
-  puts [format "trim: %s slew %.3f -> %.3f ns (limit %.3f), driver %s %s -> %s" $pin_name $before $after $limit \
-    $inst_name $first [[$inst getMaster] getName]]
-  if {[[$inst getMaster] getName] ne $first} {
-    lappend changed_insts [$inst getName]
-    mark_nets $inst
+  if {$after <= $slew_fraction * $limit} {
+    puts [format "trim: %s slew %.3f -> %.3f ns (limit %.3f), driver %s %s -> %s" $pin_name $before $after $limit \
+      $inst_name $first [[$inst getMaster] getName]]
+    if {[[$inst getMaster] getName] ne $first} {
+      lappend changed_insts [$inst getName]
+      mark_nets $inst
+    }
+    continue
   }
+  if {[[$inst getMaster] getName] ne $first} {
+    resize $inst_name $first
+  }
+  set setup_before [through_slack $pin]
+  set buffer_name [buffer_load $pin_name [lindex $slew_buffers 0] slew_buffer slew_net]
+  set buffer [$block findInst $buffer_name]
+  set chosen ""
+  foreach cell $slew_buffers {
+    if {[[$buffer getMaster] getName] ne $cell} {
+      resize $buffer_name $cell
+    }
+    set slew [get_property $pin slew_max]
+    set input_slew [get_property [get_pins $buffer_name/A] slew_max]
+    set setup [through_slack $pin]
+    set hold [worst_slack min]
+    puts [format "trim: %s through %s, slew %.3f ns (buffer input %.3f ns), setup %.3f ns, hold %.3f ns" \
+      $pin_name $cell $slew $input_slew $setup $hold]
+    if {$slew <= $slew_fraction * $limit && $hold >= $hold_margin \
+        && ($setup >= $setup_margin || $setup >= $setup_before)} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts [format "trim: %s slew %.3f ns (limit %.3f) is left, no driver size or buffer reaches %.0f%% of it" \
+      $pin_name $before $limit [expr {100 * $slew_fraction}]]
+    unbuffer_load $buffer_name
+    continue
+  }
+  puts [format "trim: %s slew %.3f -> %.3f ns (limit %.3f), buffer %s %s on the pin" $pin_name $before \
+    [get_property $pin slew_max] $limit $buffer_name $chosen]
+  incr slew_buffered
+  lappend changed_insts $buffer_name
+  mark_nets $buffer
 }
 
 # CLOCK SLEW
@@ -357,8 +476,29 @@ dict for {net_name pins} $leaves {
       incr sum_y $y
     }
   }
+  # With no sink beyond the split distance, the pins over the target themselves go to the new
+  # buffer, unless they are all of the leaf's sinks.
+  if {[llength $far] == 0} {
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      if {$iterm eq $driver_iterm} {
+        continue
+      }
+      incr sinks
+      if {[pin_name $iterm] in $pins} {
+        lappend far $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == $sinks} {
+      set far {}
+    }
+  }
   if {$parent eq "NULL" || [llength $far] == 0} {
-    puts "trim: $net_name has no sinks beyond the split distance and is left as it is"
+    puts "trim: $net_name has no sinks beyond the split distance, and its pins over the target are all its sinks;\
+      it is left as it is"
     continue
   }
   incr splits
@@ -387,7 +527,8 @@ dict for {net_name pins} $leaves {
   mark_nets $buffer
   dict set changed_nets $net_name 1
 }
-puts "trim: [llength $skewed] clock buffers for skew, $splits leaf nets split, [llength $changed_insts] cells changed"
+puts "trim: [llength $skewed] clock buffers for skew, $slew_buffered slew buffers, $splits leaf nets split,\
+  [llength $changed_insts] cells changed"
 
 # LEGALIZATION
 # Only the changed cells may move. Every other cell is locked while they are legalized, and gets
