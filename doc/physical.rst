@@ -751,11 +751,11 @@ Trim stage
 
 At the top a last stage mends what the fix passes leave (``flow/eco_trim.tcl``), on the fix stage's database and its own extraction:
 
-- A capture flop still under a 0.03 ns setup margin gets a clock buffer of its own on its leaf net. Of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd1_1`` it takes the one that leaves the most setup slack into and out of the flop, as long as hold over the design stays at 0.03 ns or more. In run 51 both remaining misses captured on clock branches 0.56 and 0.40 ns earlier than their launch flops, on paths that no sizing or buffering shortened, while paths from those flops had +2.79 and +0.67 ns.
-- A pin over its slew limit gets a larger driver, one size at a time, until it is under 85% of its limit, as long as hold stays at 0.03 ns or more.
-- A register clock pin over 0.13 ns of slew at typical (sign-off's limit is 150 ps) has its leaf split. The sinks more than 300 um from the leaf driver move to a new buffer of the same cell at their centre, driven from the net above the leaf driver's own driver.
+- Every capture flop still under a 0.03 ns setup margin gets a clock buffer of its own on its leaf net. Of ``sg13g2_buf_1``, ``sg13g2_buf_2`` and the three delay cells ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1`` it takes the one that leaves the most setup slack into and out of the flop, as long as hold over the design stays at 0.03 ns or more. Such endpoints capture on clock branches that can be several hundred picoseconds earlier than their launch flops' (0.56 and 0.40 ns in run 51), on paths that no sizing or buffering shortened.
+- A pin over its slew limit gets a larger driver, one size at a time, until it is under 85% of its limit, as long as hold stays at 0.03 ns or more. Where no size reaches that (a driver without a larger size, or a wire whose own resistance makes the slew), the driver keeps its cell and the pin gets a buffer of its own placed on it, the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` that brings the pin under 85% with hold at 0.03 ns or more and setup through the pin at 0.03 ns or more, or no worse than before.
+- A register clock pin over 0.13 ns of slew at typical (sign-off's limit is 150 ps) has its leaf split. The sinks more than 300 um from the leaf driver move to a new buffer of the same cell at their centre, driven from the net above the leaf driver's own driver. Where no sink lies that far, the pins over 0.13 ns move instead, unless they are all of the leaf's sinks.
 
-The buffers of the first kind are timed in the stage with hand-set parasitics as in the fix stage (the leaf driver keeps its extracted model, the flop's Elmore delay moves to the buffer input, and the buffer's output net gets 1 fF). The other two changes are judged by the final stage's extraction.
+The buffers of the first two kinds are timed in the stage with hand-set parasitics as in the fix stage (the driver keeps its extracted model, the load's Elmore delay moves to the buffer input, and the buffer's output net gets 1 fF). The leaf splits are judged by the final stage's extraction.
 The changed cells are legalized with every other cell locked, their nets are routed again, and the antenna rounds and the fill are repeated as in the fix stage.
 The detailed router can leave a net in two pieces and report no violation, as it did in run 52 with a clock pad net at the ``clk_core`` port. After the stage's extraction every driver whose net is only partly annotated is therefore routed again (``flow/reroute_open.tcl``), and a second extraction must find no such driver, or the stage fails.
 
