@@ -320,6 +320,46 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - trim: 2 clock delay buffers, 1 driver upsized, 1 clock leaf split, 9 nets routed again, 1 open net routed again; top cell area 1,039,810 um2
      - ``top_trim.rst``
+   * - 53
+     - Both levels by ``make THREADS=12 views`` from a clean clone, moved forward before the top's synthesis and before its trim stage, so that every stage ran on the content of commit b95bac9 (the restart-sum change and the wider trim stage), 12 threads; then ``make release`` on the same build
+     - partition SIGNOFF PASS (29, with ``--record``); the top's recorded run had passed ``slack``, ``electrical``, ``clocks``, ``lvs``, ``routing`` and ``power`` when last read; no verdict, since the machine was replaced before the run ended and the build and logs were lost
+     - partition +0.341, top +0.058 at the final stage (``u_divide.divisor_3x[31]``); -0.209 at global route, -0.223 after the ECO's estimate
+     - not read
+     - partition +0.048, top +0.026 at the final stage (fast, ``u_divide.divisor_3x[30]/SCD``)
+     - 0
+     - not read
+     - trim: 4 clock delay buffers, 1 driver upsized, no slew buffer, no leaf split; starting utilization 38.08%
+     - ``clean_rebuild.rst``
+   * - 54
+     - ``corr_top`` of commit 0a51a5d, unchanged, by ``make THREADS=4 build/flow/corr_top/fix.odb`` from a clean clone, on a copy of run 53's partition
+     - none
+     - the same as run 51 from global route to the first fix pass
+     - not run
+     - the same as run 51
+     - 0
+     - not run
+     - shows that 0a51a5d gives run 51's layout at 4 threads as at 12
+     - ``clean_rebuild.rst``
+   * - 55
+     - Both levels by ``make THREADS=12 SIGNOFF_THREADS=5 release`` from a clean clone of commit b95bac9, in one go, on the replacement machine
+     - not reached when recorded (the run was at the top's ECO stage)
+     - the same as run 53 from the partition to the top's ECO estimate (-0.223)
+     - not reached
+     - the same as run 53 to the ECO
+     - 0
+     - not reached
+     - detailed route of the top took 2 h 8 min beside run 56
+     - ``clean_rebuild.rst``
+   * - 56
+     - ``corr_top`` of commit 0a51a5d, unchanged, by ``make THREADS=3 build/flow/corr_top/fix.odb`` under ``nice``, beside run 55, on a copy of run 55's partition
+     - none
+     - the same as run 51 to global route (-0.957, then -0.181)
+     - not run
+     - the same as run 51 to global route
+     - 0
+     - not run
+     - stopped in its detailed route to leave the machine to run 55
+     - ``clean_rebuild.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -596,6 +636,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit b95bac9, which holds the restart-sum change and the wider trim stage, with only ``PATH`` and an empty ``HOME``, it took 21 min 49 s beside run 53's sign-off and passed; the commits after it change only run records, the README and documents.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit 98fb2b5, which holds every record of run 49, with only ``PATH`` and an empty ``HOME`` in the environment, it took 17 min 35 s and passed; the commit after it adds only this line.
