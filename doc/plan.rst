@@ -247,12 +247,12 @@ The ratio is measured on the final netlist with extracted parasitics, at the cor
 Full-load power is the standard-cell power of the workload run (total power less macro power).
 Idle power is that of the ``idle`` bench run up to its ``idle_end_ns`` figure, computed the same way.
 The ratio must be at most 0.15.
-``make idle-power`` computes it. It gave 9.90% on the frozen RTL in run 13, 8.93% after the clock gating changes in run 38, 8.90% on release 1.2 (run 50) and 9.07% on the current layout (run 52).
+``make idle-power`` computes it. It gave 9.90% on the frozen RTL in run 13, 8.93% after the clock gating changes in run 38, 8.90% on release 1.2 (run 50) and 9.07% on run 52's layout, the last that passed sign-off.
 
 As built
 --------
 
-The current layout is that of run 52. Run 51 built both levels from a fresh clone of commit ae521d2, and run 52 added the top's trim stage on that build. The partition's figures are therefore run 51's.
+The figures below are those of run 52, the last layout that passed sign-off, made before the restart-sum change in ``estimator_control`` (commit fb2fcd8) and the wider trim stage (commit 5aa5e56); the layout of the current design (runs 53 and 55) has no complete sign-off run yet. Run 51 built both levels from a fresh clone of commit ae521d2, and run 52 added the top's trim stage on that build. The partition's figures are therefore run 51's.
 These figures stand beside the plan's below, and the physical design notes give the derivations.
 The sizes follow the plan's rules on the measured netlists, so the die grew with the cell counts.
 
@@ -309,7 +309,7 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
      - no violation
      - partition +0.032 ns, top +0.058 ns
 
-Both levels of the current layout pass sign-off, with ``--record`` and under the release bars (``make release`` on run 52's build).
+Both levels of run 52's layout pass sign-off, with ``--record`` and under the release bars (``make release`` on run 52's build). The current design has no sign-off verdict yet (README, section Status).
 Release 1.2 (run 50) is the last release.
 Release 1.1 (run 38) was not signed off, because its top missed setup at slow and the slew limit on one net (runs table, run 38).
 

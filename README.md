@@ -11,7 +11,7 @@ The specification is under `doc/`: the plan (*Highworth-CORR*), *Highworth-CORR 
 
 ## Targets
 
-Every measured figure comes from run 52, the layout of the current design: the partition and the top up to its fix passes are run 51's clean build of commit ae521d2, and the top's trim stage (commit fccbd01) was added on that build. Partition figures are run 51's, since run 52 changed nothing in the partition.
+Every measured figure below comes from run 52, the last layout that passed sign-off. It was made from the design as it stood before commit fb2fcd8 (the restart sum of `estimator_control`) and commit 5aa5e56 (the wider trim stage): the partition and the top up to its fix passes are run 51's clean build of commit ae521d2, and the top's trim stage (commit fccbd01) was added on that build. Partition figures are run 51's, since run 52 changed nothing in the partition. The layout of the current design (runs 53 and 55, `runs/clean_rebuild.rst`) has no complete sign-off run yet; its flow gives setup +0.058 ns and hold +0.026 ns (fast) at the top's final stage (run 53).
 
 | Target | Specification | Measured in run 52 | Check |
 |---|---|---|---|
@@ -39,7 +39,13 @@ Every measured figure comes from run 52, the layout of the current design: the p
 
 ## Status
 
-The current design is **signed off** on run 52's layout: `make release` on run 52's build (commit fce3846, 15:35 to 18:17 UTC, 2 h 42 min, no flow stage rebuilt) ended with `signoff: every level and own check passed`.
+The current design, commit b95bac9 and after, is **not signed off**.
+`make signoff` from a clean checkout of commit 0a51a5d failed the top on machines other than this one: setup -0.330 ns from `u_estimator.u_control.held_restart` to `fit_delay2[13]` (37 of 15,580 endpoints under zero, -3.662 ns in all, and `record` with it), slew at three macro data pins (0.726 ns at the shape table's `A_DIN[47]` and 0.719 ns at the tracker history's `A_DIN[1]`, against 0.595 ns) and clock slew at typical (223.7 ps at `part_sample_epoch`, six of 7,554 pins over 150 ps).
+Here the same commit gave run 51's layout on two machines and at 3, 4 and 12 threads (runs 54 and 56), so those misses were not reproduced and their cause was not found.
+Commit fb2fcd8 moves the restart selection in `estimator_control` to the end of the paths into `delay1` and `delay2` (proved equal to the design before it), and commit 5aa5e56 widens the trim stage so that it also buffers a macro pin that no driver size mends and hands clock pins over the slew target to a new leaf buffer (*Physical design*, section Trim stage).
+Run 53 built the current design and reached setup +0.058 ns and hold +0.026 ns at the top's final stage; its sign-off run was lost with its machine before it ended. Run 55, `make release` in one go from a clean clone of b95bac9 on the replacement machine, equals run 53 as far as the top's ECO stage and had not reached sign-off when this was written. Until a sign-off run of the current design ends, each of the misses above stays open.
+
+The last sign-off pass is that of run 52's layout, of the design before fb2fcd8: `make release` on run 52's build (commit fce3846, 15:35 to 18:17 UTC, 2 h 42 min, no flow stage rebuilt) ended with `signoff: every level and own check passed`.
 Commit ae521d2 mends two faults of the top (a register access after a strobe waited without limit while the sample stream was stopped, and records were sent under a later epoch's header after `est_enable` was cleared) and times 0.10 ns of pin skew between `clk_core` and `clk_axi`, so the top was laid out again in run 51 (`runs/top_fixes_layout.rst`).
 That layout missed setup at two estimator endpoints, slew at one macro pin and clock slew at two register pins, so a trim stage after the top's fix passes (commits 30300f8 and fccbd01) mends them on the routed database in run 52 (`runs/top_trim.rst`).
 
@@ -57,7 +63,7 @@ Earlier releases, the changes in each release and the review findings are in `ru
 
 What stays open:
 
-- The top's setup margin is +0.034 ns and its hold margin +0.058 ns. Run 52's build is run 51's clean build of ae521d2 carried forward by make to the trim stage, so `make release` in one go from a clean clone has not been made for this state, and the trim stage has run on no other database.
+- The current design has no sign-off verdict (runs 53 and 55), and the misses of 0a51a5d's builds elsewhere (setup -0.330 ns, macro pin slew 0.726 ns against 0.595 ns, clock slew 223.7 ps against 150 ps) were neither reproduced here nor shown to be mended. The flow's margins on the current layout are thin: setup +0.058 ns and hold +0.026 ns at the top's final stage (run 53). `make release` in one go from a clean clone has not ended for the current design.
 - The trim stage repeats some procedures of the fix stage (`flow/eco_trim.tcl` beside `flow/eco_fix.tcl`) instead of sharing them, so that the earlier ECO stages keep their checksums.
 - The detailed router can leave a net open without reporting it (run 52, trial 4). The trim stage finds and routes such nets again; the earlier stages have no such check, and sign-off's `routing` and `lvs` catch one.
 - The ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 44, 49 and 51), and the first fix pass keeps its result even when its reroute makes it worse.
