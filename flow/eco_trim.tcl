@@ -185,9 +185,8 @@ proc unbuffer_load {buffer_name} {
 set buffered [dict create]
 
 # USEFUL SKEW
-# An endpoint still under the margin after the fix passes captures on a clock branch that is
-# often several hundred picoseconds earlier than its launch flop's (run 51: 0.56 ns at
-# u_divide.g_lane[2].bits[0], 0.40 ns at fit_delay2[0]). Its flop gets a clock buffer of its own
+# An endpoint still under the margin after the fix passes often captures on a clock branch that is
+# several hundred picoseconds earlier than its launch flop's. Its flop gets a clock buffer of its own
 # on the leaf net, the cell that leaves the most setup slack into and out of the flop, as long as
 # hold over the design stays above its margin. The buffer output's short net gets 1 fF, and the
 # leaf driver keeps its extracted model, with the flop's Elmore delay moved to the buffer input.
@@ -338,8 +337,8 @@ proc slew_violators {} {
 }
 
 # DATA SLEW
-# In run 51 an sg13g2_buf_1 that the ECO placed drove 76 fF of wire to the tracker history macro's
-# A_DIN[3], at 0.646 ns against the macro's 0.595 ns. The driver of such a pin goes up one size at
+# A small driver that the ECO placed can drive a long wire to a macro data pin and leave the pin
+# over the macro's slew limit. The driver of such a pin goes up one size at
 # a time until the pin is under the fraction of its limit, as long as hold stays above its margin.
 # Where that does not reach the fraction (a driver with no larger size, or a wire whose own
 # resistance makes the slew), the driver keeps its cell and the pin gets a buffer of its own, placed
@@ -424,14 +423,12 @@ dict for {pin_name limit} [slew_violators] {
 }
 
 # CLOCK SLEW
-# Sign-off wants sharp edges at the register clock pins at the typical corner. In run 51 the
-# register block's ungated leaf clknet_1_1__leaf_clock_ungated_net26761 (an sg13g2_buf_8) drove
-# 247 fF of wire to sinks from 120 to 540 um away, and its far pins had 191 ps. A leaf with a pin
+# Sign-off wants sharp edges at the register clock pins at the typical corner. A leaf buffer that
+# drives a long spread of wire leaves its far pins over the target. A leaf with a pin
 # over the target hands its sinks beyond the split distance to a new buffer of the same cell,
 # placed at their centre, so the leaf drives only its near sinks and the far ones get a short net.
-# The new buffer hangs on the net above the leaf driver's own driver. On the leaf driver's input
-# net it put 0.19 pF on that branch's level-0 buffer, whose other leaf then clocked
-# u_register_block.cfg_target[2] 0.05 ns later, and hold there fell to +0.008 ns at fast.
+# The new buffer hangs on the net above the leaf driver's own driver, not on the leaf driver's
+# input net, where its load would slow the other leaves of that branch and cut their hold.
 set clock_slew $::env(TRIM_CLOCK_SLEW)
 set split_distance [expr {round($::env(TRIM_SPLIT_DISTANCE) * [$block getDbUnitsPerMicron])}]
 set leaves [dict create]
