@@ -33,7 +33,7 @@ Every measured figure below comes from run 52, the last layout that passed sign-
 | Partition cells after synthesis | at most 49,500 (1.5 x 33,000) | 24,352 | sign-off `size` |
 | Top's own cells after synthesis | at most 80,000 (specification estimate 13,000, corrected plan about 38,000) | 43,078 | sign-off `size` |
 | Scan chains | at most 1,500 flops | partition 8 chains, longest 969, top 40 chains, longest 1,212, shift simulation passes | `make scan-shift` |
-| Mutants caught by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%, top 86.7% and 95.0% | sign-off `mutants` |
+| Mutants caught by each level's own bench | 85% of 30, 70% of 20 in control | partition 86.7% and 90.0%, top 86.7% and 95.0%; top 90.0% and 95.0% on the current RTL (`signoff run --only lock,design,bench,mutants,coverage` on commit fb2fcd8) | sign-off `mutants` |
 | RTL outside the wrappers, both kits | identical | identical | `make port-rtl` |
 | sky130 netlist against the synthesized and final IHP netlists | equal cycle for cycle, equal flops | equal flops (38,546), and the five bench traces of the synthesized and final IHP netlists equal sky130's cycle for cycle | `make port-netlist` |
 
@@ -41,7 +41,7 @@ Every measured figure below comes from run 52, the last layout that passed sign-
 
 The current design, commit b95bac9 and after, is **not signed off**.
 `make signoff` from a clean checkout of commit 0a51a5d failed the top on machines other than this one: setup -0.330 ns from `u_estimator.u_control.held_restart` to `fit_delay2[13]` (37 of 15,580 endpoints under zero, -3.662 ns in all, and `record` with it), slew at three macro data pins (0.726 ns at the shape table's `A_DIN[47]` and 0.719 ns at the tracker history's `A_DIN[1]`, against 0.595 ns) and clock slew at typical (223.7 ps at `part_sample_epoch`, six of 7,554 pins over 150 ps).
-Here the same commit gave run 51's layout on two machines and at 3, 4 and 12 threads (runs 54 and 56), so those misses were not reproduced and their cause was not found.
+On this project's machines the same commit gave run 51's layout on two machines and at 3, 4 and 12 threads (runs 51, 54 and 56), so those misses were not reproduced and their cause was not found.
 Commit fb2fcd8 moves the restart selection in `estimator_control` to the end of the paths into `delay1` and `delay2` (proved equal to the design before it), and commit 5aa5e56 widens the trim stage so that it also buffers a macro pin that no driver size mends and hands clock pins over the slew target to a new leaf buffer (*Physical design*, section Trim stage).
 Run 53 built the current design and reached setup +0.058 ns and hold +0.026 ns at the top's final stage; its sign-off run was lost with its machine before it ended. Run 55, `make release` in one go from a clean clone of b95bac9 on the replacement machine, equals run 53 as far as the top's ECO stage and had not reached sign-off when this was written. Until a sign-off run of the current design ends, each of the misses above stays open.
 
@@ -68,7 +68,7 @@ What stays open:
 - The detailed router can leave a net open without reporting it (run 52, trial 4). The trim stage finds and routes such nets again; the earlier stages have no such check, and sign-off's `routing` and `lvs` catch one.
 - The ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 44, 49 and 51), and the first fix pass keeps its result even when its reroute makes it worse.
 - Two clean builds of the same partition flow differ by a few picoseconds (runs 47 and 49, and runs 50 and 51), cause not found.
-- Surviving mutants (top 4 of 30 and 1 of 20, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
+- Surviving mutants (top 3 of 30 on the current RTL, 4 before commit fb2fcd8, and 1 of 20, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
 - The twelve bench runs take 43 to 50 s together on this machine, over the 40 s that sign-off asks for (a note, not a failure).
 - The top's Liberty view carries no OCV derate, and its input arcs contain the delay of the `sg13g2_buf_4` port driver, so a driving cell on its inputs counts it twice. *Integration notes*, section Using the Liberty views, gives the rules.
 - The partition bench does not place a `cfg_req` two cycles before a marker, which the top now sends while the sample stream is stopped (*Highworth-CORR interfaces*, section Partition ports). The top bench's stopped-stream case does not check the enable semantics of a write at a restart.
