@@ -342,10 +342,10 @@ Hold is the worst hold slack over the corners that the run loaded.
      - ``clean_rebuild.rst``
    * - 55
      - Both levels by ``make THREADS=12 SIGNOFF_THREADS=5 release`` from a clean clone of commit b95bac9, in one go, on the replacement machine
-     - not reached when recorded (the run was at the top's ECO stage)
-     - the same as run 53 from the partition to the top's ECO estimate (-0.223)
+     - not reached when recorded (the run was at the top's first fix pass)
+     - the same as run 53 from the partition to the estimate of the top's first fix pass (+0.053)
      - not reached
-     - the same as run 53 to the ECO
+     - the same as run 53 to the first fix pass
      - 0
      - not reached
      - detailed route of the top took 2 h 8 min beside run 56
@@ -636,7 +636,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
-On a clean clone of commit b95bac9, which holds the restart-sum change and the wider trim stage, with only ``PATH`` and an empty ``HOME``, it took 21 min 49 s beside run 53's sign-off and passed; the commits after it change only run records, the README and documents.
+On a clean clone of commit b95bac9, which holds the restart-sum change and the wider trim stage, with only ``PATH`` and an empty ``HOME``, it took 21 min 49 s beside run 53's sign-off and passed; the commits after it change only run records, the README, documents and comments in ``flow/eco_trim.tcl``.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
 On a clean clone of commit 98fb2b5, which holds every record of run 49, with only ``PATH`` and an empty ``HOME`` in the environment, it took 17 min 35 s and passed; the commit after it adds only this line.
