@@ -271,7 +271,8 @@ The figures below are from ``signoff run signoff/NAME.toml --only lock,design,be
      - 26
      - 18
 
-Both levels are exactly at the bar of the main draw, so a change that moves the draw needs the survivors worked through again.
+On the current RTL, with the restart sum of ``estimator_control`` changed (commit fb2fcd8), ``signoff run signoff/corr_top.toml --only lock,design,bench,mutants,coverage -j 3`` on commit b117beb gave the top 27 of 30 in the main draw and 19 of 20 in control, both for the design's own bench alone, with 99.6% of lines and 97.9% of branches; its survivors are those listed for the top below.
+The partition is exactly at the bar of the main draw, so a change that moves the draw needs the survivors worked through again.
 ``signoff run signoff/NAME.toml --only design,bench,mutants,coverage -j 3`` on commit a650319, which registers the estimator's grant and adds the partition's ``withdraw`` run, gave the same figures at both levels, with the survivors listed below.
 Two tests were added for the gating of the post-freeze RTL.
 In the partition bench, the dump that stops every channel is read back, which catches the dump writer's clock request inverted.
@@ -321,8 +322,8 @@ These survive in the top:
      - The flop is set in reset only so that a gate-level start opens the gates. In the RTL every flop behind it clears asynchronously, and after the reset it follows the requests, of which there are none.
    * - ``epoch_path``, invalid bits of the epoch table without their reset
      - Slots 1 and 2 are written at a marker before any record reads them, and slot 0 holds epoch 0, in which no channel integrates, until the third marker writes it.
-   * - ``delay_update``, second delay without its reset, and ``tracker``, distortion judgement without its reset
-     - Both registers are loaded with their valid flag and read only under it.
+   * - ``delay_update``, second delay without its reset
+     - The register is loaded with its valid flag and read only under it.
    * - ``delay_update``, start held high (control)
      - The register of the first moved delay then loads in every cycle, but it is read only in the two cycles after a start, and its inputs (the first delay and its step) cannot change in those cycles.
 
