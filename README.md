@@ -68,7 +68,7 @@ What stays open:
 - The detailed router can leave a net open without reporting it (run 52, trial 4). The trim stage finds and routes such nets again; the earlier stages have no such check, and sign-off's `routing` and `lvs` catch one.
 - The ECO's reroute loses 0.27 to 0.62 ns against its estimate (runs 44, 49 and 51), and the first fix pass keeps its result even when its reroute makes it worse.
 - Two clean builds of the same partition flow differ by a few picoseconds (runs 47 and 49, and runs 50 and 51), cause not found.
-- Surviving mutants (top 3 of 30 on the current RTL, 4 before commit fb2fcd8, and 1 of 20, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
+- Surviving mutants (top 3 of 30 and 1 of 20 on the current RTL, partition 4 of 30 and 2 of 20) have no added test (*Verification*, section Mutants).
 - The twelve bench runs take 43 to 50 s together on this machine, over the 40 s that sign-off asks for (a note, not a failure).
 - The top's Liberty view carries no OCV derate, and its input arcs contain the delay of the `sg13g2_buf_4` port driver, so a driving cell on its inputs counts it twice. *Integration notes*, section Using the Liberty views, gives the rules.
 - The partition bench does not place a `cfg_req` two cycles before a marker, which the top now sends while the sample stream is stopped (*Highworth-CORR interfaces*, section Partition ports). The top bench's stopped-stream case does not check the enable semantics of a write at a restart.
