@@ -27,7 +27,7 @@ Run 54 is the top of commit 0a51a5d, unchanged, by ``make THREADS=4 build/flow/c
 It tells whether the layout of 0a51a5d follows from its commit on this machine at another thread count than run 51's 12.
 
 Run 55 is ``make THREADS=12 SIGNOFF_THREADS=5 release`` in a fresh clone of commit b95bac9 with only ``PATH``, the kit and flow locations and an empty ``HOME`` and ``build/``, on the replacement machine, from 15:27 UTC on 2026-12-30, in one go.
-Its detailed route of the partition took 21 minutes and that of the top 2 h 8 min (run 50: 59 minutes), while run 56 shared the machine, so the run had reached the top's first fix pass, not its sign-off, when these records were written.
+Its detailed route of the partition took 21 minutes and that of the top 2 h 8 min (run 50: 59 minutes), while run 56 shared the machine, so the run had reached the top's second fix pass, not its sign-off, when these records were written.
 
 Run 56 is the top of commit 0a51a5d, unchanged, by ``make THREADS=3 build/flow/corr_top/fix.odb`` under ``nice`` in a fresh clone with an empty ``HOME``, on a copy of run 55's partition, beside run 55 from 16:20 UTC.
 It was stopped in its detailed route at 19:56 UTC, to leave the machine to run 55.
@@ -118,7 +118,7 @@ Run 54 came out equal to run 51 in every figure that both record, from the top's
 Run 55 against run 53
 ---------------------
 
-Run 55 ran the same commit content as run 53 on another machine, and came out equal to it in every figure that both record, as far as run 55 had gone at 20:24 UTC:
+Run 55 ran the same commit content as run 53 on another machine, and came out equal to it in every figure that both record, as far as run 55 had gone at 20:41 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +141,11 @@ Run 55 ran the same commit content as run 53 on another machine, and came out eq
    * - Top, ECO, extracted input and estimate
      - -0.742, then -0.223; hold +0.004, then +0.060 (fast); 313 cells changed
      - the same
-   * - Top, first fix pass, estimate
-     - +0.053; 13 resized, 15 buffers, 60 nets routed again, ``clock_tap_net27156`` open after the ECO's route
+   * - Top, first fix pass, estimate and extracted result
+     - +0.053 and -0.073; 13 resized, 15 buffers, 60 nets routed again, ``clock_tap_net27156`` open after the ECO's route
      - the same
 
-The reroute of the first fix pass, the second pass, the trim stage, the final stage, the views and every sign-off run of run 55 were still to come.
+The second fix pass, the trim stage, the final stage, the views and every sign-off run of run 55 were still to come.
 
 Run 56 against run 51
 ---------------------

@@ -342,8 +342,8 @@ Hold is the worst hold slack over the corners that the run loaded.
      - ``clean_rebuild.rst``
    * - 55
      - Both levels by ``make THREADS=12 SIGNOFF_THREADS=5 release`` from a clean clone of commit b95bac9, in one go, on the replacement machine
-     - not reached when recorded (the run was at the top's first fix pass)
-     - the same as run 53 from the partition to the estimate of the top's first fix pass (+0.053)
+     - not reached when recorded (the run was at the top's second fix pass)
+     - the same as run 53 from the partition to the top's first fix pass (+0.053 estimated, -0.073 extracted)
      - not reached
      - the same as run 53 to the first fix pass
      - 0

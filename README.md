@@ -43,7 +43,7 @@ The current design, commit b95bac9 and after, is **not signed off**.
 `make signoff` from a clean checkout of commit 0a51a5d failed the top on machines other than this one: setup -0.330 ns from `u_estimator.u_control.held_restart` to `fit_delay2[13]` (37 of 15,580 endpoints under zero, -3.662 ns in all, and `record` with it), slew at three macro data pins (0.726 ns at the shape table's `A_DIN[47]` and 0.719 ns at the tracker history's `A_DIN[1]`, against 0.595 ns) and clock slew at typical (223.7 ps at `part_sample_epoch`, six of 7,554 pins over 150 ps).
 On this project's machines the same commit gave run 51's layout on two machines and at 3, 4 and 12 threads (runs 51, 54 and 56), so those misses were not reproduced and their cause was not found.
 Commit fb2fcd8 moves the restart selection in `estimator_control` to the end of the paths into `delay1` and `delay2` (proved equal to the design before it), and commit 5aa5e56 widens the trim stage so that it also buffers a macro pin that no driver size mends and hands clock pins over the slew target to a new leaf buffer (*Physical design*, section Trim stage).
-Run 53 built the current design and reached setup +0.058 ns and hold +0.026 ns at the top's final stage; its sign-off run was lost with its machine before it ended. Run 55, `make release` in one go from a clean clone of b95bac9 on the replacement machine, equals run 53 as far as the estimate of the top's first fix pass and had not reached sign-off when this was written. Until a sign-off run of the current design ends, each of the misses above stays open.
+Run 53 built the current design and reached setup +0.058 ns and hold +0.026 ns at the top's final stage; its sign-off run was lost with its machine before it ended. Run 55, `make release` in one go from a clean clone of b95bac9 on the replacement machine, equals run 53 as far as the top's first fix pass (-0.073 ns extracted) and had not reached sign-off when this was written. Until a sign-off run of the current design ends, each of the misses above stays open.
 
 The last sign-off pass is that of run 52's layout, of the design before fb2fcd8: `make release` on run 52's build (commit fce3846, 15:35 to 18:17 UTC, 2 h 42 min, no flow stage rebuilt) ended with `signoff: every level and own check passed`.
 Commit ae521d2 mends two faults of the top (a register access after a strobe waited without limit while the sample stream was stopped, and records were sent under a later epoch's header after `est_enable` was cleared) and times 0.10 ns of pin skew between `clk_core` and `clk_axi`, so the top was laid out again in run 51 (`runs/top_fixes_layout.rst`).
