@@ -158,7 +158,7 @@ When both sides are running again the stream restarts at half full, as after any
 The write side of the sample FIFO sees it through a two-stage synchronizer on ``clk_sample`` and is cleared as well.
 While the core domain is stopped the AXI slave holds ``s_axi_awready`` and ``s_axi_arready`` low, and ``s_axi_wready`` low unless a write address is already accepted.
 An access accepted before that, or whose write data is still to come, is answered with ``SLVERR``.
-A write whose data was taken before the core domain stopped and whose address comes after the domain works again is carried out and answered ``OKAY``.
+A write whose data was taken before the core domain stopped, or at the edge at which ``s_axi_wready`` falls, and whose address comes after the domain works again is carried out and answered ``OKAY``.
 ``result_valid`` is low from the edge at which the registers clear.
 SRAM contents are not cleared: the shape table, the tracker history and the dump memories keep their words.
 
