@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on this machine with the project flow (``make``).
+Every run below was made with the project flow (``make``), on the project's machines; runs 53 and later name the machine where it matters.
 Runs 1 to 6 are at the slow corner (``slow_1p08V_125C``) with ideal clocks and placement parasitics, and WNS and TNS are setup figures after repair in the place stage.
 Runs 7 and later give the figures of their last stage. These are OpenROAD's after the clock tree (placement parasitics) or the global route, and sign-off's on a routed level (extracted, both modes, slow, typical and fast corners).
 Hold is the worst hold slack over the corners that the run loaded.
@@ -360,6 +360,16 @@ Hold is the worst hold slack over the corners that the run loaded.
      - not run
      - stopped in its detailed route to leave the machine to run 55
      - ``clean_rebuild.rst``
+   * - 57
+     - Both levels by ``make THREADS=12 SIGNOFF_THREADS=5 release`` from a clean clone of commit 953e26b, in one go, on a third machine
+     - partition SIGNOFF PASS (29, then 30); top SIGNOFF PASS (30, then 31); ``signoff: failed: flat-timing`` (-0.075 ns at one boundary path into partition 1)
+     - partition +0.413, top +0.113 (sign-off, slow; ``u_divide.g_lane[0].bits[1]``)
+     - 0 failing endpoints at either level; flat -0.075
+     - partition +0.051, top +0.058 (fast)
+     - 0
+     - 0
+     - trim stage changed nothing; top cell area 1,048,730 um2; 5 h 21 min in all
+     - ``clean_release.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -636,6 +646,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On a clean clone of commit 7773384, which holds the reset sentence of the interfaces and the code of run 57, with only ``PATH``, the kit and flow locations and an empty ``HOME``, it took 19 min 38 s beside run 57's flow and passed; the commits after it change only run records, the README and documents.
 On a clean clone of commit b95bac9, which holds the restart-sum change and the wider trim stage, with only ``PATH`` and an empty ``HOME``, it took 21 min 49 s beside run 53's sign-off and passed; the commits after it change only run records, the README, documents and comments in ``flow/eco_trim.tcl``.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.
 On a clean clone of commit 7b98d89, which holds runs 42 to 44, it took 15 min 29 s and passed.
