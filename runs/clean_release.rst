@@ -143,7 +143,7 @@ The same figures came from a second pair of runs, ``signoff run`` without ``--re
 Own checks
 ----------
 
-- Flat timing (``make flat-timing``) **failed**: func at slow, setup -0.075 ns at one endpoint, from ``u_epoch_path.strobe_q`` in the top to ``u_partition_1/root_open``; the next boundary path +0.192 ns (``u_partition_3/u_arbiter.data_bank`` to ``u_register_block.dump_capture[1]``). Every other session passed: setup at typical +1.250 ns and at fast +1.854 ns, hold +0.051 ns at fast; shift mode +5.335 ns setup. Both bad cases failed, as they must. The cause of the miss was not analysed.
+- Flat timing (``make flat-timing``) **failed**: func at slow, setup -0.075 ns at one endpoint, from ``u_epoch_path.strobe_q`` in the top to ``u_partition_1/root_open``; the next boundary path +0.192 ns (``u_partition_3/u_arbiter.data_bank`` to ``u_register_block.dump_capture[1]``). Every other session passed: setup at typical +1.250 ns and at fast +1.854 ns, hold +0.051 ns at fast; shift mode +5.335 ns setup. Both bad cases failed, as they must. The failing path, read from the flat session's report, is ``clk_axi`` to ``clk_core`` with 0.320 ns of inter-clock uncertainty: after ``strobe_q`` a hold delay cell (``hold29387``, ``sg13g2_dlygate4sd3_1``, 0.900 ns), and near the partition's input an ``sg13g2_buf_1`` (``place16904``) that drives 0.175 pF with 1.10 ns of slew and takes 0.889 ns; the partition's own part from its input buffer to ``root_open`` takes 0.98 ns. Why the partition's Liberty view lets the top pass this path was not analysed, and no change was tried.
 - Clock tree: ``clk_core`` registers of both levels 3.644 to 4.174 ns at slow (skew 0.530 ns), 1.597 to 1.844 ns at fast (skew 0.247 ns); ``clk_axi`` within 0.100 ns of the top's ``clk_core`` mean at slow and 0.050 ns at fast. Passed, and both bad cases failed.
 - Scan shift: partition 8 chains, longest 969; top 40 chains, longest 1,212; passed, and the crossed chains failed.
 - Four-state: passed (16,479 cycles, 3 records), and the flop without reset failed.

@@ -59,7 +59,7 @@ Earlier releases, the changes in each release and the review findings are in `ru
 
 What stays open:
 
-- Flat timing misses setup by 0.075 ns at one boundary path into partition 1 (run 57), so the design is not closed at every level. Its cause was not analysed here.
+- Flat timing misses setup by 0.075 ns at one boundary path into partition 1 (run 57), so the design is not closed at every level. On the path a `sg13g2_buf_1` drives 0.175 pF at the partition's input with 1.10 ns of slew (`runs/clean_release.rst`); why the partition's Liberty view lets the top pass it was not analysed.
 - The same commit gives different layouts on different machines: run 57 differs from runs 53 and 55 from the partition's flow on (`runs/clean_release.rst`), cause not found. Sign-off therefore rests on each build's own layout; run 57's margins are setup +0.113 ns, hold +0.058 ns and 0.035 ns of macro pin slew.
 - The trim stage repeats some procedures of the fix stage (`flow/eco_trim.tcl` beside `flow/eco_fix.tcl`) instead of sharing them, so that the earlier ECO stages keep their checksums.
 - The detailed router can leave a net open without reporting it (run 57: `clock_pad_net27628` after the ECO's route). The fix and trim stages find and route such nets again; the earlier stages have no such check, and sign-off's `routing` and `lvs` catch one.
