@@ -11,7 +11,7 @@ include scripts/scan.mk scripts/sta.mk scripts/power.mk scripts/port.mk scripts/
 LEVELS := corr_partition corr_top corr_top_sky130
 PLACED_LEVELS := corr_partition corr_top
 
-.PHONY: all synth floorplan place route gds views vectors ci signoff run-checks early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
+.PHONY: all synth floorplan place route gds views vectors ci view-bounds-test signoff run-checks early lock-design-bench check-model density-map pin-map signoff-corr_partition signoff-corr_top signoff-corr_top_sky130 \
   check-floorplan check-floorplan-bad release release-corr_partition release-corr_top $(foreach level,$(LEVELS),synth-$(level) early-$(level)) \
   $(foreach level,$(PLACED_LEVELS),floorplan-$(level) place-$(level) check-floorplan-$(level))
 
@@ -74,7 +74,11 @@ check-floorplan-bad: $(PARTITION)/place.odb
 	grep -E '^FAIL' $(FLOW_BUILD)/bad_case/check.log
 	@echo "check_floorplan failed on the damaged layout, as it must"
 
-ci: check-model lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
+# The partition's view bounds (flow/view_bounds.py) on the case in tests/cases, good and damaged.
+view-bounds-test:
+	python3 scripts/view_bounds_test.py
+
+ci: check-model view-bounds-test lock-design-bench place-corr_partition check-floorplan check-floorplan-bad early
 
 # LAYOUT AND HAND-OFF VIEWS
 route: $(foreach level,$(PLACED_LEVELS),$(FLOW_BUILD)/$(level)/final.odb)

@@ -217,11 +217,11 @@ We use these estimates at the slow corner:
      - bounded as an asynchronous input
      - ``set_max_delay`` 5.0 ns inside
 
-The estimate for ``cfg_*`` did not hold for ``cfg_req``.
-The top decodes it from the epoch path's blackout count in the cycle after the take and drives it to all four partitions, and in run 41 it reached partition 2's pin about 4.0 ns after the mean clock arrival at the partition's registers, where the budget allowed 2.5 ns.
-Inside the partition it enables the root gate's enable flop (``root_open``) through the request logic, which under the 2.5 ns budget had 1.42 ns to spare and was left slow: an ``sg13g2_nor3_1`` drove 61 fF at 1.2 ns of slew, 2.45 ns from the pin to the flop.
-The top's timing against the partition's model passed, but the flat timing check failed on that path by 0.027 ns at slow.
-``cfg_req`` therefore has a budget of its own, the measured 4.0 ns and 0.5 ns for the top's layout to move, so that the partition's repair shortens its side of the path.
+The estimate for ``cfg_*`` does not hold for ``cfg_req``.
+The top decodes it from the epoch path's blackout count in the cycle after the take and drives it to all four partitions, and it reaches the farthest partition's pin about 4.0 ns after the mean clock arrival at the partition's registers.
+Inside the partition it enables the root gate's enable flop (``root_open``) through the request logic.
+``cfg_req`` therefore has a budget of its own, that arrival and 0.5 ns for the top's layout to move, so that the partition's repair keeps its side of the path short.
+The top's side of the same path is held by the bounds of the partition's views (section Partition view bounds).
 
 In shift mode the scan ports get 10 ns of the 40 ns tester period, and the functional ports 2.5 ns.
 These budgets are not locked and must be given as ``[[timing.port]]`` entries of the partition's sign-off configuration.
@@ -806,10 +806,42 @@ The top is built with the partition's ``corr_partition.lef`` (``write_abstract_l
 Each model is written from the routed level with its SPEF in an OpenROAD session that has only that corner loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output. The SPEF's capacitance is scaled by corner (1.12 slow, 1.0 typical, 0.88 fast) as in the ECO and final stages, and the final stage leaves ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` beside the database.
 The session defines its one corner by name, because the scaled SPEF is read for a named corner.
 Every clock port gets an ideal edge while the model is written, so that the port's driving cell is not counted into every arc.
-The data inputs keep the level's ``sg13g2_buf_4`` driver, so each input arc contains that driver's delay into the port's net.
-At the top, the partition's inputs are driven by the top's own cells as well, so sign-off counts a driver twice there, which is pessimistic for setup and optimistic for hold.
-The flat timing check times those paths on the netlists without the models.
-The top's floorplan reruns only when the content of the abstract changes, and its clock tree stage when a model changes.
+The model's input checks are scalars, timed with the level's ``sg13g2_buf_4`` driver at the data inputs, whose delay into the port's net they contain, and none of its arcs carries a derate; the partition's models are therefore bounded before the top reads them (next section).
+The top's own models go to chip integration as written (*Integration notes*, section Using the Liberty views).
+The flat timing check times the boundary paths on the netlists without the models.
+The top's floorplan, and with it every later stage of the top, reruns when the content of the abstract or of a model changes.
+
+Partition view bounds
+---------------------
+
+``write_timing_model`` times each arc of the partition's model under one condition: the SDC's ``sg13g2_buf_4`` driver at every data input, an ideal clock edge without slew at ``clk_core``, and no derate.
+The top derates only the model's delay arcs, not its check arcs, and its checks at the partition's inputs are scalars, so that the slew with which the top's wire reaches an input and the 5% derate of the partition's own data path and clock tree are lost there.
+In the flat timing, where the partition is timed from its netlist, both count.
+The top's layout stages, its fix and trim stages and sign-off read the models, so each model is bounded before the top reads it:
+
+- ``flow/views.tcl`` writes the model as ``corr_partition_CORNER.raw.lib``.
+- ``flow/view_bounds.tcl``, in an OpenROAD session of its own on the routed partition at that corner, measures the worst slack of each arc, by port and edge, under the written condition and under the worst condition that the top may present, and writes the difference (``corr_partition_CORNER.bounds``).
+- ``flow/view_bounds.py`` adds the difference to each arc's values and writes ``corr_partition_CORNER.lib``. It gives every data input a ``max_transition`` of the input slew bound, the clock pin one of the clock slew bound, and every output the ``max_capacitance`` of the cell pin that drives it, so that the top's repair and sign-off hold their wires inside the bounds. It fails on an arc without a bound, a bound without an arc, an output without a driver and any line that it does not understand. ``make view-bounds-test`` runs it on the case in ``tests/cases`` and on eight damaged copies of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Bound condition
+   * - Input setup
+     - 5% derate, 0.5 ns slew at the data input (``VIEW_INPUT_SLEW``), no slew at ``clk_core``
+   * - Input hold
+     - 5% derate, no slew at the data input, 0.25 ns at ``clk_core`` (``VIEW_CLOCK_SLEW``)
+   * - Clock to output
+     - no derate (the top derates the arc), 0.25 ns at ``clk_core``
+   * - Input to output
+     - no derate, 0.5 ns at the data input
+
+The bound conditions have no driving cell, so the driver's delay that the written checks contain is taken out, and the top's own driver is counted once.
+A slower clock edge at ``clk_core`` makes the partition's internal clock later, which only helps its input setup checks and hurts its hold checks and clock-to-output arcs, so the setup bound keeps the ideal edge.
+A difference below zero is taken as zero.
+The clock tree path arcs of the clock pin are left as written.
+The clock-to-output arcs are written for the late path only, so the top's hold checks on the partition's outputs read the late clock-to-output with the early derate; the flat timing check times those paths from the netlists.
 
 Constraints for the level above
 -------------------------------

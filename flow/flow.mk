@@ -149,7 +149,7 @@ $(PARTITION)/pdn.odb: $(PARTITION)/scan.odb $(PARTITION)/pdn.sum
 # partition's timing views, so a rerun of the partition that changes neither leaves the top alone.
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(PARTITION)/corr_partition.lef FORCE
 	@$(CHECKSUM) $@ $(TOP)/synth.sum $(PARTITION)/corr_partition.lef flow/floorplan_top.tcl flow/top_straps.tcl $(STAGE_SCRIPTS) flow/corr_top_func.sdc \
-	  -- "utilization=$(TOP_UTILIZATION)"
+	  $(PARTITION_VIEWS) -- "utilization=$(TOP_UTILIZATION)"
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.sum
 	$(call openroad_stage,flow/floorplan_top.tcl,floorplan)
 
@@ -319,8 +319,14 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
 # and corner, because it carries the clock latency measured at that corner.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
+# The partition's views are bounded for the slew and derate that the top may present at its
+# pins (flow/view_bounds.tcl, Physical design, Partition view bounds): a data input may see up to
+# VIEW_INPUT_SLEW and the clock pin up to VIEW_CLOCK_SLEW, and the views carry both as limits.
+$(PARTITION)/%: export VIEW_INPUT_SLEW := 0.5
+$(PARTITION)/%: export VIEW_CLOCK_SLEW := 0.25
 $(FLOW_BUILD)/%/views.sum: $(FLOW_BUILD)/%/final.sum FORCE
-	@$(CHECKSUM) $@ $< flow/views.tcl
+	@$(CHECKSUM) $@ $< flow/views.tcl flow/view_bounds.tcl flow/view_bounds.py flow/slack.tcl \
+	  -- "input slew=$(VIEW_INPUT_SLEW)" "clock slew=$(VIEW_CLOCK_SLEW)"
 $(FLOW_BUILD)/%/sdc.sum: $(FLOW_BUILD)/%/final.sum FORCE
 	@$(CHECKSUM) $@ $< flow/interface_sdc.tcl $(foreach mode,$(VIEW_MODES),flow/$(LEVEL)_$(mode).sdc)
 
@@ -329,6 +335,8 @@ define corner_views
 $(FLOW_BUILD)/$(1)/$(1)_$(2).lib: export CORNERS := $(2)
 $(FLOW_BUILD)/$(1)/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/views.sum
 	$$(call openroad_stage,flow/views.tcl,views_$(2))
+	$$(if $$(VIEW_INPUT_SLEW),$$(call openroad_stage,flow/view_bounds.tcl,view_bounds_$(2),VIEW_BOUNDS_OUT=$$(@D)/$(1)_$(2).bounds))
+	$$(if $$(VIEW_INPUT_SLEW),python3 flow/view_bounds.py $$(@D)/$(1)_$(2).raw.lib $$(@D)/$(1)_$(2).bounds $$@)
 endef
 
 # Arguments: level, mode, corner
@@ -347,6 +355,9 @@ $(foreach level,corr_partition corr_top,\
 LEVEL_VIEWS = $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(corner).lib)
 LEVEL_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_$(mode)_$(corner).sdc))
 PARTITION_VIEWS := $(call LEVEL_VIEWS,corr_partition)
+# The top's placement already times through the partition's slow view, so its floorplan, and with
+# it every later stage, follows the views by content.
+$(TOP)/floorplan.sum: $(PARTITION_VIEWS)
 $(TOP)/cts.sum: $(TOP)/place.sum $(PARTITION_VIEWS) FORCE
 	@$(CHECKSUM) $@ $(TOP)/place.sum flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl flow/clock_trunk.tcl $(PARTITION_VIEWS) -- "setup repair=$(CTS_SETUP_REPAIR)"
 

@@ -24,7 +24,13 @@ foreach clock [all_clocks] {
   }
 }
 set_input_transition 0 [get_ports $clock_ports]
-write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib
+# Where the level's views are bounded (flow/view_bounds.tcl), the model is written as a raw view
+# that flow/view_bounds.py turns into the hand-off view.
+set view $level_dir/${level}_$corner.lib
+if {[info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
+  set view $level_dir/${level}_$corner.raw.lib
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
 
 # ABSTRACT
 if {$corner eq "slow"} {

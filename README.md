@@ -79,7 +79,7 @@ What stays open:
 |---|---|---|
 | GDS | `final.gds` | sign-off `drc` and `lvs` |
 | LEF abstract | `LEVEL.lef` | partition: sign-off `macros` at the top; top: `make lef-corr_top` |
-| Liberty by corner | `LEVEL_CORNER.lib` (slow, typ, fast) | partition: sign-off `macros` and `slack` at the top; top: `make view-timing` (every port's slacks within 5 ps of the routed top's) |
+| Liberty by corner | `LEVEL_CORNER.lib` (slow, typ, fast); the partition's are bounded for the slew and derate at its pins (`LEVEL_CORNER.raw.lib` as written, `LEVEL_CORNER.bounds` the shifts) | partition: sign-off `macros` and `slack` at the top, `make view-bounds-test` for the bounding script; top: `make view-timing` (every port's slacks within 5 ps of the routed top's) |
 | SDC by mode and corner, with clock latencies and port budgets | `LEVEL_func_CORNER.sdc`, `LEVEL_shift_CORNER.sdc` | the top's `func` files by `make view-timing`; the others by no check (sign-off reads the flow's own SDC) |
 | Netlist, DEF | `final.v`, `final.def` | sign-off `equiv` and `lvs`, `make port-netlist`, `make scan-shift` |
 | SPEF by corner | `final_CORNER.spef` | `make view-timing` (top); sign-off extracts its own |
@@ -94,7 +94,7 @@ Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as
 
     make ci
 
-It runs the model's self-check, `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check with its bad case, and `signoff run --early` at every level. `.ci/run` calls it on a clean checkout.
+It runs the model's self-check, the test of the partition's view bounds (`make view-bounds-test`), `signoff run --only lock,design,bench,mutants,coverage` at both IHP levels and `--only lock,design,bench` at the sky130 reference, the flow through global placement of `corr_partition`, the floorplan and scan check with its bad case, and `signoff run --early` at every level. `.ci/run` calls it on a clean checkout.
 
 ## Make targets
 
@@ -104,4 +104,5 @@ It runs the model's self-check, `signoff run --only lock,design,bench,mutants,co
 | `make signoff` | every level to GDS, the `signoff` run of each level and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release` | `make signoff` with `--record`, and `signoff run --release` at each level into `build/signoff/LEVEL_release` |
 | `make scan-shift`, `four-state`, `flat-timing`, `clock-tree`, `idle-power`, `utilization`, `port-rtl`, `port-netlist`, `lef-corr_top`, `view-timing` | the own checks, each with a `-bad` twin that must fail |
+| `make view-bounds-test` | `flow/view_bounds.py` on the case in `tests/cases/` and eight damaged copies, each of which must fail |
 | `make vectors`, `density-map`, `pin-map` | the test vectors in `tests/cases/`, the partition's density picture and the top's pin map |
