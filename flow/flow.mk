@@ -29,7 +29,11 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
 STAGE_SCRIPTS := flow/setup.tcl flow/parasitics.tcl flow/tracks.tcl
 
 .PHONY: FORCE
-.SECONDARY:
+# No database is an intermediate file. With .SECONDARY, make 4.4 passed over an existing database
+# on one path and considered it again on another, after a sum file on its way had been checked,
+# and then remade it "due to unknown reasons" (make -d): a second make after the partition's
+# route reran its final stage and its views.
+.NOTINTERMEDIATE:
 FORCE:
 
 # Each stage names the previous database ahead of its own sum file. In the other order, make 4.4
