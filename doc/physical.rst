@@ -5,7 +5,7 @@ The block is built in two levels on IHP SG13G2.
 One hardened ``corr_partition`` layout is placed four times around a vertical estimator spine in ``corr_top``, and a north strip across the full width holds the register bus, the tracker and the two 256x64 macros.
 The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script for each stage with a database saved after each, driven by ``make``.
 All sizes below follow from the current netlists, and the floorplan scripts derive them again whenever the netlist changes.
-As-built figures are those of the last layout that passed sign-off, run 52, unless another run is named. The current design adds the restart-sum change in ``estimator_control`` (commit fb2fcd8) and the wider trim stage (commit 5aa5e56); its layout (run 57) passes sign-off at both levels and misses flat timing by 0.075 ns at one boundary path, and its figures stand in the README and the run records. Run 52 added the top's trim stage to run 51's build, so the partition and every top stage before the trim are run 51's.
+As-built figures are those of the last layout that passed sign-off, run 52, unless another run is named. The current design adds the restart-sum change in ``estimator_control`` (commit fb2fcd8) and the wider trim stage (commit 5aa5e56); with the partition's views bounded (section Partition view bounds) its layout is run 59, whose status and figures stand in the README and the run records. Run 52 added the top's trim stage to run 51's build, so the partition and every top stage before the trim are run 51's.
 
 Partition floorplan
 -------------------

@@ -252,7 +252,7 @@ The ratio must be at most 0.15.
 As built
 --------
 
-The figures below are those of run 52, the last layout that passed sign-off, made before the restart-sum change in ``estimator_control`` (commit fb2fcd8) and the wider trim stage (commit 5aa5e56); the layout of the current design (run 57) passes sign-off at both levels and misses flat timing (README, section Status). Run 51 built both levels from a fresh clone of commit ae521d2, and run 52 added the top's trim stage on that build. The partition's figures are therefore run 51's.
+The figures below are those of run 52, the last layout that passed sign-off, made before the restart-sum change in ``estimator_control`` (commit fb2fcd8) and the wider trim stage (commit 5aa5e56); the layout of the current design is run 59, whose status the README gives (section Status). Run 51 built both levels from a fresh clone of commit ae521d2, and run 52 added the top's trim stage on that build. The partition's figures are therefore run 51's.
 These figures stand beside the plan's below, and the physical design notes give the derivations.
 The sizes follow the plan's rules on the measured netlists, so the die grew with the cell counts.
 
@@ -309,7 +309,7 @@ The sizes follow the plan's rules on the measured netlists, so the die grew with
      - no violation
      - partition +0.032 ns, top +0.058 ns
 
-Both levels of run 52's layout pass sign-off, with ``--record`` and under the release bars (``make release`` on run 52's build). The current design's layout, run 57, passes sign-off at both levels with ``--record`` and under the release bars, and misses flat timing by 0.075 ns (README, section Status).
+Both levels of run 52's layout pass sign-off, with ``--record`` and under the release bars (``make release`` on run 52's build). The current design's layout is run 59 (README, section Status).
 Release 1.2 (run 50) is the last release.
 Release 1.1 (run 38) was not signed off, because its top missed setup at slow and the slew limit on one net (runs table, run 38).
 

@@ -370,6 +370,26 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0
      - trim stage changed nothing; top cell area 1,048,730 um2; 5 h 21 min in all
      - ``clean_release.rst``
+   * - 58
+     - Both levels with the partition's views bounded, in an earlier form of commit 173a2cd that did not reach the repository, from a clean clone, on the machine of 2026-12-31
+     - not reached (stopped in the top's detailed route when the session ended)
+     - partition +0.341 (final stage); top -0.936, then -0.122 at global route
+     - not reached
+     - partition +0.048 (fast); top -0.068 (fast) at global route
+     - 0
+     - not reached
+     - equal to run 59 as far as it went
+     - ``view_bounds.rst``
+   * - 59
+     - Both levels of commit f77e2b0 (bounded partition views) from an empty ``build/``, in several ``make`` invocations, sign-off runs and own checks started one by one
+     - partition SIGNOFF PASS (29, then 30); top fails ``clocks`` (clock slew 290.57 ps at 5 pins, typical)
+     - partition +0.410, top +0.039 (sign-off, slow; ``g_pool[0].u_multiply.rows_held[85]``); flat +0.007
+     - 0 failing endpoints at either level; flat 0
+     - partition +0.031, top +0.032 (fast)
+     - 0
+     - partition 0; top not ended when recorded
+     - flow figures: top final +0.039 ns setup, +0.032 ns hold; partition equal to runs 53, 55 and 58
+     - ``view_bounds.rst``
    * - 9
      - ``corr_top``, clock tree with the ``clk_axi`` balance
      - global route, not converged
@@ -646,6 +666,7 @@ Test command
 ------------
 
 ``make ci`` (through ``.ci/run``, with an empty ``HOME``) on a clean clone of commit e7753ab, which holds runs 16 and 17, took 17 min 58 s and passed.
+On clean clones of commit 173a2cd, which bounds the partition's views, and of commit f77e2b0, which holds the flow of run 59, with only ``PATH``, the kit and flow locations and an empty ``HOME``, it took 32 min 12 s and 25 min 4 s under ``nice`` beside run 59's flow and passed; the commits after f77e2b0 change only run records, the README, documents and the picture.
 On a clean clone of commit 7773384, which holds the reset sentence of the interfaces and the code of run 57, with only ``PATH``, the kit and flow locations and an empty ``HOME``, it took 19 min 38 s beside run 57's flow and passed; the commits after it change only run records, the README and documents.
 On a clean clone of commit b95bac9, which holds the restart-sum change and the wider trim stage, with only ``PATH`` and an empty ``HOME``, it took 21 min 49 s beside run 53's sign-off and passed; the commits after it change only run records, the README, documents and comments in ``flow/eco_trim.tcl``.
 On a clean clone of commit 03a2459, with the ``cfg_req`` budget, it took 17 min 3 s beside run 42 and passed.

@@ -1,17 +1,17 @@
 name,figure,value
-corr_partition,cell_area_um2,762903
+corr_partition,cell_area_um2,762919
 corr_partition,core_area_um2,1.49723e+06
 corr_partition,die_area_um2,1.51815e+06
 corr_partition,excepted_endpoints,15570
 corr_partition,exceptions,7
-corr_partition,hold_slack_ns,0.051366
+corr_partition,hold_slack_ns,0.03187
 corr_partition,max_delays_ns,5
 corr_partition,period_ns,7.35
-corr_partition,power_mw,52.467
-corr_partition,setup_slack_ns,0.413345
+corr_partition,power_mw,52.4686
+corr_partition,setup_slack_ns,0.410091
 corr_partition,synth_cells,24352
 corr_partition,timed_endpoints,39252
-corr_partition,wire_length_um,1.68794e+06
+corr_partition,wire_length_um,1.68807e+06
 corr_top,bench_idle_end_ns,298425
 corr_top,bench_refit_cycles,28808
 corr_top,cell_area_um2,1.04873e+06
