@@ -387,7 +387,7 @@ Hold is the worst hold slack over the corners that the run loaded.
      - 0 failing endpoints at either level; flat 0
      - partition +0.031, top +0.032 (fast)
      - 0
-     - partition 0; top not ended when recorded
+     - partition 0; top 0 (``drc`` passed)
      - flow figures: top final +0.039 ns setup, +0.032 ns hold; partition equal to runs 53, 55 and 58
      - ``view_bounds.rst``
    * - 9

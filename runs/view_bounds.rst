@@ -64,7 +64,7 @@ Every OpenROAD stage of both levels ran with 12 threads (``THREADS=12``), and ea
 
 The build folder started empty, and the layout came from these invocations, in order: ``make THREADS=12 build/flow/corr_partition/final.odb`` and ``make synth-corr_top synth-corr_top_sky130`` side by side (on commit e2c6109, whose partition stages have the same inputs as f77e2b0's), ``make THREADS=12`` of the partition's three views and abstract, and ``make THREADS=12 views`` (both on commit 173a2cd, whose flow f77e2b0 changes only by the ``.NOTINTERMEDIATE`` line).
 The sign-off runs and own checks that ``make release`` makes were then started one by one on that build, on commit f77e2b0: the partition's ``signoff run --record`` and ``--release`` while the top's detailed route ran, and the top's two runs, the own checks and the sky130 reference once the top's GDS was written.
-The whole took from 06:32 to 12:20 UTC, against 5 h 21 min for run 57's one ``make release``.
+The layout took from 06:32 to 11:44 UTC (views and picture); the sign-off runs and own checks were still running at 12:11, when this record was written, against 5 h 21 min for run 57's whole ``make release``.
 
 Flow
 ----
@@ -157,8 +157,8 @@ Sign-off
      - SIGNOFF PASS, 29 passed (07:50 to about 08:55, beside the top's detailed route)
      - SIGNOFF PASS, 30 passed
    * - ``corr_top``
-     - fails ``clocks`` (clock slew at 5 register clock pins at typical); the remaining checks had not ended when this was written
-     - not ended when this was written
+     - fails ``clocks`` (clock slew at 5 register clock pins at typical); at 12:11 UTC 25 further checks had passed (lock, design, size, structure, antenna, equiv, placement, parasitics, electrical, crossings, slack, corners, bench, grid, exceptions, constrained, sdc, routing, macros, power, coverage, rtl, lvs, gatesim, drc) and ir, mutants, levels, goals and record were still running
+     - fails ``clocks`` in the same way; at 12:11 UTC 21 further checks had passed and the rest were still running
 
 Partition sign-off figures (``report.json``): setup +0.410 ns at slow, hold +0.031 ns, clock slew 78.2 ps at typical, port register skew 0.108 ns, IR drop 0.070%, 0 DRC and router violations, power 52.47 mW on the workload, mutants 86.7% and 90.0%, lines and branches 100%.
 
@@ -167,9 +167,10 @@ The top's sign-off started at 11:36, once its GDS was written. Its ``clocks`` ch
 Own checks
 ----------
 
-- Flat timing (``make flat-timing`` on sign-off's netlists and parasitics): functional mode setup +0.007 ns at slow (``result_data[27]`` to its port), +1.134 ns at typical and +1.779 ns at fast; hold +0.054, +0.049 and +0.032 ns. The worst boundary paths at slow: ``u_epoch_path.strobe_q`` to ``u_partition_3/root_open`` +0.467 ns (the path that run 57 missed by 0.075 ns into partition 1), ``u_partition_2/u_arbiter.data_bank`` to ``u_register_block.dump_capture[2]`` +0.533 ns; boundary hold at least +0.403 ns at slow. On the flow's own netlists and SPEF (``STA_INPUTS=flow``) the functional sessions at slow and fast gave the same figures. On that path the partition's ``cfg_req`` pin is now reached at 0.142 ns of slew (an ``sg13g2_buf_1`` near the pin driving 0.026 pF), where run 57 had 1.10 ns, after a 0.726 ns hold delay cell. The shift-mode sessions and the bad cases had not ended when this was written.
+- Flat timing (``make flat-timing`` on sign-off's netlists and parasitics): functional mode setup +0.007 ns at slow (``result_data[27]`` to its port), +1.134 ns at typical and +1.779 ns at fast; hold +0.054, +0.049 and +0.032 ns. The worst boundary paths at slow: ``u_epoch_path.strobe_q`` to ``u_partition_3/root_open`` +0.467 ns (the path that run 57 missed by 0.075 ns into partition 1), ``u_partition_2/u_arbiter.data_bank`` to ``u_register_block.dump_capture[2]`` +0.533 ns; boundary hold at least +0.403 ns at slow. On the flow's own netlists and SPEF (``STA_INPUTS=flow``) the functional sessions at slow and fast gave the same figures. On that path the partition's ``cfg_req`` pin is now reached at 0.142 ns of slew (an ``sg13g2_buf_1`` near the pin driving 0.026 pF), where run 57 had 1.10 ns, after a 0.726 ns hold delay cell. Shift mode passes at every corner (setup at least +5.539 ns, hold at least +0.032 ns). Both bad cases (``flat_timing_setup_margin``, ``flat_timing_late_capture``) were rejected, as they must be.
 - Partition scan shift (8 chains), four-state (16,479 cycles, 3 records) with its bad case, port-rtl with its bad case, and the sky130 reference (bench 17 of 17): passed, each bad case failing as it must.
-- The top's own checks (port-netlist, scan shift, utilization, LEF, views, idle power) and the clock-tree check had not all ended when this was written.
+- Port-netlist: equal flops (38,546) between sky130 and the final IHP netlists; its traces, the top's scan shift, utilization, LEF, view and idle-power checks and the clock-tree check had not ended when this was written, so their verdicts on run 59 are not known.
+- ``runs/signoff.csv`` holds run 59's partition rows beside run 57's top rows, since the top's recorded run had not ended.
 
 Not done
 --------

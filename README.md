@@ -47,12 +47,12 @@ Its layout is run 59 (`runs/view_bounds.rst`), built from an empty `build/` on t
 | Level | With `--record` | Under the release bars |
 |---|---|---|
 | `corr_partition` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| `corr_top` | **fails `clocks`**: clock slew 290.57 ps against 150 ps at 5 of 7,554 register clock pins (typical, both modes); other checks still running when this was written | not ended when this was written |
+| `corr_top` | **fails `clocks`**: clock slew 290.57 ps against 150 ps at 5 of 7,554 register clock pins (typical, both modes); at 12:11 UTC 25 further checks had passed (among them slack, electrical, drc, lvs, routing, equiv, gatesim and coverage) and ir, mutants, levels, goals and record were still running | **fails `clocks`** in the same way; at 12:11 UTC 21 further checks had passed and the rest were still running |
 
-The top's clock slew miss lies on a leaf net that the trim stage split (`u_register_block.dump_capture[10]` on `trim_clock_net1`, whose new `sg13g2_buf_8` drives five spread sinks); it stands as the `corr_top:clocks` row of `signoff/pending`, and a scripted ECO on that net is next. Every other check of the top's sign-off that had ended when this was written passed: slack (setup +0.039 ns at slow, `g_pool[0].u_multiply.rows_held[85]`; hold +0.032 ns at fast), electrical, crossings, parasitics and the rest listed in `runs/view_bounds.rst`.
+The top's clock slew miss lies on a leaf net that the trim stage split (`u_register_block.dump_capture[10]` on `trim_clock_net1`, whose new `sg13g2_buf_8` drives five spread sinks); it stands as the `corr_top:clocks` row of `signoff/pending`, and a scripted ECO on that net is next. Every other check of the top's sign-off that had ended when this was written passed, slack among them (setup +0.039 ns at slow, `g_pool[0].u_multiply.rows_held[85]`; hold +0.032 ns at fast); `runs/view_bounds.rst` lists them. The verdicts of the checks still running are not known, and `runs/signoff.csv` holds run 59's partition rows beside run 57's top rows, since the top's recorded run had not ended.
 
-Flat timing of both levels (`make flat-timing`, on sign-off's netlists and parasitics) passes in every session that ran: functional mode at slow setup +0.007 ns (`result_data[27]` to its port) and hold +0.054 ns, at typical +1.134 and +0.049 ns, at fast +1.779 and +0.032 ns. The boundary path that run 57 missed, from `u_epoch_path.strobe_q` to a partition's `root_open`, now has +0.467 ns (partition 3), and the worst boundary path of every other kind at least +0.533 ns. The shift-mode sessions and the bad cases had not ended when this was written.
-The partition's own checks (scan shift, four-state, port-rtl) and the sky130 reference's bench passed, each bad case failing; the top's own checks (port-netlist, scan shift, utilization, LEF, views, idle power) and the clock-tree check had not all ended when this was written.
+Flat timing of both levels (`make flat-timing`, on sign-off's netlists and parasitics) passes in every session that ran: functional mode at slow setup +0.007 ns (`result_data[27]` to its port) and hold +0.054 ns, at typical +1.134 and +0.049 ns, at fast +1.779 and +0.032 ns. The boundary path that run 57 missed, from `u_epoch_path.strobe_q` to a partition's `root_open`, now has +0.467 ns (partition 3), and the worst boundary path of every other kind at least +0.533 ns. Shift mode passes at every corner (setup at least +5.539 ns, hold at least +0.032 ns). Both bad cases are rejected, as they must be.
+The partition's own checks (scan shift, four-state, port-rtl) and the sky130 reference's bench passed, each bad case failing; port-netlist compares equal flops (38,546) between sky130 and the final IHP netlists; its traces, the top's other own checks (scan shift, utilization, LEF, views, idle power) and the clock-tree check had not ended when this was written, so their verdicts on run 59 are not known.
 `signoff/pending` holds the `corr_top:clocks` row.
 
 Release 1.2 (tag `v1.2`, commit f507201, run 50) is the last release.
