@@ -169,12 +169,14 @@ Own checks
 
 - Flat timing (``make flat-timing`` on sign-off's netlists and parasitics): functional mode setup +0.007 ns at slow (``result_data[27]`` to its port), +1.134 ns at typical and +1.779 ns at fast; hold +0.054, +0.049 and +0.032 ns. The worst boundary paths at slow: ``u_epoch_path.strobe_q`` to ``u_partition_3/root_open`` +0.467 ns (the path that run 57 missed by 0.075 ns into partition 1), ``u_partition_2/u_arbiter.data_bank`` to ``u_register_block.dump_capture[2]`` +0.533 ns; boundary hold at least +0.403 ns at slow. On the flow's own netlists and SPEF (``STA_INPUTS=flow``) the functional sessions at slow and fast gave the same figures. On that path the partition's ``cfg_req`` pin is now reached at 0.142 ns of slew (an ``sg13g2_buf_1`` near the pin driving 0.026 pF), where run 57 had 1.10 ns, after a 0.726 ns hold delay cell. Shift mode passes at every corner (setup at least +5.539 ns, hold at least +0.032 ns). Both bad cases (``flat_timing_setup_margin``, ``flat_timing_late_capture``) were rejected, as they must be.
 - Partition scan shift (8 chains), four-state (16,479 cycles, 3 records) with its bad case, port-rtl with its bad case, and the sky130 reference (bench 17 of 17): passed, each bad case failing as it must.
-- Port-netlist: equal flops (38,546) between sky130 and the final IHP netlists; its traces, the top's scan shift, utilization, LEF, view and idle-power checks and the clock-tree check had not ended when this was written, so their verdicts on run 59 are not known.
+- Clock tree (``make clock-tree``) **failed** at slow: ``clk_core`` registers of both levels 3.603 to 4.545 ns, skew 0.942 ns against 0.7 ns, the latest ``u_estimator.u_divide.g_lane[0].bits[0]``, behind the trim stage's useful-skew delay cells; ``clk_axi`` within 0.079 ns of the top's ``clk_core`` mean; the fast session passed, and the late-root bad case was rejected.
+- Port-netlist: equal flops (38,546) between sky130 and the final IHP netlists; its traces, the top's scan shift, utilization, LEF, view and idle-power checks and the clock-tree check's other bad case had not ended when this was written, so their verdicts on run 59 are not known.
 - ``runs/signoff.csv`` holds run 59's partition rows beside run 57's top rows, since the top's recorded run had not ended.
 
 Not done
 --------
 
+- The own clock-tree check fails on skew at slow (``clock-tree`` row of ``signoff/pending``).
 - The top does not pass sign-off (``clocks``), so the design is not signed off at every level; the ``corr_top:clocks`` row of ``signoff/pending`` gives the miss, and a scripted ECO on ``trim_clock_net1`` is next.
 - No single ``make release`` from a clean checkout was run on commit f77e2b0; this run's parts were started one by one on one build.
 - No ECO or metal-change script was made for the boundary path, so none is kept outside the build.

@@ -24,7 +24,7 @@ The rows for setup, hold, clock slew and flat timing give run 59's figures, the 
 | Top utilization (spine, strip, channels) | not set | 38.08% at the start, 49.68% routed | `make utilization` |
 | Channels between partitions | at most 30 um | 26.46 um | floorplan |
 | Partition layers | Metal1 to TopMetal1 | signals on Metal2 to TopMetal1 (143 um on TopMetal1), supply on Metal1, Metal5 and TopMetal1 | floorplan and grid |
-| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | slow 3.644 to 4.174 ns, skew 0.530 ns (partition registers 3.644 to 3.975 ns), fast 1.597 to 1.844 ns, skew 0.247 ns | `make clock-tree` |
+| `clk_core` insertion and skew | 5.1 ns, 0.7 ns | run 59: **skew missed**, 0.942 ns at slow (3.603 to 4.545 ns); run 57: slow 3.644 to 4.174 ns, skew 0.530 ns (partition registers 3.644 to 3.975 ns), fast 1.597 to 1.844 ns, skew 0.247 ns | `make clock-tree` |
 | `clk_axi` against the top's `clk_core` | within 0.7 ns | within 0.100 ns at slow, 0.050 ns at fast | `make clock-tree` |
 | Clock slew at the registers | at most 150 ps | run 59: partition 78.2 ps, top **290.57 ps, missed** at 5 pins (typical); run 57: 78.2 and 122.8 ps | sign-off `clocks` |
 | Slew at the SRAM data pins | at most 0.5952 ns (slow) | top 0.560 ns at `u_tracker.u_history.u_macro/A_DIN[0]`, no pin over | sign-off `electrical` |
@@ -52,8 +52,9 @@ Its layout is run 59 (`runs/view_bounds.rst`), built from an empty `build/` on t
 The top's clock slew miss lies on a leaf net that the trim stage split (`u_register_block.dump_capture[10]` on `trim_clock_net1`, whose new `sg13g2_buf_8` drives five spread sinks); it stands as the `corr_top:clocks` row of `signoff/pending`, and a scripted ECO on that net is next. Every other check of the top's sign-off that had ended when this was written passed, slack among them (setup +0.039 ns at slow, `g_pool[0].u_multiply.rows_held[85]`; hold +0.032 ns at fast); `runs/view_bounds.rst` lists them. The verdicts of the checks still running are not known, and `runs/signoff.csv` holds run 59's partition rows beside run 57's top rows, since the top's recorded run had not ended.
 
 Flat timing of both levels (`make flat-timing`, on sign-off's netlists and parasitics) passes in every session that ran: functional mode at slow setup +0.007 ns (`result_data[27]` to its port) and hold +0.054 ns, at typical +1.134 and +0.049 ns, at fast +1.779 and +0.032 ns. The boundary path that run 57 missed, from `u_epoch_path.strobe_q` to a partition's `root_open`, now has +0.467 ns (partition 3), and the worst boundary path of every other kind at least +0.533 ns. Shift mode passes at every corner (setup at least +5.539 ns, hold at least +0.032 ns). Both bad cases are rejected, as they must be.
-The partition's own checks (scan shift, four-state, port-rtl) and the sky130 reference's bench passed, each bad case failing; port-netlist compares equal flops (38,546) between sky130 and the final IHP netlists; its traces, the top's other own checks (scan shift, utilization, LEF, views, idle power) and the clock-tree check had not ended when this was written, so their verdicts on run 59 are not known.
-`signoff/pending` holds the `corr_top:clocks` row.
+The partition's own checks (scan shift, four-state, port-rtl) and the sky130 reference's bench passed, each bad case failing; port-netlist compares equal flops (38,546) between sky130 and the final IHP netlists; its traces and the top's other own checks (scan shift, utilization, LEF, views, idle power) had not ended when this was written, so their verdicts on run 59 are not known.
+The own clock-tree check fails at slow: the `clk_core` registers of both levels span 3.603 to 4.545 ns, a skew of 0.942 ns against 0.7 ns, the latest behind the useful-skew delay cells that the trim stage added (`u_divide.g_lane[0].bits[0]`); it passes at fast.
+`signoff/pending` holds the `corr_top:clocks` and `clock-tree` rows.
 
 Release 1.2 (tag `v1.2`, commit f507201, run 50) is the last release.
 Earlier releases, the changes in each release and the review findings are in `runs/release_notes.rst`.
@@ -61,6 +62,7 @@ Earlier releases, the changes in each release and the review findings are in `ru
 What stays open:
 
 - The top does not pass sign-off: its `clocks` check fails on clock slew at five register clock pins behind a leaf that the trim stage split (run 59, `signoff/pending`). The trim stage does not time a split leaf again after routing it.
+- The own clock-tree check fails at slow with 0.942 ns of `clk_core` skew against 0.7 ns (run 59, `signoff/pending`): the trim stage's useful skew is not bounded by the tree's skew target.
 - Run 59 was not made by one `make release` from a clean checkout: the layout came from several `make` invocations on one empty `build/`, and the sign-off runs and own checks were started one by one. A `make` for the top's picture, made after the views, wrote the partition's slow view and abstract again while the top's sign-off ran (the view had been left older than the partition's database by the make fault that commit f77e2b0 mends); both came out byte for byte as before.
 - The same commit gives different layouts on different machines. Runs 53, 55, 58 and 59 agree on the partition's final stage and run 57 does not; run 59 equals run 57 through the partition's global route, so the first step that differs is the partition's detailed route or its extraction (`runs/view_bounds.rst`). Why was not found. Sign-off therefore rests on each build's own layout.
 - The view bounds are pessimistic for hold: every input's hold check assumes 0.25 ns of slew at `clk_core` (the clock pin's limit), where the top's tree gives less, so the top may add hold delay that the flat timing does not need. The partition's clock-to-output arcs are written for the late path only, so the top's hold checks on the partition's outputs read them with the early derate; the flat timing times those paths from the netlists.
