@@ -11,7 +11,7 @@ The specification is under `doc/`: the plan (*Highworth-CORR*), *Highworth-CORR 
 
 ## Targets
 
-The rows for setup, hold, clock slew and flat timing give run 59's figures, the layout of the current design (commit f77e2b0, `runs/view_bounds.rst`), beside run 57's. Every other measured figure comes from run 57, `make THREADS=12 SIGNOFF_THREADS=5 release` in one go from a fresh clone of commit 953e26b (`runs/clean_release.rst`), made before the partition's views were bounded; run 59 did not measure them again, or its top's sign-off had not reached them when this was written.
+The rows for setup, hold, `clk_core` skew, clock slew and flat timing give run 59's figures, the layout of the current design (commit f77e2b0, `runs/view_bounds.rst`), beside run 57's. Every other measured figure comes from run 57, `make THREADS=12 SIGNOFF_THREADS=5 release` in one go from a fresh clone of commit 953e26b (`runs/clean_release.rst`), made before the partition's views were bounded; run 59 did not measure them again, or its top's sign-off had not reached them when this was written.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
